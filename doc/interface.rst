@@ -1,0 +1,349 @@
+.. ========================================================================
+.. interface.rst
+.. Ports, registers and results of Rajkot-PAC
+.. ========================================================================
+
+==============================
+Rajkot-PAC interface datasheet
+==============================
+
+Rajkot-PAC correlates the energy of the received UWB HRP samples against
+the four 64 MHz PRF length-31 preamble codes of one channel and reports,
+after every dwell, the strongest half-chip phase of each enabled code with
+its energy and a noise estimate. This document gives what is seen at the
+ports and registers of both levels, in enough detail to verify the block
+from it. Sizes, floorplan and clocking are in the specification
+(``doc/spec.rst``).
+
+1 Conventions
+=============
+
+Every signal is active high unless its name ends in ``_n``. Buses are
+little-endian. A cycle is one period of ``clk`` (890.3 ps) unless a
+``pclk`` cycle is named. "Beat" means a cycle in which ``smp_valid`` is
+high at the top, or ``bc_valid`` is high at a slice.
+
+2 Top-level ports (``pac_top``)
+===============================
+
+The top's ports are listed below by interface.
+
+============== ===== ===== =========================================================
+Port           Dir   Width Description
+============== ===== ===== =========================================================
+clk            in    1     Core clock, 1,123.2 MHz in ``func``, 100 MHz in ``shift``
+rst_n          in    1     Core reset, active low, asynchronous at the pin
+smp_valid      in    1     Sample beat, one per chip
+smp_data       in    24    I0 [5:0], Q0 [11:6], I1 [17:12], Q1 [23:18], two's complement
+sym_strobe     in    1     Symbol start from the radio sequencer, sampled with ``smp_valid``
+res_valid      out   1     Result word valid
+res_data       out   64    Result word, section 6
+res_ready      in    1     Result word accepted
+pclk           in    1     APB clock, 100 MHz, asynchronous to ``clk``
+presetn        in    1     APB reset, active low, asynchronous at the pin
+apb_psel       in    1     APB4 select
+apb_penable    in    1     APB4 enable
+apb_pwrite     in    1     APB4 write
+apb_paddr      in    12    APB4 byte address; bits [1:0] are ignored
+apb_pwdata     in    32    APB4 write data
+apb_pstrb      in    4     APB4 byte strobes
+apb_pprot      in    3     APB4 protection; ignored
+apb_prdata     out   32    APB4 read data
+apb_pready     out   1     APB4 ready; low only while a profile read waits
+apb_pslverr    out   1     APB4 error, section 5.3
+scan_en        in    1     Scan shift enable; 0 in functional mode
+scan_in        in    9     Scan inputs; chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+scan_out       out   9     Scan outputs
+============== ===== ===== =========================================================
+
+3 Sample port
+=============
+
+3.1 Beats and energy bins
+-------------------------
+
+A beat carries one chip as two complex samples, one for each half-chip.
+The front end computes two 12-bit unsigned energy bins,
+``E0 = I0*I0 + Q0*Q0`` and ``E1 = I1*I1 + Q1*Q1``. With 6-bit two's
+complement inputs the largest bin is 2,048 (I = Q = -32).
+
+Beats must be at least two cycles apart. The nominal spacing is the
+repeating pattern 2, 2, 2, 3 cycles (4 chips in 9 cycles). A beat that
+follows the previous one after a single cycle is a protocol error: it is
+processed, but the throughput and latency guarantees do not hold.
+
+3.2 Symbol alignment
+--------------------
+
+``sym_strobe`` is sampled only in a beat. A beat with ``sym_strobe`` high
+is chip 0 of a symbol. The front end keeps an aligned chip count that is
+0 on a strobe beat and otherwise counts 0 to 123 and wraps, so a missing
+strobe changes nothing. Until the first strobe after a core reset the
+count is unaligned and no dwell starts.
+
+A dwell starts on a beat whose aligned count is 0, when the core holds a
+configuration (section 5.4) and no dwell is running. It then runs for
+exactly ``DWELL.LENGTH`` x 124 beats, numbering its own chips 0 to 123
+from its first beat. A strobe that arrives during a dwell on a beat whose
+dwell chip number is not 0 re-aligns the aligned count at once, sets the
+sticky ``STATUS.REALIGN`` flag and does not disturb the dwell in progress,
+which keeps its own numbering. The next dwell starts at the first beat
+whose aligned count is 0, so the new alignment applies from there. Beats
+between two dwells are not accumulated.
+
+When the sample stream stops, the dwell in progress stays open. A dwell
+whose last beat has arrived is finished at once: its drain, CFAR run and
+results follow without further beats.
+
+3.3 Latency
+-----------
+
+A beat reaches the broadcast inputs of every slice 4 cycles after it is
+sampled at the top pins (at most 6 allowed), and every update from that
+beat is written into its accumulate macro within 8 cycles of the beat's
+arrival at the slice input register, absent bank contention.
+
+4 Slice ports (``pac_slice``)
+=============================
+
+All slice ports stand on the south edge. Every input is registered next
+to its pin and every output comes from a register next to its pin.
+
+============== ===== ===== =========================================================
+Port           Dir   Width Description
+============== ===== ===== =========================================================
+clk            in    1     Core clock
+rst_n          in    1     Core reset, active low, synchronous
+bc_valid       in    1     Broadcast beat of the running dwell
+bc_energy      in    24    E0 in [11:0], E1 in [23:12]
+bc_chip        in    7     Dwell chip number, 0 to 123
+bc_last        in    1     With ``bc_valid``: last beat of the dwell
+cfg_enable     in    1     Slice takes part in the dwell; sampled at the first beat
+cfg_mask       in    31    Code mask, bit k = pulse at code position k; sampled at the first beat
+dump_valid     out   1     Dump word valid
+dump_last      out   1     With ``dump_valid``: last word of the drain
+dump_overflow  out   1     With ``dump_last``: an update of this dwell was dropped
+dump_phase     out   7     Chip phase p of the word, 0 to 123
+dump_data      out   46    Half-chip 0 sum in [22:0], half-chip 1 sum in [45:23]
+sts_overflow   out   1     Sticky: an update was dropped since reset
+scan_en        in    1     Scan shift enable
+scan_in        in    8     Scan chain inputs
+scan_out       out   8     Scan chain outputs
+============== ===== ===== =========================================================
+
+4.1 Dwells at the slice
+-----------------------
+
+The first beat after reset, and the first beat after a beat with
+``bc_last``, is the first beat of a dwell. The slice samples
+``cfg_enable`` and ``cfg_mask`` with that beat and keeps them for the
+dwell. The top changes ``cfg_*`` only between dwells, and presents the
+new values no later than the first beat of the dwell, through the same
+number of register stages as the broadcast bus.
+
+A disabled slice ignores the beats of the dwell and produces no dump at
+its end. An enabled slice accumulates every beat and, after the beat
+with ``bc_last``, drains the finished dwell on the dump port: exactly 124
+words, one per chip phase, in an order that is free, each phase once,
+with at least one idle cycle between two words. The last word carries
+``dump_last`` and the dwell's ``dump_overflow``.
+
+4.2 Accumulation
+----------------
+
+Chip phase p (0 to 123) of the code collects chip n of the dwell when
+(n - p) mod 124 = 4k and mask bit k is set. For a mask of 16 pulses each
+beat updates 16 phases, each with both bins: half-chip h of phase p adds
+bin Eh. Sums saturate at 2^23 - 1. A phase that no beat updated in the
+dwell dumps as 0.
+
+4.3 Ordering and conflicts
+--------------------------
+
+============================================== ==========================================
+Case                                           Outcome
+============================================== ==========================================
+Back-to-back updates of one phase in one lane  Each update adds to the sum of every
+                                               earlier update; none is lost
+Dump read against late updates of the old      The dump of a bank starts only after its
+dwell                                          queue and lane hold no update of the old
+                                               dwell, so every dumped word is final
+Queue full (mask with more than 4 pulses per   The update is dropped, ``dump_overflow``
+bank per chip beyond the queue depth)          is set for the dwell and ``sts_overflow``
+                                               stays set until reset
+Updates of the new dwell during the drain      Go to the other buffer; the drain and the
+                                               new dwell share the read port, updates first
+============================================== ==========================================
+
+5 APB register file
+===================
+
+5.1 Access
+----------
+
+The register file is an APB4 slave on ``pclk``. Register accesses take no
+wait states. A read of the profile window (section 5.6) waits until the
+core has read the cell.
+``apb_pprot`` is ignored. Writes honour ``apb_pstrb`` byte by byte, and a
+value check (section 5.3) applies to the register as it would be after the
+write. Reads return 0 in unused bits.
+
+5.2 Register map
+----------------
+
+The registers are listed below. Offsets are byte addresses.
+
+======== ========== ==== ===========================================================
+Offset   Name       Type Fields
+======== ========== ==== ===========================================================
+0x000    ID         RO   [31:0] 0x5041_4301
+0x004    ENABLE     RW   [3:0] slice enable, bit s for slice s (staged); reset 0
+0x008    DWELL      RW   [7:0] LENGTH in symbols, 16 to 128 (staged); reset 16
+0x00C    CFAR       RW   [7:0] SCALE, unsigned 4.4; [9:8] WINDOW, 0 = 4, 1 = 8,
+                         2 = 16 cells a side; [13:12] GUARD, 0 to 3 cells (staged);
+                         reset SCALE 0x40, WINDOW 1, GUARD 1
+0x010    MASK0      RW   [30:0] code mask of slice 0 (staged); reset 0
+0x014    MASK1      RW   [30:0] code mask of slice 1 (staged); reset 0
+0x018    MASK2      RW   [30:0] code mask of slice 2 (staged); reset 0
+0x01C    MASK3      RW   [30:0] code mask of slice 3 (staged); reset 0
+0x020    COMMIT     WO   writing 1 to bit 0 commits the staged set; reads 0
+0x024    STATUS     RO   [4:0] FIRST_SEQ, sequence number of the first dwell run
+                         with the last committed set; [8] PENDING; [9] CORE_READY;
+                         [10] CORE_CONFIGURED; [19:16] OVERFLOW, slice s;
+                         [20] OVERRUN; [21] REALIGN
+0x028    CLEAR      WO   writing 1 to bit 0 clears STATUS [21:16]; reads 0
+0x02C    PROFSEL    RW   [1:0] slice whose profile the window shows; reset 0
+0x400    PROFILE    RO   cell j of the selected profile at 0x400 + 4j, j = 0 to 247;
+ to 0x7DC                [22:0] the cell
+======== ========== ==== ===========================================================
+
+PENDING is set by a commit and clears only when FIRST_SEQ holds the
+number of the first dwell run with that commit's set. Software that reads
+PENDING as 0 can attribute every result whose sequence number is
+FIRST_SEQ or later (modulo 32, within 16 dwells) to the last committed
+set. CORE_READY is 1 while the core is out of reset as seen from
+``pclk``. CORE_CONFIGURED is 1 once the core holds a set.
+
+5.3 Errors
+----------
+
+``apb_pslverr`` is raised, and the register is left unchanged, for a write
+of a mask with more than 16 bits set, a dwell length outside 16 to 128, a
+window code of 3, or any access to an unmapped offset. Reads of write-only
+registers return 0 without error. A write to ID or STATUS is an error.
+
+5.4 Configuration transfer
+--------------------------
+
+ENABLE, DWELL, CFAR and MASK0 to MASK3 are staged. A write of 1 to COMMIT
+copies the staged set to the committed set and requests a transfer to the
+core. The transfer is a request and acknowledge handshake with the data
+held on the ``pclk`` side, so the whole set moves at once. A commit while a
+transfer is in flight replaces the committed set, and that newest set is
+sent when the transfer in flight completes. The core applies a received
+set at the next dwell start, never within a dwell, so every dwell runs
+entirely with one set.
+
+Each dwell takes a snapshot of the set at its start (slice enables, CFAR
+settings and the sequence number). The drain wait, the CFAR run and the
+results of that dwell use the snapshot, so a change at a boundary never
+acts on the dwell that has just ended. A slice disabled at a boundary still
+drains and reports its last dwell.
+
+The status moves from ``clk`` to ``pclk`` by the same kind of handshake and
+is refreshed continuously, within about 10 ``pclk`` cycles.
+
+5.6 Profile window
+------------------
+
+The profile window reads the profile macros for diagnostics. A read
+crosses to ``clk`` by a handshake, takes a free cycle of the selected
+profile macro (the dump writes and the CFAR reads go first) and returns
+with ``apb_pready`` high. A cell reads as the last dump left it. A read
+that a dump overwrites in the same dwell boundary may return either the
+old or the new value; software reads profiles between dwells. A read of
+the window while the core is in reset completes at once with
+``apb_pslverr`` and data 0. Offsets 0x7E0 to 0x7FC of the window are
+unmapped.
+
+5.5 Requests that meet
+----------------------
+
+============================================== ==========================================
+Case                                           Outcome
+============================================== ==========================================
+COMMIT in the same cycle as a dwell start      The set applies to the next dwell start
+                                               after the transfer completes; no dwell
+                                               runs with a mix
+Two COMMIT writes in one transfer              The later set wins; the earlier is never
+                                               applied alone
+CLEAR and a new flag event together            The event wins: the flag reads 1
+APB access while the core is in reset          Register accesses complete normally on the
+                                               ``pclk`` side, and a commit is held and
+                                               sent when the core leaves reset; a profile
+                                               read ends at once with an error
+Core reset alone                               The ``pclk`` side resends the last
+                                               committed set when it sees the core leave
+                                               reset; no APB write is needed
+APB reset alone                                Registers return to reset values; the core
+                                               keeps its set and goes on running
+============================================== ==========================================
+
+6 Result port
+=============
+
+A result is offered on ``res_data`` with ``res_valid`` and is taken in a
+cycle with both ``res_valid`` and ``res_ready`` high. ``res_data`` holds its
+value while ``res_valid`` is high and not taken. Results wait in an
+8-entry queue. A result that finds the queue full is discarded, sets
+``STATUS.OVERRUN``, and sets the overrun bit of the next result that enters
+the queue.
+
+The result word fields are listed below.
+
+========= ======== ==================================================================
+Bits      Field    Meaning
+========= ======== ==================================================================
+[63:62]   SLICE    Code (slice) index 0 to 3
+[61]      DETECT   1 if the reported cell exceeds SCALE x NOISE
+[60]      OVERFLOW 1 if an update of this slice's dwell was dropped
+[59]      OVERRUN  1 if a result was discarded since the previous result was queued
+[58:51]   PHASE    Half-chip phase 2p + h of the reported cell, 0 to 247
+[50:28]   PEAK     Energy of the reported cell
+[27:5]    NOISE    Mean of the reference cells of the reported cell
+[4:0]     SEQ      Dwell sequence number, modulo 32
+========= ======== ==================================================================
+
+Each finished dwell gives one result for each slice that its snapshot
+enabled, in slice order. The dwell sequence number starts at 0 after a
+core reset and counts every dwell start.
+
+6.1 CFAR and peak search
+------------------------
+
+The profile of a slice is the 248 cells x[j], j = 2p + h. For cell j the
+reference sum S[j] adds the W cells on each side beyond G guard cells,
+cyclically: x[j-G-W .. j-G-1] and x[j+G+1 .. j+G+W], indices modulo 248.
+NOISE[j] = floor(S[j] / (2W)). Cell j is detected when
+16 x x[j] > SCALE x NOISE[j]. The reported cell is the largest detected
+cell, or, if no cell is detected, the largest cell; ties go to the lowest
+j. DETECT says which case applies.
+
+7 Resets
+========
+
+=========== =========================================== ========================
+Reset       Minimum length                              Effect
+=========== =========================================== ========================
+rst_n       4 ``pclk`` cycles and 16 ``clk`` cycles,     Core logic, slices, result
+            both clocks running                         queue and dwell state
+presetn     4 ``pclk`` cycles and 16 ``clk`` cycles,     Register file, staged and
+            both clocks running                         committed sets, handshakes
+=========== =========================================== ========================
+
+While ``rst_n`` is low, the sample port ignores beats and ``res_valid`` is
+low. The first beat accepted is one sampled in the first cycle after the
+reset is released through its synchronizer (3 cycles after the pin
+rises). While ``presetn`` is low the APB port is idle. A reset of either
+domain alone leaves the other domain's side of each handshake idle and
+consistent.
