@@ -1,0 +1,30 @@
+// ------------------------------------------------------------------------
+// acc_ram.sv
+// Accumulate lane macro wrapper, 32 words of 46 bits
+// ------------------------------------------------------------------------
+
+module acc_ram (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [4:0]  read_address,
+  output logic [45:0] read_data,
+  input  logic        write_enable,
+  input  logic [4:0]  write_address,
+  input  logic [45:0] write_data
+);
+
+  // Read data follows the edge that samples the read address. A read of
+  // the word written at the same edge is undefined, so the lane forwards it.
+  fakeregfile_32x46 u_macro (
+    .rdata_out (read_data),
+    .raddr_in  (read_address),
+    .ren_in    (read_enable),
+    .wdata_in  (write_data),
+    .waddr_in  (write_address),
+    .wen_in    (write_enable),
+    .wmask_in  ({46{1'b1}}),
+    .rclk      (clk),
+    .wclk      (clk)
+  );
+
+endmodule
