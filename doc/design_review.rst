@@ -1,0 +1,213 @@
+.. ========================================================================
+.. design_review.rst
+.. Design review findings of Rajkot-PAC and their fixes
+.. ========================================================================
+
+========================
+Rajkot-PAC design review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed against the specification's targets before design
+work began, by working concrete cases through it and recomputing its
+budgets. Findings DR-1 to DR-11 come from that review, and DR-12 to DR-15
+from a second review of the revised plan. Each fix stands in the
+Rajkot-PAC specification and the Rajkot-PAC interface datasheet.
+
+The table below gives each finding with its failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. The
+stage column says when that run can first be made: on the RTL with the
+testbench or the reference model, at the first synthesis, or at the first
+full pass through layout and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Stage
+   * - DR-1
+     - Slice 3 is enabled in mid-dwell. At the boundary the enable set
+       becomes 1111, and the top waits for slice 3 to drain a dwell that it
+       never ran, so no result of any code comes out. Disabling a slice at
+       a boundary loses its finished dwell, and a new CFAR scale judges the
+       old profile.
+     - high
+     - Each dwell carries a snapshot of the enable set, the CFAR settings
+       and the sequence number, taken at its start. The drain wait, the
+       CFAR and the results use the snapshot of the dwell that ended, and a
+       disabled slice still drains its last dwell.
+     - Testbench run that enables and disables slices and changes the CFAR
+       settings in mid-dwell, every result compared with the model.
+     - RTL
+   * - DR-2
+     - The last old-dwell update of a bank leaves the queue at cycle t and
+       is written at t + 3. A dump read at t + 1 returns a sum short by up
+       to 2,048 a half-chip, and a read at t + 3 meets the write.
+     - medium
+     - A bank drains only when neither its queue nor its read, select, add
+       and write stages hold an update of the old dwell.
+     - Lane assertion that no dump read meets an old-dwell update, and a
+       testbench run whose dwells end with full queues at the highest rate.
+     - RTL
+   * - DR-3
+     - The PDK's model of ``fakeram7_256x32`` ORs each write into the old
+       word. From the second dwell on, every profile is the OR of all
+       earlier dumps, and the CFAR reports wrong peaks.
+     - medium
+     - The project keeps its own model of both macros, in which a write
+       replaces the word.
+     - Multi-dwell testbench run, compared with the model, in which one
+       profile cell falls between dwells.
+     - RTL
+   * - DR-4
+     - Software writes MASK0 and then MASK1 to swap two codes. A boundary
+       falls between the two transfers, and for one dwell both slices
+       correlate the same code.
+     - medium
+     - The configuration is staged on the ``pclk`` side and moved as one
+       set by a write to COMMIT, applied at the next dwell start.
+     - Testbench run that commits a new set in each cycle position around
+       a boundary and checks that every dwell runs with one set.
+     - RTL
+   * - DR-5
+     - The earlier map, bank (q + 3r) mod 9, gives banks 0 and 3 fifteen
+       phases against ceil(124/9) = 14, which raises their load to 86%.
+     - medium
+     - Phase p = 4q + r is numbered i = 31r + q and placed in bank i mod B
+       at word i div B. Every bank holds at most ceil(124/B) phases for
+       B from 8 to 12, addresses are distinct, and a chip puts at most four
+       entries into one bank.
+     - Model check over B = 8 to 12 of phases per bank, distinct addresses
+       and entries per chip, and the queue-depth simulation at the chosen B.
+     - model
+   * - DR-6
+     - A configuration shadow behind a clock gate that opens only on a
+       capture gets no clock edge while ``rst_n`` is low. It leaves reset
+       as X, and the slices start with a random mask and enable.
+     - medium
+     - Every hand-placed clock gate is forced open while its domain's reset
+       is asserted, and each minimum reset length counts the gate's latch
+       cycle.
+     - Four-state simulation in which no control output is unknown after
+       reset, and the reset runs at minimum length from a random state.
+     - RTL
+   * - DR-7
+     - A core reset alone clears the core's configuration while the APB
+       registers still read it back. Nothing resends it, and no result
+       comes out until software writes again.
+     - medium
+     - When the ``pclk`` side sees the core leave reset, it sends the
+       committed set again. The core starts no dwell before it holds one.
+     - Testbench run with a core reset alone in mid-dwell and in each cycle
+       of a configuration transfer, after which results resume without an
+       APB write.
+     - RTL
+   * - DR-8
+     - ``res_ready`` is held low over a reconfiguration. The queued results
+       of the old masks come out labelled only by slice index, and software
+       takes them for the new codes.
+     - medium
+     - The result word carries a 5-bit dwell sequence number, and
+       ``STATUS.FIRST_SEQ`` gives the number of the first dwell run with
+       the last committed set.
+     - Testbench run that stalls ``res_ready`` across a reconfiguration
+       and checks the sequence numbers and the overrun flag.
+     - RTL
+   * - DR-9
+     - With every sink between 460 and 520 ps and only the root in common, a
+       top-to-slice pair at SS sees 520 x 1.05 - 460 x 0.95 = 109 ps of
+       skew, over the 100 ps limit. Port registers at 460 ps can also lie
+       more than 44.5 ps from the mean.
+     - high
+     - Slice 205 to 235 ps, top trunk 265 to 275 ps and top sinks 470 to
+       510 ps. The derated worst pair is 89 ps and the longest insertion
+       536 ps.
+     - The project's insertion and skew script, flat over both levels at
+       SS and FF with the derate, on the clock-tree and routed layouts, and
+       the per-slice latency budget that the top tree meets.
+     - full pass
+   * - DR-10
+     - The PDK's Liberty gives each macro clock pin 1.345 pJ a transition,
+       about 6.2 mW a 32x46 macro and 3.2 mW a 256x32 macro, against
+       budgets of 1.2 and 2.0 mW. The locked macro power adds to that, so
+       a slice's macros count as about 74 mW instead of 12 mW, and the IR
+       split rests on the wrong current.
+     - medium
+     - A committed script makes a run-time copy of each macro's Liberty
+       without internal power, and the locked ``macro_mw`` adds the budget.
+       The PDK's figure stays in the IR record as a bound.
+     - Sign-off power and IR checks at both levels, and a slice IR run that
+       confirms the 0.5% and 1.5% split.
+     - full pass
+   * - DR-11
+     - Offered: a slice of 40,000 cells meets the plan's "twice the
+       estimate" but fails the size check at 1.5 x 25,000.
+     - none
+     - No fault. The locked ``cells`` is 50,000 for the slice and 22,000
+       for the top, and the size check allows 1.5 times that, so 40,000
+       passes. The wording of the plan was made clear.
+     - Cell count of the first synthesis, recorded in runs/.
+     - synthesis
+   * - DR-12
+     - The sample stream stops right after the last beat of a dwell. The
+       only boundary marker was the first beat of the next dwell, so the
+       last dwell was never drained or reported.
+     - high
+     - The slice port ``bc_last`` marks the last beat of a dwell, and the
+       drain starts after it (Rajkot-PAC interface datasheet, sections 3.2
+       and 4.1).
+     - Testbench run that stops the stream right after a dwell's last beat
+       and expects that dwell's results.
+     - RTL
+   * - DR-13
+     - The top's IR-drop check had no load for the four slices, so the
+       top's 1.5% was checked against the current of its own cells alone.
+     - medium
+     - The top's sign-off counts each hardened slice at the power of its
+       own sign-off run, which is the default for a hardened block, so the
+       top's share carries the slices' current.
+     - Top IR check with the slice runs' power, and the split of 0.5% and
+       1.5% confirmed at the first full pass.
+     - full pass
+   * - DR-14
+     - The meaning of ``sym_strobe`` was not defined. A strobe at chip 57
+       of a running dwell could restart the dwell, be ignored, or shift it,
+       and the RTL and the model could disagree.
+     - medium
+     - The strobe is sampled only with ``smp_valid`` and marks that beat as
+       chip 0. A missing strobe changes nothing. A strobe at another chip
+       index during a dwell re-aligns the count, sets ``STATUS.REALIGN``
+       and leaves the dwell in progress undisturbed, and the next dwell
+       starts at the new alignment (interface datasheet, section 3.2).
+     - Testbench run with missing strobes and a strobe moved within a
+       dwell, compared with the model.
+     - RTL
+   * - DR-15
+     - After a commit, ``STATUS.FIRST_SEQ`` still holds the number of the
+       previous set until the new set's first dwell starts, so software can
+       attribute old results to the newly committed configuration.
+     - medium
+     - ``STATUS.PENDING`` is set by a commit and cleared only when
+       ``FIRST_SEQ`` holds the number of the first dwell run with that
+       commit's set (interface datasheet, section 5.2).
+     - Testbench run that commits, polls PENDING and checks that every
+       result from ``FIRST_SEQ`` on comes from the new set.
+     - RTL
+
+2 Status
+========
+
+A row is closed when the run that covers it passes, and the run is then
+named in runs/. When this table was written the testbench and the layout
+flow were not yet complete, so no covering run had been made. The rows
+of stage RTL and model are covered from the first passing testbench and
+model runs, the row of stage synthesis at the first synthesis, and the
+rows of stage full pass at the first full pass through layout and
+sign-off.

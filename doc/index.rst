@@ -1,0 +1,22 @@
+.. ========================================================================
+.. index.rst
+.. Documents of Rajkot-PAC
+.. ========================================================================
+
+====================
+Rajkot-PAC documents
+====================
+
+Rajkot-PAC is the UWB HRP preamble acquisition correlator bank of the
+handset and tag radio chip. Its documents are listed below.
+
+=================================================== ==============================================
+Document                                            Contents
+=================================================== ==============================================
+`Rajkot-PAC specification <spec.rst>`__             Design, pipeline, floorplan, clocking, budgets
+`Rajkot-PAC interface datasheet <interface.rst>`__  Ports, registers, result word and resets
+`Rajkot-PAC reference model <model.rst>`__          Reference model and queue depth
+`Rajkot-PAC constraints <constraints.rst>`__        Clocks, port budgets and timing exceptions
+`Rajkot-PAC integration notes <integration.rst>`__  Hand-off views, clock budget, software sequence
+`Rajkot-PAC design review <design_review.rst>`__    Review findings, fixes and covering runs
+=================================================== ==============================================

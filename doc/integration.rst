@@ -1,0 +1,147 @@
+.. ========================================================================
+.. integration.rst
+.. Integration notes for the chip team
+.. ========================================================================
+
+============================
+Rajkot-PAC integration notes
+============================
+
+1 Hand-off views
+================
+
+Rajkot-PAC is handed off as the hardened top level ``pac_top``, which
+contains the four placed instances of the hardened slice ``pac_slice``.
+The Makefile builds every view from the routed databases of both levels.
+The views are listed below.
+
+=========== ========================= ==================================================
+View        Levels                    Content
+=========== ========================= ==================================================
+GDS         top, slices merged        Full layout of the top with the four slices and
+                                      the 44 macros in place
+LEF         ``pac_top``               Outline, pins and routing blockages up to M9
+            ``pac_slice``             Outline, pins and blockages up to M6, for a
+                                      flat analysis of the top
+Liberty     both, per corner          Timing models at SS (0.63 V, 100 C), TT and FF,
+                                      one file for each corner
+Netlist     both                      Verilog of the final layout, the top instancing
+                                      ``pac_slice`` four times
+SPEF        both, per corner          Extracted parasitics of each level, the slice's
+                                      to be read under each instance path
+SDC         both, per mode            ``func`` and ``shift`` constraints as used at
+                                      sign-off
+=========== ========================= ==================================================
+
+Each Liberty view is written in a timing session with one corner loaded,
+from an SDC that sets no driving cell on the clock port. With several
+corners loaded, every view gets the slow clock-to-output, and a driving
+cell on the clock port is counted into every arc (about 25 ps on ASAP7).
+
+The macro views inside the block are the PDK's abstract views with
+typical-only timing. Every timing, area and power figure that rests on
+them is an estimate, and sign-off derates the macros by 10%.
+
+2 Clock-latency budget per slice
+================================
+
+The four slices are one hardened block, so the latency from the slice
+clock pin to its sinks is the same for every instance. The top's trunk
+reaches each slice clock pin inside its own window, the inner slices
+padded to match the outer ones. The table below gives the plan's budget.
+It is to be replaced by the figures measured on the routed slice at SS
+and FF, and the top tree is built to meet those.
+
+=========== ======================= ======================= ====================
+Instance    Pin to sinks, SS (ps)   Pin to sinks, FF (ps)   Top trunk to pin (ps)
+=========== ======================= ======================= ====================
+u_slice0    205 to 235 (plan)       from the routed slice   265 to 275 (plan)
+u_slice1    205 to 235 (plan)       from the routed slice   265 to 275 (plan)
+u_slice2    205 to 235 (plan)       from the routed slice   265 to 275 (plan)
+u_slice3    205 to 235 (plan)       from the routed slice   265 to 275 (plan)
+=========== ======================= ======================= ====================
+
+With these figures every sink of the domain lies between 470 and 510 ps
+from the die clock pin, the derated worst pair is 89 ps against the
+100 ps limit, and the longest derated insertion is 536 ps against 595 ps
+(Rajkot-PAC specification, section 11). Macro clock pins inside the slice
+may run up to 20 ps ahead of the lane flops within the slice window.
+
+3 Flat timing across both levels
+================================
+
+The sign-off of the top times each slice through its Liberty view, and
+does not judge timing across the boundary, so the block is also timed
+flat by the project's own script. The script reads the final netlist of
+each level, links the top, reads the top's SPEF and each slice's SPEF
+under its instance path, and times every mode and corner with 5% OCV and
+the 10% macro derate. It reports setup and hold on every slice-to-top
+crossing (the broadcast, configuration and dump buses), insertion and
+skew over the whole domain, and the port budgets of each instance
+against the slice constraints. Its figures are recorded in runs/ with
+the run that made them.
+
+The slice port budgets leave 60% of the period to the top side of each
+crossing, in both directions. The values in force are those of the
+Rajkot-PAC constraints.
+
+4 Reset sequencing
+==================
+
+Both resets are asynchronous at the pins and are synchronized inside the
+block. Each must be held for at least 4 ``pclk`` cycles and 16 ``clk``
+cycles with both clocks running (Rajkot-PAC interface datasheet,
+section 7). At power-up both resets are asserted together, and they may
+be released in either order.
+
+The first beat accepted after ``rst_n`` is released is the one sampled
+3 cycles after the pin rises. The core starts no dwell before it holds a
+configuration and has seen a symbol strobe. A core reset alone needs no
+APB write afterwards, because the register side sends the last committed
+set again. An APB reset alone returns the registers to their reset
+values while the core goes on with the set it holds, so software must
+write and commit the configuration again before it relies on the
+registers.
+
+5 Configuration sequence
+========================
+
+Software configures the block as follows.
+
+1. Write ENABLE, DWELL, CFAR and MASK0 to MASK3. These registers are
+   staged and have no effect on the core yet. A write that would leave a
+   mask with more than 16 bits set, a dwell length outside 16 to 128 or a
+   window code of 3 ends with PSLVERR and leaves the register unchanged.
+2. Write 1 to COMMIT. The whole staged set moves to the core and is
+   applied at the next dwell start. ``STATUS.PENDING`` becomes 1.
+3. Poll STATUS until PENDING reads 0. With the sample stream running this
+   takes at most one dwell, 128 x 279 cycles (31.8 us) at the longest,
+   plus about 10 ``pclk`` cycles for the status transfer. PENDING stays
+   at 1 while the stream is stopped or the core has seen no strobe.
+4. Read ``STATUS.FIRST_SEQ``. Every result whose SEQ field is
+   ``FIRST_SEQ`` or later (modulo 32, within 16 dwells) comes from the new
+   set, and earlier results from the set before it.
+
+Results are taken from the result port with ``res_valid`` and
+``res_ready``. The queue holds 8 results, two dwells of four codes. A
+result that finds it full is lost, and ``STATUS.OVERRUN`` and the overrun
+bit of the next result say so. Profiles should be read through the
+profile window (PROFSEL and the window at 0x400) between dwells.
+
+6 Power and IR drop
+===================
+
+Power is counted with each accumulate macro at 1.2 mW and each profile
+macro at 2.0 mW, which are budgets rather than figures of a real macro
+(12 mW of macros for each slice and 8 mW in the top). The PDK's Liberty
+gives the macro clock pins about five times that, and a run-time copy
+without internal power is used in its place. The slice's power is taken
+from the workload testbench run, and the top's sign-off counts each slice
+at the power of its own sign-off run.
+
+Static IR drop is at most 2% of the supply on each rail, 0.5% inside the
+slice and 1.5% from the top's feed points to the slice pins and top
+cells. The top grid is on M8 and M9 and reaches the slices' M6 straps
+through M7. The chip grid feeds the top's M8 and M9 straps. The measured
+drop of each level and its power are recorded in runs/ from the first
+full pass, and all of them rest on the macro budgets (estimate).
