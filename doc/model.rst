@@ -1,0 +1,244 @@
+.. ========================================================================
+.. model.rst
+.. Reference model, bank map proof and queue depth
+.. ========================================================================
+
+===========================
+Rajkot-PAC reference model
+===========================
+
+1 Model
+=======
+
+The reference model is a Python description of Rajkot-PAC that is exact
+at the result port and in every profile cell. It takes a committed
+configuration and a list of beats, each with its sample word, its
+``sym_strobe`` and the cycles since the previous beat, and returns the
+result words in port order and the profiles as the last dump left them.
+It follows the Rajkot-PAC interface datasheet, sections 3 to 6, for the
+energy bins, symbol alignment, dwell start and stop, phase accumulation
+with 23-bit saturation, the dwell snapshot, CFAR and peak search, result
+packing, sequence numbers, the overflow and overrun flags and the
+``FIRST_SEQ`` and ``PENDING`` status fields.
+
+The model files are listed below.
+
+======================= ==========================================================
+File                    Contents
+======================= ==========================================================
+``model/codes.py``      Length-31 ternary preamble codes and their masks
+``model/pac_model.py``  Bit-exact model of the core and the four slices
+``model/bank_map.py``   Phase-to-bank map and its checks for 7 to 12 banks
+``model/queue_sim.py``  Cycle-level and chip-level simulation of the bank queues
+``model/gen_case.py``   Writer of the workload case, section 5
+``tests/test_model.py`` Model tests, run with pytest
+======================= ==========================================================
+
+The model is not cycle-exact. A commit is taken to reach the core at the
+point in the beat list where the caller applies it, and the results of a
+dwell enter the result queue when its last beat arrives. Bank queues are
+modelled per slice with the occupancy rule of section 4.1, and an entry
+that finds its queue holding ``QUEUE_DEPTH`` entries is dropped. The
+entries of one beat enter their queues in ascending code position k, so
+the sums of a dwell with a drop match the hardware only if the
+distributor keeps that order. A bench should otherwise compare only the
+``OVERFLOW`` flag of such a dwell.
+
+2 Preamble codes
+================
+
+The masks are taken from the table of length-31 ternary codes of IEEE Std
+802.15.4, HRP UWB PHY, preamble section. That table holds code indices 1
+to 8, two for each channel. Indices 9 to 24 belong to the length-127 codes
+of the 64 MHz PRF, which a 31-bit mask cannot hold, so the standard masks
+of this block are those of indices 1 to 8.
+
+The sequences were entered from memory and could not be checked against
+the standard. Every one has 16 nonzero elements and a perfect periodic
+autocorrelation, which rules out a mistyped symbol but not a code filed
+under the wrong index. The channel assignment is likewise unchecked.
+The pulse positions of code 3 are those of code 1 rotated by 10
+positions, and those of code 6 are those of code 4 rotated by 4. An
+energy correlator cannot tell such codes apart, so the workload uses codes
+1, 2, 5 and 6.
+
+3 Phase-to-bank map
+===================
+
+Phase p = 4q + r is numbered i = 31r + q and is placed in bank i mod B at
+word i div B. The second dwell buffer starts at word ceil(124/B). The
+checks below are run by ``model/bank_map.py`` and by the model tests. The
+entries per chip are counted for the full mask, which reaches every q at
+once, so the count is the maximum over all masks.
+
+===== =============== ============ ============= ============== ===============
+Banks Phases per bank Words needed Words beyond  Entries a chip Entries a chip,
+                                   32 or clash   (any mask)     codes 1 to 8
+===== =============== ============ ============= ============== ===============
+7     18              36           26            5              5
+8     16              32           0             4              4
+9     14              28           0             4              4
+10    13              26           0             4              4
+11    12              24           0             3              3
+12    11              22           0             3              3
+===== =============== ============ ============= ============== ===============
+
+From 8 to 12 banks the fullest bank holds exactly ceil(124/B) phases,
+both buffers fit the 32 words of the macro with distinct addresses, and
+one chip puts at most four entries into one bank. Seven banks need 36
+words and fail, with 26 of their 248 words beyond the macro. With 10
+banks the map reduces to bank (q + r) mod 10, banks 0 to 3 hold 13 phases
+and banks 4 to 9 hold 12.
+
+4 Queue depth
+=============
+
+4.1 Simulation
+--------------
+
+The cycle-level simulation has 10 banks. A beat's entries are written
+into the bank queues two cycles after it reaches the slice input register
+and can be read by the lane in that same cycle, and every bank retires
+one entry a cycle. The dump reads a bank only in cycles that no update
+claims and only when its queue and lane hold no update of the old dwell,
+and sends at most one word every second cycle. The occupancy of a bank
+is the number of entries it holds in a cycle, including the entries just
+written and the head being read. An entry waits one cycle at the least,
+and the last entry of a beat waits as many cycles as the occupancy it
+found.
+
+With one retirement a cycle the occupancy after beat j follows
+X[j] = max(0, X[j-1] - gap[j]) + a[j], where a[j] is the number of
+entries of beat j for that bank. The chip-level form of the simulation
+uses this recurrence, and it agreed with the cycle-level simulation for
+the eight standard codes and for 500 random masks in all four phases of
+the beat pattern. X never decreases when a gap shrinks, so a stream with
+every gap at 2 cycles bounds every legal stream, whatever its pattern,
+stalls or breaks between dwells. Because a bank's load stays below one,
+its queue empties within the first symbol of a dwell, and a dwell that
+starts with leftovers of the previous one is covered by simulating the
+change from one mask to the next.
+
+Rotating a mask by s positions delays its arrivals by 4s chips, which is
+9s cycles at the nominal spacing, so the steady occupancy is the same for
+every rotation. Exactly one rotation of each 16-pulse mask has a sum of
+positions divisible by 31, which gives 9,694,845 classes that stand for
+all C(31, 16) masks. A mask with fewer pulses never loads a queue more
+than a mask of 16 pulses that contains it.
+
+4.2 Standard codes
+------------------
+
+The standard codes were simulated from empty queues at every start chip
+0 to 123 and every phase of the 2, 2, 2, 3 pattern, over three symbols.
+The results are given below. Occupancy and wait are those at the nominal
+spacing. The bound is the occupancy with every gap at 2 cycles. The drain
+is counted from the last beat of a dwell to the last dump read, while the
+next dwell runs.
+
+===== ========= ============ =========== =========== ==============
+Code  Occupancy Wait, cycles Waits of 3  Bound       Drain, cycles
+                             or more
+===== ========= ============ =========== =========== ==============
+1     5         5            16.7%       7           295
+2     4         4            15.3%       5           269
+3     5         5            16.7%       7           289
+4     4         4            13.7%       5           289
+5     5         5            19.3%       7           287
+6     4         4            13.7%       5           289
+7     5         5            20.3%       7           280
+8     5         5            19.6%       7           271
+===== ========= ============ =========== =========== ==============
+
+Any standard code followed by any standard code at a dwell start,
+starting from the first code's steady state, reaches 5 entries at the
+nominal spacing and 7 with every gap at 2 cycles.
+
+An update with a wait of w cycles is written into the macro 6 + w cycles
+after its beat reaches the slice input register. Updates that wait 3
+cycles or more exceed the 8-cycle latency of the interface datasheet,
+section 3.3, and each of them waits behind entries of its own or an
+earlier beat in the same bank, so a latency check must count that wait as
+bank contention.
+
+4.3 Other masks
+---------------
+
+The table below gives the largest occupancy of any bank over 100,000
+random 16-pulse masks, over a hill-climbing search for the worst mask,
+and over every 16-pulse mask. The share is that of masks whose occupancy
+does not exceed 8.
+
+================== ============= =================== ===================
+Mask set           Nominal       Every gap 2 cycles  Share within 8,
+                   spacing                           nominal (gap 2)
+================== ============= =================== ===================
+100,000 random     14            18                  98.1 to 98.4%
+                                                     (87.0%)
+Search             17            21
+Every mask         17            21                  98.1 to 98.4%
+                                                     (86.8%)
+================== ============= =================== ===================
+
+The worst masks hold three runs of five or six pulses ten positions
+apart (for example positions 3 to 7, 13 to 18 and 24 to 28), which aim
+almost every update of a chip at the same group of banks.
+
+4.4 Depth and guarantee
+-----------------------
+
+``QUEUE_DEPTH`` is 8 entries a bank. The standard codes need 5 at the
+nominal spacing, so the margin is 3 entries, and they need 7 at the
+fastest legal spacing.
+
+No update is dropped for the masks of codes 1 to 8, with the masks of the
+four slices chosen freely among them and changed at any dwell boundary,
+in every stream whose beats are at least two cycles apart. The guarantee
+does not hold for every mask of at most 16 pulses. At the nominal spacing
+about 1.7% of 16-pulse masks need more than 8 entries, and every mask
+needs at most 17. A mask set outside the standard codes is covered when
+``switch_worst`` in ``model/queue_sim.py``, run over all ordered pairs of
+its masks with every gap at 2 cycles, stays within 8. Otherwise a drop is
+reported through ``dump_overflow``, ``STATUS.OVERFLOW`` and the
+``OVERFLOW`` bit of the result.
+
+5 Workload case
+===============
+
+The workload case is written to ``tests/cases/workload/`` by
+``python3 model/gen_case.py`` and read by the testbench with
+``$readmemh``. The files hold one hexadecimal value a line, as listed
+below.
+
+================ ========== ===================================================
+File             Lines      Contents
+================ ========== ===================================================
+``meta.hex``     3          Number of beats, number of results, number of dwells
+``config.hex``   7          ENABLE, DWELL, CFAR, MASK0 to MASK3, committed once
+                            before the first beat
+``beats.hex``    one a beat ``smp_data`` in [23:0], ``sym_strobe`` in [24], cycles
+                            since the previous beat in [27:25] (ignored for the
+                            first beat)
+``results.hex``  one a      64-bit result word in port order, ``res_ready`` held
+                 result     high
+``profile.hex``  992        Cell j of slice s at line 248s + j, as left after the
+                            last dwell, 0 for a slice never enabled
+================ ========== ===================================================
+
+The workload runs 3 dwells of 16 symbols (5,952 beats) as one continuous
+stream at 4 chips in 9 cycles, with ``sym_strobe`` on the first beat of
+every symbol. Codes 1, 2, 5 and 6 are placed on slices 0 to 3 with
+ENABLE 0xF and the CFAR register at its reset value. The samples are
+random in -8 to 7 from a fixed seed, and a pulse of magnitude 24 to 32 is
+planted in one half-chip wherever a code has a pulse for its planted
+phase. The planted cells are listed below, and every result of the case
+reports its planted cell with ``DETECT`` set.
+
+===== ==== ===== ==========
+Slice Code Phase Cell 2p+h
+===== ==== ===== ==========
+0     1    17    34
+1     2    58    117
+2     5    93    186
+3     6    30    61
+===== ==== ===== ==========
