@@ -47,11 +47,15 @@ distributor keeps that order. A bench should otherwise compare only the
 2 Preamble codes
 ================
 
-The masks are taken from the table of length-31 ternary codes of IEEE Std
-802.15.4, HRP UWB PHY, preamble section. That table holds code indices 1
-to 8, two for each channel. Indices 9 to 24 belong to the length-127 codes
-of the 64 MHz PRF, which a 31-bit mask cannot hold, so the standard masks
-of this block are those of indices 1 to 8.
+The block takes the four 64 MHz PRF length-31 codes that a channel allows
+(IEEE Std 802.15.4, HRP UWB PHY, table of length-31 ternary preamble
+codes). Their sequences could not be typed in here with certainty, so the
+model, the testbench and the queue simulation use the length-31 codes of
+indices 1 to 8 from the same table as stand-in masks. They have the same
+length and the same 16 pulses, and the slice takes any mask, so nothing in
+the design depends on which codes are loaded. The queue-depth check of
+section 4.4 must be run again on the channel's own masks before the
+no-drop statement is quoted for them.
 
 The sequences were entered from memory and could not be checked against
 the standard. Every one has 16 nonzero elements and a perfect periodic

@@ -3,16 +3,13 @@
 # Length-31 ternary preamble codes and their masks
 # ------------------------------------------------------------------------
 
-# The sequences are those of IEEE Std 802.15.4, HRP UWB PHY, "Length 31
-# ternary codes" (the SYNC code table of the preamble section, indices 1 to
-# 8). They were typed in from memory and could not be checked against the
-# standard here. Each one passes the perfect periodic autocorrelation test
-# in perfect_autocorrelation(), which catches a wrong symbol but not a code
+# The 64 MHz PRF codes of IEEE Std 802.15.4, HRP UWB PHY (table of
+# length-31 ternary preamble codes), could not be typed in here with
+# certainty. The codes of indices 1 to 8 from the same table stand in as
+# test masks: same length, 16 pulses each. They were typed in from memory
+# and pass the perfect periodic autocorrelation test in
+# perfect_autocorrelation(), which catches a wrong symbol but not a code
 # filed under the wrong index or channel.
-#
-# The same standard lists indices 9 to 24 as length-127 codes, so no
-# length-31 code carries those indices. The block therefore takes its
-# standard masks from indices 1 to 8.
 
 LENGTH = 31
 PULSES = 16
