@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------------
+# Makefile
+# Synthesis and layout of Rajkot-PAC
+# ------------------------------------------------------------------------
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: synth-slice synth-top place-slice place-top abstract-slice ci-flow pictures versions clean
+
+synth-slice: $(BUILD)/pac_slice/synth.v
+synth-top: $(BUILD)/pac_top/synth.v
+
+place-slice: $(BUILD)/pac_slice/detail_place.odb
+	$(MAKE) --no-print-directory check-floorplan-pac_slice
+
+abstract-slice: $(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib
+
+place-top: $(BUILD)/pac_top/detail_place.odb
+	$(MAKE) --no-print-directory check-floorplan-pac_top
+
+# Slice through global placement and scan stitching, its floorplan and
+# chains checked, and the stitched netlist proved against the RTL
+ci-flow: $(BUILD)/pac_slice/scan_stitch.odb
+	$(PYTHON) flow/check_floorplan.py --level pac_slice --stage scan_stitch \
+	  --build $(BUILD) --lefs $(pac_slice_LEFS)
+	$(MAKE) --no-print-directory $(EQUIVALENCE)/pass
+
+pictures: $(IMAGES)/pac_slice_placed.png $(IMAGES)/pac_top_placed.png
+
+versions:
+	$(tool_versions)
+
+clean:
+	rm -rf $(BUILD)/pac_slice $(BUILD)/pac_top $(BUILD)/macros

@@ -1,0 +1,243 @@
+# ------------------------------------------------------------------------
+# flow.mk
+# Synthesis and layout steps of both levels, keyed on input content
+# ------------------------------------------------------------------------
+
+BUILD       := build
+THREADS     := 8
+PYTHON      := python3
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+LIB_DIR     := $(PLATFORM)/lib/NLDM
+LEF_DIR     := $(PLATFORM)/lef
+STAGES      := floorplan scan_swap macros_pins power_grid global_place scan_stitch detail_place
+
+# ------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------
+
+# LVT comes first, so flops and clock buffers are LVT. SLVT adds logic
+# cells only, and RVT is left to hold repair.
+CORNER      := SS
+vt_logic     = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(CORNER)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(CORNER)_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(CORNER)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(CORNER)_nldm_211120.lib.gz
+STD_LIBS    := $(call vt_logic,LVT) \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(CORNER)_nldm_220123.lib \
+               $(call vt_logic,SLVT)
+STD_LEFS    := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+               $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Flops without a scan twin are barred, so that every flop can become
+# an SDFH later. The scan flops themselves wait for the swap.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
+SYNTH_BARRED := $(DONT_USE) SDFH*
+
+# Macro views without internal power, since power counts each macro at
+# its budget
+MACRO_DIR   := $(BUILD)/macros
+$(MACRO_DIR)/%.lib: $(LIB_DIR)/%.lib flow/strip_macro_power.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/strip_macro_power.py $< $@
+
+# ------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------
+
+pac_slice_RTL        := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+pac_slice_SDC        ?= constraints/pac_slice_func.sdc
+pac_slice_BLACKBOX   :=
+pac_slice_MACROS     := fakeregfile_32x46
+pac_slice_LEFS       := $(STD_LEFS) $(LEF_DIR)/fakeregfile_32x46.lef
+pac_slice_LIBS       := $(STD_LIBS) $(MACRO_DIR)/fakeregfile_32x46.lib
+pac_slice_RESOLUTION := 0.06
+
+pac_top_RTL          := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
+                        $(sort $(wildcard rtl/top/*.sv))
+pac_top_SDC          ?= constraints/pac_top_func.sdc
+pac_top_BLACKBOX     := pac_slice
+pac_top_MACROS       := fakeram7_256x32
+pac_top_LEFS         := $(STD_LEFS) $(LEF_DIR)/fakeram7_256x32.lef $(BUILD)/pac_slice/abstract/pac_slice.lef
+pac_top_LIBS         := $(STD_LIBS) $(MACRO_DIR)/fakeram7_256x32.lib $(BUILD)/pac_slice/abstract/pac_slice.lib
+pac_top_RESOLUTION   := 0.2
+
+SYNTH_EFFORT         := high
+SIGNOFF_HELPERS      := /opt/signoff
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------
+
+define synthesis_rules
+$(BUILD)/$(1)/synth.stamp: FORCE $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(1)_MACROS)))
+	@$(PYTHON) flow/stamp.py $$@ \
+	  --files $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl $(STD_LIBS) \
+	          $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(1)_MACROS))) \
+	  --values "top=$(1)" "blackbox=$($(1)_BLACKBOX)" "barred=$(SYNTH_BARRED)" \
+	           "effort=$(SYNTH_EFFORT)" "threads=$(THREADS)"
+
+# Layout reads the functional constraints with the scan enable left free,
+# so that shift paths are timed too and the enable gets a buffer tree.
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $(BUILD)/$(1) && rm -rf $(BUILD)/$(1)/stages
+	cp $$($(1)_SDC) $(BUILD)/$(1)/synth.sdc
+	sed '/set_case_analysis.*scan_en/d' $$($(1)_SDC) > $(BUILD)/$(1)/flow.sdc
+	$$(call run_synthesis,$(BUILD)/$(1))
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/synth_results.txt
+
+$(BUILD)/$(1)/synth.v: export SYNTH_TOP        = $(1)
+$(BUILD)/$(1)/synth.v: export SYNTH_OUT        = $(BUILD)/$(1)
+$(BUILD)/$(1)/synth.v: export SYNTH_THREADS    = $(THREADS)
+$(BUILD)/$(1)/synth.v: export SYNTH_EFFORT     = $(SYNTH_EFFORT)
+$(BUILD)/$(1)/synth.v: export SYNTH_RTL        = $$($(1)_RTL)
+$(BUILD)/$(1)/synth.v: export SYNTH_SDC        = $(BUILD)/$(1)/synth.sdc
+$(BUILD)/$(1)/synth.v: export SYNTH_SDC_DIR    = $(SIGNOFF_HELPERS)
+$(BUILD)/$(1)/synth.v: export SYNTH_BLACKBOX   = $($(1)_BLACKBOX)
+$(BUILD)/$(1)/synth.v: export SYNTH_LIBS       = $(STD_LIBS)
+$(BUILD)/$(1)/synth.v: export SYNTH_MACRO_LIBS = $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(1)_MACROS)))
+$(BUILD)/$(1)/synth.v: export SYNTH_DONT_USE   = $(SYNTH_BARRED)
+endef
+
+$(foreach level,pac_slice pac_top,$(eval $(call synthesis_rules,$(level))))
+
+# ------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------
+
+# Settings groups and extra inputs of each stage
+floorplan_GROUPS     := floorplan
+scan_swap_GROUPS     := scan_swap
+macros_pins_GROUPS   := macros pins
+power_grid_GROUPS    := power_grid macros
+global_place_GROUPS  := global_place
+scan_stitch_GROUPS   := scan_stitch
+detail_place_GROUPS  := detail_place
+
+floorplan_FILES       = $($(1)_LEFS) $($(1)_LIBS) $(BUILD)/$(1)/synth.v
+macros_pins_FILES     = flow/scripts/$(1)_macros.tcl
+global_place_FILES    = $(BUILD)/$(1)/flow.sdc
+scan_stitch_FILES     = $(BUILD)/$(1)/flow.sdc
+detail_place_FILES    = $(BUILD)/$(1)/flow.sdc
+
+floorplan_BEFORE     := synth
+scan_swap_BEFORE     := floorplan
+macros_pins_BEFORE   := scan_swap
+power_grid_BEFORE    := macros_pins
+global_place_BEFORE  := power_grid
+scan_stitch_BEFORE   := global_place
+detail_place_BEFORE  := scan_stitch
+
+# $(call stage_rules,LEVEL,STAGE)
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: FORCE | $(BUILD)/$(1)/$($(2)_BEFORE).$(if $(filter synth,$($(2)_BEFORE)),v,odb)
+	@$(PYTHON) flow/stamp.py $$@ \
+	  --settings flow/$(1).tcl --groups design $($(2)_GROUPS) \
+	  --files flow/scripts/$(2).tcl flow/scripts/load.tcl $(call $(2)_FILES,$(1)) \
+	          $(wildcard $(TOOLS_DIR)/hooks/$(2).tcl) \
+	  --upstream $(BUILD)/$(1)/$($(2)_BEFORE).stamp \
+	  --values "barred=$(DONT_USE)" "threads=$(THREADS)"
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@echo "layout: $(1) $(2)"
+	$$(call run_layout,flow/scripts/$(2).tcl,$(BUILD)/$(1)/$(2).log)
+	@grep -E '^(floorplan|scan|supply|constraints|macros|worst slack|tns)' $(BUILD)/$(1)/$(2).log | tail -12 || true
+
+$(BUILD)/$(1)/$(2).odb: export FLOW_LEVEL    = $(1)
+$(BUILD)/$(1)/$(2).odb: export FLOW_SETTINGS = flow/$(1).tcl
+$(BUILD)/$(1)/$(2).odb: export FLOW_THREADS  = $(THREADS)
+$(BUILD)/$(1)/$(2).odb: export FLOW_PLATFORM = $(PLATFORM)
+$(BUILD)/$(1)/$(2).odb: export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
+$(BUILD)/$(1)/$(2).odb: export FLOW_LEFS     = $($(1)_LEFS)
+$(BUILD)/$(1)/$(2).odb: export FLOW_LIBS     = $($(1)_LIBS)
+$(BUILD)/$(1)/$(2).odb: export FLOW_DONT_USE = $(DONT_USE)
+$(BUILD)/$(1)/$(2).odb: export FLOW_NETLIST  = $(BUILD)/$(1)/synth.v
+$(BUILD)/$(1)/$(2).odb: export FLOW_SDC      = $(BUILD)/$(1)/flow.sdc
+$(BUILD)/$(1)/$(2).odb: export FLOW_INPUT    = $(if $(filter synth,$($(2)_BEFORE)),,$(BUILD)/$(1)/$($(2)_BEFORE).odb)
+$(BUILD)/$(1)/$(2).odb: export FLOW_OUTPUT   = $(BUILD)/$(1)/$(2)
+endef
+
+$(foreach level,pac_slice pac_top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# ------------------------------------------------------------------------
+# Slice abstract
+# ------------------------------------------------------------------------
+
+# Views of the placed slice for the top, one corner a session, from
+# constraints without driving cells
+ABSTRACT := $(BUILD)/pac_slice/abstract
+
+$(ABSTRACT)/abstract.stamp: FORCE | $(BUILD)/pac_slice/detail_place.odb
+	@$(PYTHON) flow/stamp.py $@ \
+	  --files flow/scripts/abstract.tcl flow/scripts/load.tcl \
+	  --upstream $(BUILD)/pac_slice/detail_place.stamp
+
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib &: $(ABSTRACT)/abstract.stamp
+	@mkdir -p $(ABSTRACT)
+	grep -v set_driving_cell $(BUILD)/pac_slice/flow.sdc > $(ABSTRACT)/abstract.sdc
+	$(call run_layout,flow/scripts/abstract.tcl,$(ABSTRACT)/abstract.log)
+
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_LEVEL    = pac_slice
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_SETTINGS = flow/pac_slice.tcl
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_THREADS  = $(THREADS)
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_PLATFORM = $(PLATFORM)
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_LIBS     = $(pac_slice_LIBS)
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_DONT_USE = $(DONT_USE)
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_SDC      = $(ABSTRACT)/abstract.sdc
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_INPUT    = $(BUILD)/pac_slice/detail_place.odb
+$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_OUTPUT   = $(ABSTRACT)/pac_slice
+
+# ------------------------------------------------------------------------
+# Equivalence of the stitched slice
+# ------------------------------------------------------------------------
+
+# The checker takes no path through a link and no input in its own
+# folder, so it runs in the real build folder with its inputs in in/.
+EQUIVALENCE := $(abspath $(BUILD))/pac_slice/equivalence
+EQ_LIBS      = $(STD_LIBS) $(abspath $(MACRO_DIR)/fakeregfile_32x46.lib)
+
+$(EQUIVALENCE)/pass: $(BUILD)/pac_slice/scan_stitch.odb $(TOOLS_DIR)/equivalence/pac_slice.yaml
+	rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/in
+	$(call run_layout,flow/scripts/netlist.tcl,$(EQUIVALENCE)/netlist.log)
+	$(call run_reference,pac_slice,$(EQ_LIBS),scan_out,$(EQUIVALENCE)/in/ref.v,$(pac_slice_RTL))
+	cp -r $(BUILD)/pac_slice/stages $(EQUIVALENCE)/in/stages
+	sed "s|@LIBERTY@|$(shell echo $(EQ_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
+	  $(TOOLS_DIR)/equivalence/pac_slice.yaml > $(EQUIVALENCE)/job.yaml
+	$(call run_equivalence,$(EQUIVALENCE))
+	touch $@
+
+$(EQUIVALENCE)/pass: export FLOW_LEVEL        = pac_slice
+$(EQUIVALENCE)/pass: export FLOW_SETTINGS     = flow/pac_slice.tcl
+$(EQUIVALENCE)/pass: export FLOW_THREADS      = $(THREADS)
+$(EQUIVALENCE)/pass: export FLOW_PLATFORM     = $(PLATFORM)
+$(EQUIVALENCE)/pass: export FLOW_HOOKS        = $(TOOLS_DIR)/hooks
+$(EQUIVALENCE)/pass: export FLOW_LIBS         = $(pac_slice_LIBS)
+$(EQUIVALENCE)/pass: export FLOW_DONT_USE     = $(DONT_USE)
+$(EQUIVALENCE)/pass: export FLOW_INPUT        = $(BUILD)/pac_slice/scan_stitch.odb
+$(EQUIVALENCE)/pass: export FLOW_REMOVE_PORTS = scan_out*
+$(EQUIVALENCE)/pass: export FLOW_REMOVE_CELLS = TAPCELL*
+$(EQUIVALENCE)/pass: export FLOW_NETLIST_OUT  = $(EQUIVALENCE)/in/net.v
+
+# ------------------------------------------------------------------------
+# Pictures and floorplan checks
+# ------------------------------------------------------------------------
+
+IMAGES := doc/images
+
+$(IMAGES)/%_placed.png: $(BUILD)/%/detail_place.odb flow/scripts/picture.tcl
+	@mkdir -p $(IMAGES)
+	FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$(BUILD)/$*/detail_place.def FLOW_IMAGE=$@ \
+	  FLOW_RESOLUTION=$($*_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl \
+	  > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+
+check-floorplan-%: $(BUILD)/%/detail_place.odb
+	$(PYTHON) flow/check_floorplan.py --level $* --build $(BUILD) \
+	  --lefs $($*_LEFS)
+
+# The top reads the slice abstract from its first stage on
+$(BUILD)/pac_top/floorplan.stamp: | $(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib

@@ -1,0 +1,145 @@
+# ------------------------------------------------------------------------
+# pac_slice.tcl
+# Layout settings of the correlator slice
+# ------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------
+
+set design(top)              pac_slice
+set design(signal_layers)    M2-M6
+set design(clock_layers)     M4-M6
+set design(max_layer)        M6
+set design(supply_layer)     M6
+
+# ------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------
+
+# First full synthesis: 15,222 cells with 2,524 um2 of area, and ten
+# 6.08 x 16.80 um macros (1,021 um2), 3,545 um2 in all. At 56 % the core
+# takes 6,331 um2, and with a height of 1.5 times the width that is
+# 64.97 um x 97.45 um. The width is rounded to sites (0.054 um) and the
+# height to rows (0.27 um).
+set floorplan(utilization)   0.56
+set floorplan(core_width)    64.962
+set floorplan(core_height)   97.47
+set floorplan(core_margin)   1.08
+set floorplan(site)          asap7sc7p5t
+
+# ------------------------------------------------------------------------
+# Scan swap
+# ------------------------------------------------------------------------
+
+set scan_swap(from)          {DFFHQNx1 DFFHQNx2 DFFHQNx3}
+set scan_swap(to)            {SDFHx1 SDFHx2 SDFHx3}
+set scan_swap(enable)        scan_en
+
+# ------------------------------------------------------------------------
+# Macro and pin placement
+# ------------------------------------------------------------------------
+
+# Two columns of five lanes, flush with the west and east core edges and
+# with the north edge, so that every row beside a macro runs on to the
+# centre. The west column is mirrored so that all pin edges face inward.
+# A pitch of 17.28 um (eight steps of 2.16 um) keeps each macro's M4 pins
+# on the M4 tracks and its edges on rows.
+set macros(master)           fakeregfile_32x46
+set macros(columns)          {west MY east R0}
+set macros(per_column)       5
+set macros(pitch)            17.28
+set macros(grid_y)           2.16
+
+# Rows are cut 1.08 um from the pin edge for pin access. Each macro has 58
+# timed inputs (addresses, enables and write data), and at five BUFx2 of
+# 0.073 um2 each that is 21 um2 of hold buffers; a soft strip of 2.16 um
+# along the 16.8 um pin edge holds them at 60 % fill.
+set macros(halo_x)           1.08
+set macros(halo_y)           0.54
+set macros(hold_strip)       2.16
+
+# Pins on the south edge, west to east: scan inputs, broadcast and
+# configuration, clock and reset in the middle, dump and status, scan
+# outputs. Each entry is a group, its span along the edge in um from the
+# west die edge, and its ports.
+set pins(layer_vertical)     M5
+set pins(layer_horizontal)   M4
+set pins(groups) {
+  {scan_inputs   bottom  2.0  7.0 {scan_en scan_in*}}
+  {broadcast     bottom  8.0 31.0 {bc_* cfg_*}}
+  {clock         bottom 32.5 35.0 {clk rst_n}}
+  {dump          bottom 36.5 60.0 {dump_* sts_*}}
+  {scan_outputs  bottom 61.0 66.0 {scan_out*}}
+}
+
+# ------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------
+
+# Rails on M1 and M2, M5 straps, and M6 straps that end the grid and that
+# the top reaches through M7. Each lane macro has its rails on M4, and its
+# own M5 straps cross them.
+set power_grid(tap_cell)      TAPCELL_ASAP7_75t_L
+set power_grid(tap_distance)  20
+set power_grid(rail_width)    0.018
+set power_grid(strap_layers)  {M5 M6}
+set power_grid(M5,width)      0.12
+set power_grid(M5,spacing)    0.072
+set power_grid(M5,pitch)      5.4
+set power_grid(M5,offset)     0.3
+set power_grid(M6,width)      0.288
+set power_grid(M6,spacing)    0.096
+set power_grid(M6,pitch)      5.4
+set power_grid(M6,offset)     0.513
+set power_grid(connects)      {{M1 M2} {M2 M5} {M5 M6}}
+set power_grid(pin_layers)    M6
+set power_grid(macro_halo)    {0.2 0.2 0.2 0.2}
+set power_grid(fakeregfile_32x46,straps)   {M5 0.12 0.072 2.16 0.9}
+set power_grid(fakeregfile_32x46,connects) {{M4 M5} {M5 M6}}
+
+# ------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------
+
+set global_place(density)    0.70
+set global_place(seed)       1
+set global_place(tie_cells)  {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+
+# ------------------------------------------------------------------------
+# Scan stitching
+# ------------------------------------------------------------------------
+
+# Chains by clock, in port order: clock, chain count, scan input and the
+# sink where each chain ends
+set scan_stitch(groups)      {{clk 8 scan_in[%d] scan_out[%d]}}
+set scan_stitch(band)        2.7
+set scan_stitch(sync_first)  {*stage1*}
+
+# ------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------
+
+set detail_place(setup_margin) 0
+set detail_place(max_utilization) 85
+
+# ------------------------------------------------------------------------
+# Floorplan targets
+# ------------------------------------------------------------------------
+
+# Utilization counts the synthesized cells and the macros over the core.
+# The RTL moves the cell area by a few percent until it is frozen, which
+# is under 2 points of utilization; beyond that the outline is derived
+# again.
+set targets(utilization)           0.56
+set targets(utilization_tolerance) 0.02
+set targets(aspect)                1.5
+set targets(macros) {
+  {fakeregfile_32x46 west MY east}
+  {fakeregfile_32x46 east R0 west}
+}
+set targets(halo_x)                1.08
+set targets(halo_y)                0.54
+set targets(hold_strip)            2.16
+set targets(chains)                8
+set targets(sync_first)            {*stage1*}

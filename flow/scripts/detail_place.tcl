@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------
+# detail_place.tcl
+# Design repair, timing repair and legal placement
+# ------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+flow::load_design
+flow::read_constraints
+flow::hook detail_place
+
+# ------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup \
+  -setup_margin    $detail_place(setup_margin) \
+  -max_utilization $detail_place(max_utilization)
+
+# ------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------
+
+detailed_placement
+improve_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  flow::fail "placement: $message"
+}
+
+# ------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report [file rootname $::env(FLOW_OUTPUT)].timing.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report
+report_worst_slack -max
+report_tns
+report_worst_slack -max >> $report
+report_tns >> $report
+report_design_area
+
+flow::save
