@@ -29,13 +29,13 @@ module pac_cfar (
   output logic [63:0]      result
 );
 
-  localparam int  CELLS        = 248;
-  localparam int  STAGES       = 7;
+  localparam int CELLS        = 248;
+  localparam int STAGES       = 8;
 
-  // The last read reaches the peak registers 12 cycles after it is issued
+  // The last read reaches the peak registers 13 cycles after it is issued
   // (5 through the profile store, the input register and the delay line,
-  // 7 in the pipeline), and the result is taken one cycle later.
-  localparam int  FLUSH_CYCLES = 13;
+  // 8 in the pipeline), and the result is taken one cycle later.
+  localparam int FLUSH_CYCLES = 14;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -53,16 +53,23 @@ module pac_cfar (
 
   logic [4:0]  window_cells;
   logic [4:0]  span;
+  logic [1:0]  run_window;
+  logic [1:0]  run_guard;
+  logic [7:0]  run_scale;
   logic [8:0]  reads_last;
   logic [7:0]  first_cell;
-  logic [5:0]  right_out_from;
-  logic [5:0]  left_in_from;
-  logic [5:0]  left_out_from;
-  logic [5:0]  centre_from;
+  logic [5:0]  right_out_at;
+  logic [5:0]  left_in_at;
+  logic [5:0]  left_out_at;
+  logic [5:0]  centre_at;
 
   logic        sample_valid;
   logic [22:0] sample;
   logic [8:0]  shifted;
+  logic        right_out_on;
+  logic        left_in_on;
+  logic        left_out_on;
+  logic        centre_on;
   logic        line_clk;
   logic [22:0] right_line [16];
   logic [22:0] guard_line [7];
@@ -72,7 +79,6 @@ module pac_cfar (
   logic [22:0] tap_left_in;
   logic [22:0] tap_left_out;
 
-  logic        difference_valid;
   logic [23:0] right_difference;
   logic [23:0] left_difference;
   logic [26:0] right_sum;
@@ -81,9 +87,11 @@ module pac_cfar (
   logic [27:0] reference_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [22:0] noise;
-  logic [26:0] partial_high;
-  logic [26:0] partial_low;
-  logic [22:0] partial_noise;
+  logic [3:0][24:0] quarter;
+  logic [22:0] quarter_noise;
+  logic [26:0] half_low;
+  logic [26:0] half_high;
+  logic [22:0] half_noise;
   logic [30:0] product;
   logic [22:0] product_noise;
   logic        detect;
@@ -108,15 +116,19 @@ module pac_cfar (
   assign window_cells = 5'd4 << window;
   assign span         = {3'd0, guard} + window_cells;
 
-  // settings are fixed for the whole run
+  // The settings are copied at the start and stay fixed for the run. The
+  // tap counts are one less than the shift at which each tap turns on.
   always_ff @(posedge clk)
     if (start) begin
-      reads_last     <= 9'(CELLS - 1) + {3'd0, span, 1'b0};
-      first_cell     <= 8'(CELLS) - {3'd0, span};
-      right_out_from <= {1'b0, window_cells};
-      left_in_from   <= {1'b0, window_cells} + {3'd0, guard, 1'b0} + 6'd1;
-      left_out_from  <= {window_cells, 1'b0} + {3'd0, guard, 1'b0} + 6'd1;
-      centre_from    <= {span, 1'b0};
+      run_window   <= window;
+      run_guard    <= guard;
+      run_scale    <= scale;
+      reads_last   <= 9'(CELLS - 1) + {3'd0, span, 1'b0};
+      first_cell   <= 8'(CELLS) - {3'd0, span};
+      right_out_at <= {1'b0, window_cells} - 6'd1;
+      left_in_at   <= {1'b0, window_cells} + {3'd0, guard, 1'b0};
+      left_out_at  <= {window_cells, 1'b0} + {3'd0, guard, 1'b0};
+      centre_at    <= {span, 1'b0} - 6'd1;
     end
 
   always_ff @(posedge clk) begin
@@ -227,24 +239,24 @@ module pac_cfar (
   );
 
   always_comb begin
-    case (window)
+    case (run_window)
       2'd0:    tap_right = right_line[3];
       2'd1:    tap_right = right_line[7];
       default: tap_right = right_line[15];
     endcase
-    case (guard)
+    case (run_guard)
       2'd0:    tap_centre = tap_right;
       2'd1:    tap_centre = guard_line[0];
       2'd2:    tap_centre = guard_line[1];
       default: tap_centre = guard_line[2];
     endcase
-    case (guard)
+    case (run_guard)
       2'd0:    tap_left_in = guard_line[0];
       2'd1:    tap_left_in = guard_line[2];
       2'd2:    tap_left_in = guard_line[4];
       default: tap_left_in = guard_line[6];
     endcase
-    case (window)
+    case (run_window)
       2'd0:    tap_left_out = left_line[3];
       2'd1:    tap_left_out = left_line[7];
       default: tap_left_out = left_line[15];
@@ -263,41 +275,56 @@ module pac_cfar (
       left_line[i] <= left_line[i-1];
   end
 
+  // A tap counts only once a cell of this profile has reached it.
   always_ff @(posedge clk) begin
-    if (profile_start)
-      shifted <= 9'd0;
-    else if (sample_valid)
+    if (profile_start) begin
+      shifted      <= 9'd0;
+      right_out_on <= 1'b0;
+      left_in_on   <= 1'b0;
+      left_out_on  <= 1'b0;
+      centre_on    <= 1'b0;
+    end else if (sample_valid) begin
       shifted <= shifted + 9'd1;
+      if (shifted == {3'd0, right_out_at})
+        right_out_on <= 1'b1;
+      if (shifted == {3'd0, left_in_at})
+        left_in_on <= 1'b1;
+      if (shifted == {3'd0, left_out_at})
+        left_out_on <= 1'b1;
+      if (shifted == {3'd0, centre_at})
+        centre_on <= 1'b1;
+    end
   end
 
   // ----------------------------------------------------------------------
   // Reference sum
   // ----------------------------------------------------------------------
 
-  // A tap is counted only once a cell of this profile has reached it.
+  // The differences are 0 in a cycle without a shift, so the running sums
+  // add every cycle.
   always_ff @(posedge clk) begin
-    right_difference <= {1'b0, sample}
-                      - ({1'b0, tap_right} & {24{shifted >= {3'd0, right_out_from}}});
-    left_difference  <= ({1'b0, tap_left_in} & {24{shifted >= {3'd0, left_in_from}}})
-                      - ({1'b0, tap_left_out} & {24{shifted >= {3'd0, left_out_from}}});
-    centre[0]        <= tap_centre;
+    if (!sample_valid) begin
+      right_difference <= 24'd0;
+      left_difference  <= 24'd0;
+    end else begin
+      right_difference <= {1'b0, sample} - ({1'b0, tap_right} & {24{right_out_on}});
+      left_difference  <= ({1'b0, tap_left_in} & {24{left_in_on}}) - ({1'b0, tap_left_out} & {24{left_out_on}});
+    end
+    centre[0] <= tap_centre;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      difference_valid <= 1'b0;
-      centre_valid     <= '0;
-    end else begin
-      difference_valid <= sample_valid;
-      centre_valid     <= {centre_valid[STAGES-2:0], sample_valid && shifted >= {3'd0, centre_from}};
-    end
+    if (!rst_n)
+      centre_valid <= '0;
+    else
+      centre_valid <= {centre_valid[STAGES-2:0], sample_valid && centre_on};
   end
 
   always_ff @(posedge clk) begin
     if (profile_start) begin
       right_sum <= 27'd0;
       left_sum  <= 27'd0;
-    end else if (difference_valid) begin
+    end else begin
       right_sum <= right_sum + {{3{right_difference[23]}}, right_difference};
       left_sum  <= left_sum + {{3{left_difference[23]}}, left_difference};
     end
@@ -312,23 +339,29 @@ module pac_cfar (
 
   // NOISE = floor(S / 2W)
   always_ff @(posedge clk) begin
-    case (window)
+    case (run_window)
       2'd0:    noise <= reference_sum[25:3];
       2'd1:    noise <= reference_sum[26:4];
       default: noise <= reference_sum[27:5];
     endcase
   end
 
-  // SCALE x NOISE in two halves of the scale, then the sum
+  // SCALE x NOISE from four 2-bit digits of the scale, one adder a stage
   always_ff @(posedge clk) begin
-    partial_high  <= noise * scale[7:4];
-    partial_low   <= noise * scale[3:0];
-    partial_noise <= noise;
+    for (int k = 0; k < 4; k++)
+      quarter[k] <= ({2'd0, noise} & {25{run_scale[2*k]}}) + ({1'd0, noise, 1'b0} & {25{run_scale[2*k+1]}});
+    quarter_noise <= noise;
   end
 
   always_ff @(posedge clk) begin
-    product       <= {partial_high, 4'd0} + {4'd0, partial_low};
-    product_noise <= partial_noise;
+    half_low   <= {2'd0, quarter[0]} + {quarter[1], 2'd0};
+    half_high  <= {2'd0, quarter[2]} + {quarter[3], 2'd0};
+    half_noise <= quarter_noise;
+  end
+
+  always_ff @(posedge clk) begin
+    product       <= {4'd0, half_low} + {half_high, 4'd0};
+    product_noise <= half_noise;
   end
 
   always_ff @(posedge clk) begin
