@@ -33,6 +33,7 @@ module pac_result_queue (
   logic        full;
   logic        accept;
   logic [63:0] word;
+  logic [63:0] head;
   logic        output_free;
   logic        from_entry;
   logic        direct;
@@ -99,9 +100,17 @@ module pac_result_queue (
     assign entry[e] = value;
   end
 
+  // the read index never passes the last entry
+  always_comb begin
+    head = 64'd0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (read_index == 3'(e))
+        head = entry[e];
+  end
+
   always_ff @(posedge clk) begin
     if (from_entry)
-      res_data <= entry[read_index];
+      res_data <= head;
     else if (direct)
       res_data <= word;
   end
