@@ -43,8 +43,9 @@ full pass through layout and sign-off.
        and the sequence number, taken at its start. The drain wait, the
        CFAR and the results use the snapshot of the dwell that ended, and a
        disabled slice still drains its last dwell.
-     - Testbench run that enables and disables slices and changes the CFAR
-       settings in mid-dwell, every result compared with the model.
+     - Testbench run ``+test=config``, which enables and disables slices
+       and changes the CFAR settings in mid-dwell, every result compared
+       with the model.
      - RTL
    * - DR-2
      - The last old-dwell update of a bank leaves the queue at cycle t and
@@ -53,8 +54,9 @@ full pass through layout and sign-off.
      - medium
      - A bank drains only when neither its queue nor its read, select, add
        and write stages hold an update of the old dwell.
-     - Lane assertion that no dump read meets an old-dwell update, and a
-       testbench run whose dwells end with full queues at the highest rate.
+     - Assertions ``dump_read_after_updates`` (lane) and
+       ``no_write_behind_dump`` (slice), and ``+test=boundary``, whose
+       dwells end with a symbol of beats two cycles apart.
      - RTL
    * - DR-3
      - The PDK's model of ``fakeram7_256x32`` ORs each write into the old
@@ -63,8 +65,8 @@ full pass through layout and sign-off.
      - medium
      - The project keeps its own model of both macros, in which a write
        replaces the word.
-     - Multi-dwell testbench run, compared with the model, in which one
-       profile cell falls between dwells.
+     - ``+test=boundary``, in which one profile cell falls between dwells
+       and is read back and compared with the model.
      - RTL
    * - DR-4
      - Software writes MASK0 and then MASK1 to swap two codes. A boundary
@@ -73,8 +75,9 @@ full pass through layout and sign-off.
      - medium
      - The configuration is staged on the ``pclk`` side and moved as one
        set by a write to COMMIT, applied at the next dwell start.
-     - Testbench run that commits a new set in each cycle position around
-       a boundary and checks that every dwell runs with one set.
+     - ``+test=config``, which commits in each position around a boundary,
+       and twice in one transfer, and checks that every dwell runs with one
+       set.
      - RTL
    * - DR-5
      - The earlier map, bank (q + 3r) mod 9, gives banks 0 and 3 fifteen
@@ -84,8 +87,9 @@ full pass through layout and sign-off.
        at word i div B. Every bank holds at most ceil(124/B) phases for
        B from 8 to 12, addresses are distinct, and a chip puts at most four
        entries into one bank.
-     - Model check over B = 8 to 12 of phases per bank, distinct addresses
-       and entries per chip, and the queue-depth simulation at the chosen B.
+     - Model tests ``test_bank_map_fits``, ``test_bank_map_seven_banks_fail``
+       and ``test_standard_codes_fit_queue_depth``, and the queue-depth
+       simulation at 10 banks.
      - model
    * - DR-6
      - A configuration shadow behind a clock gate that opens only on a
@@ -95,8 +99,9 @@ full pass through layout and sign-off.
      - Every hand-placed clock gate is forced open while its domain's reset
        is asserted, and each minimum reset length counts the gate's latch
        cycle.
-     - Four-state simulation in which no control output is unknown after
-       reset, and the reset runs at minimum length from a random state.
+     - ``+test=resets``, with each reset at its minimum length, and the
+       four-state simulation in which no control output is unknown after
+       reset (script not yet written).
      - RTL
    * - DR-7
      - A core reset alone clears the core's configuration while the APB
@@ -105,9 +110,9 @@ full pass through layout and sign-off.
      - medium
      - When the ``pclk`` side sees the core leave reset, it sends the
        committed set again. The core starts no dwell before it holds one.
-     - Testbench run with a core reset alone in mid-dwell and in each cycle
-       of a configuration transfer, after which results resume without an
-       APB write.
+     - ``+test=resets`` (core reset alone in mid-dwell) and
+       ``+test=transfer`` (core reset at each offset from a commit), after
+       which results resume without an APB write.
      - RTL
    * - DR-8
      - ``res_ready`` is held low over a reconfiguration. The queued results
@@ -117,8 +122,9 @@ full pass through layout and sign-off.
      - The result word carries a 5-bit dwell sequence number, and
        ``STATUS.FIRST_SEQ`` gives the number of the first dwell run with
        the last committed set.
-     - Testbench run that stalls ``res_ready`` across a reconfiguration
-       and checks the sequence numbers and the overrun flag.
+     - ``+test=results``, which holds ``res_ready`` low across a
+       reconfiguration until the queue overruns, and checks the sequence
+       numbers and the overrun flag.
      - RTL
    * - DR-9
      - With every sink between 460 and 520 ps and only the root in common, a
@@ -129,9 +135,10 @@ full pass through layout and sign-off.
      - Slice 205 to 235 ps, top trunk 265 to 275 ps and top sinks 470 to
        510 ps. The derated worst pair is 89 ps and the longest insertion
        536 ps.
-     - The project's insertion and skew script, flat over both levels at
-       SS and FF with the derate, on the clock-tree and routed layouts, and
-       the per-slice latency budget that the top tree meets.
+     - The project's insertion and skew script (not yet written), flat
+       over both levels at SS and FF with the derate, on the clock-tree and
+       routed layouts, and the per-slice latency budget that the top tree
+       meets.
      - full pass
    * - DR-10
      - The PDK's Liberty gives each macro clock pin 1.345 pJ a transition,
@@ -144,7 +151,8 @@ full pass through layout and sign-off.
        without internal power, and the locked ``macro_mw`` adds the budget.
        The PDK's figure stays in the IR record as a bound.
      - Sign-off power and IR checks at both levels, and a slice IR run that
-       confirms the 0.5% and 1.5% split.
+       confirms the 0.5% and 1.5% split. The Liberty copy is made by
+       ``flow/strip_macro_power.py``.
      - full pass
    * - DR-11
      - Offered: a slice of 40,000 cells meets the plan's "twice the
@@ -163,8 +171,8 @@ full pass through layout and sign-off.
      - The slice port ``bc_last`` marks the last beat of a dwell, and the
        drain starts after it (Rajkot-PAC interface datasheet, sections 3.2
        and 4.1).
-     - Testbench run that stops the stream right after a dwell's last beat
-       and expects that dwell's results.
+     - ``+test=boundary``, which stops the stream right after a dwell's
+       last beat and expects that dwell's results.
      - RTL
    * - DR-13
      - The top's IR-drop check had no load for the four slices, so the
@@ -186,8 +194,8 @@ full pass through layout and sign-off.
        index during a dwell re-aligns the count, sets ``STATUS.REALIGN``
        and leaves the dwell in progress undisturbed, and the next dwell
        starts at the new alignment (interface datasheet, section 3.2).
-     - Testbench run with missing strobes and a strobe moved within a
-       dwell, compared with the model.
+     - ``+test=strobes``, with missing strobes and strobes within a dwell,
+       on its last beat and between dwells, compared with the model.
      - RTL
    * - DR-15
      - After a commit, ``STATUS.FIRST_SEQ`` still holds the number of the
@@ -197,17 +205,18 @@ full pass through layout and sign-off.
      - ``STATUS.PENDING`` is set by a commit and cleared only when
        ``FIRST_SEQ`` holds the number of the first dwell run with that
        commit's set (interface datasheet, section 5.2).
-     - Testbench run that commits, polls PENDING and checks that every
-       result from ``FIRST_SEQ`` on comes from the new set.
+     - ``+test=config``, in which every commit is polled until PENDING
+       clears and ``FIRST_SEQ`` is checked against the dwell that first
+       ran the set, and model test ``test_sequence_and_pending``.
      - RTL
 
 2 Status
 ========
 
-A row is closed when the run that covers it passes, and the run is then
-named in runs/. When this table was written the testbench and the layout
-flow were not yet complete, so no covering run had been made. The rows
-of stage RTL and model are covered from the first passing testbench and
-model runs, the row of stage synthesis at the first synthesis, and the
-rows of stage full pass at the first full pass through layout and
-sign-off.
+A row is closed when the run that covers it passes, and that run is then
+recorded in runs/. At this stage the rows of stage RTL and model are
+covered by the testbench runs and model tests named in the table. The
+four-state simulation of DR-6 and the
+insertion and skew script of DR-9 are not yet written. DR-11 is covered
+at the first synthesis, and DR-9, DR-10 and DR-13 at the first full pass
+through layout and sign-off.

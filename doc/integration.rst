@@ -82,8 +82,8 @@ against the slice constraints. Its figures are recorded in runs/ with
 the run that made them.
 
 The slice port budgets leave 60% of the period to the top side of each
-crossing, in both directions. The values in force are those of the
-Rajkot-PAC constraints.
+crossing, in both directions, which is 534 ps (Rajkot-PAC constraints,
+section 3.2).
 
 4 Reset sequencing
 ==================

@@ -76,13 +76,15 @@ beat arrives at the slice, against the limit of 8.
 A bank retires one update a cycle, so the second entry of one beat in one
 bank is written after 8 cycles. The phase-to-bank map (section 3.1) allows
 up to four entries of one beat in one bank, and the third and fourth wait
-behind the first two. That wait counts as bank contention, which the
-latency limit excludes.
+behind the first two. An entry can also wait behind the entries of an
+earlier beat in its bank. Such a wait counts as bank contention, which the
+latency limit excludes. For the standard codes about 14% to 20% of updates
+wait long enough to exceed 8 cycles (Rajkot-PAC reference model, section 4.2).
 
 Every slice input and output is registered next to its pin. The slice
 port budget leaves 60% of the period to the top side of each crossing,
-in both directions. The values in force are set in the Rajkot-PAC
-constraints.
+in both directions (534 ps), as set in the Rajkot-PAC constraints,
+section 3.2.
 
 3 Accumulation
 ==============
@@ -122,9 +124,10 @@ B     Phases per bank Words needed Entries a chip Busiest load
 B = 8 fills the 32 words of the macro exactly. B = 7 fails on both
 counts. Two buffers of 18 phases need 36 words, and its busiest bank
 would receive more updates than it has cycles. Bank counts from 8 to 12
-are accepted. The count is a parameter of the slice, and the first
-synthesis confirms 10 (see Rajkot-PAC reference model, section N, for
-the queue depth at the chosen count).
+are accepted. The count is a parameter of the slice, set to 10, and
+the first synthesis confirms it against the cell estimate. The map and
+its checks for 7 to 12 banks are given in the Rajkot-PAC reference
+model, section 3.
 
 3.2 Throughput
 --------------
@@ -147,14 +150,23 @@ buffer. The distributor writes the entries of one beat into the per-bank
 queues in one cycle. Each entry holds the word address (the buffer
 included) and the two bins.
 
-The queues absorb the bursts of one beat, up to four entries in one bank.
-Their depth is set from a simulation of the reference model over every
-standard 64 MHz PRF length-31 code, every chip alignment and the 2-2-2-3
-beat spacing, with margin. The depth and the masks for which the
-no-drop guarantee is shown are given in the Rajkot-PAC reference model,
-section N. A mask outside that set can overflow a queue. The update is
-then dropped, ``sts_overflow`` is set until reset and the dwell's results
-carry the overflow flag.
+The queues absorb the bursts of one beat, up to four entries in one
+bank, and the entries left from earlier beats. Their depth is set from a
+simulation of the queues over the standard length-31 code masks, every
+chip alignment and the 2, 2, 2, 3 beat spacing, with margin. Each queue
+holds 8 entries. The standard masks need 5 at the nominal spacing and 7
+with every beat two cycles apart (Rajkot-PAC reference model,
+section 4.4).
+
+No update is dropped for the masks of the length-31 codes 1 to 8, in any
+combination on the four slices and changed at any dwell boundary, in
+every stream whose beats are at least two cycles apart. These masks
+stand in for the channel's own codes, and the check is to be run again
+on the channel's masks before the statement is quoted for them
+(Rajkot-PAC reference model, sections 2 and 4.4). About 1.7% of all
+16-pulse masks need more than 8 entries at the nominal spacing. For such
+a mask the update is dropped, ``sts_overflow`` is set until reset and
+the dwell's results carry the overflow flag.
 
 3.4 Lane loop and forwarding
 ----------------------------
@@ -264,7 +276,7 @@ in the Rajkot-PAC interface datasheet, section 6.
 --------------------
 
 The clocks, resets and modes are listed below. The constraints use these
-names (Rajkot-PAC constraints).
+names (Rajkot-PAC constraints, sections 1 and 2).
 
 =========== ============ ========================================= ===============================
 Name        Kind         Value                                     Note
@@ -395,14 +407,18 @@ The slice estimate is 25,000 cells, about 5,200 of them scan flops of
 of macros. At the specification's 56% utilization this needs a core of
 4,421 / 0.56 = 7,900 um2. With a height 1.5 times the width, the core is
 sqrt(7,900 / 1.5) = 73 um wide and 109 um tall. These sizes are the
-plan's estimate, and the outline derived from the first synthesis at the
-confirmed bank count replaces them.
+plan's estimate. The outline in force is derived in the same way from
+the first synthesis at 10 banks, and is kept with its figures in the slice
+layout settings (``flow/pac_slice.tcl``). That synthesis gave 15,222 cells
+of 2,524 um2, so the core is 65.0 um wide and 97.5 um tall. The top's
+sizes in section 10.2 are the plan's estimate and are derived again from
+that outline.
 
 The ten macros stand in two columns of five against the west and east
-edges. A column is 5 x 16.80 = 84 um tall, which leaves 25 um at the south
-for the pins. The macro pins lie on the west edge of the macro in R0, so
+edges and the north edge. A column is at least 5 x 16.80 = 84 um tall,
+which leaves the south part of the core for the pins. The macro pins lie on the west edge of the macro in R0, so
 the west column is placed MY and the east column R0, and every pin edge
-faces the centre. The 61 um between the columns hold each lane's logic
+faces the centre. The space between the columns holds each lane's logic
 against its macro's pins. The slice input registers, the target
 generator, the distributor and the dump reader sit in the south centre
 beside the pins.
@@ -437,7 +453,8 @@ pac_top    south  47    ``clk``, ``rst_n``, sample, symbol strobe, scan
 pac_top    west   156   APB (90) and result port (66), beside the strip
 ========== ====== ===== ====================================================
 
-The slice's 141 pins spread over 73 um at an average pitch of 0.52 um.
+The slice's 141 pins spread along its south edge on M5, at an average
+pitch of about 0.5 um.
 
 10.4 Layers and power grid
 --------------------------
@@ -503,8 +520,9 @@ the project's own scripts.
 Item            Target                                        Measured by
 =============== ============================================= =============================
 cells           25,000 a slice and 11,000 top own (plan       sign-off size check against
-                estimate). The locked ``cells`` is twice      the locked ``cells``
-                that, and the check allows 1.5 times it
+                estimate, first slice synthesis 15,222).      the locked ``cells``
+                The locked ``cells`` is twice that, and the
+                check allows 1.5 times it
 banks           10 planned, 8 to 12 accepted                  slice parameter, first
                                                               synthesis
 throughput      one chip every 2.25 cycles, all 16 updates,   workload testbench run
