@@ -135,7 +135,7 @@ module pac_dwell_ctrl (
   initial
     reset_cycles = 2'd0;
 
-  always_ff @(posedge clk)
+  always @(posedge clk)
     if (!rst_n && !reset_seen)
       reset_cycles <= reset_cycles + 2'd1;
 

@@ -490,7 +490,7 @@ module pac_top (
   initial
     reset_cycles = 2'd0;
 
-  always_ff @(posedge clk)
+  always @(posedge clk)
     if (!core_rst_n && !reset_seen)
       reset_cycles <= reset_cycles + 2'd1;
 
