@@ -26,9 +26,11 @@ endef
 # Layout
 # ------------------------------------------------------------------------
 
+LAYOUT_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
 # $(call run_layout,SCRIPT,LOG): settings come in FLOW_* variables
 define run_layout
-	laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	$(LAYOUT_RUN) $(1) > $(2) 2>&1 \
 	  || { grep -E 'FLOW-FAIL|ERROR|Error' $(2) | tail -20; exit 1; }
 endef
 
@@ -38,8 +40,10 @@ endef
 
 # $(call run_equivalence,WORK_DIR): the job and its inputs lie in WORK_DIR,
 # the inputs one folder below it; only a proof passes.
+EQUIVALENCE_RUN = eqcheck --config job.yaml
+
 define run_equivalence
-	cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	cd $(1) && $(EQUIVALENCE_RUN) > eqcheck.out 2>&1; \
 	  status=$$?; tail -3 eqcheck.out; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, no proof"; exit 1; fi
 endef
