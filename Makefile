@@ -6,7 +6,7 @@
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: synth-slice synth-top place-slice place-top abstract-slice ci-flow pictures versions clean
+.PHONY: synth-slice synth-top place-slice place-top abstract-slice ci-flow flow-selftest pictures versions clean
 
 synth-slice: $(BUILD)/pac_slice/synth.v
 synth-top: $(BUILD)/pac_top/synth.v
@@ -20,11 +20,13 @@ place-top: $(BUILD)/pac_top/detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan-pac_top
 
 # Slice through global placement and scan stitching, its floorplan and
-# chains checked, and the stitched netlist proved against the RTL
+# chains checked, the stitched netlist proved against the RTL, and each of
+# the flow's checks seen to fail on a bad input
 ci-flow: $(BUILD)/pac_slice/scan_stitch.odb
 	$(PYTHON) flow/check_floorplan.py --level pac_slice --stage scan_stitch \
 	  --build $(BUILD) --lefs $(pac_slice_LEFS)
 	$(MAKE) --no-print-directory $(EQUIVALENCE)/pass
+	$(MAKE) --no-print-directory flow-selftest
 
 pictures: $(IMAGES)/pac_slice_placed.png $(IMAGES)/pac_top_placed.png
 

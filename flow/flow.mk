@@ -57,9 +57,10 @@ pac_top_RTL          := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rt
                         $(sort $(wildcard rtl/top/*.sv))
 pac_top_SDC          ?= constraints/pac_top_func.sdc
 pac_top_BLACKBOX     := pac_slice
-pac_top_MACROS       := fakeram7_256x32
+pac_top_MACROS       := fakeram7_256x32 fakeregfile_32x46
 pac_top_LEFS         := $(STD_LEFS) $(LEF_DIR)/fakeram7_256x32.lef $(BUILD)/pac_slice/abstract/pac_slice.lef
-pac_top_LIBS         := $(STD_LIBS) $(MACRO_DIR)/fakeram7_256x32.lib $(BUILD)/pac_slice/abstract/pac_slice.lib
+pac_top_LIBS         := $(STD_LIBS) $(MACRO_DIR)/fakeram7_256x32.lib $(MACRO_DIR)/fakeregfile_32x46.lib \
+                        $(BUILD)/pac_slice/abstract/pac_slice.lib
 pac_top_RESOLUTION   := 0.2
 
 SYNTH_EFFORT         := high
@@ -197,7 +198,7 @@ $(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_OUTPUT   = $(AB
 
 # The checker takes no path through a link and no input in its own
 # folder, so it runs in the real build folder with its inputs in in/.
-EQUIVALENCE := $(abspath $(BUILD))/pac_slice/equivalence
+EQUIVALENCE := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/pac_slice/equivalence
 EQ_LIBS      = $(STD_LIBS) $(abspath $(MACRO_DIR)/fakeregfile_32x46.lib)
 
 $(EQUIVALENCE)/pass: $(BUILD)/pac_slice/scan_stitch.odb $(TOOLS_DIR)/equivalence/pac_slice.yaml
@@ -241,3 +242,62 @@ check-floorplan-%: $(BUILD)/%/detail_place.odb
 
 # The top reads the slice abstract from its first stage on
 $(BUILD)/pac_top/floorplan.stamp: | $(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib
+
+# ------------------------------------------------------------------------
+# Checks on bad inputs
+# ------------------------------------------------------------------------
+
+# Each of the flow's own checks is run on an input spoilt on purpose, and
+# must fail there.
+SELFTEST := $(BUILD)/pac_slice/selftest
+SLICE    := $(BUILD)/pac_slice
+
+# $(call expect_failure,CASE,COMMAND)
+define expect_failure
+	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+	  echo "selftest: $(1) passed a bad input"; exit 1; \
+	else \
+	  echo "selftest: $(1) fails: $$(grep -m1 -E 'FLOW-FAIL|MISS|equivalence:' $(SELFTEST)/$(1).log | cut -c1-120)"; \
+	fi
+endef
+
+flow-selftest: $(SLICE)/scan_stitch.odb $(EQUIVALENCE)/pass
+	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	sed '$$a set_false_path -to [get_ports no_such_port]' $(SLICE)/flow.sdc > $(SELFTEST)/unmatched.sdc
+	grep -v set_output_delay $(SLICE)/flow.sdc > $(SELFTEST)/unconstrained.sdc
+	sed '$$a set macros(pitch) 10.8' flow/pac_slice.tcl > $(SELFTEST)/overlap.tcl
+	sed '$$a set power_grid(fakeregfile_32x46,connects) {{M5 M6}}' flow/pac_slice.tcl > $(SELFTEST)/supply.tcl
+	sed '0,/\(fakeregfile_32x46 + FIXED .*\) FN ;/s//\1 N ;/' $(SLICE)/scan_stitch.def > $(SELFTEST)/flipped.def
+	$(call expect_failure,unmatched_constraint,\
+	  env FLOW_SDC=$(SELFTEST)/unmatched.sdc FLOW_INPUT=$(SLICE)/power_grid.odb \
+	  FLOW_OUTPUT=$(SELFTEST)/unmatched $(LAYOUT_RUN) flow/scripts/global_place.tcl)
+	$(call expect_failure,unconstrained_endpoint,\
+	  env FLOW_SDC=$(SELFTEST)/unconstrained.sdc FLOW_INPUT=$(SLICE)/power_grid.odb \
+	  FLOW_OUTPUT=$(SELFTEST)/unconstrained $(LAYOUT_RUN) flow/scripts/global_place.tcl)
+	$(call expect_failure,illegal_macro,\
+	  env FLOW_SETTINGS=$(SELFTEST)/overlap.tcl FLOW_INPUT=$(SLICE)/scan_swap.odb \
+	  FLOW_OUTPUT=$(SELFTEST)/overlap $(LAYOUT_RUN) flow/scripts/macros_pins.tcl)
+	$(call expect_failure,unconnected_supply,\
+	  env FLOW_SETTINGS=$(SELFTEST)/supply.tcl FLOW_INPUT=$(SLICE)/macros_pins.odb \
+	  FLOW_OUTPUT=$(SELFTEST)/supply $(LAYOUT_RUN) flow/scripts/power_grid.tcl)
+	$(call expect_failure,floorplan_check,\
+	  $(PYTHON) flow/check_floorplan.py --level pac_slice --stage scan_stitch --def $(SELFTEST)/flipped.def \
+	  --build $(BUILD) --lefs $(pac_slice_LEFS))
+	cp -r $(EQUIVALENCE) $(abspath $(SELFTEST))/equivalence
+	sed -i '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(SELFTEST)/equivalence/in/net.v
+	$(call expect_failure,equivalence,\
+	  $(MAKE) --no-print-directory -s equivalence-rerun EQ_DIR=$(abspath $(SELFTEST))/equivalence)
+
+equivalence-rerun:
+	$(call run_equivalence,$(EQ_DIR))
+
+flow-selftest: export FLOW_LEVEL    = pac_slice
+flow-selftest: export FLOW_SETTINGS = flow/pac_slice.tcl
+flow-selftest: export FLOW_THREADS  = $(THREADS)
+flow-selftest: export FLOW_PLATFORM = $(PLATFORM)
+flow-selftest: export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
+flow-selftest: export FLOW_LEFS     = $(pac_slice_LEFS)
+flow-selftest: export FLOW_LIBS     = $(pac_slice_LIBS)
+flow-selftest: export FLOW_DONT_USE = $(DONT_USE)
+flow-selftest: export FLOW_NETLIST  = $(SLICE)/synth.v
+flow-selftest: export FLOW_SDC      = $(SLICE)/flow.sdc

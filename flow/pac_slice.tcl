@@ -82,6 +82,7 @@ set pins(groups) {
 # own M5 straps cross them.
 set power_grid(tap_cell)      TAPCELL_ASAP7_75t_L
 set power_grid(tap_distance)  20
+set power_grid(row_min_width) 0
 set power_grid(rail_width)    0.018
 set power_grid(strap_layers)  {M5 M6}
 set power_grid(M5,width)      0.12

@@ -17,7 +17,8 @@ tapcell \
   -tapcell_master  $power_grid(tap_cell) \
   -endcap_master   $power_grid(tap_cell) \
   -halo_width_x    $macros(halo_x) \
-  -halo_width_y    $macros(halo_y)
+  -halo_width_y    $macros(halo_y) \
+  -row_min_width   $power_grid(row_min_width)
 
 # ------------------------------------------------------------------------
 # Grid
@@ -39,8 +40,18 @@ foreach layer $power_grid(strap_layers) {
     -pitch   $power_grid($layer,pitch) \
     -offset  $power_grid($layer,offset)
 }
+# A third entry is the cut pitch of the via array
+proc connect_layers {grid pair} {
+  lassign $pair lower upper pitch
+  if {$pitch eq ""} {
+    add_pdn_connect -grid $grid -layers [list $lower $upper]
+  } else {
+    add_pdn_connect -grid $grid -layers [list $lower $upper] -cut_pitch [list $pitch $pitch]
+  }
+}
+
 foreach pair $power_grid(connects) {
-  add_pdn_connect -grid core -layers $pair
+  connect_layers core $pair
 }
 
 # Macro rails lie on M4; straps of their own cross them on M5
@@ -60,7 +71,7 @@ foreach master $macro_masters {
       -pitch $pitch -offset $offset
   }
   foreach pair $power_grid($master,connects) {
-    add_pdn_connect -grid grid_$master -layers $pair
+    connect_layers grid_$master $pair
   }
 }
 

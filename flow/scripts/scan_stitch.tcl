@@ -217,28 +217,54 @@ if {[dict size $flops] > 0} {
 # ------------------------------------------------------------------------
 
 # Each chain is followed from its scan input, through the chains of the
-# blocks on its way, to its scan output.
+# blocks on its way and the buffers that placement put there, to its scan
+# output.
+proc scan_loads {net chain end} {
+  set found {}
+  set queue [list $net]
+  set visited [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    if {[dict exists $visited $current]} {
+      continue
+    }
+    dict set visited $current 1
+    if {$current eq $end} {
+      return end
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      set master [$inst getMaster]
+      if {$pin eq "SI" || ($pin eq "scan_in\[$chain\]" && [$master isBlock])} {
+        lappend found $iterm
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set seen [dict create]
 for {set i 0} {$i < $chain_index} {incr i} {
   set net [[port_net scan_in\[$i\]] getNet]
   set end [[port_net scan_out\[$i\]] getNet]
   set length 0
-  while {$net ne $end} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" || ($pin eq "scan_in\[$i\]" && [[[$iterm getInst] getMaster] isBlock])} {
-        if {$next ne ""} {
-          flow::fail "scan: chain $i forks at net [$net getName]"
-        }
-        set next $iterm
-      }
+  while {1} {
+    set loads [scan_loads $net $i $end]
+    if {$loads eq "end"} {
+      break
     }
-    if {$next eq ""} {
-      flow::fail "scan: chain $i stops at net [$net getName]"
+    if {[llength $loads] != 1} {
+      flow::fail "scan: chain $i has [llength $loads] scan loads behind net [$net getName]"
     }
-    set inst [$next getInst]
-    if {[[$next getMTerm] getName] eq "SI"} {
+    set inst [[lindex $loads 0] getInst]
+    if {[[[lindex $loads 0] getMTerm] getName] eq "SI"} {
       if {[dict exists $seen [$inst getName]]} {
         flow::fail "scan: chain $i passes [$inst getName] twice"
       }
