@@ -14,7 +14,7 @@ synth-top: $(BUILD)/pac_top/synth.v
 place-slice: $(BUILD)/pac_slice/detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan-pac_slice
 
-abstract-slice: $(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib
+abstract-slice: $(SLICE_VIEWS)
 
 place-top: $(BUILD)/pac_top/detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan-pac_top

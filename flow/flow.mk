@@ -58,9 +58,9 @@ pac_top_RTL          := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rt
 pac_top_SDC          ?= constraints/pac_top_func.sdc
 pac_top_BLACKBOX     := pac_slice
 pac_top_MACROS       := fakeram7_256x32 fakeregfile_32x46
-pac_top_LEFS         := $(STD_LEFS) $(LEF_DIR)/fakeram7_256x32.lef $(BUILD)/pac_slice/abstract/pac_slice.lef
+pac_top_LEFS         := $(STD_LEFS) $(LEF_DIR)/fakeram7_256x32.lef $(BUILD)/pac_slice/pac_slice.lef
 pac_top_LIBS         := $(STD_LIBS) $(MACRO_DIR)/fakeram7_256x32.lib $(MACRO_DIR)/fakeregfile_32x46.lib \
-                        $(BUILD)/pac_slice/abstract/pac_slice.lib
+                        $(BUILD)/pac_slice/pac_slice_ss.lib
 pac_top_RESOLUTION   := 0.2
 
 SYNTH_EFFORT         := high
@@ -167,30 +167,41 @@ $(foreach level,pac_slice pac_top,$(foreach stage,$(STAGES),$(eval $(call stage_
 # Slice abstract
 # ------------------------------------------------------------------------
 
-# Views of the placed slice for the top, one corner a session, from
-# constraints without driving cells
-ABSTRACT := $(BUILD)/pac_slice/abstract
+# Views of the placed slice for the top, one corner a session. Their
+# constraints have no driving cells, derates or uncertainty, since the
+# top's own constraints add those to the view's arcs.
+ABSTRACT        := $(BUILD)/pac_slice/abstract
+CORNER_LIBS_ss   = $(STD_LIBS)
+CORNER_LIBS_tt   = $(subst _SS_,_TT_,$(STD_LIBS))
+CORNER_LIBS_ff   = $(subst _SS_,_FF_,$(STD_LIBS))
+SLICE_VIEWS     := $(BUILD)/pac_slice/pac_slice.lef \
+                   $(foreach corner,ss tt ff,$(BUILD)/pac_slice/pac_slice_$(corner).lib)
 
 $(ABSTRACT)/abstract.stamp: FORCE | $(BUILD)/pac_slice/detail_place.odb
 	@$(PYTHON) flow/stamp.py $@ \
 	  --files flow/scripts/abstract.tcl flow/scripts/load.tcl \
 	  --upstream $(BUILD)/pac_slice/detail_place.stamp
 
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib &: $(ABSTRACT)/abstract.stamp
+$(SLICE_VIEWS) &: $(ABSTRACT)/abstract.stamp
 	@mkdir -p $(ABSTRACT)
-	grep -v set_driving_cell $(BUILD)/pac_slice/flow.sdc > $(ABSTRACT)/abstract.sdc
-	$(call run_layout,flow/scripts/abstract.tcl,$(ABSTRACT)/abstract.log)
+	grep -v -E 'set_driving_cell|set_timing_derate|set_clock_uncertainty' \
+	  $(BUILD)/pac_slice/flow.sdc > $(ABSTRACT)/abstract.sdc
+	$(foreach corner,ss tt ff,\
+	  FLOW_LIBS="$(call CORNER_LIBS_$(corner)) $(MACRO_DIR)/fakeregfile_32x46.lib" \
+	  FLOW_OUTPUT=$(ABSTRACT)/pac_slice_$(corner) \
+	  $(LAYOUT_RUN) flow/scripts/abstract.tcl > $(ABSTRACT)/abstract_$(corner).log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|ERROR' $(ABSTRACT)/abstract_$(corner).log; exit 1; };)
+	cp $(ABSTRACT)/pac_slice_ss.lef $(BUILD)/pac_slice/pac_slice.lef
+	$(foreach corner,ss tt ff,cp $(ABSTRACT)/pac_slice_$(corner).lib $(BUILD)/pac_slice/;)
 
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_LEVEL    = pac_slice
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_SETTINGS = flow/pac_slice.tcl
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_THREADS  = $(THREADS)
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_PLATFORM = $(PLATFORM)
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_LIBS     = $(pac_slice_LIBS)
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_DONT_USE = $(DONT_USE)
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_SDC      = $(ABSTRACT)/abstract.sdc
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_INPUT    = $(BUILD)/pac_slice/detail_place.odb
-$(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib: export FLOW_OUTPUT   = $(ABSTRACT)/pac_slice
+$(SLICE_VIEWS): export FLOW_LEVEL    = pac_slice
+$(SLICE_VIEWS): export FLOW_SETTINGS = flow/pac_slice.tcl
+$(SLICE_VIEWS): export FLOW_THREADS  = $(THREADS)
+$(SLICE_VIEWS): export FLOW_PLATFORM = $(PLATFORM)
+$(SLICE_VIEWS): export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
+$(SLICE_VIEWS): export FLOW_DONT_USE = $(DONT_USE)
+$(SLICE_VIEWS): export FLOW_SDC      = $(ABSTRACT)/abstract.sdc
+$(SLICE_VIEWS): export FLOW_INPUT    = $(BUILD)/pac_slice/detail_place.odb
 
 # ------------------------------------------------------------------------
 # Equivalence of the stitched slice
@@ -241,7 +252,7 @@ check-floorplan-%: $(BUILD)/%/detail_place.odb
 	  --lefs $($*_LEFS)
 
 # The top reads the slice abstract from its first stage on
-$(BUILD)/pac_top/floorplan.stamp: | $(ABSTRACT)/pac_slice.lef $(ABSTRACT)/pac_slice.lib
+$(BUILD)/pac_top/floorplan.stamp: | $(SLICE_VIEWS)
 
 # ------------------------------------------------------------------------
 # Checks on bad inputs

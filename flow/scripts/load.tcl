@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------
 # load.tcl
-# Design loading, saving and checks shared by the stages
+# Design loading, saving and checks of every stage
 # ------------------------------------------------------------------------
 
 namespace eval flow {
