@@ -121,8 +121,11 @@ set scan_stitch(sync_first)  {*stage1*}
 # Detailed placement
 # ------------------------------------------------------------------------
 
-set detail_place(setup_margin) 0
+set detail_place(setup_margin)    0
 set detail_place(max_utilization) 85
+set detail_place(tap_cells)       TAPCELL*
+set detail_place(fast_vt)         *_ASAP7_75t_SL
+set detail_place(fast_vt_max)     0.35
 
 # ------------------------------------------------------------------------
 # Floorplan targets

@@ -13,6 +13,10 @@ set design(clock_layers)     M4-M7
 set design(max_layer)        M7
 set design(supply_layer)     M9
 
+# The platform gives M8 and M9 no resistance; these are the extraction
+# rules' values (ohm a um), which the grid's drop analysis needs.
+set design(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
+
 # ------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------
@@ -154,6 +158,9 @@ set scan_stitch(sync_first)  {*stage1*}
 
 set detail_place(setup_margin)    0
 set detail_place(max_utilization) 85
+set detail_place(tap_cells)       TAPCELL*
+set detail_place(fast_vt)         *_ASAP7_75t_SL
+set detail_place(fast_vt_max)     0.35
 
 # ------------------------------------------------------------------------
 # Floorplan targets

@@ -43,6 +43,11 @@ proc flow::load_design {} {
   }
   set_dont_use $::env(FLOW_DONT_USE)
   source [file join $::env(FLOW_PLATFORM) setRC.tcl]
+  if {[info exists ::design(layer_resistance)]} {
+    foreach {layer resistance} $::design(layer_resistance) {
+      set_layer_rc -layer $layer -resistance $resistance
+    }
+  }
 }
 
 proc flow::set_layers {} {
