@@ -16,7 +16,7 @@ STAGES      := floorplan scan_swap macros_pins power_grid global_place scan_stit
 # ------------------------------------------------------------------------
 
 # LVT comes first, so flops and clock buffers are LVT. SLVT adds logic
-# cells only, and RVT is left to hold repair.
+# cells only, and RVT waits for hold repair, which comes with the clock tree.
 CORNER      := SS
 vt_logic     = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(CORNER)_nldm_211120.lib.gz \
                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(CORNER)_nldm_220122.lib.gz \
@@ -145,7 +145,7 @@ $(BUILD)/$(1)/$(2).stamp: FORCE | $(BUILD)/$(1)/$($(2)_BEFORE).$(if $(filter syn
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "layout: $(1) $(2)"
 	$$(call run_layout,flow/scripts/$(2).tcl,$(BUILD)/$(1)/$(2).log)
-	@grep -E '^(floorplan|scan|supply|constraints|macros|worst slack|tns)' $(BUILD)/$(1)/$(2).log | tail -12 || true
+	@grep -E '^(floorplan|scan|supply|constraints|macros|threshold|worst slack|tns)' $(BUILD)/$(1)/$(2).log | tail -12 || true
 
 $(BUILD)/$(1)/$(2).odb: export FLOW_LEVEL    = $(1)
 $(BUILD)/$(1)/$(2).odb: export FLOW_SETTINGS = flow/$(1).tcl
@@ -186,7 +186,7 @@ $(SLICE_VIEWS) &: $(ABSTRACT)/abstract.stamp
 	@mkdir -p $(ABSTRACT)
 	grep -v -E 'set_driving_cell|set_timing_derate|set_clock_uncertainty' \
 	  $(BUILD)/pac_slice/flow.sdc > $(ABSTRACT)/abstract.sdc
-	$(foreach corner,ss tt ff,\
+	@$(foreach corner,ss tt ff,echo "views: pac_slice $(corner)"; \
 	  FLOW_LIBS="$(call CORNER_LIBS_$(corner)) $(MACRO_DIR)/fakeregfile_32x46.lib" \
 	  FLOW_OUTPUT=$(ABSTRACT)/pac_slice_$(corner) \
 	  $(LAYOUT_RUN) flow/scripts/abstract.tcl > $(ABSTRACT)/abstract_$(corner).log 2>&1 \

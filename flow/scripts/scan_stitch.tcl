@@ -10,7 +10,7 @@ flow::read_constraints
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc port_net {name} {
+proc port_term {name} {
   set term [$::block findBTerm $name]
   if {$term eq "NULL"} {
     flow::fail "scan: no port $name"
@@ -20,11 +20,6 @@ proc port_net {name} {
 
 proc flop_place {inst} {
   set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc term_place {term} {
-  set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -140,7 +135,7 @@ proc connect_si {inst net} {
 # last flop.
 proc sink_term {name} {
   if {[string first / $name] < 0} {
-    return [port_net $name]
+    return [port_term $name]
   }
   lassign [split $name /] inst_name pin_name
   set inst [$::block findInst $inst_name]
@@ -175,7 +170,8 @@ proc sweep {net} {
   }
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
-    if {[[$driver getMaster] isBlock] || [string match SDF* [[$driver getMaster] getName]]} {
+    if {![$iterm isOutputSignal] || [[$driver getMaster] isBlock] ||
+        [string match SDF* [[$driver getMaster] getName]]} {
       return
     }
     set inputs {}
@@ -203,7 +199,7 @@ foreach group $scan_stitch(groups) {
   dict unset flops $clock
   foreach chain $chains {
     set chain [guard_end $chain]
-    stitch $chain [port_net [format $source $chain_index]] [sink_term [format $sink $chain_index]]
+    stitch $chain [port_term [format $source $chain_index]] [sink_term [format $sink $chain_index]]
     puts "scan: chain $chain_index on $clock, [llength $chain] flops"
     incr chain_index
   }
@@ -252,8 +248,8 @@ proc scan_loads {net chain end} {
 
 set seen [dict create]
 for {set i 0} {$i < $chain_index} {incr i} {
-  set net [[port_net scan_in\[$i\]] getNet]
-  set end [[port_net scan_out\[$i\]] getNet]
+  set net [[port_term scan_in\[$i\]] getNet]
+  set end [[port_term scan_out\[$i\]] getNet]
   set length 0
   while {1} {
     set loads [scan_loads $net $i $end]
