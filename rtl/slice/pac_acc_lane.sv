@@ -246,15 +246,31 @@ module pac_acc_lane #(
   // Assertions
   // ----------------------------------------------------------------------
 
+  // Checks start one edge after the first reset, so a random power-up
+  // state cannot fire them
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // A dump read never meets an update of the drained dwell
   dump_read_after_updates : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     dump_read |-> !head_valid && !old_busy
   );
 
   // The first update of a word in a dwell has nothing to forward
   fresh_update_alone : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     s_update && s_fresh |-> !s_forward_write && !s_forward_written
   );
 

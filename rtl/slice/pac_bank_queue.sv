@@ -101,8 +101,24 @@ module pac_bank_queue #(
   // Assertions
   // ----------------------------------------------------------------------
 
+  // Checks start one edge after the first reset, so a random power-up
+  // state cannot fire them
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   queue_never_overfilled : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_armed)
     int'(count) + int'(push_count) - int'(head_valid) <= DEPTH
   );
 

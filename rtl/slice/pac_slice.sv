@@ -146,6 +146,22 @@ module pac_slice #(
   // Banks
   // ----------------------------------------------------------------------
 
+  // Checks start one edge after the first reset, so a random power-up
+  // state cannot fire them
+  logic reset_seen;
+  logic checks_armed;
+
+  initial begin
+    reset_seen   = 1'b0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!slice_rst_n)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     logic        head_valid;
     logic [4:0]  head_address;
@@ -220,18 +236,18 @@ module pac_slice #(
     end
 
     first_entry_latency : assert property (
-      @(posedge clk) disable iff (!slice_rst_n)
+      @(posedge clk) disable iff (!slice_rst_n || !checks_armed)
       first_pending[3] |-> lane_write_enable[b] && lane_write_address[b] == first_address[3]
     );
 
     second_entry_latency : assert property (
-      @(posedge clk) disable iff (!slice_rst_n)
+      @(posedge clk) disable iff (!slice_rst_n || !checks_armed)
       second_pending[4] |-> lane_write_enable[b] && lane_write_address[b] == second_address[4]
     );
 
     // Once the dump has read a bank, no update of the drained dwell lands there
     no_write_behind_dump : assert property (
-      @(posedge clk) disable iff (!slice_rst_n)
+      @(posedge clk) disable iff (!slice_rst_n || !checks_armed)
       drain_active && lane_write_enable[b] && (lane_write_address[b] >= 5'(WORDS)) == drain_buffer
       |-> !bank_started[b]
     );
@@ -274,18 +290,18 @@ module pac_slice #(
 
   // No beat of the drained dwell is still ahead of the queues
   dump_after_targets : assert property (
-    @(posedge clk) disable iff (!slice_rst_n)
+    @(posedge clk) disable iff (!slice_rst_n || !checks_armed)
     dump_read != '0 |-> !(tg_valid && tg_buffer == drain_buffer)
   );
 
   // A dwell never ends, and never enters a buffer, while a drain is unfinished
   drain_before_next_end : assert property (
-    @(posedge clk) disable iff (!slice_rst_n)
+    @(posedge clk) disable iff (!slice_rst_n || !checks_armed)
     tg_valid && tg_last && tg_enable |-> !drain_active
   );
 
   enter_drained_buffer : assert property (
-    @(posedge clk) disable iff (!slice_rst_n)
+    @(posedge clk) disable iff (!slice_rst_n || !checks_armed)
     tg_valid && tg_start |-> !(drain_active && drain_buffer == tg_buffer)
   );
 
