@@ -147,7 +147,6 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call run_layout,flow/scripts/$(2).tcl,$(BUILD)/$(1)/$(2).log)
 	@grep -E '^(floorplan|scan|supply|constraints|macros|threshold|worst slack|tns)' $(BUILD)/$(1)/$(2).log | tail -12 || true
 
-$(BUILD)/$(1)/$(2).odb: export FLOW_LEVEL    = $(1)
 $(BUILD)/$(1)/$(2).odb: export FLOW_SETTINGS = flow/$(1).tcl
 $(BUILD)/$(1)/$(2).odb: export FLOW_THREADS  = $(THREADS)
 $(BUILD)/$(1)/$(2).odb: export FLOW_PLATFORM = $(PLATFORM)
@@ -194,7 +193,6 @@ $(SLICE_VIEWS) &: $(ABSTRACT)/abstract.stamp
 	cp $(ABSTRACT)/pac_slice_ss.lef $(BUILD)/pac_slice/pac_slice.lef
 	$(foreach corner,ss tt ff,cp $(ABSTRACT)/pac_slice_$(corner).lib $(BUILD)/pac_slice/;)
 
-$(SLICE_VIEWS): export FLOW_LEVEL    = pac_slice
 $(SLICE_VIEWS): export FLOW_SETTINGS = flow/pac_slice.tcl
 $(SLICE_VIEWS): export FLOW_THREADS  = $(THREADS)
 $(SLICE_VIEWS): export FLOW_PLATFORM = $(PLATFORM)
@@ -222,7 +220,6 @@ $(EQUIVALENCE)/pass: $(BUILD)/pac_slice/scan_stitch.odb $(TOOLS_DIR)/equivalence
 	$(call run_equivalence,$(EQUIVALENCE))
 	touch $@
 
-$(EQUIVALENCE)/pass: export FLOW_LEVEL        = pac_slice
 $(EQUIVALENCE)/pass: export FLOW_SETTINGS     = flow/pac_slice.tcl
 $(EQUIVALENCE)/pass: export FLOW_THREADS      = $(THREADS)
 $(EQUIVALENCE)/pass: export FLOW_PLATFORM     = $(PLATFORM)
@@ -302,7 +299,6 @@ flow-selftest: $(SLICE)/scan_stitch.odb $(EQUIVALENCE)/pass
 equivalence-rerun:
 	$(call run_equivalence,$(EQ_DIR))
 
-flow-selftest: export FLOW_LEVEL    = pac_slice
 flow-selftest: export FLOW_SETTINGS = flow/pac_slice.tcl
 flow-selftest: export FLOW_THREADS  = $(THREADS)
 flow-selftest: export FLOW_PLATFORM = $(PLATFORM)

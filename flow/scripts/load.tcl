@@ -67,7 +67,7 @@ proc flow::save {} {
 
 # Every object query made while the constraints are read is traced, and a
 # query that finds nothing fails the stage, unless it was asked with -quiet.
-set flow::queries {get_ports get_pins get_cells get_nets get_clocks}
+set flow::queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
 proc flow::note_query {command code result operation} {
   if {$code == 0 && [llength $result] == 0 && [lsearch -exact $command -quiet] < 0} {
