@@ -33,7 +33,7 @@ if {[catch {check_placement -verbose} message]} {
 # Threshold mix
 # ------------------------------------------------------------------------
 
-# SLVT leaks most; its share of the cells, taps aside, has a ceiling
+# SLVT leaks most, so its share of the cells (taps aside) has a ceiling
 set cells 0
 set fast 0
 foreach inst [[ord::get_db_block] getInsts] {

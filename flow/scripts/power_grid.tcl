@@ -40,6 +40,7 @@ foreach layer $power_grid(strap_layers) {
     -pitch   $power_grid($layer,pitch) \
     -offset  $power_grid($layer,offset)
 }
+
 # A third entry is the cut pitch of the via array
 proc connect_layers {grid pair} {
   lassign $pair lower upper pitch
@@ -54,7 +55,8 @@ foreach pair $power_grid(connects) {
   connect_layers core $pair
 }
 
-# Macro rails lie on M4; straps of their own cross them on M5
+# Each macro kind gets a grid of its own, whose straps cross the macro's
+# supply pins and meet the core grid above them.
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
