@@ -1,0 +1,73 @@
+include = "signoff/pac_slice.limits.toml"
+design  = "designs/pac_slice.json"
+
+[files]
+synth = "build/pac_slice/synth.v"
+def   = "build/pac_slice/final.def"
+gds   = "build/pac_slice/final.gds"
+
+# ------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pac_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pac_slice_shift.sdc"]
+
+# ------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------
+
+# The top side of each crossing takes 60% of the 890.3 ps period.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.534]
+output_ns = [0.0, 0.534]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------
+
+# The PDK's model ORs each write into the old word, and its Liberty
+# carries clock-pin energy far above the budget that power adds.
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+lib   = { typical = "build/macros/fakeregfile_32x46.lib" }
+
+# Only simulated here: the slice is tested in place by the top's testbench.
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# ------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by placement after synthesis; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
