@@ -20,6 +20,7 @@ module pac_distributor #(
   input  logic                                 tg_buffer,
   input  logic [1:0]                           tg_residue,
   input  logic [BANKS-1:0][SLOTS-1:0]          tg_slot,
+  input  logic [BANKS-1:0][SLOTS-1:0]          tg_low,
 
   // queues
   input  logic [BANKS-1:0][COUNT_WIDTH-1:0]    queue_count,
@@ -64,17 +65,32 @@ module pac_distributor #(
   // Packing
   // ----------------------------------------------------------------------
 
-  // The head leaves in the same cycle, so a full queue still takes one entry
+  // Entries of a beat go in ascending code position k, which is the low
+  // slots from the highest down, then the others from the highest down.
+  // A full queue thus drops the updates of the highest k first. The head
+  // leaves in the same cycle, so a full queue still takes one entry.
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    logic [SLOTS-1:0][SLOTS-1:0] ahead;
     int rank [SLOTS];
     int wanted;
     int free;
 
     always_comb begin
+      for (int j = 0; j < SLOTS; j++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          if (tg_low[b][i] != tg_low[b][j])
+            ahead[j][i] = tg_low[b][i];
+          else
+            ahead[j][i] = i > j;
+        end
+      end
+
       wanted = 0;
       for (int j = 0; j < SLOTS; j++) begin
-        rank[j] = wanted;
-        wanted  = wanted + int'(slot_valid[b][j]);
+        rank[j] = 0;
+        for (int i = 0; i < SLOTS; i++)
+          rank[j] = rank[j] + int'(slot_valid[b][i] && ahead[j][i]);
+        wanted = wanted + int'(slot_valid[b][j]);
       end
 
       free = DEPTH - int'(queue_count[b]) + int'(queue_count[b] != '0);

@@ -57,6 +57,7 @@ module pac_slice #(
   logic [1:0]                          tg_residue;
   logic [23:0]                         tg_energy;
   logic [BANKS-1:0][SLOTS-1:0]         tg_slot;
+  logic [BANKS-1:0][SLOTS-1:0]         tg_low;
 
   logic [BANKS-1:0][COUNT_WIDTH-1:0]   queue_count;
   logic [BANKS-1:0][PUSH_WIDTH-1:0]    push_count;
@@ -121,7 +122,8 @@ module pac_slice #(
     .tg_buffer  (tg_buffer),
     .tg_residue (tg_residue),
     .tg_energy  (tg_energy),
-    .tg_slot    (tg_slot)
+    .tg_slot    (tg_slot),
+    .tg_low     (tg_low)
   );
 
   pac_distributor #(
@@ -135,6 +137,7 @@ module pac_slice #(
     .tg_buffer      (tg_buffer),
     .tg_residue     (tg_residue),
     .tg_slot        (tg_slot),
+    .tg_low         (tg_low),
     .queue_count    (queue_count),
     .push_count     (push_count),
     .push_address   (push_address),

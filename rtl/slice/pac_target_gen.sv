@@ -27,7 +27,8 @@ module pac_target_gen #(
   output logic                         tg_buffer,
   output logic [1:0]                   tg_residue,
   output logic [23:0]                  tg_energy,
-  output logic [BANKS-1:0][SLOTS-1:0]  tg_slot
+  output logic [BANKS-1:0][SLOTS-1:0]  tg_slot,
+  output logic [BANKS-1:0][SLOTS-1:0]  tg_low
 );
 
   // Phases q of residue r sit at i = 31r + q, bank i mod BANKS. Slot j of
@@ -55,6 +56,7 @@ module pac_target_gen #(
   logic [30:0]                 rotate [6];
   logic [30:0]                 hit;
   logic [BANKS-1:0][SLOTS-1:0] slot_hit;
+  logic [BANKS-1:0][SLOTS-1:0] slot_low;
   logic                        target_clk;
 
   // ----------------------------------------------------------------------
@@ -111,13 +113,19 @@ module pac_target_gen #(
 
   assign hit = rotate[5];
 
+  // A slot is low when its q is at most n div 4, so its code position
+  // k = n div 4 - q needs no wrap. The distributor orders entries by k.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int j = 0; j < SLOTS; j++) begin
         slot_hit[b][j] = 1'b0;
-        for (int r = 0; r < 4; r++)
-          if (in_chip[1:0] == 2'(r) && slot_exists(r, b, j))
+        slot_low[b][j] = 1'b0;
+        for (int r = 0; r < 4; r++) begin
+          if (in_chip[1:0] == 2'(r) && slot_exists(r, b, j)) begin
             slot_hit[b][j] = hit[first_phase(r, b) + j * BANKS];
+            slot_low[b][j] = first_phase(r, b) + j * BANKS <= int'(position);
+          end
+        end
       end
     end
   end
@@ -148,6 +156,7 @@ module pac_target_gen #(
     tg_residue <= in_chip[1:0];
     tg_energy  <= in_energy;
     tg_slot    <= beat_enable ? slot_hit : '0;
+    tg_low     <= slot_low;
   end
 
 endmodule
