@@ -338,6 +338,34 @@ def check_macros(report, settings, design, lefs):
             report.check(0 <= gap <= limit, f"channel of {gap:.2f} um between {master} blocks, at most {limit}")
 
 
+# A macro that must stand under a pin group of a block with the same index
+def check_under(report, settings, design, lefs):
+    for rule in tcl_list(settings.get(("targets", "under"), "")):
+        master, block, pattern = tcl_list(rule)
+        regex = re.escape(pattern).replace(r"\*", ".*")
+        blocks = {}
+        for name, component in design["components"].items():
+            match = re.search(r"(\d+)", name)
+            if component["master"] == block and match and component["place"]:
+                blocks[match.group(1)] = component
+        for name, component in sorted(design["components"].items()):
+            match = re.search(r"(\d+)", name)
+            if component["master"] != master or not match:
+                continue
+            host = blocks.get(match.group(1))
+            if host is None:
+                report.check(False, f"{name} has a {block} of its index")
+                continue
+            macro = lefs[block]
+            xs = [host["place"][0] + (left + right) / 2
+                  for pin, entry in macro["pins"].items() if re.fullmatch(regex, pin)
+                  for left, bottom, right, top in entry["rects"]]
+            box = placed_box(component, lefs[master])
+            centre = (box[0] + box[2]) / 2
+            inside = bool(xs) and min(xs) <= centre <= max(xs) and box[3] <= host["place"][1]
+            report.check(inside, f"{name} stands under the {pattern} pins of its {block}")
+
+
 def check_pins(report, settings, design):
     dbu = design["dbu"]
     die = [value / dbu for value in design["die"]]
@@ -480,6 +508,7 @@ def main():
 
     check_utilization(report, settings, design, lefs, netlist)
     check_macros(report, settings, design, lefs)
+    check_under(report, settings, design, lefs)
     check_pins(report, settings, design)
     check_layers(report, settings, design)
     if args.stage in ("scan_stitch", "detail_place"):

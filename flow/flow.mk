@@ -11,6 +11,10 @@ LIB_DIR     := $(PLATFORM)/lib/NLDM
 LEF_DIR     := $(PLATFORM)/lef
 STAGES      := floorplan scan_swap macros_pins power_grid global_place scan_stitch detail_place
 
+# The slice views come from this stage. The clock tree, routing and final
+# stages join STAGES later, and the last of them takes its place.
+VIEW_STAGE  := detail_place
+
 # ------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------
@@ -176,10 +180,10 @@ CORNER_LIBS_ff   = $(subst _SS_,_FF_,$(STD_LIBS))
 SLICE_VIEWS     := $(BUILD)/pac_slice/pac_slice.lef \
                    $(foreach corner,ss tt ff,$(BUILD)/pac_slice/pac_slice_$(corner).lib)
 
-$(ABSTRACT)/abstract.stamp: FORCE | $(BUILD)/pac_slice/detail_place.odb
+$(ABSTRACT)/abstract.stamp: FORCE | $(BUILD)/pac_slice/$(VIEW_STAGE).odb
 	@$(PYTHON) flow/stamp.py $@ \
 	  --files flow/scripts/abstract.tcl flow/scripts/load.tcl \
-	  --upstream $(BUILD)/pac_slice/detail_place.stamp
+	  --upstream $(BUILD)/pac_slice/$(VIEW_STAGE).stamp
 
 $(SLICE_VIEWS) &: $(ABSTRACT)/abstract.stamp
 	@mkdir -p $(ABSTRACT)
@@ -199,7 +203,7 @@ $(SLICE_VIEWS): export FLOW_PLATFORM = $(PLATFORM)
 $(SLICE_VIEWS): export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
 $(SLICE_VIEWS): export FLOW_DONT_USE = $(DONT_USE)
 $(SLICE_VIEWS): export FLOW_SDC      = $(ABSTRACT)/abstract.sdc
-$(SLICE_VIEWS): export FLOW_INPUT    = $(BUILD)/pac_slice/detail_place.odb
+$(SLICE_VIEWS): export FLOW_INPUT    = $(BUILD)/pac_slice/$(VIEW_STAGE).odb
 
 # ------------------------------------------------------------------------
 # Equivalence of the stitched slice

@@ -170,6 +170,7 @@ set targets(macros) {
   {pac_slice       any R0 south}
   {fakeram7_256x32 any R0 west}
 }
+set targets(under)           {{fakeram7_256x32 pac_slice dump_*}}
 set targets(halo_x)          1.08
 set targets(halo_y)          1.08
 set targets(channel)         10.0
