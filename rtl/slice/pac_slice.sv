@@ -4,7 +4,7 @@
 // ------------------------------------------------------------------------
 
 module pac_slice #(
-  parameter int BANKS       = 10,
+  parameter int BANKS       = 12,
   parameter int QUEUE_DEPTH = 8
 ) (
   input  logic        clk,
