@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------------
+# ci.mk
+# Checks run on every landing
+# ------------------------------------------------------------------------
+
+CI_OUT      := $(BUILD)/ci
+CI_STEPS    := ci-model ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top
+CI_FUNCTION := lock,design,bench,mutants
+
+.PHONY: ci $(CI_STEPS)
+
+# Every step runs, and the closing line counts them
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q tests
+
+ci-function-slice:
+	signoff run signoff/pac_slice.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_pac_slice
+
+ci-function-top:
+	signoff run signoff/pac_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_pac_top
+
+# Constraints and taps of the placed slice, and of the top's netlist
+ci-early-slice: $(BUILD)/pac_slice/scan_stitch.odb
+	signoff run signoff/pac_slice.toml --early $(BUILD)/pac_slice/scan_stitch.def --out $(CI_OUT)/early_pac_slice
+
+ci-early-top: $(BUILD)/pac_top/synth.v
+	signoff run signoff/pac_top.toml --early $(BUILD)/pac_top/synth.v --out $(CI_OUT)/early_pac_top

@@ -1,0 +1,32 @@
+.. ========================================================================
+.. runs.rst
+.. Table of the design's synthesis and layout runs
+.. ========================================================================
+
+==================
+Rajkot-PAC run log
+==================
+
+1 Runs
+======
+
+Each run that decided something has a record beside this file. Slack is
+at the slow corner (SS, 0.63 V, 100 C) with 5% derate and 27 ps setup
+uncertainty, in ps. Hold is at the fast corner. Area is standard-cell area
+from synthesis, or placed cell area from layout, in um2, without macros.
+A dash means the stage did not measure the figure.
+
+The runs are listed below in the order they were made.
+
+==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
+Run  Commit    Level     Stage reached    WNS      TNS     Hold   Overflow DRC   Cells   Record
+==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
+R1   d34d5d8   pac_slice synthesis        -13.9    -26.3   --     --       --    15,222  r1_first_synthesis.rst
+R2   d4f7cbb   pac_top   synthesis        --       --      --     --       --    11,024  r1_first_synthesis.rst
+R3   d34d5d8   pac_slice synthesis, B=8   -27.2    --      --     --       --    12,169  r3_bank_count.rst
+R3   d34d5d8   pac_slice synthesis, B=9   -4.4     --      --     --       --    14,001  r3_bank_count.rst
+R3   d34d5d8   pac_slice synthesis, B=11  -1.8     --      --     --       --    15,687  r3_bank_count.rst
+R3   d34d5d8   pac_slice synthesis, B=12  -10.1    --      --     --       --    17,003  r3_bank_count.rst
+R4   d52f020   pac_slice detailed place   +66.3    0       --     --       --    --      r4_first_placement.rst
+R4   d52f020   pac_top   detailed place   +32.1    0       --     --       --    --      r4_first_placement.rst
+==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
