@@ -17,14 +17,16 @@ set design(supply_layer)     M6
 # Floorplan
 # ------------------------------------------------------------------------
 
-# First full synthesis: 15,222 cells with 2,524 um2 of area, and ten
-# 6.08 x 16.80 um macros (1,021 um2), 3,545 um2 in all. At 56 % the core
-# takes 6,331 um2, and with a height of 1.5 times the width that is
-# 64.97 um x 97.45 um. The width is rounded to sites (0.054 um) and the
-# height to rows (0.27 um).
+# Synthesis with twelve banks: 17,346 cells with 2,934 um2 of area, and
+# twelve 6.08 x 16.80 um macros (1,226 um2), 4,160 um2 in all. Synthesis
+# counts each macro at its Liberty area of 82.4 um2 (3,923 um2 in all),
+# but utilization takes the outline. At 56 % the core takes 7,428 um2,
+# and with a height of 1.5 times the width that is 70.37 um x 105.56 um.
+# The width is rounded to sites (0.054 um) and the height to rows
+# (0.27 um).
 set floorplan(utilization)   0.56
-set floorplan(core_width)    64.962
-set floorplan(core_height)   97.47
+set floorplan(core_width)    70.362
+set floorplan(core_height)   105.57
 set floorplan(core_margin)   1.08
 set floorplan(site)          asap7sc7p5t
 
@@ -40,14 +42,14 @@ set scan_swap(enable)        scan_en
 # Macro and pin placement
 # ------------------------------------------------------------------------
 
-# Two columns of five lanes, flush with the west and east core edges and
+# Two columns of six lanes, flush with the west and east core edges and
 # with the north edge, so that every row beside a macro runs on to the
 # centre. The west column is mirrored so that all pin edges face inward.
 # A pitch of 17.28 um (eight steps of 2.16 um) keeps each macro's M4 pins
 # on the M4 tracks and its edges on rows.
 set macros(master)           fakeregfile_32x46
 set macros(columns)          {west MY east R0}
-set macros(per_column)       5
+set macros(per_column)       6
 set macros(pitch)            17.28
 set macros(grid_y)           2.16
 
@@ -66,11 +68,11 @@ set macros(hold_strip)       2.16
 set pins(layer_vertical)     M5
 set pins(layer_horizontal)   M4
 set pins(groups) {
-  {scan_inputs   bottom  2.0  7.0 {scan_en scan_in*}}
-  {broadcast     bottom  8.0 31.0 {bc_* cfg_*}}
-  {clock         bottom 32.5 35.0 {clk rst_n}}
-  {dump          bottom 36.5 60.0 {dump_* sts_*}}
-  {scan_outputs  bottom 61.0 66.0 {scan_out*}}
+  {scan_inputs   bottom  2.0  7.5 {scan_en scan_in*}}
+  {broadcast     bottom  8.5 34.0 {bc_* cfg_*}}
+  {clock         bottom 35.0 37.5 {clk rst_n}}
+  {dump          bottom 38.5 64.0 {dump_* sts_*}}
+  {scan_outputs  bottom 65.0 70.5 {scan_out*}}
 }
 
 # ------------------------------------------------------------------------

@@ -21,18 +21,19 @@ set design(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
 # Floorplan
 # ------------------------------------------------------------------------
 
-# Width: four slices of 67.122 um at a pitch of 77.088 um span 298.386 um.
-# The channel of 9.966 um is the widest under 10 um that keeps every slice
-# pin on an M5 track of the top. A margin of 14.7 um of core on each side
-# holds the logic behind the west-edge ports and keeps the row centred on
-# the clock entry, so that the slice clock pins lie symmetric about it:
-# 298.386 + 2 x 14.7 + 2 x 1.08 = 330 um.
+# Width: four slices of 72.522 um take 290.088 um of the 327.834 um core.
+# At a pitch of 78.432 um, a whole number of M5 tracks of the top
+# (0.048 um) so that every slice pin stays on a track, they span
+# 307.818 um with channels of 5.910 um. The 10.0 um of core left on each
+# side carries the register file's west-edge ports past the first slice
+# and keeps the row centred on the clock entry, so that the slice clock
+# pins lie symmetric about it: 307.818 + 2 x 10.0 + 2 x 1.08 = 330 um.
 #
-# Height: the slices (99.63 um) stand against the north edge. Under each
-# lies a 9.3 um channel for its dump bus and the hold strips, then its
-# profile macro (42 um), then a 26.4 um band for the front end, the
+# Height: the slices (107.73 um) stand against the north edge. Under each
+# lies a 9.84 um channel for its dump bus and the hold strips, then its
+# profile macro (42 um), then an 18.36 um band for the front end, the
 # broadcast centre register, the result queue and the south ports:
-# 99.63 + 9.3 + 42 + 26.4 + 2 x 1.08 = 180 um.
+# 107.73 + 9.84 + 42 + 18.36 + 2 x 1.08 = 180 um.
 #
 # The core is rounded to sites (0.054 um) and rows (0.27 um).
 set floorplan(core_width)    327.834
@@ -55,17 +56,17 @@ set scan_swap(enable)        scan_en
 # Slices in a row along the north edge in R0, centred, at a pitch that is
 # a whole number of M5 tracks (0.048 um).
 set macros(slice_master)     pac_slice
-set macros(slice_pitch)      77.088
+set macros(slice_pitch)      78.432
 set macros(slice_grid_x)     0.048
 
-# Each profile macro stands centred under the dump pins of its slice (36.5
-# to 60.0 um along the slice edge), its top 9.3 um below the slice and its
-# M4 pins on the M4 tracks (a 2.16 um grid). Its pins face west, towards
-# the CFAR engine and the register file at the west end.
+# Each profile macro stands centred under the span of its slice's dump
+# pins, as the slice view places them, its top 9.84 um below the slice and
+# its M4 pins on the M4 tracks (a 2.16 um grid). Its pins face west,
+# towards the CFAR engine and the register file at the west end.
 set macros(profile_master)   fakeram7_256x32
 set macros(profile_orient)   R0
-set macros(profile_under)    48.25
-set macros(profile_gap)      8.64
+set macros(profile_under)    dump_*
+set macros(profile_gap)      9.84
 set macros(grid_y)           2.16
 
 # Rows are cut 1.08 um from every macro. The profile macros have 42 timed

@@ -32,9 +32,9 @@ if {[llength $lanes] != $expected} {
 # Columns
 # ------------------------------------------------------------------------
 
-# Banks 0 to 4 go up the west column from the south, banks 5 to 9 up the
-# east column. The top macro sits on the highest grid step under the core
-# edge, and the others follow at the column pitch.
+# The lower half of the banks go up the west column from the south, the
+# upper half up the east column. The top macro sits on the highest grid
+# step under the core edge, and the others follow at the column pitch.
 set master    [[lindex $lanes 0 1] getMaster]
 set width     [$master getWidth]
 set height    [$master getHeight]

@@ -61,6 +61,20 @@ set profiles [by_index $macros(profile_master)]
 if {[llength $profiles] != 4} {
   flow::fail "macros: [llength $profiles] profile macros, 4 expected"
 }
+# Span of the slice's dump pins along its south edge
+set pins_west [$slice_master getWidth]
+set pins_east 0
+foreach mterm [$slice_master getMTerms] {
+  if {[string match $macros(profile_under) [$mterm getName]]} {
+    set box [$mterm getBBox]
+    set pins_west [expr {min($pins_west, [$box xMin])}]
+    set pins_east [expr {max($pins_east, [$box xMax])}]
+  }
+}
+if {$pins_east == 0} {
+  flow::fail "macros: no $macros(profile_under) pins on $macros(slice_master)"
+}
+
 set profile_master [[lindex $profiles 0 1] getMaster]
 set profile_width  [$profile_master getWidth]
 set profile_height [$profile_master getHeight]
@@ -72,7 +86,7 @@ set site_x         [um 0.054]
 
 foreach item $profiles {
   lassign $item index inst
-  set centre [expr {[dict get $slice_x $index] + [um $macros(profile_under)]}]
+  set centre [expr {[dict get $slice_x $index] + ($pins_west + $pins_east) / 2}]
   set x [expr {[$core xMin] + [snap_down [expr {$centre - $profile_width / 2 - [$core xMin]}] $site_x]}]
   $inst setOrient $macros(profile_orient)
   $inst setLocation $x $profile_y
