@@ -1,0 +1,277 @@
+# ------------------------------------------------------------------------
+# checks.mk
+# The project's own checks of both levels
+# ------------------------------------------------------------------------
+
+include tools/sim.mk
+
+CHECKS        := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_TIMEOUT := timeout 900
+TREE_STAGES   := clock_tree global_route detail_route final
+
+# The last stage that both levels have reached, unless one is named
+CHECK_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(and \
+                 $(wildcard $(BUILD)/pac_slice/$(stage).odb),$(wildcard $(BUILD)/pac_top/$(stage).odb)),$(stage))))
+
+STAGE_DIR     = $(CHECKS)/$(or $(CHECK_STAGE),none)
+CELL_MODELS  := $(CHECKS)/models/cells.v
+MACRO_MODELS := tb/models/fakeregfile_32x46.v tb/models/fakeram7_256x32.v
+RESET_MODELS := tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
+
+SHARE_LEFS   := $(STD_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(LEF_DIR)/fakeregfile_32x46.lef $(LEF_DIR)/fakeram7_256x32.lef $(BUILD)/pac_slice/pac_slice.lef
+
+# RVT joins for the cells that hold repair may add
+FLAT_LIBS_ss := $(STD_LIBS) $(call vt_logic,RVT) \
+                $(MACRO_DIR)/fakeram7_256x32.lib $(MACRO_DIR)/fakeregfile_32x46.lib
+FLAT_LIBS_ff := $(subst _SS_,_FF_,$(FLAT_LIBS_ss))
+
+OWN_CHECKS   := check-scan check-reset check-shares check-flat
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) check-scan-slice check-scan-top \
+        check-reset-slice check-reset-top
+
+# The layout commands of these targets run on fewer threads than the flow
+own-checks own-checks-selftest $(OWN_CHECKS) check-scan-slice check-scan-top: THREADS = $(CHECK_THREADS)
+
+# ------------------------------------------------------------------------
+# All checks
+# ------------------------------------------------------------------------
+
+# Every check runs even when one before it fails, all at the same stage,
+# and the counts come last.
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check CHECK_STAGE=$(CHECK_STAGE); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------
+# Netlists and parasitics of the stage
+# ------------------------------------------------------------------------
+
+# $(call stage_layout,LEVEL)
+define stage_layout
+	@test -n "$(CHECK_STAGE)" -a -f $(BUILD)/$(1)/$(CHECK_STAGE).odb \
+	  || { echo "check: FAIL, no layout of $(1) at stage '$(CHECK_STAGE)'"; exit 1; }
+	@mkdir -p $(STAGE_DIR)
+endef
+
+# $(call stage_netlist,LEVEL)
+define stage_netlist
+	$(call stage_layout,$(1))
+	@CHECK_ODB=$(BUILD)/$(1)/$(CHECK_STAGE).odb CHECK_NETLIST=$(STAGE_DIR)/$(1).v \
+	  $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/netlist.tcl > $(STAGE_DIR)/$(1).v.log 2>&1 \
+	  || { tail -5 $(STAGE_DIR)/$(1).v.log; echo "check: FAIL, no netlist of $(1)"; exit 1; }
+	@echo "check: $(1) netlist of stage $(CHECK_STAGE)"
+endef
+
+# $(call stage_parasitics,LEVEL)
+define stage_parasitics
+	$(call stage_layout,$(1))
+	@CHECK_ODB=$(BUILD)/$(1)/$(CHECK_STAGE).odb CHECK_SPEF=$(STAGE_DIR)/$(1).spef \
+	  CHECK_LIBS="$(FLAT_LIBS_ss)" CHECK_PLATFORM=$(PLATFORM) \
+	  $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/parasitics.tcl > $(STAGE_DIR)/$(1).spef.log 2>&1 \
+	  || { tail -5 $(STAGE_DIR)/$(1).spef.log; echo "check: FAIL, no parasitics of $(1)"; exit 1; }
+	@echo "check: $(1) $$(grep '^parasitics:' $(STAGE_DIR)/$(1).spef.log | cut -d' ' -f2-) at stage $(CHECK_STAGE)"
+endef
+
+# ------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --models $(PLATFORM)/verilog/stdcell -o $@
+
+# $(call scan_check,LEVEL,BENCH,NETLISTS,OUT_DIR): the chains are traced in
+# the netlist, then each is shifted in simulation and must give back its
+# stream after exactly its traced length, inverted as traced.
+define scan_check
+	@mkdir -p $(4)
+	$(PYTHON) scripts/scan_chains.py trace --top $(1) --netlists $(3) -o $(4)/$(1).json
+	@$(CHECK_TIMEOUT) $(SIM_NETLIST) $(2) $(CELL_MODELS) $(MACRO_MODELS) $(3) scripts/scan_tb.sv \
+	  +cycles=$$($(PYTHON) scripts/scan_chains.py cycles --expected $(4)/$(1).json) \
+	  +trace=$(4)/$(1).trace > $(4)/$(1).sim.log 2>&1 \
+	  || { tail -5 $(4)/$(1).sim.log; echo "scan: FAIL, the shift of $(1) did not run"; exit 1; }
+	$(PYTHON) scripts/scan_chains.py judge --expected $(4)/$(1).json --trace $(4)/$(1).trace \
+	  -o $(4)/scan_$(1).txt
+endef
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: $(CELL_MODELS)
+	$(call stage_netlist,pac_slice)
+	$(call scan_check,pac_slice,slice_scan_tb,$(STAGE_DIR)/pac_slice.v,$(CHECKS)/scan)
+
+# The top runs with the slice netlist of the same stage inside each copy
+check-scan-top: $(CELL_MODELS)
+	$(call stage_netlist,pac_slice)
+	$(call stage_netlist,pac_top)
+	$(call scan_check,pac_top,top_scan_tb,$(STAGE_DIR)/pac_slice.v $(STAGE_DIR)/pac_top.v,$(CHECKS)/scan)
+
+# ------------------------------------------------------------------------
+# Four-state reset
+# ------------------------------------------------------------------------
+
+# $(call reset_check,BENCH,SOURCES,PLUSARGS,LOG): only the bench's own
+# PASS line passes, so a run that stops early fails.
+define reset_check
+	@mkdir -p $(dir $(4))
+	@$(CHECK_TIMEOUT) $(SIM_FOUR_STATE) $(1) $(RESET_MODELS) $(2) scripts/reset_tb.sv $(3) > $(4) 2>&1; \
+	  status=$$?; grep -E '^reset:|ERROR' $(4) | tee $(basename $(4)).txt; \
+	  if [ $$status -ne 0 ] || ! grep -q '^reset: PASS' $(4); then \
+	    echo "reset: FAIL, $(1) exit $$status"; exit 1; fi
+endef
+
+check-reset: check-reset-slice check-reset-top
+
+check-reset-slice:
+	$(call reset_check,slice_reset_tb,$(pac_slice_RTL),,$(CHECKS)/reset/slice.log)
+
+check-reset-top:
+	$(call reset_check,top_reset_tb,$(pac_top_RTL),,$(CHECKS)/reset/top.log)
+
+# ------------------------------------------------------------------------
+# Utilization, hold buffers and SLVT
+# ------------------------------------------------------------------------
+
+# $(call share_check,SLICE_DEF,TOP_DEF,SETTINGS,OUT)
+define share_check
+	$(PYTHON) scripts/area_shares.py --slice-def $(1) --top-def $(2) --lefs $(SHARE_LEFS) \
+	  --slice-settings $(3) --slice-netlist $(BUILD)/pac_slice/synth.v -o $(4)
+endef
+
+check-shares:
+	@echo "check: stage $(CHECK_STAGE)$(if $(filter final,$(CHECK_STAGE)),, (the final layout is not there yet))"
+	@mkdir -p $(CHECKS)
+	$(call share_check,$(BUILD)/pac_slice/$(CHECK_STAGE).def,$(BUILD)/pac_top/$(CHECK_STAGE).def,flow/pac_slice.tcl,$(CHECKS)/shares.txt)
+
+# ------------------------------------------------------------------------
+# Flat timing, insertion and skew
+# ------------------------------------------------------------------------
+
+# $(call flat_run,CORNER,MODE,SDC,OUT_DIR)
+define flat_run
+	@echo "flat: $(1) $(2)"
+	@CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_SDC=$(3) CHECK_OUTPUT=$(4)/$(1)_$(2) \
+	  CHECK_LIBS="$(FLAT_LIBS_$(1))" CHECK_TOP=pac_top CHECK_SLICE_MASTER=pac_slice \
+	  CHECK_TOP_NETLIST=$(STAGE_DIR)/pac_top.v CHECK_SLICE_NETLIST=$(STAGE_DIR)/pac_slice.v \
+	  CHECK_TOP_SPEF=$(STAGE_DIR)/pac_top.spef CHECK_SLICE_SPEF=$(STAGE_DIR)/pac_slice.spef \
+	  CHECK_TREE=$(if $(filter $(TREE_STAGES),$(CHECK_STAGE)),1,0) \
+	  $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1 \
+	  || { grep -E 'FAIL|Error|ERROR' $(4)/$(1)_$(2).log | tail -5; echo "flat: FAIL, $(1) $(2) did not finish"; exit 1; }
+endef
+
+# $(call flat_check,FUNC_SDC,SHIFT_SDC,OUT_DIR,SUMMARY)
+define flat_check
+	@mkdir -p $(3)
+	$(call flat_run,ss,func,$(1),$(3))
+	$(call flat_run,ss,shift,$(2),$(3))
+	$(call flat_run,ff,func,$(1),$(3))
+	$(call flat_run,ff,shift,$(2),$(3))
+	$(PYTHON) scripts/flat_summary.py --runs $(3) --stage $(CHECK_STAGE) -o $(4)
+endef
+
+check-flat:
+	$(call stage_netlist,pac_slice)
+	$(call stage_netlist,pac_top)
+	$(call stage_parasitics,pac_slice)
+	$(call stage_parasitics,pac_top)
+	$(call flat_check,constraints/pac_top_func.sdc,constraints/pac_top_shift.sdc,$(CHECKS)/flat,$(CHECKS)/flat_timing.txt)
+
+# ------------------------------------------------------------------------
+# Checks on bad inputs
+# ------------------------------------------------------------------------
+
+# Each check runs once on an input spoilt on purpose and must fail there.
+BAD        := $(CHECKS)/selftest
+CHECK_MAKE  = $(MAKE) --no-print-directory -s CHECK_STAGE=$(CHECK_STAGE)
+
+# $(call check_fails,CASE,COMMAND,SHOWN): SHOWN picks the line of the
+# log that tells the failure
+define check_fails
+	@if $(2) > $(BAD)/$(1).log 2>&1; then \
+	  echo "selftest: $(1) passed a bad input"; exit 1; \
+	else \
+	  echo "selftest: $(1) fails: $$(grep -m1 -E '$(or $(strip $(3)),FAIL|MISS)' $(BAD)/$(1).log | sed 's/^ *//' | cut -c1-150)"; \
+	fi
+endef
+
+# $(call spoil_rtl,FILE,PATTERN,REPLACEMENT): a copy of the RTL with one
+# line changed, refused if the pattern no longer matches. The copy follows
+# links and is written anew, never edited in place, so that a linked
+# source folder cannot be changed through it.
+define spoil_rtl
+	@rm -rf $(BAD)/rtl && mkdir -p $(BAD)/rtl && cp -rL rtl/. $(BAD)/rtl/
+	@test -z "$$(find $(BAD)/rtl -type l)" || { echo "selftest: links in the RTL copy"; exit 1; }
+	@grep -q '$(2)' $(1) || { echo "selftest: '$(2)' not in $(1)"; exit 1; }
+	@sed 's/$(2)/$(3)/' $(1) > $(BAD)/$(1).spoilt && mv $(BAD)/$(1).spoilt $(BAD)/$(1)
+endef
+
+own-checks-selftest: $(CELL_MODELS)
+	@rm -rf $(BAD) && mkdir -p $(BAD)
+	$(call stage_netlist,pac_slice)
+	$(call stage_netlist,pac_top)
+	$(call stage_parasitics,pac_slice)
+	$(call stage_parasitics,pac_top)
+
+	@$(PYTHON) scripts/spoil_netlist.py $(STAGE_DIR)/pac_slice.v --rewire-si -o $(BAD)/rewired.v
+	@$(PYTHON) scripts/spoil_netlist.py $(STAGE_DIR)/pac_slice.v --tie-se -o $(BAD)/enable.v
+	$(call check_fails,scan_rewired_si,\
+	  $(CHECK_MAKE) scan-rerun LEVEL=pac_slice BENCH=slice_scan_tb NETLISTS=$(BAD)/rewired.v OUT=$(BAD)/scan_rewired)
+	$(call check_fails,scan_enable_low,\
+	  $(CHECK_MAKE) scan-rerun LEVEL=pac_slice BENCH=slice_scan_tb NETLISTS=$(BAD)/enable.v OUT=$(BAD)/scan_enable)
+
+	$(call check_fails,reset_short_slice,\
+	  $(CHECK_MAKE) reset-rerun BENCH=slice_reset_tb SOURCES="$(pac_slice_RTL)" PLUSARGS=+reset_clk=1 LOG=$(BAD)/reset_short_slice.sim,\
+	  unknown at)
+	$(call check_fails,reset_short_top,\
+	  $(CHECK_MAKE) reset-rerun BENCH=top_reset_tb SOURCES="$(pac_top_RTL)" PLUSARGS=+reset_pclk=1 LOG=$(BAD)/reset_short_top.sim,\
+	  unknown at)
+	$(call spoil_rtl,rtl/slice/pac_target_gen.sv,(start | !rst_n),(start))
+	$(call check_fails,reset_gate_slice,\
+	  $(CHECK_MAKE) reset-rerun BENCH=slice_reset_tb SOURCES="$(subst rtl/,$(BAD)/rtl/,$(pac_slice_RTL))" LOG=$(BAD)/reset_gate_slice.sim,\
+	  unknown at)
+	$(call check_fails,reset_gate_top,\
+	  $(CHECK_MAKE) reset-rerun BENCH=top_reset_tb SOURCES="$(subst rtl/,$(BAD)/rtl/,$(pac_top_RTL))" LOG=$(BAD)/reset_gate_top.sim,\
+	  unknown at)
+
+	@sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' \
+	  $(BUILD)/pac_slice/$(CHECK_STAGE).def > $(BAD)/slvt.def
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/s/^( *- )(\S+ (AO|OA)[0-9]+x)/\1hold_\2/' \
+	  $(BUILD)/pac_slice/$(CHECK_STAGE).def > $(BAD)/hold.def
+	@sed 's/^set targets(utilization) .*/set targets(utilization)           0.50/' flow/pac_slice.tcl > $(BAD)/utilization.tcl
+	$(call check_fails,shares_slvt,\
+	  $(call share_check,$(BAD)/slvt.def,$(BUILD)/pac_top/$(CHECK_STAGE).def,flow/pac_slice.tcl,$(BAD)/shares_slvt.txt))
+	$(call check_fails,shares_hold,\
+	  $(call share_check,$(BAD)/hold.def,$(BUILD)/pac_top/$(CHECK_STAGE).def,flow/pac_slice.tcl,$(BAD)/shares_hold.txt))
+	$(call check_fails,shares_utilization,\
+	  $(call share_check,$(BUILD)/pac_slice/$(CHECK_STAGE).def,$(BUILD)/pac_top/$(CHECK_STAGE).def,$(BAD)/utilization.tcl,$(BAD)/shares_utilization.txt))
+
+	@sed '$$a set_clock_uncertainty -hold 500 [get_clocks clk]' constraints/pac_top_func.sdc > $(BAD)/hold_func.sdc
+	@sed '$$a set_clock_uncertainty -hold 500 [get_clocks clk]' constraints/pac_top_shift.sdc > $(BAD)/hold_shift.sdc
+	$(call check_fails,flat_hold,\
+	  $(CHECK_MAKE) flat-rerun FUNC_SDC=$(BAD)/hold_func.sdc SHIFT_SDC=$(BAD)/hold_shift.sdc OUT=$(BAD)/flat_hold,\
+	  MISS.*hold)
+	@sed '$$a set_clock_latency -source 700 [get_clocks clk]' constraints/pac_top_func.sdc > $(BAD)/late_func.sdc
+	@sed '$$a set_clock_latency -source 700 [get_clocks clk]' constraints/pac_top_shift.sdc > $(BAD)/late_shift.sdc
+	$(call check_fails,flat_insertion,\
+	  $(CHECK_MAKE) flat-rerun FUNC_SDC=$(BAD)/late_func.sdc SHIFT_SDC=$(BAD)/late_shift.sdc OUT=$(BAD)/flat_late,\
+	  MISS.*insertion)
+
+.PHONY: scan-rerun reset-rerun flat-rerun
+scan-rerun flat-rerun: THREADS = $(CHECK_THREADS)
+
+scan-rerun:
+	$(call scan_check,$(LEVEL),$(BENCH),$(NETLISTS),$(OUT))
+
+reset-rerun:
+	$(call reset_check,$(BENCH),$(SOURCES),$(PLUSARGS),$(LOG))
+
+flat-rerun:
+	$(call flat_check,$(FUNC_SDC),$(SHIFT_SDC),$(OUT),$(OUT)/summary.txt)
