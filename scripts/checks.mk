@@ -5,7 +5,7 @@
 
 include tools/sim.mk
 
-CHECKS        := $(BUILD)/checks
+CHECKS        := $(or $(BUILD),build)/checks
 CHECK_THREADS := 4
 CHECK_TIMEOUT := timeout 900
 TREE_STAGES   := clock_tree global_route detail_route final
@@ -19,13 +19,13 @@ CELL_MODELS  := $(CHECKS)/models/cells.v
 MACRO_MODELS := tb/models/fakeregfile_32x46.v tb/models/fakeram7_256x32.v
 RESET_MODELS := tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
 
-SHARE_LEFS   := $(STD_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+SHARE_LEFS    = $(STD_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(LEF_DIR)/fakeregfile_32x46.lef $(LEF_DIR)/fakeram7_256x32.lef $(BUILD)/pac_slice/pac_slice.lef
 
 # RVT joins for the cells that hold repair may add
-FLAT_LIBS_ss := $(STD_LIBS) $(call vt_logic,RVT) \
+FLAT_LIBS_ss  = $(STD_LIBS) $(call vt_logic,RVT) \
                 $(MACRO_DIR)/fakeram7_256x32.lib $(MACRO_DIR)/fakeregfile_32x46.lib
-FLAT_LIBS_ff := $(subst _SS_,_FF_,$(FLAT_LIBS_ss))
+FLAT_LIBS_ff  = $(subst _SS_,_FF_,$(FLAT_LIBS_ss))
 
 OWN_CHECKS   := check-scan check-reset check-shares check-flat
 
