@@ -162,6 +162,7 @@ module pac_top_tb;
 
   beat_t       beat_queue[$];
   longint      cycle;
+  realtime     cycle_time;
   longint      last_beat_cycle;
   int          high_edges;
   int          low_edges;
@@ -184,6 +185,7 @@ module pac_top_tb;
     smp_data           = '0;
     sym_strobe         = 1'b0;
     cycle              = 0;
+    cycle_time         = 0.0;
     last_beat_cycle    = -100;
     high_edges         = 0;
     low_edges          = 0;
@@ -208,6 +210,7 @@ module pac_top_tb;
   always @(posedge clk)
     if (bench_ready) begin
       cycle++;
+      cycle_time = $realtime;
 
       // core reset as the synchronizer sees it
       if (rst_n !== 1'b1) begin
@@ -326,11 +329,6 @@ module pac_top_tb;
     gen_chip = 0;
     push_beat(make_sample(kind, 0), 1'b1, next_gap(0), at_cycle, 1'b0);
     gen_chip = 1;
-  endfunction
-
-  function automatic void push_symbols(int symbols, data_kind_t kind, int spacing = 0,
-                                       strobe_kind_t strobe_kind = STROBE_NONE);
-    push_beats(symbols * CHIPS, kind, spacing, strobe_kind);
   endfunction
 
   function automatic void plant(pac_set_t set);
@@ -522,7 +520,6 @@ module pac_top_tb;
   logic [31:0] apb_reply_data;
   bit          apb_reply_error;
   int          apb_reply_waits;
-  realtime     apb_reply_time;
   logic [31:0] burst_data  [CELLS];
   bit          burst_error [CELLS];
 
@@ -539,7 +536,6 @@ module pac_top_tb;
     apb_reply_data      = '0;
     apb_reply_error     = 1'b0;
     apb_reply_waits     = 0;
-    apb_reply_time      = 0.0;
     wait (bench_ready);
 
     // driven at falling edges of pclk and sampled 1 ns after them
@@ -584,6 +580,11 @@ module pac_top_tb;
           end else begin
             apb_reply_data  = apb_prdata;
             apb_reply_error = apb_pslverr === 1'b1;
+
+            // a commit is known before its edge, so that a dwell starting
+            // just after the edge already counts it
+            if (apb_request_write && address == ADDR_COMMIT && apb_request_data[0] && !apb_reply_error)
+              void'(sb.commit(staged, $realtime + 4.0));
             if ($isunknown(apb_pslverr))
               fail($sformatf("apb_pslverr is unknown at 0x%03h", address));
             if (!apb_request_write && !apb_reply_error && $isunknown(apb_prdata))
@@ -599,7 +600,6 @@ module pac_top_tb;
         end
         apb_psel       = 1'b0;
         apb_penable    = 1'b0;
-        apb_reply_time = $realtime - 5.0;
         apb_request    = 1'b0;
       end
     end
@@ -724,7 +724,7 @@ module pac_top_tb;
     apb_access(1'b1, ADDR_COMMIT, 32'd1, 4'hF, unused, error, waits);
     if (error)
       fail("COMMIT answered with PSLVERR");
-    id = sb.commit(staged, apb_reply_time);
+    id = sb.newest_commit();
   endtask
 
   task automatic commit_staged(output int id);
@@ -912,7 +912,7 @@ module pac_top_tb;
   endtask
 
   // ======================================================================
-  // Resets
+  // Configuration sets
   // ======================================================================
 
   function automatic pac_set_t make_set(logic [3:0] enable, int symbols, logic [7:0] scale,
@@ -930,6 +930,10 @@ module pac_top_tb;
     set.mask[3] = CODE_MASK[code3 - 1];
     return set;
   endfunction
+
+  // ======================================================================
+  // Resets
+  // ======================================================================
 
   task automatic assert_resets(bit core, bit apb);
     if (apb) begin
@@ -978,7 +982,7 @@ module pac_top_tb;
       @(posedge pclk);
   endtask
 
-  // Set, commit and start an aligned stream
+  // Set, commit and wait until the core holds the set
   task automatic start_stream(pac_set_t set, output int id);
     apply_set(set, id);
     wait_core_configured();
@@ -1169,8 +1173,12 @@ module pac_top_tb;
     pac_set_t sweep[2];
     int       id;
     int       dwells_before;
+    int       remaining;
+    int       delay;
+    longint   last_cycle;
     realtime  boundary;
-    realtime  target;
+    realtime  offset;
+    realtime  commit_edge;
     pac_dwell next_dwell;
 
     watchdog_ns = 110000.0;
@@ -1206,19 +1214,31 @@ module pac_top_tb;
     commit_staged(id);
     wait_commit_resolved(id);
 
-    // commits in each position around a dwell boundary
+    // commits in each position around a dwell boundary: the commit ends on
+    // a chosen pclk edge and the dwell's first beat is moved in clk cycles
     sweep[0] = make_set(4'b1011, 16, 8'h34, 1, 1, 1, 2, 3, 4);
     sweep[1] = make_set(4'b0111, 16, 8'h58, 2, 3, 4, 3, 2, 1);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 7; i++) begin
       do
         @(posedge clk);
       while (!(sb.dwell_running() && sb.beats_left() > 600 && sb.beats_left() < 1500));
       stage_set(sweep[i % 2]);
-      wait_beats_left(80);
-      boundary = $realtime + real'(sb.beats_left()) * 2.25 * period_ns;
-      target   = boundary - 30.0 + 7.1 * i + 0.1 * rng.below(30);
       apb_take();
-      while ($realtime < target - 25.0)
+      cut_stream_at(120, remaining);
+      last_cycle = last_beat_cycle;
+      for (int b = 0; b < remaining; b++)
+        last_cycle += longint'(next_gap(0));
+      boundary = cycle_time + real'(last_cycle + 2 - cycle) * (clk_high + clk_low);
+      offset   = -23.0 + 3.5 * i + 0.6 * real'(seed % 5);
+      commit_edge = 2.1 + 10.0 * $ceil((boundary + offset - 2.1) / 10.0);
+      delay    = int'((commit_edge - offset - boundary) / (clk_high + clk_low));
+      gen_pattern -= remaining;
+      push_beats(remaining, DATA_PLANTED);
+      gen_chip = 0;
+      push_beat(make_sample(DATA_PLANTED, 0), 1'b0, 2 + delay);
+      gen_chip = 1;
+      feed(DATA_PLANTED);
+      while ($realtime < commit_edge - 20.5)
         @(posedge pclk);
       dwells_before = sb.dwells_in_epoch();
       commit_locked(id);
@@ -1785,6 +1805,7 @@ module pac_top_tb;
       cell_index     = (cell_index + 1 + rng.below(CELLS - 1)) % CELLS;
       expected_value = sb.profile_cell[slice][cell_index];
       read_cell(slice, cell_index, value, error);
+      note($sformatf("read of slice %0d cell %0d after the reset: PSLVERR %0d, data %0d", slice, cell_index, error, value));
       checks_run++;
       if (sb.profile_known[slice] && (error || value !== {9'd0, expected_value[22:0]}))
         fail($sformatf("cell %0d of slice %0d reads %0d (PSLVERR %0d) after a core reset cut a read, last dump left %0d",
@@ -1854,15 +1875,15 @@ module pac_top_tb;
     int       id;
     realtime  offset;
 
-    watchdog_ns = 70000.0;
+    watchdog_ns = 90000.0;
     power_on();
     sets[0] = make_set(4'b1011, 16, 8'h40, 1, 1, 1, 2, 3, 4);
     sets[1] = make_set(4'b0111, 16, 8'h28, 2, 2, 5, 6, 7, 8);
     apply_set(sets[0], id);
 
     // core reset at each offset from the commit; results resume with no write
-    for (int k = 0; k < 4; k++) begin
-      offset = -3.0 + 11.0 * k + 0.1 * rng.below(60);
+    for (int k = 0; k < 6; k++) begin
+      offset = -3.0 + 7.3 * k + 0.1 * rng.below(40);
       stage_set(sets[(k + 1) % 2]);
       apb_take();
       if (offset < 0.0) begin
@@ -1889,8 +1910,8 @@ module pac_top_tb;
     end
 
     // APB reset at each offset from the commit; a new commit still goes through
-    for (int k = 0; k < 1; k++) begin
-      offset = 1.0 + 0.1 * rng.below(300);
+    for (int k = 0; k < 2; k++) begin
+      offset = 1.0 + 16.0 * k + 0.1 * rng.below(150);
       stage_set(sets[k % 2]);
       apb_take();
       commit_locked(id);
