@@ -41,15 +41,21 @@ module pac_profile_access (
   // Request side
   // ----------------------------------------------------------------------
 
+  // Four-phase handshake: a core reset clears the acknowledge, and a
+  // cleared acknowledge can never complete a read, where a toggle could.
   always_ff @(posedge pclk) begin
     if (!apb_link_rst_n) begin
       request <= 1'b0;
       waiting <= 1'b0;
-    end else if (read_start) begin
-      request <= !request;
-      waiting <= 1'b1;
-    end else if (read_done) begin
-      waiting <= 1'b0;
+    end else begin
+      if (read_start)
+        waiting <= 1'b1;
+      else if (read_done)
+        waiting <= 1'b0;
+      if (read_done)
+        request <= 1'b0;
+      else if (waiting && !acknowledge_seen)
+        request <= 1'b1;
     end
   end
 
@@ -67,7 +73,7 @@ module pac_profile_access (
   );
 
   // the response is stable once the acknowledge is seen
-  assign read_done = waiting && request == acknowledge_seen;
+  assign read_done = waiting && request && acknowledge_seen;
   assign read_data = response;
 
   // ----------------------------------------------------------------------
@@ -81,7 +87,7 @@ module pac_profile_access (
     .q     (request_seen)
   );
 
-  assign accept = request_seen != acknowledge && !in_service;
+  assign accept = request_seen && !acknowledge && !in_service;
   assign answer = in_service && window_valid != 4'd0;
 
   always_comb begin
@@ -102,7 +108,9 @@ module pac_profile_access (
       else if (answer)
         in_service <= 1'b0;
       if (answer)
-        acknowledge <= request_seen;
+        acknowledge <= 1'b1;
+      else if (!request_seen)
+        acknowledge <= 1'b0;
     end
   end
 
