@@ -50,9 +50,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +cases=tests/cases/workload",
+      "+test=config +seed=1",
+      "+test=boundary +seed=1",
+      "+test=results +seed=1",
+      "+test=strobes +seed=1",
+      "+test=overflow +seed=1",
+      "+test=limits +seed=1",
+      "+test=resets +seed=1",
+      "+test=transfer +seed=1"
     ],
     "instance": "dut.u_slice0"
   },
