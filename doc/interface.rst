@@ -12,8 +12,7 @@ the four 64 MHz PRF length-31 preamble codes of one channel and reports,
 after every dwell, the strongest half-chip phase of each enabled code with
 its energy and a noise estimate. This document gives what is seen at the
 ports and registers of both levels, in enough detail to verify the block
-from it. Sizes, floorplan and clocking are in the specification
-(``doc/spec.rst``).
+from it. Sizes, floorplan and clocking are in the Rajkot-PAC specification.
 
 1 Conventions
 =============
@@ -168,9 +167,9 @@ Back-to-back updates of one phase in one lane  Each update adds to the sum of ev
 Dump read against late updates of the old      The dump of a bank starts only after its
 dwell                                          queue and lane hold no update of the old
                                                dwell, so every dumped word is final
-Queue full (mask with more than 4 pulses per   The update is dropped, ``dump_overflow``
-bank per chip beyond the queue depth)          is set for the dwell and ``sts_overflow``
-                                               stays set until reset
+Queue full (possible only for masks outside    The update is dropped, ``dump_overflow``
+the set for which the reference model proves   is set for the dwell and ``sts_overflow``
+no drop, or beats closer than 2 cycles)        stays set until reset
 Updates of the new dwell during the drain      Go to the other buffer; the drain and the
                                                new dwell share the read port, updates first
 ============================================== ==========================================
@@ -230,7 +229,9 @@ set. CORE_READY is 1 while the core is out of reset as seen from
 ``apb_pslverr`` is raised, and the register is left unchanged, for a write
 of a mask with more than 16 bits set, a dwell length outside 16 to 128, a
 window code of 3, or any access to an unmapped offset. Reads of write-only
-registers return 0 without error. A write to ID or STATUS is an error.
+registers return 0 without error. A write to ID, STATUS or the profile
+window is an error. COMMIT and CLEAR act only when byte strobe 0 is set
+and bit 0 is 1; any other write to them does nothing.
 
 5.4 Configuration transfer
 --------------------------
@@ -253,6 +254,31 @@ drains and reports its last dwell.
 The status moves from ``clk`` to ``pclk`` by the same kind of handshake and
 is refreshed continuously, within about 10 ``pclk`` cycles.
 
+5.5 Requests that meet
+----------------------
+
+============================================== ==========================================
+Case                                           Outcome
+============================================== ==========================================
+COMMIT in the same cycle as a dwell start      The set applies to the next dwell start
+                                               after the transfer completes; no dwell
+                                               runs with a mix
+Two COMMIT writes in one transfer              The later set is sent when the transfer
+                                               in flight completes. A dwell that starts
+                                               before it arrives runs with the earlier
+                                               set, never with a mix
+CLEAR and a new flag event together            The event wins: the flag reads 1
+APB access while the core is in reset          Register accesses complete normally on the
+                                               ``pclk`` side, and a commit is held and
+                                               sent when the core leaves reset; a profile
+                                               read ends at once with an error
+Core reset alone                               The ``pclk`` side resends the last
+                                               committed set when it sees the core leave
+                                               reset; no APB write is needed
+APB reset alone                                Registers return to reset values; the core
+                                               keeps its set and goes on running
+============================================== ==========================================
+
 5.6 Profile window
 ------------------
 
@@ -266,35 +292,13 @@ the window while the core is in reset completes at once with
 ``apb_pslverr`` and data 0. Offsets 0x7E0 to 0x7FC of the window are
 unmapped.
 
-5.5 Requests that meet
-----------------------
-
-============================================== ==========================================
-Case                                           Outcome
-============================================== ==========================================
-COMMIT in the same cycle as a dwell start      The set applies to the next dwell start
-                                               after the transfer completes; no dwell
-                                               runs with a mix
-Two COMMIT writes in one transfer              The later set wins; the earlier is never
-                                               applied alone
-CLEAR and a new flag event together            The event wins: the flag reads 1
-APB access while the core is in reset          Register accesses complete normally on the
-                                               ``pclk`` side, and a commit is held and
-                                               sent when the core leaves reset; a profile
-                                               read ends at once with an error
-Core reset alone                               The ``pclk`` side resends the last
-                                               committed set when it sees the core leave
-                                               reset; no APB write is needed
-APB reset alone                                Registers return to reset values; the core
-                                               keeps its set and goes on running
-============================================== ==========================================
-
 6 Result port
 =============
 
 A result is offered on ``res_data`` with ``res_valid`` and is taken in a
 cycle with both ``res_valid`` and ``res_ready`` high. ``res_data`` holds its
-value while ``res_valid`` is high and not taken. Results wait in an
+value while ``res_valid`` is high and not taken. A result taken in the
+same cycle as a new one is pushed frees the room for it. Results wait in an
 8-entry queue. A result that finds the queue full is discarded, sets
 ``STATUS.OVERRUN``, and sets the overrun bit of the next result that enters
 the queue.
@@ -341,8 +345,10 @@ presetn     4 ``pclk`` cycles and 16 ``clk`` cycles,     Register file, staged a
             both clocks running                         committed sets, handshakes
 =========== =========================================== ========================
 
-While ``rst_n`` is low, the sample port ignores beats and ``res_valid`` is
-low. The first beat accepted is one sampled in the first cycle after the
+From the third ``clk`` cycle after ``rst_n`` falls until the reset is
+released through its synchronizer, the sample port ignores beats and
+``res_valid`` is low. A core reset clears the dwell state, the sequence
+number, FIRST_SEQ, CORE_CONFIGURED and the sticky flags. The first beat accepted is one sampled in the first cycle after the
 reset is released through its synchronizer (3 cycles after the pin
 rises). While ``presetn`` is low the APB port is idle. A reset of either
 domain alone leaves the other domain's side of each handshake idle and
