@@ -212,8 +212,8 @@ Offset   Name       Type Fields
                          [20] OVERRUN; [21] REALIGN
 0x028    CLEAR      WO   writing 1 to bit 0 clears STATUS [21:16]; reads 0
 0x02C    PROFSEL    RW   [1:0] slice whose profile the window shows; reset 0
-0x400    PROFILE    RO   cell j of the selected profile at 0x400 + 4j, j = 0 to 247;
- to 0x7DC                [22:0] the cell
+0x400    PROFILE    RO   cell j of the selected profile at 0x400 + 4j, j = 0 to 247
+                         (up to 0x7DC); [22:0] the cell
 ======== ========== ==== ===========================================================
 
 PENDING is set by a commit and clears only when FIRST_SEQ holds the

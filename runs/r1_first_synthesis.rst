@@ -3,9 +3,9 @@
 .. First full synthesis of both levels
 .. ========================================================================
 
-=======================================
+========================================
 R1 and R2: first synthesis of each level
-=======================================
+========================================
 
 Both levels were synthesized at full size for the slow corner with the
 registers kept by name, the clock gates as instantiated and every flop
