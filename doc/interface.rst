@@ -336,14 +336,14 @@ j. DETECT says which case applies.
 7 Resets
 ========
 
-=========== =========================================== ========================
-Reset       Minimum length                              Effect
-=========== =========================================== ========================
-rst_n       4 ``pclk`` cycles and 16 ``clk`` cycles,     Core logic, slices, result
-            both clocks running                         queue and dwell state
-presetn     4 ``pclk`` cycles and 16 ``clk`` cycles,     Register file, staged and
-            both clocks running                         committed sets, handshakes
-=========== =========================================== ========================
+=========== ========================================== ==============================
+Reset       Minimum length                             Effect
+=========== ========================================== ==============================
+rst_n       4 ``pclk`` cycles and 16 ``clk`` cycles,    Core logic, slices, result
+            both clocks running                        queue and dwell state
+presetn     4 ``pclk`` cycles and 16 ``clk`` cycles,    Register file, staged and
+            both clocks running                        committed sets, handshakes
+=========== ========================================== ==============================
 
 From the third ``clk`` cycle after ``rst_n`` falls until the reset is
 released through its synchronizer, the sample port ignores beats and
