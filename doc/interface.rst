@@ -339,9 +339,9 @@ j. DETECT says which case applies.
 =========== ========================================== ==============================
 Reset       Minimum length                             Effect
 =========== ========================================== ==============================
-rst_n       4 ``pclk`` cycles and 16 ``clk`` cycles, Core logic, slices, result
+rst_n       4 ``pclk`` cycles and 16 ``clk`` cycles,   Core logic, slices, result
             both clocks running                        queue and dwell state
-presetn     4 ``pclk`` cycles and 16 ``clk`` cycles, Register file, staged and
+presetn     4 ``pclk`` cycles and 16 ``clk`` cycles,   Register file, staged and
             both clocks running                        committed sets, handshakes
 =========== ========================================== ==============================
 
