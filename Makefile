@@ -6,7 +6,8 @@
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: synth-slice synth-top place-slice place-top abstract-slice ci-flow flow-selftest pictures versions clean
+.PHONY: synth-slice synth-top place-slice place-top abstract-slice views-slice route-slice route-top \
+        gds-slice gds-top signoff-run-slice signoff-run-top ci-flow flow-selftest pictures versions clean
 
 synth-slice: $(BUILD)/pac_slice/synth.v
 synth-top: $(BUILD)/pac_top/synth.v
@@ -14,10 +15,19 @@ synth-top: $(BUILD)/pac_top/synth.v
 place-slice: $(BUILD)/pac_slice/detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan-pac_slice
 
-abstract-slice: $(SLICE_VIEWS)
+abstract-slice views-slice: $(SLICE_VIEWS)
 
 place-top: $(BUILD)/pac_top/detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan-pac_top
+
+route-slice: $(BUILD)/pac_slice/final.odb
+route-top: $(BUILD)/pac_top/final.odb
+
+gds-slice: $(BUILD)/pac_slice/final.gds
+gds-top: $(BUILD)/pac_top/final.gds
+
+signoff-run-slice: signoff-run-pac_slice
+signoff-run-top: signoff-run-pac_top
 
 # Slice through global placement and scan stitching, its floorplan and
 # chains checked, the stitched netlist proved against the RTL, and each of
@@ -28,7 +38,8 @@ ci-flow: $(BUILD)/pac_slice/scan_stitch.odb
 	$(MAKE) --no-print-directory $(EQUIVALENCE)/pass
 	$(MAKE) --no-print-directory flow-selftest
 
-pictures: $(IMAGES)/pac_slice_placed.png $(IMAGES)/pac_top_placed.png
+pictures: $(IMAGES)/pac_slice_placed.png $(IMAGES)/pac_top_placed.png \
+          $(IMAGES)/pac_slice_routed.png $(IMAGES)/pac_top_routed.png
 
 versions:
 	$(tool_versions)

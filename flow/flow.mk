@@ -9,11 +9,11 @@ PYTHON      := python3
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 LIB_DIR     := $(PLATFORM)/lib/NLDM
 LEF_DIR     := $(PLATFORM)/lef
-STAGES      := floorplan scan_swap macros_pins power_grid global_place scan_stitch detail_place
+STAGES      := floorplan scan_swap macros_pins power_grid global_place scan_stitch detail_place \
+               clock_tree global_route detail_route final
 
-# The slice views come from this stage. The clock tree, routing and final
-# stages join STAGES later, and the last of them takes its place.
-VIEW_STAGE  := detail_place
+# The slice views come from the routed slice
+VIEW_STAGE  := final
 
 # ------------------------------------------------------------------------
 # Libraries
@@ -38,6 +38,10 @@ STD_LEFS    := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
 SYNTH_BARRED := $(DONT_USE) SDFH*
 
+# Hold is repaired at the fast corner too. The memories have a typical
+# view only, which serves both corners.
+FAST_LIBS   := $(subst _SS_,_FF_,$(STD_LIBS))
+
 # Macro views without internal power, since power counts each macro at
 # its budget
 MACRO_DIR   := $(BUILD)/macros
@@ -55,7 +59,10 @@ pac_slice_BLACKBOX   :=
 pac_slice_MACROS     := fakeregfile_32x46
 pac_slice_LEFS       := $(STD_LEFS) $(LEF_DIR)/fakeregfile_32x46.lef
 pac_slice_LIBS       := $(STD_LIBS) $(MACRO_DIR)/fakeregfile_32x46.lib
+pac_slice_FAST_LIBS  := $(FAST_LIBS) $(MACRO_DIR)/fakeregfile_32x46.lib
 pac_slice_RESOLUTION := 0.06
+pac_slice_ROUTED_RESOLUTION := 0.12
+pac_slice_GDS_EMPTY  := fakeregfile_.*
 
 pac_top_RTL          := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) \
                         $(sort $(wildcard rtl/top/*.sv))
@@ -65,7 +72,12 @@ pac_top_MACROS       := fakeram7_256x32 fakeregfile_32x46
 pac_top_LEFS         := $(STD_LEFS) $(LEF_DIR)/fakeram7_256x32.lef $(BUILD)/pac_slice/pac_slice.lef
 pac_top_LIBS         := $(STD_LIBS) $(MACRO_DIR)/fakeram7_256x32.lib $(MACRO_DIR)/fakeregfile_32x46.lib \
                         $(BUILD)/pac_slice/pac_slice_ss.lib
+pac_top_FAST_LIBS    := $(FAST_LIBS) $(MACRO_DIR)/fakeram7_256x32.lib $(MACRO_DIR)/fakeregfile_32x46.lib \
+                        $(BUILD)/pac_slice/pac_slice_ff.lib
 pac_top_RESOLUTION   := 0.2
+pac_top_ROUTED_RESOLUTION := 0.3
+pac_top_BLOCK_LATENCY := pac_slice $(BUILD)/pac_slice/clock_latency.txt
+pac_top_GDS_EMPTY    := fake(ram7|regfile)_.*
 
 SYNTH_EFFORT         := high
 SIGNOFF_HELPERS      := /opt/signoff
@@ -80,17 +92,18 @@ FORCE:
 define synthesis_rules
 $(BUILD)/$(1)/synth.stamp: FORCE $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(1)_MACROS)))
 	@$(PYTHON) flow/stamp.py $$@ \
-	  --files $$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl $(STD_LIBS) \
+	  --files $$($(1)_RTL) $$($(1)_SDC) $(wildcard flow/$(1)_flow.sdc) $(TOOLS_DIR)/synth.tcl $(STD_LIBS) \
 	          $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(1)_MACROS))) \
 	  --values "top=$(1)" "blackbox=$($(1)_BLACKBOX)" "barred=$(SYNTH_BARRED)" \
 	           "effort=$(SYNTH_EFFORT)" "threads=$(THREADS)"
 
 # Layout reads the functional constraints with the scan enable left free,
-# so that shift paths are timed too and the enable gets a buffer tree.
+# so that shift paths are timed too and the enable gets a buffer tree,
+# and the level's own additions for layout where it has them.
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $(BUILD)/$(1) && rm -rf $(BUILD)/$(1)/stages
 	cp $$($(1)_SDC) $(BUILD)/$(1)/synth.sdc
-	sed '/set_case_analysis.*scan_en/d' $$($(1)_SDC) > $(BUILD)/$(1)/flow.sdc
+	sed '/set_case_analysis.*scan_en/d' $$($(1)_SDC) $(wildcard flow/$(1)_flow.sdc) > $(BUILD)/$(1)/flow.sdc
 	$$(call run_synthesis,$(BUILD)/$(1))
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/synth_results.txt
 
@@ -121,12 +134,20 @@ power_grid_GROUPS    := power_grid macros
 global_place_GROUPS  := global_place
 scan_stitch_GROUPS   := scan_stitch
 detail_place_GROUPS  := detail_place
+clock_tree_GROUPS    := clock_tree detail_place global_route
+global_route_GROUPS  := global_route
+detail_route_GROUPS  := detail_route
+final_GROUPS         := final
 
 floorplan_FILES       = $($(1)_LEFS) $($(1)_LIBS) $(BUILD)/$(1)/synth.v
 macros_pins_FILES     = flow/scripts/$(1)_macros.tcl
 global_place_FILES    = $(BUILD)/$(1)/flow.sdc
 scan_stitch_FILES     = $(BUILD)/$(1)/flow.sdc
 detail_place_FILES    = $(BUILD)/$(1)/flow.sdc
+clock_tree_FILES      = $(BUILD)/$(1)/flow.sdc $($(1)_FAST_LIBS) $(lastword $($(1)_BLOCK_LATENCY))
+global_route_FILES    = $(BUILD)/$(1)/flow.sdc $($(1)_FAST_LIBS)
+detail_route_FILES    = $(BUILD)/$(1)/flow.sdc $($(1)_FAST_LIBS)
+final_FILES           = $(BUILD)/$(1)/flow.sdc $($(1)_FAST_LIBS)
 
 floorplan_BEFORE     := synth
 scan_swap_BEFORE     := floorplan
@@ -135,6 +156,13 @@ power_grid_BEFORE    := macros_pins
 global_place_BEFORE  := power_grid
 scan_stitch_BEFORE   := global_place
 detail_place_BEFORE  := scan_stitch
+clock_tree_BEFORE    := detail_place
+global_route_BEFORE  := clock_tree
+detail_route_BEFORE  := global_route
+final_BEFORE         := detail_route
+
+# Stages timed at both corners
+TWO_CORNERS          := clock_tree global_route detail_route final
 
 # $(call stage_rules,LEVEL,STAGE)
 define stage_rules
@@ -149,7 +177,7 @@ $(BUILD)/$(1)/$(2).stamp: FORCE | $(BUILD)/$(1)/$($(2)_BEFORE).$(if $(filter syn
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "layout: $(1) $(2)"
 	$$(call run_layout,flow/scripts/$(2).tcl,$(BUILD)/$(1)/$(2).log)
-	@grep -E '^(floorplan|scan|supply|constraints|macros|threshold|worst slack|tns)' $(BUILD)/$(1)/$(2).log | tail -12 || true
+	@grep -E '^(floorplan|scan|supply|constraints|macros|threshold|clock|hold|route|drc|antenna|fill|worst slack|tns)' $(BUILD)/$(1)/$(2).log | tail -16 || true
 
 $(BUILD)/$(1)/$(2).odb: export FLOW_SETTINGS = flow/$(1).tcl
 $(BUILD)/$(1)/$(2).odb: export FLOW_THREADS  = $(THREADS)
@@ -157,6 +185,8 @@ $(BUILD)/$(1)/$(2).odb: export FLOW_PLATFORM = $(PLATFORM)
 $(BUILD)/$(1)/$(2).odb: export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
 $(BUILD)/$(1)/$(2).odb: export FLOW_LEFS     = $($(1)_LEFS)
 $(BUILD)/$(1)/$(2).odb: export FLOW_LIBS     = $($(1)_LIBS)
+$(BUILD)/$(1)/$(2).odb: export FLOW_FAST_LIBS = $(if $(filter $(2),$(TWO_CORNERS)),$($(1)_FAST_LIBS))
+$(BUILD)/$(1)/$(2).odb: export FLOW_BLOCK_LATENCY = $($(1)_BLOCK_LATENCY)
 $(BUILD)/$(1)/$(2).odb: export FLOW_DONT_USE = $(DONT_USE)
 $(BUILD)/$(1)/$(2).odb: export FLOW_NETLIST  = $(BUILD)/$(1)/synth.v
 $(BUILD)/$(1)/$(2).odb: export FLOW_SDC      = $(BUILD)/$(1)/flow.sdc
@@ -236,6 +266,38 @@ $(EQUIVALENCE)/pass: export FLOW_REMOVE_CELLS = TAPCELL*
 $(EQUIVALENCE)/pass: export FLOW_NETLIST_OUT  = $(EQUIVALENCE)/in/net.v
 
 # ------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------
+
+# The routed DEF with the platform's cell layouts. The memories have
+# abstract views alone, and the top takes the slice's own GDS.
+KLAYOUT_TECH   := $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS       := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+pac_slice_GDS  := $(CELL_GDS)
+pac_top_GDS    := $(CELL_GDS) $(BUILD)/pac_slice/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --tech $(KLAYOUT_TECH) --def $(BUILD)/$*/final.def --top $* \
+	  --lefs $($*_LEFS) --gds $($*_GDS) --allow-empty '$($*_GDS_EMPTY)' --out $@.part \
+	  > $(BUILD)/$*/gds.log 2>&1 || { tail -5 $(BUILD)/$*/gds.log; exit 1; }
+	mv $@.part $@
+	@tail -1 $(BUILD)/$*/gds.log
+
+$(BUILD)/pac_top/final.gds: $(BUILD)/pac_slice/final.gds
+
+# ------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff-run-pac_slice: $(BUILD)/pac_slice/final.gds
+signoff-run-pac_top: $(BUILD)/pac_top/final.gds $(SLICE_VIEWS)
+
+signoff-run-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+# ------------------------------------------------------------------------
 # Pictures and floorplan checks
 # ------------------------------------------------------------------------
 
@@ -245,6 +307,13 @@ $(IMAGES)/%_placed.png: $(BUILD)/%/detail_place.odb flow/scripts/picture.tcl
 	@mkdir -p $(IMAGES)
 	FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$(BUILD)/$*/detail_place.def FLOW_IMAGE=$@ \
 	  FLOW_RESOLUTION=$($*_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl \
+	  > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+
+$(IMAGES)/%_routed.png: $(BUILD)/%/final.odb flow/scripts/picture.tcl
+	@mkdir -p $(IMAGES)
+	FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$(BUILD)/$*/final.def FLOW_IMAGE=$@ \
+	  FLOW_RESOLUTION=$($*_ROUTED_RESOLUTION) FLOW_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl \
 	  > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 

@@ -164,6 +164,65 @@ set detail_place(fast_vt)         *_ASAP7_75t_SL
 set detail_place(fast_vt_max)     0.35
 
 # ------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------
+
+# Clock wires are priced as M5, as in the slice. Times are in ps at SS.
+set clock_tree(wire_layer)          M5
+set clock_tree(root_buffer)         BUFx12f_ASAP7_75t_L
+set clock_tree(buffers)             {BUFx12f_ASAP7_75t_L}
+set clock_tree(cluster_size)        24
+set clock_tree(cluster_span)        12
+set clock_tree(max_skew)            30
+set clock_tree(tree_cells)          BUF*
+
+# Profile memories join the free tree a little ahead of their store's flops
+set clock_tree(detached)            fakeram7_256x32
+set clock_tree(macro_pins)          {clk}
+set clock_tree(macro_port)          clk
+set clock_tree(macro_group)         {^(g_profile\[[0-9]+\]\.)}
+set clock_tree(macro_lead)          2
+set clock_tree(macro_reach)         80
+set clock_tree(macro_buffer)        BUFx4f_ASAP7_75t_L
+set clock_tree(macro_buffer_delay)  15
+
+# Every sink of clk, the slices' own counted through their clock pins
+set clock_tree(block_clocks)        {pac_slice clk}
+set clock_tree(windows)             {clk {470 510}}
+set clock_tree(pad_buffer)          BUFx4f_ASAP7_75t_L
+set clock_tree(pad_step)            12
+set clock_tree(pad_sizes)           {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_tree(pad_most)            40
+
+set clock_tree(setup_margin)        0
+set clock_tree(hold_margin)         8
+set clock_tree(hold_cells)          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set clock_tree(hold_buffer_percent) 20
+set clock_tree(hold_area_max)       0.10
+set clock_tree(max_utilization)     85
+
+# ------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------
+
+set global_route(adjustments)   {M2-M7 0.25}
+set global_route(critical_nets) 10
+set global_route(setup_margin)  0
+set global_route(hold_margin)   8
+
+# ------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------
+
+set detail_route(iterations)    64
+
+# ------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------
+
+set final(fillers)              {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------------
 # Floorplan targets
 # ------------------------------------------------------------------------
 

@@ -12,6 +12,9 @@ flow::hook detail_place
 # Repair
 # ------------------------------------------------------------------------
 
+# Sign-off asks for a buffer at every port that switches
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup \
@@ -33,24 +36,7 @@ if {[catch {check_placement -verbose} message]} {
 # Threshold mix
 # ------------------------------------------------------------------------
 
-# SLVT leaks most, so its share of the cells (taps aside) has a ceiling
-set cells 0
-set fast 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match $detail_place(tap_cells) $master]} {
-    continue
-  }
-  incr cells
-  if {[string match $detail_place(fast_vt) $master]} {
-    incr fast
-  }
-}
-set share [expr {double($fast) / $cells}]
-puts [format "threshold: %d of %d cells SLVT, %.1f %%" $fast $cells [expr {100 * $share}]]
-if {$share > $detail_place(fast_vt_max)} {
-  flow::fail "threshold: SLVT share over [expr {100 * $detail_place(fast_vt_max)}] %"
-}
+flow::check_threshold $detail_place(fast_vt) $detail_place(fast_vt_max) $detail_place(tap_cells)
 
 # ------------------------------------------------------------------------
 # Reports

@@ -27,9 +27,21 @@ proc flow::hook {name} {
 # Loading and saving
 # ------------------------------------------------------------------------
 
+# From the clock tree on, a stage times two corners: slow for setup and
+# both for hold.
 proc flow::load_design {} {
-  foreach lib $::env(FLOW_LIBS) {
-    read_liberty $lib
+  if {[flow::two_corners]} {
+    define_corners slow fast
+    foreach lib $::env(FLOW_LIBS) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FLOW_FAST_LIBS) {
+      read_liberty -corner fast $lib
+    }
+  } else {
+    foreach lib $::env(FLOW_LIBS) {
+      read_liberty $lib
+    }
   }
   if {$::env(FLOW_INPUT) eq ""} {
     foreach lef $::env(FLOW_LEFS) {
@@ -48,6 +60,10 @@ proc flow::load_design {} {
       set_layer_rc -layer $layer -resistance $resistance
     }
   }
+}
+
+proc flow::two_corners {} {
+  return [expr {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""}]
 }
 
 proc flow::set_layers {} {
@@ -133,4 +149,169 @@ proc flow::unconstrained {object pin} {
   }
   set value [sta::pin_sim_logic_value $pin]
   return [expr {$value ne "0" && $value ne "1"}]
+}
+
+# ------------------------------------------------------------------------
+# Threshold mix
+# ------------------------------------------------------------------------
+
+# SLVT leaks most, so its share of the cells (taps aside) has a ceiling
+proc flow::check_threshold {pattern ceiling taps} {
+  set cells 0
+  set fast 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match $taps $master]} {
+      continue
+    }
+    incr cells
+    if {[string match $pattern $master]} {
+      incr fast
+    }
+  }
+  set share [expr {double($fast) / $cells}]
+  puts [format "threshold: %d of %d cells SLVT, %.1f %%" $fast $cells [expr {100 * $share}]]
+  if {$share > $ceiling} {
+    flow::fail "threshold: SLVT share over [expr {100 * $ceiling}] %"
+  }
+}
+
+# ------------------------------------------------------------------------
+# Timing figures
+# ------------------------------------------------------------------------
+
+proc flow::corners {} {
+  if {[flow::two_corners]} {
+    return {slow fast}
+  }
+  return {slow}
+}
+
+# Worst slack of one corner over all path groups, from the timer's own
+# path report
+proc flow::worst_slack {delay corner} {
+  set options [list -path_delay $delay -group_path_count 1 -format end]
+  if {[flow::two_corners]} {
+    lappend options -corner $corner
+  }
+  with_output_to_variable report [list report_checks {*}$options]
+  set worst ""
+  foreach {match slack} [regexp -all -inline {(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)} $report] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc flow::report_slacks {} {
+  foreach corner [flow::corners] {
+    if {$corner eq "slow"} {
+      puts "worst slack setup $corner [flow::worst_slack max $corner]"
+    }
+    puts "worst slack hold $corner [flow::worst_slack min $corner]"
+  }
+  report_tns
+  report_tns -min
+}
+
+# Clock arrival at every register clock pin, of one clock if it is named,
+# and at the extra pins given, midway between the early and the late
+# edge, as {pin ps}. Clock gates are left out.
+proc flow::sink_arrivals {corner {extra {}} {clock ""}} {
+  set found {}
+  if {$clock eq ""} {
+    set pins [all_registers -clock_pins]
+  } else {
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  }
+  foreach name $extra {
+    set pin [get_pins $name]
+    if {[lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  foreach pin $pins {
+    set cell [$pin instance]
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      continue
+    }
+    set time [flow::pin_arrival $pin $corner]
+    if {$time ne ""} {
+      lappend found [list [get_full_name $pin] $time]
+    }
+  }
+  return $found
+}
+
+proc flow::pin_arrival {pin corner} {
+  set options [list -digits 3]
+  if {[flow::two_corners]} {
+    lappend options -scene $corner
+  }
+  with_output_to_variable report [list report_arrival {*}$options $pin]
+  if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc flow::spread {arrivals} {
+  set times [lsort -real [lmap item $arrivals {lindex $item 1}]]
+  return [list [lindex $times 0] [lindex $times end]]
+}
+
+# Clock pins of the memories, which the timer lists with no registers
+proc flow::macro_clock_pins {masters pins} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      foreach pin $pins {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          lappend found "[$inst getName]/$pin"
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Latency inside each hardened block, by corner, from the file that the
+# block's own final stage wrote
+proc flow::block_latencies {} {
+  set inner [dict create]
+  if {![info exists ::env(FLOW_BLOCK_LATENCY)]} {
+    return $inner
+  }
+  foreach {cell path} $::env(FLOW_BLOCK_LATENCY) {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {[llength $line] == 3 && [lindex $line 0] in {slow fast}} {
+        dict set inner $cell [lindex $line 0] [expr {([lindex $line 1] + [lindex $line 2]) / 2.0}]
+      }
+    }
+    close $file
+  }
+  return $inner
+}
+
+# Sink arrivals of the whole clock domain: a block pin counts with the
+# latency inside the block.
+proc flow::domain_arrivals {corner clock extra inner} {
+  set arrivals {}
+  foreach item [flow::sink_arrivals $corner $extra $clock] {
+    lassign $item pin time
+    set cell [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
+    if {[dict exists $inner $cell $corner]} {
+      set time [expr {$time + [dict get $inner $cell $corner]}]
+    }
+    lappend arrivals [list $pin $time]
+  }
+  return $arrivals
 }

@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------------
+# final.tcl
+# Antennas, fillers, supply connection and routed timing
+# ------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+flow::load_design
+set ::clock_tree_built 1
+flow::read_constraints
+set_propagated_clock [all_clocks]
+flow::hook final
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set base  [file rootname $::env(FLOW_OUTPUT)]
+
+# ------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------
+
+set antennas [check_antennas -report_file $base.antenna.rpt]
+puts "antenna: $antennas violations"
+if {$antennas > 0} {
+  flow::fail "antenna: $antennas violations"
+}
+
+# ------------------------------------------------------------------------
+# Fillers
+# ------------------------------------------------------------------------
+
+filler_placement $final(fillers)
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  flow::fail "placement: $message"
+}
+
+# Every row must be covered from end to end
+set open_rows 0
+set covered [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y [[[lindex [$block getRows] 0] getSite] getHeight]} {
+    dict incr covered $y [expr {[$box xMax] - [$box xMin]}]
+  }
+}
+set row_length [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict incr row_length [$box yMin] [expr {[$box xMax] - [$box xMin]}]
+}
+dict for {y length} $row_length {
+  set have [expr {[dict exists $covered $y] ? [dict get $covered $y] : 0}]
+  if {$have < $length} {
+    incr open_rows
+  }
+}
+puts "fill: [dict size $row_length] row heights, $open_rows with gaps"
+if {$open_rows > 0} {
+  flow::fail "fill: $open_rows rows with gaps"
+}
+
+# ------------------------------------------------------------------------
+# Routed timing
+# ------------------------------------------------------------------------
+
+# The router's own extraction read the slice clock 50 ps faster than
+# sign-off's did, where the estimate on the global routes came within
+# 3 ps, so the estimate serves for the reports and the views.
+set_wire_rc -clock -layer $clock_tree(wire_layer)
+estimate_parasitics -global_routing
+flow::report_slacks
+report_clock_skew
+
+# Latency of every sink, which the level above balances against
+set macro_pins [flow::macro_clock_pins $clock_tree(detached) $clock_tree(macro_pins)]
+set block_pins [flow::macro_clock_pins [dict keys $clock_tree(block_clocks)] [dict values $clock_tree(block_clocks)]]
+set inner      [flow::block_latencies]
+set latency [open [file join [file dirname $base] clock_latency.txt] w]
+puts $latency "# corner  min_ps  max_ps"
+foreach corner [flow::corners] {
+  lassign [flow::spread [flow::domain_arrivals $corner $clock_tree(macro_port) [concat $macro_pins $block_pins] $inner]] first last
+  puts [format "clock latency %s %.1f %.1f skew %.1f" $corner $first $last [expr {$last - $first}]]
+  puts $latency [format "%-8s %7.1f %7.1f" $corner $first $last]
+}
+close $latency
+foreach item [flow::sink_arrivals slow $block_pins] {
+  if {[lindex $item 0] in $block_pins} {
+    puts [format "clock latency %s at %.1f ps" {*}$item]
+  }
+}
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $base.timing.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $base.timing.txt
+report_design_area
+
+write_verilog $base.v
+flow::save
