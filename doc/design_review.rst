@@ -13,14 +13,16 @@ Rajkot-PAC design review
 The plan was reviewed against the specification's targets before design
 work began, by working concrete cases through it and recomputing its
 budgets. Findings DR-1 to DR-11 come from that review, and DR-12 to DR-15
-from a second review of the revised plan. Each fix stands in the
-Rajkot-PAC specification and the Rajkot-PAC interface datasheet.
+from a second review of the revised plan. DR-16 was found by the
+testbench. DR-17 records the change of the bank count from 10 to 12,
+which was reviewed in the same way. Each fix stands in the Rajkot-PAC
+specification and the Rajkot-PAC interface datasheet.
 
 The table below gives each finding with its failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. The
 stage column says when that run can first be made: on the RTL with the
-testbench or the reference model, at the first synthesis, or at the first
-full pass through layout and sign-off.
+testbench or the reference model, at the first synthesis, at placement,
+or at the first full pass through layout and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -85,11 +87,14 @@ full pass through layout and sign-off.
      - medium
      - Phase p = 4q + r is numbered i = 31r + q and placed in bank i mod B
        at word i div B. Every bank holds at most ceil(124/B) phases for
-       B from 8 to 12, addresses are distinct, and a chip puts at most four
-       entries into one bank.
+       B from 8 to 12, and addresses are distinct. The slice has 12 banks,
+       so a bank holds at most 11 phases a buffer, the two buffers use 22
+       of the 32 words, and a chip puts at most 3 entries into one bank.
+       The busiest bank's load is 63.1%.
      - Model tests ``test_bank_map_fits``, ``test_bank_map_seven_banks_fail``
-       and ``test_standard_codes_fit_queue_depth``, and the queue-depth
-       simulation at 10 banks.
+       and ``test_standard_codes_fit_queue_depth``, the queue simulation
+       at 12 banks (run log, record R3), and ``+test=workload`` with
+       0 dropped bins.
      - model
    * - DR-6
      - A configuration shadow behind a clock gate that opens only on a
@@ -100,8 +105,9 @@ full pass through layout and sign-off.
        is asserted, and each minimum reset length counts the gate's latch
        cycle.
      - ``+test=resets``, with each reset at its minimum length, and the
-       four-state simulation in which no control output is unknown after
-       reset (script not yet written).
+       four-state reset check, in which no control output and no gated
+       configuration register is unknown after the shortest resets
+       (Rajkot-PAC own checks, section 3).
      - RTL
    * - DR-7
      - A core reset alone clears the core's configuration while the APB
@@ -135,17 +141,18 @@ full pass through layout and sign-off.
      - Slice 205 to 235 ps, top trunk 265 to 275 ps and top sinks 470 to
        510 ps. The derated worst pair is 89 ps and the longest insertion
        536 ps.
-     - The project's insertion and skew script (not yet written), flat
-       over both levels at SS and FF with the derate, on the clock-tree and
-       routed layouts, and the per-slice latency budget that the top tree
-       meets.
+     - The project's flat timing check (Rajkot-PAC own checks,
+       section 5), over both levels at SS and FF with the derate, on the
+       clock-tree and routed layouts, and the per-slice latency budget that
+       the top tree meets.
      - full pass
    * - DR-10
      - The PDK's Liberty gives each macro clock pin 1.345 pJ a transition,
        about 6.2 mW a 32x46 macro and 3.2 mW a 256x32 macro, against
        budgets of 1.2 and 2.0 mW. The locked macro power adds to that, so
-       a slice's macros count as about 74 mW instead of 12 mW, and the IR
-       split rests on the wrong current.
+       the 12 lane macros of a slice count as about 12 x (6.2 + 1.2) =
+       89 mW instead of 12 x 1.2 = 14.4 mW, and the IR split rests on the
+       wrong current.
      - medium
      - A committed script makes a run-time copy of each macro's Liberty
        without internal power, and the locked ``macro_mw`` adds the budget.
@@ -160,8 +167,12 @@ full pass through layout and sign-off.
      - none
      - No fault. The locked ``cells`` is 50,000 for the slice and 22,000
        for the top, and the size check allows 1.5 times that, so 40,000
-       passes. The wording of the plan was made clear.
-     - Cell count of the first synthesis, recorded in runs/.
+       passes. The wording of the plan was made clear. The first synthesis
+       then gave a slice well under the planned 25,000 cells, and that
+       count set the bank count to 12 (run log, record R3).
+     - Cell counts of the first synthesis, 15,222 cells at 10 banks
+       (record R1) and 12,169 to 17,003 cells at 8 to 12 banks
+       (record R3). The twelve-bank slice synthesizes to 17,346 cells.
      - synthesis
    * - DR-12
      - The sample stream stops right after the last beat of a dwell. The
@@ -209,14 +220,57 @@ full pass through layout and sign-off.
        clears and ``FIRST_SEQ`` is checked against the dwell that first
        ran the set, and model test ``test_sequence_and_pending``.
      - RTL
+   * - DR-16
+     - A core reset cuts off a read of the profile window. The read
+       crossed by toggles, and the reset cleared the acknowledge to the
+       level of the waiting request, so the read completed with the
+       previous read's data and no error. Found by the testbench.
+     - medium
+     - The profile window read crosses by a four-phase handshake, in which
+       a core reset clears the acknowledge and a cleared acknowledge never
+       completes a read. The cut read ends with ``apb_pslverr`` and data 0
+       (commit 6b1953f).
+     - ``+test=resets``, whose resets meet profile reads in flight and
+       read another cell afterwards, so that a late answer to the cut read
+       shows.
+     - RTL
+   * - DR-17
+     - Change of architecture, not a fault. The first synthesis count set
+       the bank count from 10 to 12 (commit 12268c3), so each slice holds
+       12 lane macros and the chip 52 macros (48 lane and 4 profile
+       macros) instead of 44.
+     - change
+     - Reviewed by working its cases through. The map gives at most 11
+       phases a bank, 22 of 32 words and 3 entries a chip. The queue depth
+       of 8 holds every mask of at most 16 pulses at the nominal spacing,
+       mask changes included. The slice outline of 70.362 x 105.570 um
+       takes two columns of six macros at 56% utilization, and the four
+       wider slices fit the 330 x 180 um top die with channels of
+       5.910 um against 10 um.
+     - Model tests ``test_bank_map_fits`` and
+       ``test_standard_codes_fit_queue_depth``, the queue simulation at
+       12 banks (record R3), the layout flow's floorplan check, the
+       area-share check (Rajkot-PAC own checks, section 4), the placement
+       of both levels at commit 4638066, and ``+test=workload`` and
+       ``+test=overflow``.
+     - placement
 
 2 Status
 ========
 
-A row is closed when the run that covers it passes, and that run is then
-recorded in runs/. At this stage the rows of stage RTL and model are
-covered by the testbench runs and model tests named in the table. The
-four-state simulation of DR-6 and the
-insertion and skew script of DR-9 are not yet written. DR-11 is covered
-at the first synthesis, and DR-9, DR-10 and DR-13 at the first full pass
-through layout and sign-off.
+A row is closed when the run that covers it passes. All nine testbench
+runs (``workload``, ``config``, ``boundary``, ``results``, ``strobes``,
+``overflow``, ``limits``, ``resets`` and ``transfer``) pass in the
+sign-off bench check, with the workload at 2,250 cycles a thousand chips
+and 0 dropped bins, and the bench's coverage check passes at 90% of lines
+and branches. The model tests pass. The rows of stage RTL and model are
+therefore closed, DR-6 with the four-state reset check as well, which
+passes on both levels (Rajkot-PAC own checks, section 7).
+
+DR-11 is closed by the cell counts of records R1 and R3. For DR-17 the
+queue simulation at 12 banks and the area-share check (56.0% of the
+7,428 um2 slice core at synthesis) have passed, and the placement of
+commit 4638066 has a setup slack at SS of +40.8 ps in the slice and
++34.7 ps at the top. The latest run of the flat timing check of DR-9
+read a placed layout without a clock tree, so DR-9, DR-10 and DR-13
+remain open until the first full pass through layout and sign-off.

@@ -19,4 +19,6 @@ Document                                            Contents
 `Rajkot-PAC constraints <constraints.rst>`__        Clocks, port budgets and timing exceptions
 `Rajkot-PAC integration notes <integration.rst>`__  Hand-off views, clock budget, software sequence
 `Rajkot-PAC design review <design_review.rst>`__    Review findings, fixes and covering runs
+`Rajkot-PAC own checks <checks.rst>`__              Scan, reset, area share and flat timing checks
+`Rajkot-PAC run log <../runs/runs.rst>`__           Synthesis and layout runs and their records
 =================================================== ==============================================

@@ -19,7 +19,7 @@ The views are listed below.
 View        Levels                    Content
 =========== ========================= ==================================================
 GDS         top, slices merged        Full layout of the top with the four slices and
-                                      the 44 macros in place
+                                      the 52 macros in place
 LEF         ``pac_top``               Outline, pins and routing blockages up to M9
             ``pac_slice``             Outline, pins and blockages up to M6, for a
                                       flat analysis of the top
@@ -101,7 +101,9 @@ APB write afterwards, because the register side sends the last committed
 set again. An APB reset alone returns the registers to their reset
 values while the core goes on with the set it holds, so software must
 write and commit the configuration again before it relies on the
-registers.
+registers. A profile read that a core reset cuts off ends with PSLVERR
+and data 0, and is to be repeated once the core is out of reset
+(``STATUS.CORE_READY``).
 
 5 Configuration sequence
 ========================
@@ -133,11 +135,12 @@ profile window (PROFSEL and the window at 0x400) between dwells.
 
 Power is counted with each accumulate macro at 1.2 mW and each profile
 macro at 2.0 mW, which are budgets rather than figures of a real macro
-(12 mW of macros for each slice and 8 mW in the top). The PDK's Liberty
-gives the macro clock pins about five times that, and a run-time copy
-without internal power is used in its place. The slice's power is taken
-from the workload testbench run, and the top's sign-off counts each slice
-at the power of its own sign-off run.
+(12 x 1.2 = 14.4 mW of macros for each slice and 4 x 2.0 = 8 mW in the top).
+The PDK's Liberty gives the clock pins of an accumulate macro about five
+times its budget (6.2 mW), and a run-time copy without internal power is
+used in its place. The slice's power is taken from the workload testbench
+run, and the top's sign-off counts each slice at the power of its own
+sign-off run.
 
 Static IR drop is at most 2% of the supply on each rail, 0.5% inside the
 slice and 1.5% from the top's feed points to the slice pins and top

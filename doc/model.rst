@@ -53,9 +53,10 @@ codes). Their sequences could not be typed in here with certainty, so the
 model, the testbench and the queue simulation use the length-31 codes of
 indices 1 to 8 from the same table as stand-in masks. They have the same
 length and the same 16 pulses, and the slice takes any mask, so nothing in
-the design depends on which codes are loaded. The queue-depth check of
-section 4.4 must be run again on the channel's own masks before the
-no-drop statement is quoted for them.
+the design depends on which codes are loaded. At the nominal beat spacing
+the queue depth holds for every mask (section 4.4). The case of every gap
+at 2 cycles across a mask change must be checked again on the channel's
+own masks before the no-drop statement is quoted for them there.
 
 The sequences were entered from memory and could not be checked against
 the standard. Every one has 16 nonzero elements and a perfect periodic
@@ -89,10 +90,14 @@ Banks Phases per bank Words needed Words beyond  Entries a chip Entries a chip,
 
 From 8 to 12 banks the fullest bank holds exactly ceil(124/B) phases,
 both buffers fit the 32 words of the macro with distinct addresses, and
-one chip puts at most four entries into one bank. Seven banks need 36
-words and fail, with 26 of their 248 words beyond the macro. With 10
-banks the map reduces to bank (q + r) mod 10, banks 0 to 3 hold 13 phases
-and banks 4 to 9 hold 12.
+one chip puts at most ceil(31/B) entries into one bank, four for 8 to 10
+banks and three for 11 and 12. Seven banks need 36 words and fail, with
+26 of their 248 words beyond the macro.
+
+The slice has 12 banks. The map then reduces to bank (q + 7r) mod 12,
+because 31 mod 12 = 7. Banks 0 to 3 hold 11 phases a buffer and banks 4
+to 11 hold 10, and the second buffer starts at word ceil(124/12) = 11, so
+22 of the 32 words are used.
 
 4 Queue depth
 =============
@@ -100,16 +105,16 @@ and banks 4 to 9 hold 12.
 4.1 Simulation
 --------------
 
-The cycle-level simulation has 10 banks. A beat's entries are written
-into the bank queues two cycles after it reaches the slice input register
-and can be read by the lane in that same cycle, and every bank retires
-one entry a cycle. The dump reads a bank only in cycles that no update
-claims and only when its queue and lane hold no update of the old dwell,
-and sends at most one word every second cycle. The occupancy of a bank
-is the number of entries it holds in a cycle, including the entries just
-written and the head being read. An entry waits one cycle at the least,
-and the last entry of a beat waits as many cycles as the occupancy it
-found.
+The simulation takes the bank count and the queue depth of the model, 12
+banks and 8 entries. A beat's entries are written into the bank queues two
+cycles after it reaches the slice input register and can be read by the
+lane in that same cycle, and every bank retires one entry a cycle. The
+dump reads a bank only in cycles that no update claims and only when its
+queue and lane hold no update of the old dwell, and sends at most one word
+every second cycle. The occupancy of a bank is the number of entries it
+holds in a cycle, including the entries just written and the head being
+read. An entry waits one cycle at the least, and the last entry of a beat
+waits as many cycles as the occupancy it found.
 
 With one retirement a cycle the occupancy after beat j follows
 X[j] = max(0, X[j-1] - gap[j]) + a[j], where a[j] is the number of
@@ -127,80 +132,88 @@ Rotating a mask by s positions delays its arrivals by 4s chips, which is
 9s cycles at the nominal spacing, so the steady occupancy is the same for
 every rotation. Exactly one rotation of each 16-pulse mask has a sum of
 positions divisible by 31, which gives 9,694,845 classes that stand for
-all C(31, 16) masks. A mask with fewer pulses never loads a queue more
-than a mask of 16 pulses that contains it.
+all C(31, 16) masks. A mask with fewer pulses puts a subset of the
+entries into each queue, and a first-in first-out queue served once a
+cycle never grows when arrivals are removed, so such a mask never loads a
+queue more than a mask of 16 pulses that contains it.
 
 4.2 Standard codes
 ------------------
 
 The standard codes were simulated from empty queues at every start chip
-0 to 123 and every phase of the 2, 2, 2, 3 pattern, over three symbols.
-The results are given below. Occupancy and wait are those at the nominal
-spacing. The bound is the occupancy with every gap at 2 cycles. The drain
-is counted from the last beat of a dwell to the last dump read, while the
-next dwell runs.
+0 to 123 and every phase of the 2, 2, 2, 3 pattern, over three symbols,
+by ``model/queue_sim.py`` with 12 banks. The results are given below.
+Occupancy and wait are those at the nominal spacing. The bound is the
+occupancy with every gap at 2 cycles. The drain is counted from the last
+beat of a dwell to the last dump read, while the next dwell runs.
 
 ===== ========= ============ =========== =========== ==============
 Code  Occupancy Wait, cycles Waits of 3  Bound       Drain, cycles
                              or more
 ===== ========= ============ =========== =========== ==============
-1     5         5            16.7%       7           295
-2     4         4            15.3%       5           269
-3     5         5            16.7%       7           289
-4     4         4            13.7%       5           289
-5     5         5            19.3%       7           287
-6     4         4            13.7%       5           289
-7     5         5            20.3%       7           280
-8     5         5            19.6%       7           271
+1     3         3            7.9%        3           273
+2     4         4            7.2%        4           279
+3     3         3            7.9%        3           274
+4     4         4            7.8%        4           275
+5     3         3            7.0%        3           271
+6     4         4            7.8%        4           278
+7     4         4            7.1%        4           275
+8     4         4            7.5%        4           273
 ===== ========= ============ =========== =========== ==============
 
 Any standard code followed by any standard code at a dwell start,
-starting from the first code's steady state, reaches 5 entries at the
-nominal spacing and 7 with every gap at 2 cycles.
+starting from the first code's steady state, reaches 4 entries at the
+nominal spacing and 4 with every gap at 2 cycles.
 
 An update with a wait of w cycles is written into the macro 6 + w cycles
 after its beat reaches the slice input register. Updates that wait 3
 cycles or more exceed the 8-cycle latency of the interface datasheet,
 section 3.3, and each of them waits behind entries of its own or an
 earlier beat in the same bank, so a latency check must count that wait as
-bank contention.
+bank contention. No update of a standard code is written later than 10
+cycles after its beat.
 
 4.3 Other masks
 ---------------
 
-The table below gives the largest occupancy of any bank over 100,000
-random 16-pulse masks, over a hill-climbing search for the worst mask,
-and over every 16-pulse mask. The share is that of masks whose occupancy
-does not exceed 8.
+The table below gives the largest occupancy of any bank with 12 banks over
+100,000 random 16-pulse masks, over a hill-climbing search for the worst
+mask, and over every 16-pulse mask. The last row bounds a mask change at a
+dwell boundary. It adds the largest leftover that any mask leaves in a
+queue at the end of a dwell to the largest rise that any mask makes from
+the start of a dwell, so it holds for every pair of masks. The exhaustive
+run took 670 s on 4 processes.
 
-================== ============= =================== ===================
-Mask set           Nominal       Every gap 2 cycles  Share within 8,
-                   spacing                           nominal (gap 2)
-================== ============= =================== ===================
-100,000 random     14            18                  98.1 to 98.4%
-                                                     (87.0%)
-Search             17            21
-Every mask         17            21                  98.1 to 98.4%
-                                                     (86.8%)
-================== ============= =================== ===================
+================================== ============= ===================
+Mask set                           Nominal       Every gap 2 cycles
+                                   spacing
+================================== ============= ===================
+100,000 random                     5             6
+Search                             6             7
+Every mask                         6             7
+Every mask, across a mask change   8             10
+================================== ============= ===================
 
-The worst masks hold three runs of five or six pulses ten positions
-apart (for example positions 3 to 7, 13 to 18 and 24 to 28), which aim
-almost every update of a chip at the same group of banks.
+With ten banks, the option that 12 banks replaced, the worst 16-pulse
+masks needed 17 entries (21 with every gap at 2 cycles), and about 98% of
+masks stayed within 8 at the nominal spacing.
 
 4.4 Depth and guarantee
 -----------------------
 
-``QUEUE_DEPTH`` is 8 entries a bank. The standard codes need 5 at the
-nominal spacing, so the margin is 3 entries, and they need 7 at the
-fastest legal spacing.
+``QUEUE_DEPTH`` is 8 entries a bank. The standard codes need 4 at either
+spacing, and every 16-pulse mask needs at most 6 at the nominal spacing
+and 7 with every gap at 2 cycles.
 
-No update is dropped for the masks of codes 1 to 8, with the masks of the
-four slices chosen freely among them and changed at any dwell boundary,
-in every stream whose beats are at least two cycles apart. The guarantee
-does not hold for every mask of at most 16 pulses. At the nominal spacing
-about 1.7% of 16-pulse masks need more than 8 entries, and every mask
-needs at most 17. A mask set outside the standard codes is covered when
+No update is dropped for any mask of at most 16 pulses at the nominal
+spacing, with the masks of the four slices chosen freely and
+changed at any dwell boundary, because the bound across a mask change is
+8, and a mask with fewer pulses loads no queue more than a 16-pulse mask
+that contains it (section 4.1). With every gap at 2 cycles the steady
+state is covered (7 entries), but the bound across a mask change is 10, so
+that case is not proved. For the masks of codes 1 to 8 no update is
+dropped in any stream whose beats are at least two cycles apart, mask
+changes included. Another mask set is covered at that spacing when
 ``switch_worst`` in ``model/queue_sim.py``, run over all ordered pairs of
 its masks with every gap at 2 cycles, stays within 8. Otherwise a drop is
 reported through ``dump_overflow``, ``STATUS.OVERFLOW`` and the

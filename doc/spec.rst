@@ -70,16 +70,24 @@ lane write                 lane         1      11      macro write port
 The beat stands at the slice broadcast inputs after the four registers of
 the top, so the sample port reaches every slice port in 4 cycles against
 the specification's limit of 6. The slice input register and six further
-stages put the first update of a beat into its macro 7 cycles after the
-beat arrives at the slice, against the limit of 8.
+stages put an uncontended entry into its macro 7 cycles after its beat
+arrives at the slice input register, against the limit of 8.
 
 A bank retires one update a cycle, so the second entry of one beat in one
 bank is written after 8 cycles. The phase-to-bank map (section 3.1) allows
-up to four entries of one beat in one bank, and the third and fourth wait
-behind the first two. An entry can also wait behind the entries of an
-earlier beat in its bank. Such a wait counts as bank contention, which the
-latency limit excludes. For the standard codes about 14% to 20% of updates
-wait long enough to exceed 8 cycles (Rajkot-PAC reference model, section 4.2).
+up to three entries of one beat in one bank, and the third waits behind
+the first two. An entry can also wait behind the entries of an earlier
+beat in its bank. Such a wait counts as bank contention, which the latency
+limit excludes. For the standard codes 7.0% to 7.9% of updates wait long
+enough to exceed 8 cycles, and no entry waits more than 4 cycles, so every
+update is written within 10 cycles (Rajkot-PAC reference model,
+section 4.2).
+
+The RTL asserts the three uncontended figures. ``beat_reaches_slice`` in
+``pac_top`` checks the 4 cycles to every slice port, and
+``first_entry_latency`` and ``second_entry_latency`` in ``pac_slice``
+check the write of the first and second entry of a beat in each bank after
+7 and 8 cycles.
 
 Every slice input and output is registered next to its pin. The slice
 port budget leaves 60% of the period to the top side of each crossing,
@@ -92,12 +100,14 @@ section 3.2.
 3.1 Phase-to-bank map
 ---------------------
 
-Each slice has B accumulate lanes (banks), 10 in this design. Every lane
+Each slice has B accumulate lanes (banks), 12 in this design. Every lane
 owns one 32x46 two-port macro, and a word holds the two 23-bit sums of
 one phase (half-chip 0 in bits 22:0, half-chip 1 in bits 45:23). Phase
 p = 4q + r is numbered i = 31r + q and is placed in bank i mod B at word
-i div B. The second dwell buffer starts at word ceil(124/B). For B = 10
-the bank is (q + r) mod 10, because 31 mod 10 = 1.
+i div B. The second dwell buffer starts at word ceil(124/B). For B = 12
+the bank is (q + 7r) mod 12, because 31 mod 12 = 7. The second buffer
+starts at word ceil(124/12) = 11, so 22 of the 32 words are used. Banks 0
+to 3 hold 11 phases a buffer and banks 4 to 11 hold 10.
 
 The map has three properties for every B from 8 to 12. Because i runs over
 0 to 123 without a gap, each bank holds at most ceil(124/B) phases a
@@ -124,20 +134,37 @@ B     Phases per bank Words needed Entries a chip Busiest load
 B = 8 fills the 32 words of the macro exactly. B = 7 fails on both
 counts. Two buffers of 18 phases need 36 words, and its busiest bank
 would receive more updates than it has cycles. Bank counts from 8 to 12
-are accepted. The count is a parameter of the slice, set to 10, and
-the first synthesis confirms it against the cell estimate. The map and
-its checks for 7 to 12 banks are given in the Rajkot-PAC reference
-model, section 3.
+are accepted. The map and its checks for 7 to 12 banks are given in the
+Rajkot-PAC reference model, section 3.
+
+The count is the slice parameter ``BANKS``, and the first synthesis of
+the slice set it. The slice RTL of commit d34d5d8 was synthesized with 8
+to 12 banks, which gave the cell counts below (Rajkot-PAC run log,
+record R3).
+
+===== ======
+B     Cells
+===== ======
+8     12,169
+9     14,001
+10    15,222
+11    15,687
+12    17,003
+===== ======
+
+Every count lies below the planned 25,000 cells, so 12 banks come nearest
+and were chosen (commit 12268c3). No function was added or removed to
+reach a size.
 
 3.2 Throughput
 --------------
 
 A chip brings 16 updates every 2.25 cycles, which is 7.11 updates a cycle.
 Each bank retires one read-modify-write a cycle, so at least 8 banks are
-needed. With B = 10 the busiest bank holds 13 phases and receives
-13 x 16 = 208 updates in a symbol of 124 x 2.25 = 279 cycles, a load of
-74.6%. Every bank is therefore idle in at least 25% of its cycles, and the
-drain (section 4) uses those cycles. The stated throughput is one chip
+needed. With B = 12 the busiest bank holds 11 phases and receives
+11 x 16 = 176 updates in a symbol of 124 x 2.25 = 279 cycles, a load of
+63.1%. Every bank is therefore idle in at least 36.9% of its cycles, and
+the drain (section 4) uses those cycles. The stated throughput is one chip
 every 2.25 cycles with all 16 updates applied, no backpressure and no bin
 dropped.
 
@@ -150,23 +177,38 @@ buffer. The distributor writes the entries of one beat into the per-bank
 queues in one cycle. Each entry holds the word address (the buffer
 included) and the two bins.
 
-The queues absorb the bursts of one beat, up to four entries in one
-bank, and the entries left from earlier beats. Their depth is set from a
-simulation of the queues over the standard length-31 code masks, every
-chip alignment and the 2, 2, 2, 3 beat spacing, with margin. Each queue
-holds 8 entries. The standard masks need 5 at the nominal spacing and 7
-with every beat two cycles apart (Rajkot-PAC reference model,
-section 4.4).
+The queues absorb the bursts of one beat, up to three entries in one
+bank, and the entries left from earlier beats. Each queue holds 8
+entries. The depth was set with ten banks from a simulation of the queues
+over the standard masks, and was kept when the slice went to 12 banks.
+The queue simulation of the reference model with 12 banks gave the worst
+occupancy of any bank queue below, at the nominal 2, 2, 2, 3 spacing and
+with every gap at 2 cycles (Rajkot-PAC reference model, section 4).
 
-No update is dropped for the masks of the length-31 codes 1 to 8, in any
-combination on the four slices and changed at any dwell boundary, in
-every stream whose beats are at least two cycles apart. These masks
-stand in for the channel's own codes, and the check is to be run again
-on the channel's masks before the statement is quoted for them
-(Rajkot-PAC reference model, sections 2 and 4.4). About 1.7% of all
-16-pulse masks need more than 8 entries at the nominal spacing. For such
-a mask the update is dropped, ``sts_overflow`` is set until reset and
-the dwell's results carry the overflow flag.
+================================================ ======= ===========
+Masks                                            Nominal Every gap 2
+================================================ ======= ===========
+Codes 1 to 8, every start chip                   4       4
+Codes 1 to 8, any after any at a dwell start     4       4
+100,000 random 16-pulse masks                    5       6
+Every 16-pulse mask                              6       7
+Bound across a mask change at a dwell boundary   8       10
+================================================ ======= ===========
+
+No update is dropped for any mask of at most 16 pulses at the nominal
+spacing, with the masks of the four slices chosen freely and changed at
+any dwell boundary. A mask with fewer pulses puts a subset of the entries
+into each queue, and a first-in first-out queue served once a cycle never
+grows when arrivals are removed. With every gap at 2 cycles the steady
+state needs at most 7 entries, but the bound across a mask change is 10,
+so no drop is proved for that case in general. The masks of codes 1 to 8
+need at most 4 entries, so for them no update is dropped in any stream
+whose beats are at least two cycles apart.
+
+An entry that finds its queue full is dropped, ``sts_overflow`` is set
+until reset and the dwell's results carry the overflow flag. Beats one
+cycle apart, which break the protocol, bring 16 updates a cycle to 12
+banks and fill the queues (testbench run ``+test=overflow``).
 
 3.4 Lane loop and forwarding
 ----------------------------
@@ -213,8 +255,10 @@ leave at most every second cycle, because the top writes two profile cells
 for each. The order of the 124 words is free. The last word carries
 ``dump_last`` and the dwell's ``dump_overflow``.
 
-The drain needs at least 248 cycles for its 124 words and ends in about
-300, because every bank has at least 25% idle read cycles. The shortest
+The drain needs at least 248 cycles for its 124 words. Every bank is idle
+in at least 36.9% of its cycles, and in the queue simulation of the
+standard codes the drain ends at most 279 cycles after the last beat
+(Rajkot-PAC reference model, section 4.2). The shortest
 dwell is 16 x 279 = 4,464 cycles, so a drain always ends long before the
 buffer is entered again. A disabled slice ignores the beats of its dwell
 and sends no dump.
@@ -324,10 +368,14 @@ A core reset alone clears the front end, the slices, the dwell state, the
 profile control and the result queue. While it lasts, the sample port
 ignores beats, ``res_valid`` is low, register accesses complete normally
 on the ``pclk`` side, a commit is held, and a profile read ends at once
-with ``apb_pslverr`` and data 0. When the ``pclk`` side sees the core
-leave reset, it sends the last committed set again, so results resume
-without an APB write. The core starts no dwell before it holds a set and
-has seen a symbol strobe. The dwell sequence number restarts at 0.
+with ``apb_pslverr`` and data 0. The profile window read crosses to
+``clk`` by a four-phase handshake, in which a core reset clears the
+acknowledge. A read that the reset cuts off therefore also ends with
+``apb_pslverr`` and data 0, and never with the data of an earlier read.
+When the ``pclk`` side sees the core leave reset, it sends the last
+committed set again, so results resume without an APB write. The core
+starts no dwell before it holds a set and has seen a symbol strobe. The
+dwell sequence number restarts at 0.
 
 An APB reset alone returns the register file, the staged and committed
 sets and the ``pclk`` side of both handshakes to their reset values, and
@@ -353,8 +401,8 @@ run with that commit's set (Rajkot-PAC interface datasheet, section 5.2).
 Both levels are full scan, with ``scan_en`` as the only test control.
 The slice has 8 chains on ``clk``. Chain i of the top runs through chain i
 of each slice, so the top has 8 ``clk`` chains and one ``pclk`` chain
-(``scan_in[8]``). Chains are stitched by placement. With about 5,200 scan
-flops a slice, a slice chain holds about 650 flops (plan estimate).
+(``scan_in[8]``). Chains are stitched by placement. The placed slice has
+6,029 scan flops, 753 or 754 a chain (Rajkot-PAC own checks, section 7).
 
 Clock gates cover each lane's pipeline, the queue storage, the CFAR delay
 line and the configuration shadows, and synthesis may infer more.
@@ -368,7 +416,7 @@ behind the wrappers ``sync_cell``, ``clock_gate``, ``acc_ram`` and
 9 Memories
 ==========
 
-The block contains 44 macros, listed below. Both are the PDK's abstract
+The block contains 52 macros, listed below. Both are the PDK's abstract
 views, with typical-only timing (218 ps read, 50 ps setup and hold), so
 sign-off derates them by 10% (240 ps read). Every SRAM timing, area and
 power figure in this document is an estimate.
@@ -376,7 +424,7 @@ power figure in this document is an estimate.
 ===================== =========================== ============== ===== ========
 Macro                 Use                         Size (um)      Count Power
 ===================== =========================== ============== ===== ========
-``fakeregfile_32x46`` accumulate lane, 1R1W        6.08 x 16.80   40    1.2 mW
+``fakeregfile_32x46`` accumulate lane, 1R1W        6.08 x 16.80   48    1.2 mW
 ``fakeram7_256x32``   profile store, single port  8.36 x 42.00   4     2.0 mW
 ===================== =========================== ============== ===== ========
 
@@ -402,42 +450,58 @@ figure is kept as a bound in the IR record.
 10.1 Slice
 ----------
 
-The slice estimate is 25,000 cells, about 5,200 of them scan flops of
-0.36 um2, with about 3,400 um2 of cells and 10 x 6.08 x 16.80 = 1,021 um2
-of macros. At the specification's 56% utilization this needs a core of
-4,421 / 0.56 = 7,900 um2. With a height 1.5 times the width, the core is
-sqrt(7,900 / 1.5) = 73 um wide and 109 um tall. These sizes are the
-plan's estimate. The outline in force is derived in the same way from
-the first synthesis at 10 banks, and is kept with its figures in the slice
-layout settings (``flow/pac_slice.tcl``). That synthesis gave 15,222 cells
-of 2,524 um2, so the core is 65.0 um wide and 97.5 um tall. The top's
-sizes in section 10.2 are the plan's estimate and are derived again from
-that outline.
+The slice outline is derived from the synthesis of the twelve-bank slice
+with the RTL that followed the choice of bank count, which gave 17,346
+cells and 3,923 um2 with its macros (Rajkot-PAC run log, record R3). Of
+that area 2,934 um2 are cells, and synthesis counts each lane macro at its
+Liberty area of 82.4 um2. Utilization takes the macro outline instead, 12
+x 6.08 x 16.80 = 1,226 um2. At the required 56% utilization the core takes
+(2,934 + 1,226) / 0.56 = 7,428 um2, and with a height 1.5 times the width
+it is sqrt(7,428 / 1.5) = 70.37 um wide and 105.56 um tall. Rounded to
+sites (0.054 um) and rows (0.27 um), the core is 70.362 x 105.570 um, and
+with a margin of 1.08 um on each side the die is 72.522 x 107.730 um. The
+derivation stands with the slice layout settings (``flow/pac_slice.tcl``).
+The cell area moves by a few percent until the RTL is frozen, which is
+less than 2 points of utilization. A larger change derives the outline
+again.
 
-The ten macros stand in two columns of five against the west and east
-edges and the north edge. A column is at least 5 x 16.80 = 84 um tall,
-which leaves the south part of the core for the pins. The macro pins lie on the west edge of the macro in R0, so
-the west column is placed MY and the east column R0, and every pin edge
-faces the centre. The space between the columns holds each lane's logic
-against its macro's pins. The slice input registers, the target
-generator, the distributor and the dump reader sit in the south centre
-beside the pins.
+The twelve macros stand in two columns of six against the west and east
+edges, flush with the north edge. The column pitch is 17.28 um, eight
+steps of the 2.16 um grid that keeps each macro's M4 pins on the M4
+tracks, so a column is 5 x 17.28 + 16.80 = 103.20 um tall and runs nearly
+the full core height. The macro pins lie on the west edge of the macro in
+R0, so the west column is placed MY and the east column R0, and every pin
+edge faces the centre. The 70.362 - 2 x 6.08 = 58.20 um between the
+columns holds each lane's logic against its macro's pins. Rows stop
+1.08 um short of each pin edge, and a 2.16 um strip along it is kept for
+hold buffers. The slice input registers, the target generator, the
+distributor and the dump reader sit in the south centre beside the pins,
+which all stand on the south edge.
 
 10.2 Top
 --------
 
-The die is about 330 um wide and 180 um tall. The four slices sit in a
-row along the north edge, all in R0, with channels of 10 um, which is the
-specification's largest channel. The width follows from
-4 x 73 + 3 x 10 = 322 um and 4 um at each end. The height is the slice's
-109 um, a 10 um channel, the 42 um profile macros and about 19 um of cell
-rows along the south edge.
+The die is about 330 um wide and 180 um tall. The four slices sit in a row
+along the north edge, all in R0, at a pitch of 78.432 um. The pitch is a
+whole number of the top's M5 tracks (0.048 um), so every slice pin stays
+on a track. Four slices of 72.522 um then span 307.818 um with channels of
+5.910 um between them, against the largest channel of 10 um. A further
+10.0 um of core on each side carries the register file's west-edge ports
+past the first slice and keeps the row centred on the clock entry, so that
+the slice clock pins lie symmetric about it. With the core margin the
+width is 307.818 + 2 x 10.0 + 2 x 1.08 = 330.0 um.
 
-The top's logic and its four profile macros lie in a strip along the
-south. Each profile macro sits under its slice's dump pins. The sample
-front end and the clock entry are at the centre of the south edge, and the
-APB register file, the CFAR engine and the result queue are at the west
-end. The broadcast centre register sits at the middle of the strip, and
+The height is the slices' 107.73 um, a 9.84 um channel under them for the
+dump buses and the hold strips, the 42 um profile macros and an 18.36 um
+band of cell rows along the south edge, so 107.73 + 9.84 + 42 + 18.36 +
+2 x 1.08 = 180.1 um. The derivation stands with the top layout settings
+(``flow/pac_top.tcl``).
+
+Each profile macro is centred under the span of its slice's dump pins,
+9.84 um below the slice, with its pins facing west. The sample front end
+and the clock entry are at the centre of the south edge, and the APB
+register file, the CFAR engine and the result queue are at the west end.
+The broadcast centre register sits at the middle of the south band, and
 each repeater register below its slice's broadcast pins.
 
 10.3 Pins
@@ -462,6 +526,15 @@ pitch of about 0.5 um.
 Slices route on M1 to M6, the top's signals reach M7, and M8 and M9 carry
 only power. The slice grid ends in M6 straps, which the top's M8 and M9
 grid reaches through M7.
+
+10.5 Placement
+--------------
+
+Both levels were placed at commit 4638066 with these outlines, with scan
+flops and clock gates in place and before the clock tree was built. The
+worst setup slack at SS, with the 5% derate and 27 ps uncertainty, is
++40.8 ps in the slice and +34.7 ps at the top. The macro timing in both
+rests on the abstract views (estimate).
 
 11 Clock tree
 =============
@@ -516,28 +589,36 @@ The targets that the design is held to are listed below with the check
 that measures each. Those that sign-off does not measure are measured by
 the project's own scripts.
 
-=============== ============================================= =============================
+=============== ============================================= ===============================
 Item            Target                                        Measured by
-=============== ============================================= =============================
+=============== ============================================= ===============================
 cells           25,000 a slice and 11,000 top own (plan       sign-off size check against
-                estimate, first slice synthesis 15,222).      the locked ``cells``
-                The locked ``cells`` is twice that, and the
-                check allows 1.5 times it
-banks           10 planned, 8 to 12 accepted                  slice parameter, first
-                                                              synthesis
+                estimate). The locked ``cells`` is twice      the locked ``cells``
+                that, and the check allows 1.5 times it.
+                The twelve-bank slice synthesizes to
+                17,346 cells (record R3)
+banks           12, set by the first synthesis, 8 to 12       slice parameter ``BANKS``,
+                accepted                                      record R3
 throughput      one chip every 2.25 cycles, all 16 updates,   workload testbench run
-                nothing dropped (at most 2,250 cycles a       (``bench_cycles_per_kchip``,
-                thousand chips, 0 dropped bins)               ``bench_dropped_bins``)
-latency         sample port to slice port 6 cycles (4         testbench assertions
-                planned), slice input to write 8 (7 planned)
+                nothing dropped (at most 2,250 cycles a       (``bench_cycles_per_kchip``
+                thousand chips, 0 dropped bins)               2,250, ``bench_dropped_bins``
+                                                              0)
+latency         sample port to slice port 6 cycles (4 by      RTL assertions
+                design), slice input to write 8 (7 by         ``beat_reaches_slice``,
+                design)                                       ``first_entry_latency``,
+                                                              ``second_entry_latency``
 setup           SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty,   sign-off, and own flat
                 macros derated 10%                            timing script
 hold            SS and FF, 8 ps uncertainty                   sign-off, and own flat
                                                               timing script
 hold cells      under 10% of cell area                        own script
-clock           insertion 595 ps, skew 100 ps over both       own flat script, sign-off  
+clock           insertion 595 ps, skew 100 ps over both       own flat script, sign-off
                 levels, port registers 44.5 ps from the mean  for port registers
 Vt              SLVT at most 35% of cells, LVT free           own script
-utilization     slice 56% at RTL freeze                       own floorplan script
+utilization     slice 56% at RTL freeze                       own script (56.0% at
+                                                              synthesis)
 IR drop         slice 0.5%, top 1.5% (macro power estimate)   sign-off IR check
-=============== ============================================= =============================
+=============== ============================================= ===============================
+
+The testbench figures are those of the sign-off bench check, in which all
+nine testbench runs pass.
