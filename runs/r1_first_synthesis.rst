@@ -19,14 +19,16 @@ Cells are every mapped instance, macros and black boxes included.
 ========= ====== ========= ============== =============================
 Level     Cells  Registers Area (um2)     Slack by the layout estimate
 ========= ====== ========= ============== =============================
-pac_slice 15,222 5,081     3,347.9        -13.9 ps
+pac_slice 15,222 5,081     3,347.9 (all)  -13.9 ps
 pac_top   11,024 4,183     1,813 (cells)  met
 ========= ====== ========= ============== =============================
 
-The slice's cell area matches the plan's estimate of about 3,400 um2, but
-its cell count is 61% of the planned 25,000, because the library's
-complex gates (AO332, OA331 and the like) carry more logic per cell than
-the estimate assumed. The top's own logic came to its planned 11,000.
+The slice's area of 3,347.9 um2 includes its ten macros (1,021 um2), so
+its cells take about 2,327 um2 by the library's areas, against the plan's
+estimate of about 3,400 um2. Its cell count is 61% of the planned 25,000,
+because the library's complex gates (AO332, OA331 and the like) carry more
+logic per cell than the estimate assumed. The top's own logic came to its
+planned 11,000.
 
 The slice count set the bank count (record R3). The slack figures are the
 synthesis tool's estimate of the layout and were not used to judge
