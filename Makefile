@@ -5,6 +5,8 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
+include ci.mk
 
 .PHONY: synth-slice synth-top place-slice place-top abstract-slice views-slice route-slice route-top \
         gds-slice gds-top signoff-run-slice signoff-run-top ci-flow flow-selftest pictures versions clean

@@ -5,7 +5,7 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_STEPS    := ci-model ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci $(CI_STEPS)
 
