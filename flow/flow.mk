@@ -135,9 +135,9 @@ global_place_GROUPS  := global_place
 scan_stitch_GROUPS   := scan_stitch
 detail_place_GROUPS  := detail_place
 clock_tree_GROUPS    := clock_tree detail_place global_route
-global_route_GROUPS  := global_route
+global_route_GROUPS  := global_route clock_tree detail_place
 detail_route_GROUPS  := detail_route
-final_GROUPS         := final
+final_GROUPS         := final clock_tree detail_place
 
 floorplan_FILES       = $($(1)_LEFS) $($(1)_LIBS) $(BUILD)/$(1)/synth.v
 macros_pins_FILES     = flow/scripts/$(1)_macros.tcl

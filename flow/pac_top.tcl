@@ -220,6 +220,7 @@ set detail_route(iterations)    64
 # Final
 # ------------------------------------------------------------------------
 
+set final(hold_names)           hold*
 set final(fillers)              {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # ------------------------------------------------------------------------

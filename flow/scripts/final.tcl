@@ -25,6 +25,33 @@ if {$antennas > 0} {
 }
 
 # ------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------
+
+# Hold repair names its buffers, which are counted against all cells
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match $final(hold_names) [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+puts [format "hold: %d buffers, %.1f um2, %.1f %% of %.1f um2 of cells" \
+  $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+if {$hold_area > $clock_tree(hold_area_max) * $cell_area} {
+  flow::fail "hold: buffers over [expr {100 * $clock_tree(hold_area_max)}] % of the cell area"
+}
+flow::check_threshold $detail_place(fast_vt) $detail_place(fast_vt_max) $detail_place(tap_cells)
+
+# ------------------------------------------------------------------------
 # Fillers
 # ------------------------------------------------------------------------
 
