@@ -166,7 +166,8 @@ each run's worst paths to ``flat/CORNER_MODE.paths.txt``.
 
 ``make own-checks-selftest`` builds each bad input from the current stage,
 RTL or constraints and runs the check on it. Every case below was seen to
-fail, with the message shown, at stage ``detail_place``.
+fail, with the message shown, on the final layouts of both levels, on
+which the real inputs pass every limit but the skew of section 7.
 
 =================== =============================================== ================================================
 Case                Bad input                                       Seen
@@ -180,23 +181,19 @@ reset_gate_slice    RTL copy without the reset force of the slice's dwell shadow
                     shadow gate (``pac_target_gen``)
 reset_gate_top      The same RTL copy, at the top                   every slice's dwell shadow unknown
 shares_slvt         Slice DEF with every LVT master made SLVT       SLVT 100.0 % against 35 %
-shares_hold         Slice DEF with every AO and OA cell named       hold buffers 18.6 % against 10 %
+shares_hold         Slice DEF with every AO and OA cell named       hold buffers 22.3 % against 10 %
                     ``hold_*``
 shares_utilization  Slice settings with a target of 50 %            56.0 % outside 50 +- 2 %
-flat_hold           Top SDC with 500 ps of hold uncertainty         hold misses on every crossing
-flat_insertion      Top SDC with 700 ps of clock source latency     insertion over 595 ps
+flat_hold           Top SDC with 500 ps of hold uncertainty         hold -382.1 ps on the broadcast crossing of
+                                                                    ``u_slice0`` at SS, 66 ends under 0
+flat_insertion      Top SDC with 700 ps of clock source latency     insertion 1,227.8 ps at SS against 595 ps
 =================== =============================================== ================================================
-
-Before the clock tree the flat check fails on the real layout too, so the
-two flat cases show only that the check runs on them. They are to be seen
-again on the routed layout.
 
 7 Figures
 =========
 
-The latest run read stage ``detail_place`` of both levels, placed and
-without clock trees, so no routed or final layout was read. Its figures
-are given below.
+The latest run read stage ``final`` of both levels, routed, with
+parasitics extracted from the routed wires. Its figures are given below.
 
 ======================== ============================================================== =======
 Check                    Figure                                                         Result
@@ -206,14 +203,29 @@ Scan, top                chains 0 to 7 of 3,468 to 3,473 flops, chain 8 of 531, 
                          28,299 scan flops with the slices
 Reset, slice             600 samples, none unknown                                      pass
 Reset, top               719 ``clk`` and 64 ``pclk`` samples, none unknown              pass
-Utilization at synthesis 56.0 % of a 7,428 um2 slice core (63.7 % in the layout)        pass
-Hold buffers             none yet at either level, since hold repair comes with the     pass
-                         clock tree
-SLVT                     slice 6.5 %, top 5.9 %, chip 6.4 %                             pass
-Flat timing              no clock tree: insertion 35,219 ps at SS and 28,677 ps at FF,  fail
-                         and hold misses on every crossing
+Utilization at synthesis 56.0 % of a 7,428 um2 slice core (69.4 % in the layout)        pass
+Hold buffers             slice 3,504 (5.76 % of 3,929 um2), top 2,651 (6.30 % of        pass
+                         2,594 um2)
+SLVT                     slice 3.3 %, top 4.7 %, chip 3.5 % of 108,998 cells            pass
+Crossing hold            at least 96.6 ps at SS and 41.7 ps at FF, no end under 0       pass
+Insertion                527.8 ps at SS, 310.0 ps at FF                                 pass
+Skew                     106.3 ps at SS, 61.6 ps at FF                                  fail
 ======================== ============================================================== =======
 
-The flat figures stand for an unbuffered clock net and say nothing of the
-tree to come. The slice latency for the integration notes is measured
-once the routed slice is read.
+The skew at SS runs from an accumulate macro's ``rclk`` in ``u_slice2``
+(421.5 ps early) to one in ``u_slice1`` (527.8 ps late). Over the flops
+alone it is 99.3 ps at SS and 56.4 ps at FF. The worst setup slack of
+the flat design is 654.2 ps at SS and its worst hold slack 7.2 ps at FF.
+
+The latency of each slice as measured flat is given below, for the
+integration notes. It is read from the earliest load of the slice's clock
+net, derates included.
+
+=========== ======================= ======================= ======================
+Instance    Pin to sinks, SS (ps)   Pin to sinks, FF (ps)   Top to pin, SS (ps)
+=========== ======================= ======================= ======================
+u_slice0    180.8 to 240.7          106.2 to 143.4          242.2 to 278.6
+u_slice1    178.6 to 238.4          104.8 to 141.8          251.8 to 289.4
+u_slice2    180.2 to 240.1          105.8 to 143.0          241.3 to 277.7
+u_slice3    181.0 to 241.0          106.3 to 143.5          242.9 to 279.3
+=========== ======================= ======================= ======================

@@ -99,7 +99,7 @@ define scan_check
 	  +trace=$(4)/$(1).trace > $(4)/$(1).sim.log 2>&1 \
 	  || { tail -5 $(4)/$(1).sim.log; echo "scan: FAIL, the shift of $(1) did not run"; exit 1; }
 	$(PYTHON) scripts/scan_chains.py judge --expected $(4)/$(1).json --trace $(4)/$(1).trace \
-	  -o $(4)/scan_$(1).txt
+	  -o $(4)/$(1).txt
 endef
 
 check-scan: check-scan-slice check-scan-top
