@@ -157,7 +157,7 @@ foreach iterm $detached pin_name $detached_pins {
   if {$net eq ""} {
     flow::fail "clock tree: no tree net within reach of $name"
   }
-  set buffer [odb::dbInst_create $block $buffer_master clkmacro_$index]
+  set buffer [odb::dbInst_create $block $buffer_master clkmacro_buffer_$index]
   set output [odb::dbNet_create $block clkmacro_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
