@@ -70,4 +70,4 @@ reason = "scan flops are swapped in and the chains stitched by placement after s
 # ------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=workload"

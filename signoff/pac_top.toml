@@ -119,4 +119,4 @@ reason = "read address held on the pclk side until acknowledged, and read data h
 # ------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=workload"
