@@ -170,7 +170,7 @@ $(BUILD)/$(1)/$(2).stamp: FORCE | $(BUILD)/$(1)/$($(2)_BEFORE).$(if $(filter syn
 	@$(PYTHON) flow/stamp.py $$@ \
 	  --settings flow/$(1).tcl --groups design $($(2)_GROUPS) \
 	  --files flow/scripts/$(2).tcl flow/scripts/load.tcl $(call $(2)_FILES,$(1)) \
-	          $(wildcard $(TOOLS_DIR)/hooks/$(2).tcl) \
+	          $(wildcard $(TOOLS_DIR)/hooks/$(2).tcl $(TOOLS_DIR)/hooks/parasitics.tcl) \
 	  --upstream $(BUILD)/$(1)/$($(2)_BEFORE).stamp \
 	  --values "barred=$(DONT_USE)" "threads=$(THREADS)"
 
@@ -212,7 +212,7 @@ SLICE_VIEWS     := $(BUILD)/pac_slice/pac_slice.lef \
 
 $(ABSTRACT)/abstract.stamp: FORCE | $(BUILD)/pac_slice/$(VIEW_STAGE).odb
 	@$(PYTHON) flow/stamp.py $@ \
-	  --files flow/scripts/abstract.tcl flow/scripts/load.tcl \
+	  --files flow/scripts/abstract.tcl flow/scripts/load.tcl $(wildcard $(TOOLS_DIR)/hooks/parasitics.tcl) \
 	  --upstream $(BUILD)/pac_slice/$(VIEW_STAGE).stamp
 
 $(SLICE_VIEWS) &: $(ABSTRACT)/abstract.stamp

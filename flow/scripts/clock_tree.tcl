@@ -47,6 +47,10 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_tree(cluster_span) \
   {*}$tree_options
 
+# The tree is built on the M5 estimate, and its latencies are judged on
+# the estimates of the load stage again from here on.
+flow::hook parasitics
+
 # ------------------------------------------------------------------------
 # Macro clock pins on the tree
 # ------------------------------------------------------------------------
@@ -240,12 +244,39 @@ if {[llength $block_pins] > 1} {
   foreach item [block_arrivals] {
     lassign $item pin time
     set count 0
+    set pad ""
     while {$latest - $time > $clock_tree(pad_step) / 2.0 && $count < $clock_tree(pad_most)} {
-      insert_buffer -load_pins [get_pins $pin] -buffer_cell $clock_tree(pad_buffer) \
-        -buffer_name clkpad_block -net_name clkpad_block
+      set before [expr {$latest - $time}]
+      set pad [insert_buffer -load_pins [get_pins $pin] -buffer_cell $clock_tree(pad_buffer) \
+        -buffer_name clkpad_block -net_name clkpad_block]
       route_estimate
       set time [flow::pin_arrival [get_pins $pin] slow]
       incr count
+    }
+
+    # The last pad is sized to land nearest the latest block
+    if {$pad ne ""} {
+      set pad [$block findInst [get_full_name $pad]]
+      set best [[$pad getMaster] getName]
+      set best_gap [expr {abs($latest - $time)}]
+      foreach name $clock_tree(pad_sizes) {
+        $pad swapMaster [[ord::get_db] findMaster $name]
+        route_estimate
+        set gap [expr {abs($latest - [flow::pin_arrival [get_pins $pin] slow])}]
+        if {$gap < $best_gap} {
+          set best $name
+          set best_gap $gap
+        }
+      }
+      $pad swapMaster [[ord::get_db] findMaster $best]
+
+      # A pad that overshoots by more than the gap it closed comes out
+      if {$best_gap > $before} {
+        remove_buffers [list [get_cells [$pad getName]]]
+        incr count -1
+      }
+      route_estimate
+      set time [flow::pin_arrival [get_pins $pin] slow]
     }
     puts [format "clock tree: %s at %.1f ps, %d pad buffers, latest %.1f ps" $pin $time $count $latest]
   }
@@ -285,11 +316,10 @@ foreach {port window} $clock_tree(windows) {
     set cost $next
   }
 
-  # The last pad is sized to centre the window
-  if {[llength $pads] > 0} {
-    set pad [lindex $pads end]
-    set best ""
-    set best_cost {inf inf}
+  # The last two pads are sized in turn to centre the window
+  set best_cost [window_cost $port $low $high]
+  foreach pad [concat [lrange $pads end end] [lrange $pads end-1 end]] {
+    set best [[$pad getMaster] getName]
     foreach name $clock_tree(pad_sizes) {
       $pad swapMaster [[ord::get_db] findMaster $name]
       route_estimate
@@ -301,7 +331,7 @@ foreach {port window} $clock_tree(windows) {
       }
     }
     $pad swapMaster [[ord::get_db] findMaster $best]
-    puts [format "clock tree: %s last pad %s, sinks at %.1f to %.1f ps" $port $best \
+    puts [format "clock tree: %s pad %s, sinks at %.1f to %.1f ps" $port $best \
       [lindex $best_cost 2] [lindex $best_cost 3]]
   }
   route_estimate

@@ -94,9 +94,8 @@ if {$open_rows > 0} {
 # ------------------------------------------------------------------------
 
 # The router's own extraction read the slice clock 50 ps faster than
-# sign-off's did, where the estimate on the global routes came within
-# 3 ps, so the estimate serves for the reports and the views.
-set_wire_rc -clock -layer $clock_tree(wire_layer)
+# sign-off's did, where the estimate on the global routes came within a
+# few ps, so the estimate serves for the reports and the views.
 estimate_parasitics -global_routing
 flow::report_slacks
 report_clock_skew

@@ -11,7 +11,6 @@ set_propagated_clock [all_clocks]
 flow::hook global_route
 
 set block [ord::get_db_block]
-set_wire_rc -clock -layer $clock_tree(wire_layer)
 
 # ------------------------------------------------------------------------
 # Routes

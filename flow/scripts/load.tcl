@@ -60,6 +60,7 @@ proc flow::load_design {} {
       set_layer_rc -layer $layer -resistance $resistance
     }
   }
+  flow::hook parasitics
 }
 
 proc flow::two_corners {} {
