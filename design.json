@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 36,
     "plusargs": [
       "+test=workload +cases=tests/cases/workload",
       "+test=config +seed=1",

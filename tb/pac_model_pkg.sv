@@ -37,6 +37,13 @@ package pac_model_pkg;
     31'h10aec7cd, 31'h05a8ef93, 31'h66fa2561, 31'h17d9c352
   };
 
+  // Phase-to-bank map of the slice: phase p = 4q + r is number 31r + q
+  localparam int BANKS = 12;
+
+  function automatic int phase_bank(int phase);
+    return (31 * (phase % 4) + phase / 4) % BANKS;
+  endfunction
+
   // Latest arrival of a committed set at the core, counted from the
   // COMMIT write. A dwell that starts inside this window may run either
   // set, and STATUS.FIRST_SEQ decides which.
@@ -157,6 +164,7 @@ package pac_model_pkg;
     bit          checked;
     bit          reached;
     bit          loose;
+    bit          fast;
     int          faults;
     int          beats;
     int          symbols;
@@ -179,6 +187,7 @@ package pac_model_pkg;
       checked    = 0;
       reached    = 0;
       loose      = 0;
+      fast       = 0;
       faults     = 0;
       beats      = 0;
       this.symbols = symbols;
@@ -316,6 +325,7 @@ package pac_model_pkg;
     int          realign_events;
     int          stray_strobes;
     bit          loose_beats;
+    bit          fast_beats;
 
     // result checker
     int          check_index;
@@ -352,6 +362,7 @@ package pac_model_pkg;
       realign_events  = 0;
       stray_strobes   = 0;
       loose_beats     = 0;
+      fast_beats      = 0;
       check_index     = 0;
       check_slot      = 0;
       wait_since      = -1.0;
@@ -540,6 +551,8 @@ package pac_model_pkg;
       if (running) begin
         if (loose_beats)
           current.loose = 1;
+        if (fast_beats)
+          current.fast = 1;
         current.add_beat(data);
         if (current.last_beat_done()) begin
           current.ended    = 1;
@@ -625,7 +638,14 @@ package pac_model_pkg;
              && longint'(word[50:28]) <= dwell.largest[slice];
     endfunction
 
+    // Beats one cycle apart may fill a queue, and only the OVERFLOW bit
+    // tells whether an update was dropped
     function bit word_match(pac_dwell dwell, logic [63:0] expect_word, logic [63:0] word);
+      if (dwell.fast && word[60] && word[63:62] == expect_word[63:62]) begin
+        dwell.loose = 1;
+        for (int s = 0; s < SLICES; s++)
+          profile_known[s] = 0;
+      end
       if (dwell.loose)
         return loose_match(dwell, expect_word, word);
       return {word[63:60], word[58:0]} == {expect_word[63:60], expect_word[58:0]};

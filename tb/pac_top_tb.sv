@@ -164,6 +164,7 @@ module pac_top_tb;
   longint      cycle;
   realtime     cycle_time;
   longint      last_beat_cycle;
+  longint      last_sample_cycle;
   int          high_edges;
   int          low_edges;
   bit          core_live;
@@ -187,6 +188,7 @@ module pac_top_tb;
     cycle              = 0;
     cycle_time         = 0.0;
     last_beat_cycle    = -100;
+    last_sample_cycle  = -100;
     high_edges         = 0;
     low_edges          = 0;
     core_live          = 1'b0;
@@ -231,7 +233,9 @@ module pac_top_tb;
       // beat sampled at this edge
       if (smp_valid === 1'b1 && core_live) begin
         sb.loose_beats = pin_loose;
+        sb.fast_beats  = cycle - last_sample_cycle == 1;
         sb.beat(smp_data, sym_strobe, $realtime);
+        last_sample_cycle = cycle;
         if (stream_beats == 0)
           stream_first_cycle = cycle;
         stream_last_cycle = cycle;
@@ -408,6 +412,14 @@ module pac_top_tb;
     remaining = sb.beats_left() - (beat_on_pins ? 1 : 0);
   endtask
 
+  // Stops the stream inside the running dwell, which stays open
+  task automatic pause_dwell();
+    int remaining;
+    cut_stream_at(CHIPS * 128, remaining);
+    gen_chip = (sb.current.symbols * CHIPS - remaining) % CHIPS;
+    wait_stream_done();
+  endtask
+
   // ======================================================================
   // Result port
   // ======================================================================
@@ -453,7 +465,8 @@ module pac_top_tb;
         reset_valid_errors++;
         fail("res_valid is not low while rst_n is low");
       end
-      if (res_valid === 1'b1 && res_ready === 1'b1) begin
+      // a netlist starts from a random state, so nothing is judged before reset has acted
+      if (core_live && res_valid === 1'b1 && res_ready === 1'b1) begin
         if ($isunknown(res_data))
           fail("res_data is unknown in a transfer");
         sb.observe(res_data, $realtime);
@@ -889,26 +902,103 @@ module pac_top_tb;
         cell_index = rng.below(CELLS);
         read_cell(slice, cell_index, value, error);
       end
-      checks_run++;
-      if (error) begin
-        fail($sformatf("profile read of slice %0d cell %0d answered with PSLVERR", slice, cell_index));
-        mismatches++;
-      end else if (value !== {9'd0, sb.profile_cell[slice][cell_index][22:0]}) begin
-        if (mismatches < 8)
-          fail($sformatf("profile slice %0d cell %0d reads %0d, model %0d",
-                         slice, cell_index, value, sb.profile_cell[slice][cell_index]));
-        else
-          sb.errors++;
-        mismatches++;
-      end
+      compare_cell(slice, cell_index, value, error, mismatches);
     end
   endtask
+
+  function automatic void compare_cell(int slice, int cell_index, logic [31:0] value, bit error,
+                                       inout int mismatches);
+    checks_run++;
+    if (error) begin
+      fail($sformatf("profile read of slice %0d cell %0d answered with PSLVERR", slice, cell_index));
+      mismatches++;
+    end else if (value !== {9'd0, sb.profile_cell[slice][cell_index][22:0]}) begin
+      if (mismatches < 8)
+        fail($sformatf("profile slice %0d cell %0d reads %0d, model %0d",
+                       slice, cell_index, value, sb.profile_cell[slice][cell_index]));
+      else
+        sb.errors++;
+      mismatches++;
+    end
+  endfunction
 
   task automatic check_profiles(int count, bit required = 0);
     int mismatches;
     mismatches = 0;
     for (int s = 0; s < SLICES; s++)
       check_profile(s, count, required, mismatches);
+  endtask
+
+  // Both cells of count random phases in each bank
+  function automatic void add_lane_cells(int count, ref int cells[$]);
+    int phase;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int n = 0; n < count; n++) begin
+        do
+          phase = rng.below(CHIPS);
+        while (phase_bank(phase) != bank);
+        cells.push_back(2 * phase);
+        cells.push_back(2 * phase + 1);
+      end
+  endfunction
+
+  // Both cells of every phase that the first beat reaching each bank
+  // updates in a dwell, where a lane starts from a cleared buffer
+  function automatic void add_first_cells(logic [30:0] mask, ref int cells[$]);
+    bit reached [BANKS];
+    bit hit     [BANKS];
+    int phase;
+    int left;
+    foreach (reached[b])
+      reached[b] = 1'b0;
+    left = BANKS;
+    for (int chip = 0; chip < CHIPS && left > 0; chip++) begin
+      foreach (hit[b])
+        hit[b] = 1'b0;
+      for (int k = 0; k < 31; k++)
+        if (mask[k]) begin
+          phase = (chip - 4 * k + 4 * CHIPS) % CHIPS;
+          if (!reached[phase_bank(phase)]) begin
+            hit[phase_bank(phase)] = 1'b1;
+            cells.push_back(2 * phase);
+            cells.push_back(2 * phase + 1);
+          end
+        end
+      foreach (hit[b])
+        if (hit[b]) begin
+          reached[b] = 1'b1;
+          left--;
+        end
+    end
+  endfunction
+
+  task automatic check_cells(int slice, int cells[$], inout int mismatches);
+    logic [31:0] value;
+    bit          error;
+    if (!sb.profile_known[slice]) begin
+      fail($sformatf("profile of slice %0d is not known to the model", slice));
+      return;
+    end
+    foreach (cells[i]) begin
+      read_cell(slice, cells[i], value, error);
+      compare_cell(slice, cells[i], value, error, mismatches);
+    end
+  endtask
+
+  // Cells of every slice that the dwell enabled: count phases in each lane,
+  // and the first words that each lane updated
+  task automatic check_lanes(pac_dwell dwell, int count, bit first_words);
+    int cells[$];
+    int mismatches;
+    mismatches = 0;
+    for (int s = 0; s < SLICES; s++)
+      if (dwell.set.enable[s]) begin
+        cells.delete();
+        add_lane_cells(count, cells);
+        if (first_words)
+          add_first_cells(dwell.set.mask[s], cells);
+        check_cells(s, cells, mismatches);
+      end
   endtask
 
   // ======================================================================
@@ -1021,6 +1111,8 @@ module pac_top_tb;
   // Workload
   // ======================================================================
 
+  localparam int OVERLAP_BEATS = 160;
+
   logic [31:0] case_meta    [3];
   logic [31:0] case_config  [7];
   logic [31:0] case_beats   [65536];
@@ -1041,6 +1133,8 @@ module pac_top_tb;
     logic [31:0] status;
     logic [31:0] value;
     bit          error;
+    int          gap;
+    longint      overlap_cycles;
 
     watchdog_ns = 90000.0;
     from_cases  = $value$plusargs("cases=%s", case_dir);
@@ -1086,7 +1180,18 @@ module pac_top_tb;
       push_beats(dwells * int'(set.symbols) * CHIPS - 1, DATA_PLANTED);
     end
 
+    // The next dwell starts right behind the last one, so that its updates
+    // meet the drain that the profile readback below checks. The figure
+    // counts the workload's beats alone.
+    overlap_cycles = 0;
+    for (int i = 0; i < OVERLAP_BEATS; i++) begin
+      gap = next_gap(0);
+      overlap_cycles += gap;
+      push_beat(make_sample(DATA_RANDOM, 0), 1'b0, gap);
+    end
     wait_stream_done();
+    stream_last_cycle -= overlap_cycles;
+    stream_beats      -= OVERLAP_BEATS;
     wait_checked(dwells);
 
     // profile store after the last dwell
@@ -1131,8 +1236,8 @@ module pac_top_tb;
     foreach (sb.dwells[i])
       if (sb.dwells[i].ended && sb.dwells[i].checked && sb.dwells[i].faults == 0)
         chips += sb.dwells[i].beats;
-    if (mismatches > 0 && sb.dwells.size() > 0)
-      chips -= sb.dwells[$].beats;
+    if (mismatches > 0 && sb.has_dwell(sb.epoch, dwells - 1))
+      chips -= sb.dwell_at(sb.epoch, dwells - 1).beats;
     results = sb.results_seen;
     note($sformatf("workload: %0d beats in %0d cycles, %0d results, %0d chips fully applied",
                    stream_beats, stream_last_cycle - stream_first_cycle, results, chips));
@@ -1379,6 +1484,150 @@ module pac_top_tb;
     stop_at_dwell_end(DATA_PLANTED);
     ready_kind = READY_HIGH;
     wait_all_checked();
+
+    cfar_thresholds();
+  endtask
+
+  // ======================================================================
+  // CFAR decisions at the threshold
+  // ======================================================================
+
+  function automatic int square_root(int value);
+    int root;
+    root = 0;
+    while ((root + 1) * (root + 1) <= value)
+      root++;
+    return root;
+  endfunction
+
+  // I and Q pairs, {Q, I}, whose energies add up to total over the symbols
+  function automatic void split_energy(int total, int symbols, ref logic [11:0] pairs[$]);
+    int  left;
+    int  target;
+    int  best;
+    int  best_i;
+    int  best_q;
+    int  rest;
+    int  root;
+    bit  found;
+    pairs.delete();
+    left = total;
+    for (int y = 0; y < symbols - 2; y++) begin
+      target = left / (symbols - y);
+      best   = 0;
+      best_i = 0;
+      best_q = 0;
+      for (int i = 0; i <= 32; i++)
+        for (int q = 0; q <= i; q++)
+          if (i * i + q * q <= target && i * i + q * q > best) begin
+            best   = i * i + q * q;
+            best_i = i;
+            best_q = q;
+          end
+      pairs.push_back({6'(-best_q), 6'(-best_i)});
+      left -= best;
+    end
+
+    // the last two symbols take four squares
+    found = 1'b0;
+    for (int i = 0; i <= 32 && !found; i++)
+      for (int q = 0; q <= 32 && !found; q++)
+        for (int u = 0; u <= 32 && !found; u++) begin
+          rest = left - i * i - q * q - u * u;
+          if (rest >= 0 && rest <= 1024) begin
+            root = square_root(rest);
+            if (root * root == rest) begin
+              pairs.push_back({6'(-q), 6'(-i)});
+              pairs.push_back({6'(-root), 6'(-u)});
+              found = 1'b1;
+            end
+          end
+        end
+    if (!found)
+      fail($sformatf("bench: %0d cannot be split over %0d symbols", total, symbols));
+  endfunction
+
+  // One-pulse masks make every cell one chip's energy sum, so the profile
+  // is flat at a level with one cell close to SCALE x NOISE. The second
+  // dwell enables no slice, and the third enters the buffer of the first
+  // again from lanes whose last word was a dump read.
+  task automatic cfar_thresholds();
+    logic [11:0] background[$];
+    logic [11:0] peak[$];
+    pac_set_t    set;
+    pac_dwell    dwell;
+    logic [23:0] data;
+    int          id;
+    int          scale;
+    int          level;
+    int          top;
+    int          chip;
+    int          half;
+    bit          detect;
+
+    for (int c = 0; c < 4; c++) begin
+      case (c)
+
+        // product 2,048 with bit 5 clear, peak just above it
+        0: begin
+          scale  = 32;
+          level  = 64;
+          top    = 129;
+          detect = 1;
+        end
+        // no slice enabled
+        1: begin
+          scale  = 64;
+          level  = 16;
+          top    = 16;
+          detect = 0;
+        end
+
+        // product 1,056 with bit 5 set, peak just below it
+        2: begin
+          scale  = 33;
+          level  = 32;
+          top    = 65;
+          detect = 0;
+        end
+        // anywhere at the threshold
+        default: begin
+          scale  = rng.range(17, 255);
+          level  = rng.range(20, 300);
+          top    = scale * level / 16 + rng.below(2);
+          detect = 16 * top > scale * level;
+        end
+      endcase
+      set = make_set((c == 1) ? 4'b0000 : 4'b1111, 16, 8'(scale), rng.below(3), rng.below(4), 1, 1, 1, 1);
+      for (int s = 0; s < SLICES; s++)
+        set.mask[s] = 31'(1) << rng.below(31);
+      apply_set(set, id);
+      #(TRANSFER_MAX_NS + 50.0);
+
+      split_energy(level, 16, background);
+      split_energy(top, 16, peak);
+      chip = rng.below(CHIPS);
+      half = rng.below(2);
+      for (int y = 0; y < 16; y++)
+        for (int n = 0; n < CHIPS; n++) begin
+          data = {background[y], background[y]};
+          if (n == chip)
+            data[12 * half +: 12] = peak[y];
+          push_beat(data, n == 0, next_gap(0));
+        end
+      wait_stream_done();
+      wait_all_checked();
+
+      dwell = sb.dwell_at(sb.epoch, sb.dwells_in_epoch() - 1);
+      for (int r = 0; r < dwell.expected.size(); r++) begin
+        checks_run++;
+        if (dwell.expected[r][61] != detect)
+          fail($sformatf("bench: model gives %s at SCALE %0d", word_text(dwell.expected[r]), scale));
+      end
+      note($sformatf("SCALE %0d, NOISE %0d, peak %0d: detect %0d", scale, level, top, detect));
+      if (c == 2)
+        check_lanes(dwell, 0, 1);
+    end
   endtask
 
   // ======================================================================
@@ -1457,6 +1706,7 @@ module pac_top_tb;
     int       id;
     int       remaining;
     pac_dwell flooded;
+    pac_dwell light;
 
     watchdog_ns = 120000.0;
     power_on();
@@ -1488,6 +1738,23 @@ module pac_top_tb;
     checks_run++;
     if (sb.overflow_marks != 4)
       fail($sformatf("%0d results carried OVERFLOW, expected the 4 of the flooded dwell", sb.overflow_marks));
+
+    // Beats one cycle apart with light masks: updates of one word follow
+    // each other through the lane loop one to three cycles apart
+    set.mask[0] = 31'h1660_0A70;
+    set.mask[1] = 31'h4180_0881;
+    set.mask[2] = 31'h6210_C628;
+    set.mask[3] = 31'h1B08_1102;
+    apply_set(set, id);
+    #(TRANSFER_MAX_NS + 50.0);
+    push_beats(16 * CHIPS, DATA_RANDOM, 1);
+    wait_stream_done();
+    wait_all_checked();
+    light = sb.dwell_at(sb.epoch, sb.dwells_in_epoch() - 1);
+    note($sformatf("dwell of beats one cycle apart with light masks: %0s",
+                   light.loose ? "an update was dropped" : "no update dropped"));
+    if (!light.loose)
+      check_lanes(light, 1, 0);
   endtask
 
   // ======================================================================
@@ -1629,9 +1896,8 @@ module pac_top_tb;
     while (!core_live)
       @(posedge clk);
 
-    // longest dwell at full energy reaches 2^22 in every cell; two slices
-    // stand for all four to keep the run short
-    set = make_set(4'b1010, 128, 8'h40, 1, 1, 1, 2, 3, 4);
+    // longest dwell at full energy reaches 2^22 in every cell of every lane
+    set = make_set(4'b1111, 128, 8'h40, 1, 1, 1, 2, 3, 4);
     start_stream(set, id);
     push_strobe(DATA_FULL);
     push_beats(128 * CHIPS - 1, DATA_FULL);
@@ -1648,6 +1914,7 @@ module pac_top_tb;
     mismatches = 0;
     check_profile(1, 6, 1, mismatches);
     check_profile(3, 6, 1, mismatches);
+    check_lanes(sb.dwell_at(sb.epoch, 0), 1, 0);
 
   endtask
 
@@ -1745,8 +2012,9 @@ module pac_top_tb;
     #300.0;
     status_read(status);
     checks_run++;
-    if (status[9])
-      fail("STATUS.CORE_READY is 1 while rst_n is low");
+    if (status[9] || status[10] || status[4:0] != 0 || status[21:16] != 0)
+      fail($sformatf("STATUS 0x%08h in a core reset: CORE_READY, CORE_CONFIGURED, FIRST_SEQ or a flag not cleared",
+                     status));
     apb_read(ADDR_PROFILE + 12'(4 * rng.below(CELLS)), value, error, waits);
     checks_run++;
     if (!error || value !== 32'h0 || waits != 0)
@@ -1857,6 +2125,13 @@ module pac_top_tb;
     wait_dwells_started(2);
 
     core_reset_in_traffic(1'b0);
+
+    // first dwell after the reset, drained under the next dwell's updates
+    pause_dwell();
+    wait_all_checked();
+    check_lanes(sb.dwell_at(sb.epoch, 0), 0, 1);
+    feed(DATA_PLANTED);
+
     apb_reset_in_traffic();
     core_reset_in_traffic(1'b1);
     long_core_reset();
