@@ -152,6 +152,7 @@ set clock_tree(macro_lead)          2
 set clock_tree(macro_reach)         40
 set clock_tree(macro_buffer)        BUFx4f_ASAP7_75t_L
 set clock_tree(macro_buffer_delay)  15
+set clock_tree(macro_buffer_inset)  5
 set clock_tree(block_clocks)        {}
 
 # Port to every sink

@@ -185,6 +185,7 @@ set clock_tree(macro_lead)          2
 set clock_tree(macro_reach)         80
 set clock_tree(macro_buffer)        BUFx4f_ASAP7_75t_L
 set clock_tree(macro_buffer_delay)  15
+set clock_tree(macro_buffer_inset)  5
 
 # Every sink of clk, the slices' own counted through their clock pins
 set clock_tree(block_clocks)        {pac_slice clk}

@@ -149,9 +149,15 @@ set reach    [expr {round($clock_tree(macro_reach) * $dbu)}]
 set buffer_master [[ord::get_db] findMaster $clock_tree(macro_buffer)]
 set macro_buffers {}
 set index 0
+set core_centre [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set inset [expr {round($clock_tree(macro_buffer_inset) * $dbu)}]
 foreach iterm $detached pin_name $detached_pins {
   set name [[$iterm getInst] getName]
   lassign [centre [$iterm getBBox]] x y
+
+  # The buffer stands back from the memory's pin edge, where the row ends
+  # reach the supply straps only through long rails.
+  set x [expr {$x < $core_centre ? $x + $inset : $x - $inset}]
   set aim [group_arrival $name $arrivals]
   if {$aim eq ""} {
     set aim [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
