@@ -33,7 +33,8 @@ signoff-run-top: signoff-run-pac_top
 
 # Slice through global placement and scan stitching, its floorplan and
 # chains checked, the stitched netlist proved against the RTL, and each of
-# the flow's checks seen to fail on a bad input
+# the flow's checks seen to fail on a bad input, those of the routing
+# stages on the routed slice
 ci-flow: $(BUILD)/pac_slice/scan_stitch.odb
 	$(PYTHON) flow/check_floorplan.py --level pac_slice --stage scan_stitch \
 	  --build $(BUILD) --lefs $(pac_slice_LEFS)

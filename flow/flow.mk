@@ -342,13 +342,16 @@ define expect_failure
 	fi
 endef
 
-flow-selftest: $(SLICE)/scan_stitch.odb $(EQUIVALENCE)/pass
+flow-selftest: $(SLICE)/scan_stitch.odb $(SLICE)/detail_route.odb $(EQUIVALENCE)/pass
 	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	sed '$$a set_false_path -to [get_ports no_such_port]' $(SLICE)/flow.sdc > $(SELFTEST)/unmatched.sdc
 	grep -v set_output_delay $(SLICE)/flow.sdc > $(SELFTEST)/unconstrained.sdc
 	sed '$$a set macros(pitch) 10.8' flow/pac_slice.tcl > $(SELFTEST)/overlap.tcl
 	sed '$$a set power_grid(fakeregfile_32x46,connects) {{M5 M6}}' flow/pac_slice.tcl > $(SELFTEST)/supply.tcl
 	sed '0,/\(fakeregfile_32x46 + FIXED .*\) FN ;/s//\1 N ;/' $(SLICE)/scan_stitch.def > $(SELFTEST)/flipped.def
+	sed '$$a set detail_route(iterations) 0' flow/pac_slice.tcl > $(SELFTEST)/unrouted.tcl
+	sed '$$a set clock_tree(hold_area_max) 0.01' flow/pac_slice.tcl > $(SELFTEST)/hold.tcl
+	sed '$$a proc filler_placement {args} {}' flow/pac_slice.tcl > $(SELFTEST)/unfilled.tcl
 	$(call expect_failure,unmatched_constraint,\
 	  env FLOW_SDC=$(SELFTEST)/unmatched.sdc FLOW_INPUT=$(SLICE)/power_grid.odb \
 	  FLOW_OUTPUT=$(SELFTEST)/unmatched $(LAYOUT_RUN) flow/scripts/global_place.tcl)
@@ -361,6 +364,15 @@ flow-selftest: $(SLICE)/scan_stitch.odb $(EQUIVALENCE)/pass
 	$(call expect_failure,unconnected_supply,\
 	  env FLOW_SETTINGS=$(SELFTEST)/supply.tcl FLOW_INPUT=$(SLICE)/macros_pins.odb \
 	  FLOW_OUTPUT=$(SELFTEST)/supply $(LAYOUT_RUN) flow/scripts/power_grid.tcl)
+	$(call expect_failure,route_violations,\
+	  env FLOW_SETTINGS=$(SELFTEST)/unrouted.tcl FLOW_INPUT=$(SLICE)/global_route.odb \
+	  FLOW_FAST_LIBS="$(pac_slice_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unrouted $(LAYOUT_RUN) flow/scripts/detail_route.tcl)
+	$(call expect_failure,hold_ceiling,\
+	  env FLOW_SETTINGS=$(SELFTEST)/hold.tcl FLOW_INPUT=$(SLICE)/detail_route.odb \
+	  FLOW_FAST_LIBS="$(pac_slice_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/hold $(LAYOUT_RUN) flow/scripts/final.tcl)
+	$(call expect_failure,row_gaps,\
+	  env FLOW_SETTINGS=$(SELFTEST)/unfilled.tcl FLOW_INPUT=$(SLICE)/detail_route.odb \
+	  FLOW_FAST_LIBS="$(pac_slice_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unfilled $(LAYOUT_RUN) flow/scripts/final.tcl)
 	$(call expect_failure,floorplan_check,\
 	  $(PYTHON) flow/check_floorplan.py --level pac_slice --stage scan_stitch --def $(SELFTEST)/flipped.def \
 	  --build $(BUILD) --lefs $(pac_slice_LEFS))
