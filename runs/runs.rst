@@ -29,4 +29,8 @@ R3   d34d5d8   pac_slice synthesis, B=11  -1.8     --      --     --       --   
 R3   d34d5d8   pac_slice synthesis, B=12  -10.1    --      --     --       --    17,003  r3_bank_count.rst
 R4   d52f020   pac_slice detailed place   +66.3    0       --     --       --    --      r4_first_placement.rst
 R4   d52f020   pac_top   detailed place   +32.1    0       --     --       --    --      r4_first_placement.rst
+R5   4638066   pac_slice detailed place   +40.8    0       --     --       --    --      r4_first_placement.rst
+R5   4638066   pac_top   detailed place   +34.7    0       --     --       --    --      r4_first_placement.rst
+R6   e10a461   pac_slice routed, GDS      +14.3    0       +9.0   0        0     23,039  r6_first_route.rst
+R6   e10a461   pac_top   routed, GDS      +17.6    0       +8.4   0        0     15,648  r6_first_route.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
