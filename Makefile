@@ -49,3 +49,17 @@ versions:
 
 clean:
 	rm -rf $(BUILD)/pac_slice $(BUILD)/pac_top $(BUILD)/macros
+
+# Both levels to GDS, sign-off of each in turn and the own checks; every
+# step runs, and the closing line counts them
+SIGNOFF_STEPS := signoff-run-slice signoff-run-top own-checks
+
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
