@@ -30,10 +30,10 @@ set design(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
 # pins lie symmetric about it: 307.818 + 2 x 10.0 + 2 x 1.08 = 330 um.
 #
 # Height: the slices (107.73 um) stand against the north edge. Under each
-# lies a 9.84 um channel for its dump bus and the hold strips, then its
-# profile macro (42 um), then an 18.36 um band for the front end, the
+# lies a 12.0 um channel for its dump bus and the hold strips, then its
+# profile macro (42 um), then a 16.2 um band for the front end, the
 # broadcast centre register, the result queue and the south ports:
-# 107.73 + 9.84 + 42 + 18.36 + 2 x 1.08 = 180 um.
+# 107.73 + 12.0 + 42 + 16.2 + 2 x 1.08 = 180 um.
 #
 # The core is rounded to sites (0.054 um) and rows (0.27 um).
 set floorplan(core_width)    327.834
@@ -60,13 +60,15 @@ set macros(slice_pitch)      78.432
 set macros(slice_grid_x)     0.048
 
 # Each profile macro stands centred under the span of its slice's dump
-# pins, as the slice view places them, its top 9.84 um below the slice and
+# pins, as the slice view places them, its top 12.0 um below the slice and
 # its M4 pins on the M4 tracks (a 2.16 um grid). Its pins face west,
-# towards the CFAR engine and the register file at the west end.
+# towards the CFAR engine and the register file at the west end. A top
+# edge 9.84 um below the slice fell inside an M6 strap, whose vias to the
+# macro grid then stuck out of the strap and bent the M6 shape there.
 set macros(profile_master)   fakeram7_256x32
 set macros(profile_orient)   R0
 set macros(profile_under)    dump_*
-set macros(profile_gap)      9.84
+set macros(profile_gap)      12.0
 set macros(grid_y)           2.16
 
 # Rows are cut 1.08 um from every macro. The profile macros have 42 timed
@@ -143,11 +145,12 @@ set global_place(tie_cells)  {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 # Scan stitching
 # ------------------------------------------------------------------------
 
-# Chain i of the core runs from scan_in[i] through the top's own clk flops
-# into the slices' chain i, which the RTL strings from u_slice0 to
-# u_slice3 and on to scan_out[i]. Chain 8 holds the pclk flops.
+# Chain i of the core runs from scan_in[i] through the slices' chain i,
+# which the RTL strings from u_slice0 to u_slice3, and on through the
+# top's own clk flops to scan_out[i]. The slices' scan inputs so keep the
+# nets of synthesis. Chain 8 holds the pclk flops.
 set scan_stitch(groups) {
-  {clk  8 scan_in[%d] u_slice0/scan_in[%d]}
+  {clk  8 u_slice3/scan_out[%d] scan_out[%d]}
   {pclk 1 scan_in[%d] scan_out[%d]}
 }
 set scan_stitch(band)        2.7

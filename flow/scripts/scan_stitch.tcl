@@ -130,9 +130,9 @@ proc connect_si {inst net} {
   $si connect $net
 }
 
-# A chain segment starts on the net of a scan input port and ends at a sink,
-# an output port or a pin of a block, which is moved off its net to the
-# last flop.
+# A chain segment starts on the net of a scan input port or of a block's
+# scan output, and ends at a sink, an output port or a pin of a block,
+# which is moved off its net to the last flop.
 proc sink_term {name} {
   if {[string first / $name] < 0} {
     return [port_term $name]
@@ -199,7 +199,7 @@ foreach group $scan_stitch(groups) {
   dict unset flops $clock
   foreach chain $chains {
     set chain [guard_end $chain]
-    stitch $chain [port_term [format $source $chain_index]] [sink_term [format $sink $chain_index]]
+    stitch $chain [sink_term [format $source $chain_index]] [sink_term [format $sink $chain_index]]
     puts "scan: chain $chain_index on $clock, [llength $chain] flops"
     incr chain_index
   }
