@@ -62,6 +62,11 @@ lib   = { typical = "build/macros/fakeregfile_32x46.lib" }
 # Scan
 # ------------------------------------------------------------------------
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pwdata[31]"]
+reason = "registers are word-addressed, so the byte address bits are ignored; the block ignores the protection type; no writable register has a bit 31 (interface datasheet, section 5.2)"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -77,12 +82,6 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins; each reaches only two-stage synchronizers, one in each clock domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "in scan shift the synchronizer stages are chain links that take scan data, so the reset structure is judged in func"
 
 [[crossing]]
 scheme = "synchroniser"
