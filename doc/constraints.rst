@@ -171,6 +171,14 @@ path lies within one clock.
 The bounds stay at 890 ps in ``shift`` as well, where they are easily
 met.
 
+The layout flow adds one bound of its own (``flow/pac_top_flow.sdc``),
+which sign-off never reads. Layout leaves ``scan_en`` free in the
+functional mode so that shift paths get hold repair, and the core-to-APB
+bound of 890 ps would then also fall on ``scan_en`` at the enables of the
+``pclk`` flops. A ``set_max_delay -ignore_clock_latency 3000`` from
+``scan_en`` to ``pclk`` replaces it there, which is the shift budget that
+sign-off applies to that port.
+
 5 Crossings
 ===========
 

@@ -399,9 +399,12 @@ run with that commit's set (Rajkot-PAC interface datasheet, section 5.2).
 =======================
 
 Both levels are full scan, with ``scan_en`` as the only test control.
-The slice has 8 chains on ``clk``. Chain i of the top runs through chain i
-of each slice, so the top has 8 ``clk`` chains and one ``pclk`` chain
-(``scan_in[8]``). Chains are stitched by placement. The placed slice has
+The slice has 8 chains on ``clk``. Chain i of the top runs from
+``scan_in[i]`` through chain i of ``u_slice0`` to ``u_slice3`` in turn and
+then through the top's own ``clk`` flops to ``scan_out[i]``, so the top
+has 8 ``clk`` chains and one ``pclk`` chain (``scan_in[8]``). The slices
+come first because the RTL already joins their chains in that order, and
+the equivalence proofs compare the layout with it. Chains are stitched by placement. The placed slice has
 6,029 scan flops, 753 or 754 a chain (Rajkot-PAC own checks, section 7).
 
 Clock gates cover each lane's pipeline, the queue storage, the CFAR delay
@@ -491,14 +494,15 @@ past the first slice and keeps the row centred on the clock entry, so that
 the slice clock pins lie symmetric about it. With the core margin the
 width is 307.818 + 2 x 10.0 + 2 x 1.08 = 330.0 um.
 
-The height is the slices' 107.73 um, a 9.84 um channel under them for the
-dump buses and the hold strips, the 42 um profile macros and an 18.36 um
-band of cell rows along the south edge, so 107.73 + 9.84 + 42 + 18.36 +
-2 x 1.08 = 180.1 um. The derivation stands with the top layout settings
+The height is the slices' 107.73 um, a 12.0 um channel under them for the
+dump buses and the hold strips, the 42 um profile macros and a 16.2 um
+band of cell rows along the south edge, so 107.73 + 12.0 + 42 + 16.2 +
+2 x 1.08 = 180.1 um. The channel is 2.16 um wider than the dump buses
+need, so that the top edge of each profile macro clears an M6 strap. The derivation stands with the top layout settings
 (``flow/pac_top.tcl``).
 
 Each profile macro is centred under the span of its slice's dump pins,
-9.84 um below the slice, with its pins facing west. The sample front end
+12.0 um below the slice, with its pins facing west. The sample front end
 and the clock entry are at the centre of the south edge, and the APB
 register file, the CFAR engine and the result queue are at the west end.
 The broadcast centre register sits at the middle of the south band, and
