@@ -33,4 +33,7 @@ R5   4638066   pac_slice detailed place   +40.8    0       --     --       --   
 R5   4638066   pac_top   detailed place   +34.7    0       --     --       --    --      r4_first_placement.rst
 R6   e10a461   pac_slice routed, GDS      +14.3    0       +9.0   0        0     23,039  r6_first_route.rst
 R6   e10a461   pac_top   routed, GDS      +17.6    0       +8.4   0        0     15,648  r6_first_route.rst
+R7   d6ea904   both      own checks       --       --      --     --       --    --      r8_signoff.rst
+R8   bce0994   pac_slice sign-off, PASS   +31.5    0       +6.8   0        0     17,334  r8_signoff.rst
+R8   bce0994   pac_top   sign-off, FAIL   +14.1    0       +6.6   0        0     15,702  r8_signoff.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================

@@ -14,13 +14,50 @@ and the result port.
 
 ## Status
 
-STATUS_PARAGRAPH
+The slice is signed off: the whole sign-off run of `pac_slice` gave
+SIGNOFF PASS on the layout of commit bce0994 (27 checks passed; its
+figures are in [runs/signoff.csv](runs/signoff.csv)). The top is not
+signed off. Its whole run (same layout) passed every check but
+structure and crossings, whose configuration faults were mended
+afterwards and pass on that layout by themselves; the top has no
+recorded run yet, and its levels check waits on that record. The
+project's flat clock check still misses its skew limit at the slow
+corner. Open items stand in [signoff/pending](signoff/pending), and the
+chip as a whole is therefore not signed off.
+
+RTL freeze is declared at commit 6b1953f: later RTL changes need a
+reason from a report, a review or a failing test.
+
+The slice has twelve accumulate banks, not the plan's ten, because the
+first synthesis count sets the bank count (record R3), so the chip holds
+52 macros (48 lane macros and 4 profile macros). Every SRAM figure rests
+on the kit's abstract macro views and is an estimate. The preamble masks
+used in the tests are the length-31 codes 1 to 8 of IEEE Std 802.15.4
+standing in for the channel's 64 MHz PRF codes, which could not be typed
+in here with certainty (Rajkot-PAC reference model, section 2).
 
 The table gives the specification's targets and the measured figures.
 Each figure names the run that made it (runs are listed in
 [runs/runs.rst](runs/runs.rst)).
 
-TARGET_TABLE
+| target | limit | pac_slice | pac_top | run |
+|---|---|---|---|---|
+| throughput, cycles per 1,000 chips | at most 2,250 | 2,250 | 2,250 | bench, workload run |
+| dropped bins | 0 | 0 | 0 | bench, workload run |
+| setup slack, SS, 5% OCV, 27 ps | at least 0 | +31.5 ps | +14.1 ps | sign-off R8 |
+| hold slack, FF, 8 ps | at least 0 | +6.8 ps | +6.6 ps | sign-off R8 |
+| cells (synthesis) | 25,000 / 11,000 planned | 17,334 | 10,958 | sign-off R8 |
+| slice utilization at RTL freeze | 56 % | 56.0 % | -- | own check, R8 |
+| clock insertion, flat | at most 595 ps | -- | 541.7 ps SS, 322.1 ps FF | own check, R8 |
+| clock skew, flat, with derate | at most 100 ps | -- | **105.7 ps SS (open)**, 66.7 ps FF | own check, R8 |
+| slice clock latency, port to sinks | 205 to 235 ps (plan) | 209.7 to 229.5 ps SS | slice pins 265.9 to 275.7 ps SS | R8 |
+| hold buffers | under 10 % of cell area | 5.5 % | 5.5 % | own check, R8 |
+| SLVT cells | at most 35 % | 4.5 % | 2.8 % | own check, R8 |
+| static IR drop | 0.5 % slice, 1.5 % top | 0.29 % | 0.56 % without the slices' current; R9 | sign-off R8, R9 |
+| power on the workload | -- | 20.3 mW (16.0 mW macros, estimate) | 14.2 mW without the slices (estimate) | sign-off R8 |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off R8 |
+| line and branch coverage | at least 90 % | 100 %, 98.0 % | 100 %, 99.7 % | sign-off R8 |
+| mutants caught | 85 % / 70 % control | pass | pass | sign-off R8 |
 
 ## Building
 
