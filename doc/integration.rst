@@ -48,20 +48,30 @@ them is an estimate, and sign-off derates the macros by 10%.
 The four slices are one hardened block, so the latency from the slice
 clock pin to its sinks is the same for every instance. The top's trunk
 reaches each slice clock pin inside its own window, the inner slices
-padded to match the outer ones. The table below gives the plan's budget.
-It is to be replaced by the figures measured on the routed slice at SS
-and FF, and the top tree is built to meet those.
+padded to match the outer ones. The table below gives the budget handed
+off, measured on the routed layouts of commit bce0994 (run R8): the slice
+figures from its clock ports to every flop and macro clock pin, the top's
+from the die clock pin to each slice clock pin. The SS figures use
+sign-off's parasitics. The FF figures of the slice use the layout flow's
+estimate, held to the platform's extraction rules. The plan's budget was
+205 to 235 ps inside the slice and 265 to 275 ps for the trunk.
 
 =========== ======================= ======================= ====================
-Instance    Pin to sinks, SS (ps)   Pin to sinks, FF (ps)   Top trunk to pin (ps)
+Instance    Pin to sinks, SS (ps)   Pin to sinks, FF (ps)   Top trunk to pin, SS
 =========== ======================= ======================= ====================
-u_slice0    205 to 235 (plan)       from the routed slice   265 to 275 (plan)
-u_slice1    205 to 235 (plan)       from the routed slice   265 to 275 (plan)
-u_slice2    205 to 235 (plan)       from the routed slice   265 to 275 (plan)
-u_slice3    205 to 235 (plan)       from the routed slice   265 to 275 (plan)
+u_slice0    209.7 to 229.5          122.0 to 139.7          265.9 to 275.7 ps
+u_slice1    209.7 to 229.5          122.0 to 139.7          265.9 to 275.7 ps
+u_slice2    209.7 to 229.5          122.0 to 139.7          265.9 to 275.7 ps
+u_slice3    209.7 to 229.5          122.0 to 139.7          265.9 to 275.7 ps
 =========== ======================= ======================= ====================
 
-With these figures every sink of the domain lies between 470 and 510 ps
+The trunk's range covers all four slice pins. The top's own sinks lie
+between 484.2 and 501.8 ps at SS. The project's flat clock check, which
+reads the router's extraction rather than sign-off's parasitics, gives a
+derated skew of 105.7 ps at SS over the whole domain against the limit of
+100 ps, and that item is open.
+
+With the plan's figures every sink of the domain lies between 470 and 510 ps
 from the die clock pin, the derated worst pair is 89 ps against the
 100 ps limit, and the longest derated insertion is 536 ps against 595 ps
 (Rajkot-PAC specification, section 11). Macro clock pins inside the slice
