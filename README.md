@@ -15,15 +15,18 @@ and the result port.
 ## Status
 
 The slice is signed off: the whole sign-off run of `pac_slice` gave
-SIGNOFF PASS on the layout of commit bce0994 (27 checks passed; its
-figures are in [runs/signoff.csv](runs/signoff.csv)). The top is not
-signed off. Its whole run (same layout) passed every check but
-structure and crossings, whose configuration faults were mended
-afterwards and pass on that layout by themselves; the top has no
-recorded run yet, and its levels check waits on that record. The
-project's flat clock check still misses its skew limit at the slow
-corner. Open items stand in [signoff/pending](signoff/pending), and the
-chip as a whole is therefore not signed off.
+SIGNOFF PASS on the layout of commit bce0994 (run R8, 27 checks passed;
+its figures are in [runs/signoff.csv](runs/signoff.csv)). The top is not
+signed off. Its whole run on the same layouts passed 26 checks and failed
+structure, crossings, levels and record. Structure and crossings were
+faults of its configuration, mended since, and both pass on that layout
+by themselves. Levels ran before the slice's own run had passed on the
+same GDS, and no run of the top has been recorded yet. The project's
+flat clock check misses its skew limit at the slow corner. These items
+stand in [signoff/pending](signoff/pending), so the chip is not signed
+off. `make signoff` has not yet been run in one piece from a clean
+checkout: the figures come from the same make targets run in turn on one
+build tree.
 
 RTL freeze is declared at commit 6b1953f: later RTL changes need a
 reason from a report, a review or a failing test.
