@@ -36,4 +36,5 @@ R6   e10a461   pac_top   routed, GDS      +17.6    0       +8.4   0        0    
 R7   d6ea904   both      own checks       --       --      --     --       --    --      r8_signoff.rst
 R8   bce0994   pac_slice sign-off, PASS   +31.5    0       +6.8   0        0     17,334  r8_signoff.rst
 R8   bce0994   pac_top   sign-off, FAIL   +14.1    0       +6.6   0        0     15,702  r8_signoff.rst
+R9   bce0994   pac_top   power, drop      --       --      --     --       --    --      r9_top_drop.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================

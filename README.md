@@ -21,7 +21,9 @@ signed off. Its whole run on the same layouts passed 26 checks and failed
 structure, crossings, levels and record. Structure and crossings were
 faults of its configuration, mended since, and both pass on that layout
 by themselves. Levels ran before the slice's own run had passed on the
-same GDS, and no run of the top has been recorded yet. The project's
+same GDS, and passed once it had (run R9, which also counts the slices'
+current in the top's power and drop). No run of the top has been
+recorded yet. The project's
 flat clock check misses its skew limit at the slow corner. These items
 stand in [signoff/pending](signoff/pending), so the chip is not signed
 off. `make signoff` has not yet been run in one piece from a clean
@@ -56,8 +58,8 @@ Each figure names the run that made it (runs are listed in
 | slice clock latency, port to sinks | 205 to 235 ps (plan) | 209.7 to 229.5 ps SS | slice pins 265.9 to 275.7 ps SS | R8 |
 | hold buffers | under 10 % of cell area | 5.5 % | 5.5 % | own check, R8 |
 | SLVT cells | at most 35 % | 4.5 % | 2.8 % | own check, R8 |
-| static IR drop | 0.5 % slice, 1.5 % top | 0.29 % | 0.56 % without the slices' current; R9 | sign-off R8, R9 |
-| power on the workload | -- | 20.3 mW (16.0 mW macros, estimate) | 14.2 mW without the slices (estimate) | sign-off R8 |
+| static IR drop | 0.5 % slice, 1.5 % top | 0.29 % | 1.30 % with the slices' current | sign-off R8, R9 |
+| power on the workload | -- | 20.3 mW (16.0 mW macros, estimate) | 95.8 mW with the slices (estimate) | sign-off R8, R9 |
 | router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off R8 |
 | line and branch coverage | at least 90 % | 100 %, 98.0 % | 100 %, 99.7 % | sign-off R8 |
 | mutants caught | 85 % / 70 % control | pass | pass | sign-off R8 |
