@@ -189,11 +189,11 @@ or at the first full pass through layout and sign-off.
      - The top's IR-drop check had no load for the four slices, so the
        top's 1.5% was checked against the current of its own cells alone.
      - medium
-     - The top's sign-off counts each hardened slice at the power of its
-       own sign-off run, which is the default for a hardened block, so the
-       top's share carries the slices' current.
-     - Top IR check with the slice runs' power, and the split of 0.5% and
-       1.5% confirmed at the first full pass.
+     - The slices' views carry no power, so the top's sign-off
+       configuration counts each slice at the 20.4 mW that its own whole
+       run measured, and the top's share carries the slices' current.
+     - Top IR check with the slices' power: 1.30% against 1.5%, with the
+       slice's own 0.29% against 0.5% (runs R8 and R9).
      - full pass
    * - DR-14
      - The meaning of ``sym_strobe`` was not defined. A strobe at chip 57
@@ -271,6 +271,11 @@ DR-11 is closed by the cell counts of records R1 and R3. For DR-17 the
 queue simulation at 12 banks and the area-share check (56.0% of the
 7,428 um2 slice core at synthesis) have passed, and the placement of
 commit 4638066 has a setup slack at SS of +40.8 ps in the slice and
-+34.7 ps at the top. The latest run of the flat timing check of DR-9
-read a placed layout without a clock tree, so DR-9, DR-10 and DR-13
-remain open until the first full pass through layout and sign-off.
++34.7 ps at the top.
+
+At the first full pass (runs R8 and R9), DR-10 and DR-13 are closed: the
+slice's whole sign-off run passed with each macro at its budget and a
+static drop of 0.29%, and the top's drop with the slices' current is
+1.30%. DR-9 stays open. The flat clock check gives a derated skew of
+105.7 ps at SS against 100 ps, read on the router's extraction, and is
+listed as open in the project's pending list.
