@@ -35,6 +35,46 @@ Line, branch cover 100 %, 98.0 %              100 %, 99.7 %
 Run time           about 25 minutes           30 minutes
 ================== ========================== ============================
 
+The slice's report ended as follows (check, verdict, items, time):
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 17 s
+  PASS  size         2 of 2 items passed, 29 s
+  PASS  grid         7 of 7 items passed, 31 s
+  PASS  structure    6 of 6 items passed, 31 s
+  PASS  design       14 of 14 items passed, 50 s
+  PASS  lvs          7 of 7 items passed, 87 s
+  PASS  equiv        6 of 6 items passed, 112 s
+  PASS  crossings    2 of 2 items passed, 114 s
+  PASS  rtl          6 of 6 items passed, 125 s
+  PASS  macros       7 of 7 items passed, 133 s
+  PASS  electrical   13 of 13 items passed, 197 s
+  PASS  parasitics   3 of 3 items passed, 197 s
+  PASS  corners      11 of 11 items passed, 198 s
+  PASS  slack        36 of 36 items passed, 198 s
+  PASS  exceptions   3 of 3 items passed, 306 s
+  PASS  constrained  19 of 19 items passed, 306 s
+  PASS  clocks       10 of 10 items passed, 306 s
+  PASS  sdc          20 of 20 items passed, 306 s
+  PASS  routing      6 of 6 items passed, 308 s
+  PASS  coverage     3 of 3 items passed, 352 s
+  PASS  bench        12 of 12 items passed, 619 s
+  PASS  power        3 of 3 items passed, 718 s
+  PASS  ir           2 of 2 items passed, 795 s
+  PASS  drc          3 of 3 items passed, 919 s
+  PASS  gatesim      18 of 18 items passed, 953 s
+  PASS  mutants      2 of 2 items passed, 1069 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pac_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 The top's failures were these lines of the report:
 
 ::
