@@ -35,3 +35,20 @@ together stay inside the 2 % of the specification. Every figure here
 rests on the budgets of the abstract macros and is an estimate. The
 levels check passed because the slice's whole run had given SIGNOFF PASS
 on the same GDS by then.
+
+R10 was the top's whole run again, recorded, with this configuration and
+on the same layout. All 28 checks that apply passed (setup +14.1 ps at SS,
+hold +6.6 ps at FF, power 95.8 mW, drop within its share, levels on the
+slice's passing run, mutants and coverage). The verdict was FAIL for two
+lines only:
+
+::
+
+  FAIL  levels   fail pending/*: nothing fails under the pending row
+                 pac_top:levels: remove the row
+  FAIL  record   fail pending/*: nothing fails under the pending row
+                 pac_top:record: remove the row
+
+The run had read the pending list before those rows were removed. Both
+rows are gone now, and its figures stand in ``runs/signoff.csv``. A rerun
+that shows the verdict without them was not made.

@@ -37,4 +37,5 @@ R7   d6ea904   both      own checks       --       --      --     --       --   
 R8   bce0994   pac_slice sign-off, PASS   +31.5    0       +6.8   0        0     17,334  r8_signoff.rst
 R8   bce0994   pac_top   sign-off, FAIL   +14.1    0       +6.6   0        0     15,702  r8_signoff.rst
 R9   bce0994   pac_top   power, drop      --       --      --     --       --    --      r9_top_drop.rst
+R10  bce0994   pac_top   sign-off, 28 ok  +14.1    0       +6.6   0        0     15,702  r9_top_drop.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================

@@ -15,18 +15,16 @@ and the result port.
 ## Status
 
 The slice is signed off: the whole sign-off run of `pac_slice` gave
-SIGNOFF PASS on the layout of commit bce0994 (run R8, 27 checks passed;
-its figures are in [runs/signoff.csv](runs/signoff.csv)). The top is not
-signed off. Its whole run on the same layouts passed 26 checks and failed
-structure, crossings, levels and record. Structure and crossings were
-faults of its configuration, mended since, and both pass on that layout
-by themselves. Levels ran before the slice's own run had passed on the
-same GDS, and passed once it had (run R9, which also counts the slices'
-current in the top's power and drop). No run of the top has been
-recorded yet. The project's
-flat clock check misses its skew limit at the slow corner. These items
-stand in [signoff/pending](signoff/pending), so the chip is not signed
-off. `make signoff` has not yet been run in one piece from a clean
+SIGNOFF PASS on the layout of commit bce0994 (run R8, 27 checks passed).
+The top's recorded whole run on the same layouts (run R10) passed all 28
+checks that apply, including levels on the slice's passing run, and its
+verdict was still FAIL only because the pending list then held rows for
+levels and record under which nothing failed. Those rows are removed; the
+rerun that would show SIGNOFF PASS for the top was not made in this pass.
+Both levels' figures are in [runs/signoff.csv](runs/signoff.csv). The
+project's flat clock check misses its skew limit at the slow corner and
+stands open in [signoff/pending](signoff/pending), so the chip is not
+signed off. `make signoff` has not yet been run in one piece from a clean
 checkout: the figures come from the same make targets run in turn on one
 build tree.
 
