@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 56% utilization of the frozen netlist and its
+# twelve macros, 1.5 times as tall as wide, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 7850

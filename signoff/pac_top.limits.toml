@@ -81,3 +81,9 @@ max = 2250
 [[goal]]
 figure = "bench_dropped_bins"
 max = 0
+
+# outline at RTL freeze: four slices in a row with channels of at most
+# 10 um, over the south strip of the top's own logic and profile macros
+[[goal]]
+figure = "die_area_um2"
+max = 59500
