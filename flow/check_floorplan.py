@@ -117,7 +117,7 @@ def sections(path):
                 if match:
                     current = match.group(1)
                     lines = []
-                elif stripped.startswith(("DIEAREA", "UNITS", "ROW ")):
+                elif stripped.startswith(("DIEAREA", "UNITS", "ROW ", "TRACKS ")):
                     found.setdefault("HEAD", []).append(stripped)
             elif stripped == f"END {current}":
                 found[current] = " ".join(lines)
@@ -134,7 +134,7 @@ def statements(text):
 def read_def(path):
     parts = sections(path)
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "blockages": [],
-              "special_layers": set(), "net_layers": set()}
+              "special_layers": set(), "net_layers": set(), "tracks": {}}
     for line in parts.get("HEAD", []):
         words = line.replace(";", " ").split()
         if words[0] == "UNITS":
@@ -142,6 +142,8 @@ def read_def(path):
         elif words[0] == "DIEAREA":
             numbers = [float(value) for value in re.findall(r"-?\d+", line)]
             design["die"] = numbers[:4]
+        elif words[0] == "TRACKS":
+            design["tracks"][(words[-1], words[1])] = (float(words[2]), int(words[4]), float(words[6]))
         elif words[0] == "ROW":
             x, y = float(words[3]), float(words[4])
             count = int(words[7])
@@ -270,10 +272,15 @@ def check_utilization(report, settings, design, lefs, netlist):
     report.check(abs(utilization - target) <= tolerance,
                  f"utilization at synthesis {100 * utilization:.1f} % within "
                  f"{100 * target:.0f} +- {100 * tolerance:.0f} %")
-    aspect = height / width
+    # The die is the outline that the next level sees
+    aspect = die_height / die_width
     if ("targets", "aspect") in settings:
         wanted = float(settings[("targets", "aspect")])
-        report.check(abs(aspect - wanted) < 0.02, f"core aspect {aspect:.3f}, {wanted} wanted")
+        report.check(abs(aspect - wanted) < 1e-6, f"die aspect {aspect:.4f}, {wanted} wanted")
+    if ("targets", "die_area_max") in settings:
+        ceiling = float(settings[("targets", "die_area_max")])
+        report.check(die_width * die_height <= ceiling,
+                     f"die area {die_width * die_height:.1f} um2, at most {ceiling:.0f}")
 
 
 def check_macros(report, settings, design, lefs):
@@ -390,6 +397,22 @@ def check_pins(report, settings, design):
             if not on_edge or not float(begin) - 0.5 <= along <= float(end) + 0.5:
                 wrong.append(pin)
         report.check(not wrong, f"pin group {name}: {len(members)} on the {edge} edge within {begin}-{end} um {wrong[:3]}")
+
+        # A pin centre on a track of its layer, across the edge
+        axis = "X" if edge in ("bottom", "top") else "Y"
+        off_track = []
+        for pin in members:
+            entry = design["pins"][pin]
+            track = design["tracks"].get((entry["layer"], axis))
+            if entry["box"] is None or track is None:
+                off_track.append(pin)
+                continue
+            start, count, step = track
+            index = 0 if axis == "X" else 1
+            centre = round((entry["box"][index] + entry["box"][index + 2]) / 2 * dbu)
+            if (centre - start) % step != 0 or not 0 <= (centre - start) / step < count:
+                off_track.append(pin)
+        report.check(not off_track, f"pin group {name}: every pin on a {axis} track of its layer {off_track[:3]}")
     loose = [pin for pin in design["pins"] if not design["pins"][pin]["special"] and pin not in grouped]
     report.check(not loose, f"every signal pin in a group {loose[:3]}")
     high = [pin for pin, entry in design["pins"].items()

@@ -12,6 +12,7 @@ set design(signal_layers)    M2-M6
 set design(clock_layers)     M4-M6
 set design(max_layer)        M6
 set design(supply_layer)     M6
+set design(cut_resistance)   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # ------------------------------------------------------------------------
 # Floorplan
@@ -20,12 +21,14 @@ set design(supply_layer)     M6
 # Synthesis with twelve banks: 17,346 cells with 2,934 um2 of area, and
 # twelve 6.08 x 16.80 um macros (1,226 um2), 4,160 um2 in all. Synthesis
 # counts each macro at its Liberty area of 82.4 um2 (3,923 um2 in all),
-# but utilization takes the outline. At 56 % the core takes 7,428 um2,
-# and with a height of 1.5 times the width that is 70.37 um x 105.56 um.
-# The width is rounded to sites (0.054 um) and the height to rows
-# (0.27 um).
+# but utilization takes the outline. The die, which is the outline that
+# the top sees, is 1.5 times as tall as wide. Its width must be a whole
+# number of sites (0.054 um) and its height of rows (0.27 um), so the
+# width steps by 0.54 um. At 56 % the core wants 7,428 um2; a die of
+# 71.82 x 107.73 um gives a core of 69.66 x 105.57 um (7,354 um2, 56.6 %),
+# and the next step up, 72.36 x 108.54 um, is over the die area limit.
 set floorplan(utilization)   0.56
-set floorplan(core_width)    70.362
+set floorplan(core_width)    69.66
 set floorplan(core_height)   105.57
 set floorplan(core_margin)   1.08
 set floorplan(site)          asap7sc7p5t
@@ -155,8 +158,10 @@ set clock_tree(macro_buffer_delay)  15
 set clock_tree(macro_buffer_inset)  5
 set clock_tree(block_clocks)        {}
 
-# Port to every sink
-set clock_tree(windows)             {clk {205 235}}
+# Port to every sink. The window is the budget that the top counts on,
+# and it is set around the tree as built, without padding: under the 5 %
+# derate each ps of insertion adds about a tenth of a ps to the skew.
+set clock_tree(windows)             {clk {180 225}}
 set clock_tree(pad_buffer)          BUFx4f_ASAP7_75t_L
 set clock_tree(pad_step)            12
 set clock_tree(pad_sizes)           {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -205,6 +210,7 @@ set final(fillers)              {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLER
 set targets(utilization)           0.56
 set targets(utilization_tolerance) 0.02
 set targets(aspect)                1.5
+set targets(die_area_max)          7850
 set targets(macros) {
   {fakeregfile_32x46 west MY east}
   {fakeregfile_32x46 east R0 west}

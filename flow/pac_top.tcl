@@ -12,6 +12,7 @@ set design(signal_layers)    M2-M7
 set design(clock_layers)     M4-M7
 set design(max_layer)        M7
 set design(supply_layer)     M9
+set design(cut_resistance)   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # The platform gives M8 and M9 no resistance; these are the extraction
 # rules' values (ohm a um), which the grid's drop analysis needs.
@@ -21,13 +22,13 @@ set design(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
 # Floorplan
 # ------------------------------------------------------------------------
 
-# Width: four slices of 72.522 um take 290.088 um of the 327.834 um core.
+# Width: four slices of 71.82 um take 287.28 um of the 327.834 um core.
 # At a pitch of 78.432 um, a whole number of M5 tracks of the top
 # (0.048 um) so that every slice pin stays on a track, they span
-# 307.818 um with channels of 5.910 um. The 10.0 um of core left on each
+# 307.116 um with channels of 6.612 um. The 10.36 um of core left on each
 # side carries the register file's west-edge ports past the first slice
 # and keeps the row centred on the clock entry, so that the slice clock
-# pins lie symmetric about it: 307.818 + 2 x 10.0 + 2 x 1.08 = 330 um.
+# pins lie symmetric about it: 307.116 + 2 x 10.36 + 2 x 1.08 = 330 um.
 #
 # Height: the slices (107.73 um) stand against the north edge. Under each
 # lies a 12.0 um channel for its dump bus and the hold strips, then its
@@ -192,7 +193,9 @@ set clock_tree(macro_buffer_inset)  5
 
 # Every sink of clk, the slices' own counted through their clock pins
 set clock_tree(block_clocks)        {pac_slice clk}
-set clock_tree(windows)             {clk {470 510}}
+# The window holds the slices' sinks behind a trunk of about 100 ps and
+# the top's own sinks balanced to them, with no padding at the root.
+set clock_tree(windows)             {clk {295 340}}
 set clock_tree(pad_buffer)          BUFx4f_ASAP7_75t_L
 set clock_tree(pad_step)            12
 set clock_tree(pad_sizes)           {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
