@@ -8,7 +8,6 @@ include tools/sim.mk
 CHECKS        := $(or $(BUILD),build)/checks
 CHECK_THREADS := 4
 CHECK_TIMEOUT := timeout 900
-TREE_STAGES   := clock_tree global_route detail_route final
 
 # The last stage that both levels have reached, unless one is named
 CHECK_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(and \
@@ -51,7 +50,7 @@ own-checks:
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------
-# Netlists and parasitics of the stage
+# Netlists of the stage
 # ------------------------------------------------------------------------
 
 # $(call stage_layout,LEVEL)
@@ -68,16 +67,6 @@ define stage_netlist
 	  $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/netlist.tcl > $(STAGE_DIR)/$(1).v.log 2>&1 \
 	  || { tail -5 $(STAGE_DIR)/$(1).v.log; echo "check: FAIL, no netlist of $(1)"; exit 1; }
 	@echo "check: $(1) netlist of stage $(CHECK_STAGE)"
-endef
-
-# $(call stage_parasitics,LEVEL)
-define stage_parasitics
-	$(call stage_layout,$(1))
-	@CHECK_ODB=$(BUILD)/$(1)/$(CHECK_STAGE).odb CHECK_SPEF=$(STAGE_DIR)/$(1).spef \
-	  CHECK_LIBS="$(FLAT_LIBS_ss)" CHECK_PLATFORM=$(PLATFORM) \
-	  $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/parasitics.tcl > $(STAGE_DIR)/$(1).spef.log 2>&1 \
-	  || { tail -5 $(STAGE_DIR)/$(1).spef.log; echo "check: FAIL, no parasitics of $(1)"; exit 1; }
-	@echo "check: $(1) $$(grep '^parasitics:' $(STAGE_DIR)/$(1).spef.log | cut -d' ' -f2-) at stage $(CHECK_STAGE)"
 endef
 
 # ------------------------------------------------------------------------
@@ -155,33 +144,50 @@ check-shares:
 # Flat timing, insertion and skew
 # ------------------------------------------------------------------------
 
-# $(call flat_run,CORNER,MODE,SDC,OUT_DIR)
+# The flat check reads what sign-off timed: each level's netlist and its
+# SPEF of the corner from the level's sign-off run folder.
+CHECK_SIGNOFF := $(BUILD)/signoff
+FLAT_SPEF_ss  := SS
+FLAT_SPEF_ff  := FF
+FLAT_INPUTS    = $(foreach level,pac_slice pac_top,$(addprefix $(CHECK_SIGNOFF)/$(level)/, \
+                   layout/final.v parasitics/SS.spef parasitics/FF.spef report.json)) \
+                 $(BUILD)/pac_slice/pac_slice_ss.lib $(BUILD)/pac_slice/pac_slice_ff.lib
+
+# $(call flat_run,CORNER,MODE,SDC,OUT_DIR,VIEW): VIEW is flat, or liberty
+# for the top with the slice's Liberty view in each copy
 define flat_run
-	@echo "flat: $(1) $(2)"
-	@CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_SDC=$(3) CHECK_OUTPUT=$(4)/$(1)_$(2) \
+	@echo "flat: $(1) $(2) $(5)"
+	@CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_VIEW=$(5) CHECK_SDC=$(3) \
+	  CHECK_OUTPUT=$(4)/$(1)_$(2)$(if $(filter liberty,$(5)),_liberty) \
 	  CHECK_LIBS="$(FLAT_LIBS_$(1))" CHECK_TOP=pac_top CHECK_SLICE_MASTER=pac_slice \
-	  CHECK_TOP_NETLIST=$(STAGE_DIR)/pac_top.v CHECK_SLICE_NETLIST=$(STAGE_DIR)/pac_slice.v \
-	  CHECK_TOP_SPEF=$(STAGE_DIR)/pac_top.spef CHECK_SLICE_SPEF=$(STAGE_DIR)/pac_slice.spef \
-	  CHECK_TREE=$(if $(filter $(TREE_STAGES),$(CHECK_STAGE)),1,0) \
-	  $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1 \
-	  || { grep -E 'FAIL|Error|ERROR' $(4)/$(1)_$(2).log | tail -5; echo "flat: FAIL, $(1) $(2) did not finish"; exit 1; }
+	  CHECK_TOP_NETLIST=$(CHECK_SIGNOFF)/pac_top/layout/final.v \
+	  CHECK_SLICE_NETLIST=$(CHECK_SIGNOFF)/pac_slice/layout/final.v \
+	  CHECK_TOP_SPEF=$(CHECK_SIGNOFF)/pac_top/parasitics/$(FLAT_SPEF_$(1)).spef \
+	  CHECK_SLICE_SPEF=$(CHECK_SIGNOFF)/pac_slice/parasitics/$(FLAT_SPEF_$(1)).spef \
+	  CHECK_SLICE_LIBERTY=$(BUILD)/pac_slice/pac_slice_$(1).lib \
+	  $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/flat_timing.tcl > $(4)/$(1)_$(2)_$(5).log 2>&1 \
+	  || { grep -E 'FAIL|Error|ERROR' $(4)/$(1)_$(2)_$(5).log | tail -5; echo "flat: FAIL, $(1) $(2) $(5) did not finish"; exit 1; }
 endef
 
-# $(call flat_check,FUNC_SDC,SHIFT_SDC,OUT_DIR,SUMMARY)
+# $(call flat_check,FUNC_SDC,SHIFT_SDC,OUT_DIR,SUMMARY): a missing input
+# fails, since no other netlist or parasitics may stand in for sign-off's
 define flat_check
-	@mkdir -p $(3)
-	$(call flat_run,ss,func,$(1),$(3))
-	$(call flat_run,ss,shift,$(2),$(3))
-	$(call flat_run,ff,func,$(1),$(3))
-	$(call flat_run,ff,shift,$(2),$(3))
-	$(PYTHON) scripts/flat_summary.py --runs $(3) --stage $(CHECK_STAGE) -o $(4)
+	@for file in $(FLAT_INPUTS); do \
+	  test -f $$file || { echo "flat: FAIL, no $$file"; exit 1; }; \
+	done
+	@rm -rf $(3) && mkdir -p $(3)
+	$(call flat_run,ss,func,$(1),$(3),flat)
+	$(call flat_run,ss,func,$(1),$(3),liberty)
+	$(call flat_run,ss,shift,$(2),$(3),flat)
+	$(call flat_run,ss,shift,$(2),$(3),liberty)
+	$(call flat_run,ff,func,$(1),$(3),flat)
+	$(call flat_run,ff,func,$(1),$(3),liberty)
+	$(call flat_run,ff,shift,$(2),$(3),flat)
+	$(call flat_run,ff,shift,$(2),$(3),liberty)
+	$(PYTHON) scripts/flat_summary.py --runs $(3) --signoff $(CHECK_SIGNOFF) -o $(4)
 endef
 
 check-flat:
-	$(call stage_netlist,pac_slice)
-	$(call stage_netlist,pac_top)
-	$(call stage_parasitics,pac_slice)
-	$(call stage_parasitics,pac_top)
 	$(call flat_check,constraints/pac_top_func.sdc,constraints/pac_top_shift.sdc,$(CHECKS)/flat,$(CHECKS)/flat_timing.txt)
 
 # ------------------------------------------------------------------------
@@ -213,12 +219,18 @@ define spoil_rtl
 	@sed 's/$(2)/$(3)/' $(1) > $(BAD)/$(1).spoilt && mv $(BAD)/$(1).spoilt $(BAD)/$(1)
 endef
 
+# $(call flat_fails,CASE,FUNC_SDC,SHIFT_SDC,LIMIT): a flat case fails only
+# where the summary misses the limit named, because the real inputs may
+# already miss another one
+define flat_fails
+	$(call check_fails,$(1),{ $(CHECK_MAKE) flat-rerun FUNC_SDC=$(2) SHIFT_SDC=$(3) OUT=$(BAD)/$(1); \
+	  ! grep -q '^MISS.*$(4)' $(BAD)/$(1)/summary.txt; },MISS.*$(4))
+endef
+
 own-checks-selftest: $(CELL_MODELS)
 	@rm -rf $(BAD) && mkdir -p $(BAD)
 	$(call stage_netlist,pac_slice)
 	$(call stage_netlist,pac_top)
-	$(call stage_parasitics,pac_slice)
-	$(call stage_parasitics,pac_top)
 
 	@$(PYTHON) scripts/spoil_netlist.py $(STAGE_DIR)/pac_slice.v --rewire-si -o $(BAD)/rewired.v
 	@$(PYTHON) scripts/spoil_netlist.py $(STAGE_DIR)/pac_slice.v --tie-se -o $(BAD)/enable.v
@@ -255,14 +267,15 @@ own-checks-selftest: $(CELL_MODELS)
 
 	@sed '$$a set_clock_uncertainty -hold 500 [get_clocks clk]' constraints/pac_top_func.sdc > $(BAD)/hold_func.sdc
 	@sed '$$a set_clock_uncertainty -hold 500 [get_clocks clk]' constraints/pac_top_shift.sdc > $(BAD)/hold_shift.sdc
-	$(call check_fails,flat_hold,\
-	  $(CHECK_MAKE) flat-rerun FUNC_SDC=$(BAD)/hold_func.sdc SHIFT_SDC=$(BAD)/hold_shift.sdc OUT=$(BAD)/flat_hold,\
-	  MISS.*hold)
+	$(call flat_fails,flat_hold,$(BAD)/hold_func.sdc,$(BAD)/hold_shift.sdc,hold -[0-9])
 	@sed '$$a set_clock_latency -source 700 [get_clocks clk]' constraints/pac_top_func.sdc > $(BAD)/late_func.sdc
 	@sed '$$a set_clock_latency -source 700 [get_clocks clk]' constraints/pac_top_shift.sdc > $(BAD)/late_shift.sdc
-	$(call check_fails,flat_insertion,\
-	  $(CHECK_MAKE) flat-rerun FUNC_SDC=$(BAD)/late_func.sdc SHIFT_SDC=$(BAD)/late_shift.sdc OUT=$(BAD)/flat_late,\
-	  MISS.*insertion)
+	$(call flat_fails,flat_insertion,$(BAD)/late_func.sdc,$(BAD)/late_shift.sdc,insertion [0-9.]* ps)
+	@grep -q '^set_output_delay .* -max 400 \[get_ports {res_valid res_data\[\*\]}\]' constraints/pac_top_func.sdc \
+	  || { echo "selftest: the result port's output delay is not in the func SDC"; exit 1; }
+	@sed '/^set_output_delay .* -max 400 \[get_ports {res_valid res_data\[\*\]}\]/d' \
+	  constraints/pac_top_func.sdc > $(BAD)/open_func.sdc
+	$(call flat_fails,flat_unconstrained,$(BAD)/open_func.sdc,constraints/pac_top_shift.sdc,unconstrained endpoints [1-9])
 
 .PHONY: scan-rerun reset-rerun flat-rerun
 scan-rerun flat-rerun: THREADS = $(CHECK_THREADS)

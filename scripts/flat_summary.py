@@ -5,11 +5,16 @@
 # ------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import sys
 
 CROSSING = re.compile(r"^crossing (\S+) (\S+) setup (\S+) hold (\S+) hold_failing (\d+)$")
+WORST = re.compile(r"^worst (setup|hold) (\S+) end (\S+)$")
+REGION = re.compile(r"^region (\S+) setup (\S+) end (\S+) hold (\S+) end (\S+)$")
+UNCONSTRAINED = re.compile(r"^unconstrained (\d+) of (\d+) endpoints$")
+LEVELS = ("pac_top", "pac_slice")
 
 
 class SummaryError(Exception):
@@ -20,31 +25,46 @@ def number(text):
     return None if text == "none" else float(text)
 
 
-def read_summary(path):
+def shown(value):
+    return "none" if value is None else f"{value:.1f}"
+
+
+def read_summary(path, view):
     if not os.path.isfile(path):
         raise SummaryError(f"missing {path}")
-    found = {"crossings": [], "setup": None, "hold": None, "sinks": None}
+    found = {"crossings": {}, "worst": {}, "regions": {}, "unconstrained": None, "sinks": None}
     with open(path) as source:
         for line in source:
             line = line.strip()
+            if line.startswith("crossing ") and line.endswith("pins none"):
+                raise SummaryError(f"{path}: {line}")
             match = CROSSING.match(line)
             if match:
                 instance, group, setup, hold, failing = match.groups()
-                found["crossings"].append((instance, group, number(setup), number(hold), int(failing)))
-            elif line.startswith("worst setup "):
-                found["setup"] = number(line.split()[2])
-            elif line.startswith("worst hold "):
-                found["hold"] = number(line.split()[2])
+                found["crossings"][(instance, group)] = (number(setup), number(hold), int(failing))
+                continue
+            match = WORST.match(line)
+            if match:
+                side, value, end = match.groups()
+                found["worst"][side] = (number(value), end)
+                continue
+            match = REGION.match(line)
+            if match:
+                region, setup, setup_end, hold, hold_end = match.groups()
+                found["regions"][region] = ((number(setup), setup_end), (number(hold), hold_end))
+                continue
+            match = UNCONSTRAINED.match(line)
+            if match:
+                found["unconstrained"] = (int(match.group(1)), int(match.group(2)))
             elif line.startswith("sinks "):
                 words = line.split()
                 found["sinks"] = (int(words[1]), int(words[3]))
-            elif line.startswith("corner ") or line.startswith("crossing "):
-                if line.startswith("crossing ") and line.endswith("pins none"):
-                    raise SummaryError(f"{path}: {line}")
-            else:
+            elif not line.startswith("corner "):
                 raise SummaryError(f"{path}: unread line: {line}")
-    if found["sinks"] is None or not found["crossings"]:
-        raise SummaryError(f"{path}: no sinks or crossings, the run did not finish")
+    if len(found["worst"]) != 2 or not found["crossings"]:
+        raise SummaryError(f"{path}: no worst paths or crossings, the run did not finish")
+    if view == "flat" and (found["sinks"] is None or found["unconstrained"] is None or not found["regions"]):
+        raise SummaryError(f"{path}: no sinks, endpoints or regions, the run did not finish")
     return found
 
 
@@ -67,14 +87,42 @@ def read_arrivals(path):
     return sinks, ports
 
 
+def read_unconstrained(path):
+    if not os.path.isfile(path):
+        raise SummaryError(f"missing {path}")
+    with open(path) as source:
+        return [line.strip() for line in source if line.strip()]
+
+
+# Sign-off's own slack of each level, in ps; None where the figure is missing
+def read_levels(folder, corners, modes):
+    levels = {}
+    for level in LEVELS:
+        path = os.path.join(folder, level, "report.json")
+        if not os.path.isfile(path):
+            raise SummaryError(f"missing {path}")
+        with open(path) as source:
+            figures = json.load(source).get("figures", {})
+        for corner in corners:
+            for mode in modes:
+                for side in ("setup", "hold"):
+                    value = figures.get(f"{side}_slack_{mode}_{corner.upper()}_ns")
+                    levels[level, corner, mode, side] = None if value is None else float(value) * 1000
+    return levels
+
+
+def level_text(value):
+    return "missing" if value is None else f"{value:.1f} ps"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--runs", required=True, help="folder of the flat runs")
+    parser.add_argument("--signoff", required=True, help="folder of the levels' sign-off runs")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--insertion-max", type=float, default=595.0)
     parser.add_argument("--skew-max", type=float, default=100.0)
-    parser.add_argument("--stage", default="")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -87,30 +135,77 @@ def main():
         misses += not passed
 
     try:
-        runs = {(corner, mode): read_summary(os.path.join(args.runs, f"{corner}_{mode}.txt"))
-                for corner in args.corners for mode in args.modes}
+        runs = {}
+        for corner in args.corners:
+            for mode in args.modes:
+                stem = os.path.join(args.runs, f"{corner}_{mode}")
+                runs[corner, mode] = (read_summary(stem + ".txt", "flat"),
+                                      read_summary(stem + "_liberty.txt", "liberty"),
+                                      read_unconstrained(stem + ".unconstrained"))
         arrivals = {corner: read_arrivals(os.path.join(args.runs, f"{corner}_func.arrivals"))
                     for corner in args.corners}
-    except (SummaryError, ValueError, OSError) as error:
+        levels = read_levels(args.signoff, args.corners, args.modes)
+    except (SummaryError, ValueError, OSError, IndexError) as error:
         sys.exit(f"flat: FAIL, {error}")
 
-    if args.stage:
-        lines.append(f"read  layouts and parasitics of stage {args.stage}")
+    lines.append(f"read  sign-off netlists and SPEF of {' and '.join(LEVELS)} in {args.signoff}")
 
-    # Setup and hold over the whole design, and on every crossing
-    for (corner, mode), run in runs.items():
-        setup = "none" if run["setup"] is None else f"{run['setup']:.1f}"
-        hold = "none" if run["hold"] is None else f"{run['hold']:.1f}"
-        lines.append(f"info  {corner} {mode}: worst setup {setup} ps, worst hold {hold} ps")
-        for instance, group, cross_setup, cross_hold, failing in run["crossings"]:
+    # Setup and hold over the whole design, beside each level's sign-off
+    differences = {}
+    for (corner, mode), (flat, liberty, open_ends) in runs.items():
+        setup, setup_end = flat["worst"]["setup"]
+        hold, hold_end = flat["worst"]["hold"]
+        lines.append(f"info  {corner} {mode}: flat worst setup {shown(setup)} ps at {setup_end}, "
+                     f"worst hold {shown(hold)} ps at {hold_end}")
+        lines.append(f"info  {corner} {mode}: sign-off " + ", ".join(
+            f"{level} setup {level_text(levels[level, corner, mode, 'setup'])} "
+            f"hold {level_text(levels[level, corner, mode, 'hold'])}" for level in LEVELS))
+        regions = flat["regions"]
+        lines.append(f"info  {corner} {mode}: flat by region " + ", ".join(
+            f"{region} setup {shown(regions[region][0][0])} hold {shown(regions[region][1][0])}"
+            for region in sorted(regions)))
+        lines.append(f"info  {corner} {mode}: top with the slice's Liberty view, worst setup "
+                     f"{shown(liberty['worst']['setup'][0])} ps, worst hold {shown(liberty['worst']['hold'][0])} ps")
+
+        missing, timed = flat["unconstrained"]
+        if missing != len(open_ends):
+            sys.exit(f"flat: FAIL, {corner} {mode}: {missing} unconstrained endpoints counted, "
+                     f"{len(open_ends)} listed")
+        listed = ", ".join(open_ends[:3]) + (", ..." if missing > 3 else "")
+        check(missing == 0, f"{corner} {mode}: unconstrained endpoints {missing} of {timed}"
+                            + (f" ({listed})" if missing else ""))
+
+        # Every crossing, flat and through the slice's Liberty view
+        for (instance, group), (cross_setup, cross_hold, failing) in sorted(flat["crossings"].items()):
             passed = cross_hold is not None and cross_hold >= 0
-            setup_text = "no path" if cross_setup is None else f"{cross_setup:.1f}"
-            hold_text = "no path" if cross_hold is None else f"{cross_hold:.1f}"
-            check(passed, f"{corner} {mode} {instance} {group}: hold {hold_text} ps "
-                          f"({failing} ends under 0), setup {setup_text} ps")
+            text = (f"{corner} {mode} {instance} {group}: hold {shown(cross_hold)} ps "
+                    f"({failing} ends under 0), setup {shown(cross_setup)} ps")
+            other = liberty["crossings"].get((instance, group))
+            if other is None:
+                text += ", not in the Liberty view"
+            else:
+                text += f", Liberty view hold {shown(other[1])} ps, setup {shown(other[0])} ps"
+                for side, mine, theirs in (("setup", cross_setup, other[0]), ("hold", cross_hold, other[1])):
+                    if mine is not None and theirs is not None:
+                        differences.setdefault(corner, []).append(
+                            (abs(mine - theirs), mine - theirs, mode, instance, group, side, mine, theirs))
+            check(passed, text)
+
+    # Largest difference of flat against Liberty on the crossings
+    for corner in args.corners:
+        found = differences.get(corner)
+        if not found:
+            check(False, f"{corner} crossings: no crossing timed in both views")
+            continue
+        _, change, mode, instance, group, side, mine, theirs = max(found)
+        lines.append(f"info  {corner} crossings: largest difference of flat against Liberty {change:+.1f} ps "
+                     f"at {instance} {group} {side} in {mode} (flat {mine:.1f} ps, Liberty {theirs:.1f} ps), "
+                     f"over {len(found)} figures")
 
     # Insertion and skew over every sink of clk, derates included
     for corner, (sinks, ports) in arrivals.items():
+        without = runs[corner, "func"][0]["sinks"][1]
+        check(without == 0, f"{corner} sinks without an arrival: {without} of {len(sinks) + without}")
         late = max(sinks, key=lambda sink: sink[3])
         early = min(sinks, key=lambda sink: sink[2])
         check(late[3] <= args.insertion_max,
