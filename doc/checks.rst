@@ -40,14 +40,16 @@ Area shares      ``check-shares`` Slice utilization at synthesis 56 +- 2 %, hold
 Flat timing      ``check-flat``   Insertion at most 595 ps and skew at most 100 ps   ``flat_timing.txt``
                                   over every ``clk`` sink at SS and FF, and hold
                                   slack of at least 0 on every slice-to-top crossing
-                                  at SS and FF in both modes
+                                  and no unconstrained endpoint, at SS and FF in
+                                  both modes
 ================ ================ ================================================== ===========================
 
 The checks read the layout of one stage of both levels, given as
 ``CHECK_STAGE``. By default it is the last stage of the layout flow that
 both levels have reached, so the checks read the final layout once it
 exists and the placed or clock-tree layout before that. Each check
-prints the stage it read. ``make own-checks-selftest`` runs every check
+prints the stage it read. The flat timing check reads the levels'
+sign-off runs instead (section 5). ``make own-checks-selftest`` runs every check
 on its bad inputs. The layout tool runs on 4 threads and the simulator on
 4.
 
@@ -125,23 +127,43 @@ no limit.
 5 Flat timing, insertion and skew
 =================================
 
-The script ``scripts/flat_timing.tcl`` reads the ASAP7 libraries of one
-corner (LVT, SLVT and RVT, with the memories' typical views), the slice
-netlist and the top netlist, and links the top with the slice netlist in
-place of its abstract, the hierarchy kept. It reads the top's SPEF and the
-slice's SPEF under each of ``u_slice0`` to ``u_slice3``, and the top's SDC
-of the mode, with the 5 % derate and the 10 % macro derate that it sets.
-Clocks are propagated. It runs once for each of SS and FF and each of
-``func`` and ``shift``.
+The script ``scripts/flat_timing.tcl`` times the top with the slice netlist
+linked in place of its abstract, the hierarchy kept. It reads what
+sign-off timed, from the sign-off run folder of each level,
+``NAME/`` under ``CHECK_SIGNOFF`` (``build/signoff`` unless the make
+variable is set). The netlist of each level is its ``layout/final.v``.
+The top's SPEF of the corner (``parasitics/SS.spef`` or ``FF.spef``) is
+read for the top, and the slice's SPEF of the same corner under each of
+``u_slice0`` to ``u_slice3``. A missing file fails the check, and no
+netlist or extraction of the check's own stands in for it. ASAP7 has one
+set of extraction rules, so sign-off's SS and FF files hold the same
+values.
 
-The SPEF of each level is extracted from the stage's routed wires with
-the platform's extraction rules, or estimated from the placement before
-routing. One RC model serves both corners. Parasitics from sign-off's
-extraction are not read.
+The ASAP7 libraries of the corner are read (LVT, SLVT and RVT, with the
+memories' typical views), and the top's SDC of the mode, with the 5 %
+derate and the 10 % macro derate that it sets. Clocks are propagated, and
+the port budgets follow the mean clock arrival of the built tree. The
+check runs once for each of SS and FF and each of ``func`` and ``shift``.
+Each run also times the top as sign-off does, with the slice's Liberty
+view of the corner (``build/pac_slice/pac_slice_ss.lib`` or
+``pac_slice_ff.lib``) as one cell in each copy and the top's SPEF alone.
 
-Each run reports the worst setup and hold slack of the design, and the
-worst setup and hold slack and the count of failing hold ends through the
-ports of each slice, grouped as below.
+Each run gives the figures below.
+
+========================= ================================================== ===========================
+Figure                    Read over                                          Limit
+========================= ================================================== ===========================
+Worst setup and hold      every path group of the flat design                none, printed beside each
+                                                                             level's sign-off slack
+Setup and hold by region  the endpoints of the top and of each slice copy    none
+Unconstrained endpoints   register and macro data pins, clock gate enables   none allowed
+                          and output ports, those held constant left out
+Crossing setup and hold   the paths through each slice's ports, in the       hold slack at least 0
+                          groups below, flat and in the Liberty view         (flat)
+Insertion and skew        every flop and macro clock pin of ``clk``          595 ps and 100 ps
+========================= ================================================== ===========================
+
+The crossings are grouped by slice port as follows.
 
 =========== ============================== ==================
 Group       Slice ports                    Modes
@@ -152,14 +174,32 @@ scan        ``scan_in``, ``scan_out``,     ``shift``
             ``scan_en``
 =========== ============================== ==================
 
+An endpoint is unconstrained where it has no finite setup slack. The count
+is the check's own, because the timer's ``check_setup`` also lists input
+ports without loads and the reset synchronizers, which ``set_max_delay``
+bounds from the unclocked reset ports. The level figures are the setup and
+hold slack of the mode and corner in each level's sign-off report. A
+missing figure is printed as missing. For each corner the largest
+difference of a crossing's flat slack against its slack in the Liberty
+view is printed for the integration notes.
+
 The clock arrivals are read in ``func`` at every flop and macro clock pin
 of ``clk``, the slices' own included, early with the 0.95 derate and late
 with 1.05. Insertion is the latest late arrival, and skew is the latest
 late arrival less the earliest early one. The latency of each slice is
 the spread of its sinks from its clock pin, read at the earliest load of
 the slice's clock net inside the slice, and is printed at SS and FF for
-the integration notes. The whole report goes to ``flat_timing.txt``, and
-each run's worst paths to ``flat/CORNER_MODE.paths.txt``.
+the integration notes.
+
+The check fails on a missing input, a run that does not finish, an
+unread line, a crossing with a hold slack under 0, an unconstrained
+endpoint, a sink without an arrival, or an insertion or skew over its
+limit at either corner. The whole report goes to ``flat_timing.txt``.
+Each run's worst setup and hold path of the design and of each slice copy
+go to ``flat/CORNER_MODE.paths.txt``, the worst path of each crossing to
+``flat/CORNER_MODE.crossings.txt`` (``CORNER_MODE_liberty.crossings.txt``
+in the Liberty view), and the unconstrained endpoints to
+``flat/CORNER_MODE.unconstrained``.
 
 6 Runs on bad inputs
 ====================
@@ -167,7 +207,11 @@ each run's worst paths to ``flat/CORNER_MODE.paths.txt``.
 ``make own-checks-selftest`` builds each bad input from the current stage,
 RTL or constraints and runs the check on it. Every case below was seen to
 fail, with the message shown, on the final layouts of both levels, on
-which the real inputs pass every limit but the skew of section 7.
+which the real inputs pass every limit but the skew of section 7. The
+flat cases were run on sign-off's netlists and SPEF of the R8 layouts
+(commit bce0994). A flat case counts as failed only where the summary
+misses the limit that the case spoils, because the real inputs already
+miss the skew at SS.
 
 =================== =============================================== ================================================
 Case                Bad input                                       Seen
@@ -184,16 +228,18 @@ shares_slvt         Slice DEF with every LVT master made SLVT       SLVT 100.0 %
 shares_hold         Slice DEF with every AO and OA cell named       hold buffers 22.3 % against 10 %
                     ``hold_*``
 shares_utilization  Slice settings with a target of 50 %            56.0 % outside 50 +- 2 %
-flat_hold           Top SDC with 500 ps of hold uncertainty         hold -382.1 ps on the broadcast crossing of
+flat_hold           Top SDC with 500 ps of hold uncertainty         hold -391.7 ps on the broadcast crossing of
                                                                     ``u_slice0`` at SS, 66 ends under 0
-flat_insertion      Top SDC with 700 ps of clock source latency     insertion 1,227.8 ps at SS against 595 ps
+flat_insertion      Top SDC with 700 ps of clock source latency     insertion 1,246.1 ps at SS against 595 ps
+flat_unconstrained  Top ``func`` SDC without the result port's      65 of 60,230 endpoints unconstrained at SS
+                    ``set_output_delay -max``                       (``res_data[0]``, ...)
 =================== =============================================== ================================================
 
 7 Figures
 =========
 
-The latest run read stage ``final`` of both levels, routed, with
-parasitics extracted from the routed wires. Its figures are given below.
+The latest run of the other checks read stage ``final`` of both levels,
+routed. Its figures are given below.
 
 ======================== ============================================================== =======
 Check                    Figure                                                         Result
@@ -207,25 +253,57 @@ Utilization at synthesis 56.0 % of a 7,428 um2 slice core (69.4 % in the layout)
 Hold buffers             slice 3,504 (5.76 % of 3,929 um2), top 2,651 (6.30 % of        pass
                          2,594 um2)
 SLVT                     slice 3.3 %, top 4.7 %, chip 3.5 % of 108,998 cells            pass
-Crossing hold            at least 96.6 ps at SS and 41.7 ps at FF, no end under 0       pass
-Insertion                527.8 ps at SS, 310.0 ps at FF                                 pass
-Skew                     106.3 ps at SS, 61.6 ps at FF                                  fail
 ======================== ============================================================== =======
 
-The skew at SS runs from an accumulate macro's ``rclk`` in ``u_slice2``
-(421.5 ps early) to one in ``u_slice1`` (527.8 ps late). Over the flops
-alone it is 99.3 ps at SS and 56.4 ps at FF. The worst setup slack of
-the flat design is 654.2 ps at SS and its worst hold slack 7.2 ps at FF.
+The flat timing check read sign-off's netlists and SPEF of the R8 layouts
+(commit bce0994). Its figures are given below, with each level's sign-off
+slack of the same mode and corner in parentheses (top, then slice).
 
-The latency of each slice as measured flat is given below, for the
-integration notes. It is read from the earliest load of the slice's clock
-net, derates included.
+=============================== ================================ ================================ =======
+Figure (R8 layouts, bce0994)    SS                               FF                               Result
+=============================== ================================ ================================ =======
+Worst setup, ``func``           14.1 ps (14.1, 31.5)             213.5 ps (216.0, 227.0)          info
+Worst hold, ``func``            23.6 ps (24.9, 23.7)             6.6 ps (6.6, 6.8)                info
+Worst setup, ``shift``          661.4 ps (661.7, 6,768.1)        768.8 ps (768.9, 6,870.7)        info
+Worst hold, ``shift``           23.6 ps (24.9, 23.7)             6.6 ps (6.6, 6.8)                info
+Unconstrained endpoints         none of 60,230, both modes       none of 60,230, both modes       pass
+Crossing hold                   at least 93.6 ps, no end under 0 at least 40.1 ps, no end under 0 pass
+Crossings, flat less Liberty    -18.5 ps at most                 -12.4 ps at most                 info
+Insertion                       546.1 ps                         326.3 ps                         pass
+Skew                            107.2 ps                         68.2 ps                          fail
+=============================== ================================ ================================ =======
+
+The flat worst slack is that of the weaker level to within 2.5 ps. The
+top's worst setup path runs from ``res_ready`` to ``res_data[48]`` in the
+result queue. At FF its input delay counts from the register nearest the
+mean arrival of both levels (a ``u_slice0`` flop at 313.4 ps), where
+sign-off counts from a top flop at 311.1 ps, so it is 2.4 ps tighter. The
+worst path inside each slice at SS (``a_base[0]`` to ``w_sum[2]``, 31.4 ps)
+is the slice's own. The slice's worst path at FF and in ``shift`` is its
+input ``bc_energy[6]`` against the budget of its SDC. Flat, that path is
+the broadcast crossing, with at least 693.5 ps at FF.
+
+The crossings are tighter flat than in the Liberty view, by up to 18.5 ps
+at SS (the scan hold of ``u_slice0``) and 12.4 ps at FF (its scan setup).
+The view's checks at the slice ports hold the slice's inner clock and data
+delays without the 5 % derates, which flat timing applies to them. On the
+broadcast hold of ``u_slice0`` at SS, 234 ps of inner clock and 74 ps of
+inner data make the 15.1 ps between 100.3 ps flat and 115.4 ps in the
+view.
+
+The skew at SS runs from an accumulate macro's ``rclk`` in ``u_slice1``
+(438.9 ps early) to a flop in ``u_slice3`` (546.1 ps late). Over the flops
+alone it is 106.8 ps at SS and 65.0 ps at FF.
+
+The latency of each slice as measured flat on the R8 layouts is given
+below, for the integration notes. It is read from the earliest load of
+the slice's clock net, derates included.
 
 =========== ======================= ======================= ======================
 Instance    Pin to sinks, SS (ps)   Pin to sinks, FF (ps)   Top to pin, SS (ps)
 =========== ======================= ======================= ======================
-u_slice0    180.8 to 240.7          106.2 to 143.4          242.2 to 278.6
-u_slice1    178.6 to 238.4          104.8 to 141.8          251.8 to 289.4
-u_slice2    180.2 to 240.1          105.8 to 143.0          241.3 to 277.7
-u_slice3    181.0 to 241.0          106.3 to 143.5          242.9 to 279.3
+u_slice0    193.7 to 251.0          114.4 to 151.5          254.4 to 292.7
+u_slice1    191.6 to 248.6          113.0 to 149.9          247.3 to 284.5
+u_slice2    193.0 to 250.2          114.0 to 151.0          254.8 to 293.3
+u_slice3    193.8 to 251.1          114.5 to 151.6          256.3 to 295.0
 =========== ======================= ======================= ======================
