@@ -5,11 +5,12 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include ci.mk
 
 .PHONY: synth-slice synth-top place-slice place-top abstract-slice views-slice route-slice route-top \
-        gds-slice gds-top signoff-run-slice signoff-run-top ci-flow flow-selftest pictures versions clean
+        gds-slice gds-top signoff-run-slice signoff-run-top ci-flow flow-selftest handoff pictures versions clean
 
 synth-slice: $(BUILD)/pac_slice/synth.v
 synth-top: $(BUILD)/pac_top/synth.v

@@ -1,0 +1,211 @@
+# ------------------------------------------------------------------------
+# handoff.mk
+# Views of both levels for chip integration
+# ------------------------------------------------------------------------
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_STAGE   ?= eco
+HANDOFF_LEVELS  := pac_slice pac_top
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+HANDOFF_THREADS := 4
+
+# Fill, tap and decap cells, which the logical netlist leaves out
+PHYSICAL_CELLS  := FILLER* TAPCELL* DECAP*
+
+# Hardened blocks that a level's GDS must hold, as often as its netlist
+# places them
+pac_top_GDS_BLOCKS := pac_slice
+
+# Sign-off names its corners in capitals
+signoff_corner = $(subst f,F,$(subst t,T,$(subst s,S,$(1))))
+
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _physical.v \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_resolved.sdc))
+
+.PHONY: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+# The layout sessions of these targets run on fewer threads than the flow
+handoff $(addprefix handoff-,$(HANDOFF_LEVELS)): THREADS = $(HANDOFF_THREADS)
+
+# ------------------------------------------------------------------------
+# Stage outputs
+# ------------------------------------------------------------------------
+
+# The rules read the stage's DEF and netlist, which have no rule of their
+# own, and never the stage's database or stamp, whose rules would rerun
+# the stage. The DEF is rewritten whenever the stage runs. Files that the
+# flow makes from the stage (GDS, slice views) are checked to be newer
+# than that DEF, and are copied only on a change.
+
+# $(call check_newer,FILE,DEF)
+define check_newer
+test $(1) -nt $(2) || { echo "handoff: $(1) is missing or older than $(2)"; exit 1; }
+endef
+
+# $(call deliver,SOURCE,TARGET): a copy with the old date where nothing
+# changed, so that the manifest is kept
+define deliver
+cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
+# ------------------------------------------------------------------------
+# GDS check
+# ------------------------------------------------------------------------
+
+# The GDS must have the level as its one top cell, and every hardened
+# block inside it, not empty, as often as the netlist places it.
+define GDS_QUERY
+import re
+import sys
+import klayout.db as db
+
+gds, level, netlist, blocks = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+layout = db.Layout()
+layout.read(gds)
+tops = [cell.name for cell in layout.top_cells()]
+if tops != [level]:
+    sys.exit(f"handoff: {gds} has the top cells {tops}, not {level}")
+top = layout.cell(level).cell_index()
+with open(netlist) as source:
+    text = source.read()
+for block in blocks:
+    wanted = len(re.findall(rf"^\s*{block}\s", text, re.M))
+    cell = layout.cell(block)
+    placed = 0
+    inner = 0
+    if cell is not None:
+        placed = sum(parent.inst().size() for parent in cell.each_parent_inst()
+                     if parent.parent_cell_index() == top)
+        inner = 0 if cell.bbox().empty() else cell.child_cells()
+    print(f"gds: {level} places {block} {placed} times ({wanted} in the netlist), {inner} child cells in {block}")
+    if wanted == 0 or placed != wanted or inner == 0:
+        sys.exit(f"handoff: {gds} does not hold the {wanted} {block} layouts of the netlist")
+print(f"gds: {gds} top cell {level}")
+endef
+
+$(HANDOFF)/%.gds: export GDS_QUERY := $(GDS_QUERY)
+
+# ------------------------------------------------------------------------
+# Views of each level
+# ------------------------------------------------------------------------
+
+# $(call handoff_rules,LEVEL)
+define handoff_rules
+handoff-$(1): $(HANDOFF)/$(1)/manifest.txt
+
+$(HANDOFF)/$(1)/manifest.txt: $(call handoff_views,$(1))
+	@printf '%-28s %12s  %s\n' "stage $(HANDOFF_STAGE)" bytes sha256 > $$@.part
+	@cd $(HANDOFF)/$(1) && for view in $$(notdir $$^); do \
+	  printf '%-28s %12s  %s\n' $$$$view $$$$(stat -c %s $$$$view) $$$$(sha256sum $$$$view | cut -c1-64); \
+	done >> $$(abspath $$@).part
+	@mv $$@.part $$@
+	@cat $$@
+
+# GDS
+$(HANDOFF)/$(1)/$(1).gds: FORCE $(BUILD)/$(1)/$(HANDOFF_STAGE).def $(BUILD)/$(1)/$(HANDOFF_STAGE).v
+	@mkdir -p $$(@D)
+	@$$(call check_newer,$(BUILD)/$(1)/final.gds,$(BUILD)/$(1)/$(HANDOFF_STAGE).def)
+	@cmp -s $(BUILD)/$(1)/final.gds $$@ || { \
+	  $(PYTHON) -c "$$$$GDS_QUERY" $(BUILD)/$(1)/final.gds $(1) $(BUILD)/$(1)/$(HANDOFF_STAGE).v $($(1)_GDS_BLOCKS) \
+	  && cp $(BUILD)/$(1)/final.gds $$@; }
+
+# Netlists, with and without physical cells
+$(HANDOFF)/$(1)/$(1)_physical.v: $(BUILD)/$(1)/$(HANDOFF_STAGE).v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/$(HANDOFF_STAGE).def flow/scripts/netlist.tcl flow/scripts/load.tcl flow/$(1).tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
+	@echo "handoff: $(1) netlist"
+	$$(call run_layout,flow/scripts/netlist.tcl,$(HANDOFF_WORK)/$(1)/netlist.log)
+
+$(HANDOFF)/$(1)/$(1).v: export FLOW_LIBS         = $($(1)_LIBS)
+$(HANDOFF)/$(1)/$(1).v: export FLOW_REMOVE_PORTS =
+$(HANDOFF)/$(1)/$(1).v: export FLOW_REMOVE_CELLS = $(PHYSICAL_CELLS)
+$(HANDOFF)/$(1)/$(1).v: export FLOW_NETLIST_OUT  = $(HANDOFF)/$(1)/$(1).v
+
+# Parasitics of sign-off's own extraction, from a passing run on this
+# stage's DEF alone
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
+    FORCE $(BUILD)/$(1)/$(HANDOFF_STAGE).def flow/scripts/handoff_signoff.tcl
+	@mkdir -p $$(@D)
+	@tclsh flow/scripts/handoff_signoff.tcl $(SIGNOFF_OUT)/$(1)/report.json $(1) \
+	  $(BUILD)/$(1)/$(HANDOFF_STAGE).def $$$$(sha256sum $(BUILD)/$(1)/$(HANDOFF_STAGE).def | cut -c1-64)
+	@$(foreach corner,$(HANDOFF_CORNERS),\
+	  test -f $(SIGNOFF_OUT)/$(1)/parasitics/$(call signoff_corner,$(corner)).spef \
+	  || { echo "handoff: sign-off of $(1) left no $(call signoff_corner,$(corner)).spef"; exit 1; }; \
+	  $(call deliver,$(SIGNOFF_OUT)/$(1)/parasitics/$(call signoff_corner,$(corner)).spef,$(HANDOFF)/$(1)/$(1)_$(corner).spef);)
+
+# Constraints as written, and resolved on the final layout
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: constraints/$(1)_%.sdc $(BUILD)/$(1)/$(HANDOFF_STAGE).def \
+    flow/scripts/handoff.tcl flow/scripts/load.tcl flow/$(1).tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
+	@echo "handoff: $(1) $$* constraints"
+	FLOW_SDC=$$< FLOW_SDC_OUT=$$@ $$(call run_layout,flow/scripts/handoff.tcl,$(HANDOFF_WORK)/$(1)/$$*.log)
+	@grep '^handoff:' $(HANDOFF_WORK)/$(1)/$$*.log
+
+$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_LIBS      = $($(1)_LIBS)
+$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_FAST_LIBS = $($(1)_FAST_LIBS)
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_SETTINGS = flow/$(1).tcl
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_THREADS  = $(THREADS)
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_PLATFORM = $(PLATFORM)
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_DONT_USE = $(DONT_USE)
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_INPUT    = $(BUILD)/$(1)/$(HANDOFF_STAGE).odb
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# ------------------------------------------------------------------------
+# Abstract and timing views
+# ------------------------------------------------------------------------
+
+# The slice's views are those that the top was built with
+SLICE_HANDOFF := $(HANDOFF)/pac_slice/pac_slice.lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pac_slice/pac_slice_$(corner).lib)
+
+$(SLICE_HANDOFF) &: FORCE $(BUILD)/pac_slice/$(HANDOFF_STAGE).def
+	@mkdir -p $(HANDOFF)/pac_slice
+	@$(foreach view,$(notdir $(SLICE_HANDOFF)),\
+	  $(call check_newer,$(BUILD)/pac_slice/$(view),$(BUILD)/pac_slice/$(HANDOFF_STAGE).def); \
+	  $(call deliver,$(BUILD)/pac_slice/$(view),$(HANDOFF)/pac_slice/$(view));)
+
+# The top's are written as the slice's are, one corner a session, from
+# constraints without driving cells, derates or uncertainty
+TOP_ABSTRACT := $(HANDOFF_WORK)/pac_top/abstract
+TOP_HANDOFF  := $(HANDOFF)/pac_top/pac_top.lef \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pac_top/pac_top_$(corner).lib)
+
+$(TOP_HANDOFF) &: $(BUILD)/pac_top/$(HANDOFF_STAGE).def $(BUILD)/pac_top/flow.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pac_slice/pac_slice_$(corner).lib) \
+    flow/scripts/abstract.tcl flow/scripts/load.tcl flow/pac_top.tcl
+	@mkdir -p $(TOP_ABSTRACT)
+	grep -v -E 'set_driving_cell|set_timing_derate|set_clock_uncertainty' \
+	  $(BUILD)/pac_top/flow.sdc > $(TOP_ABSTRACT)/abstract.sdc
+	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff: pac_top views $(corner)"; \
+	  FLOW_LIBS="$(call CORNER_LIBS_$(corner)) $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$(pac_top_MACROS))) \
+	             $(HANDOFF)/pac_slice/pac_slice_$(corner).lib" \
+	  FLOW_OUTPUT=$(TOP_ABSTRACT)/pac_top_$(corner) \
+	  $(LAYOUT_RUN) flow/scripts/abstract.tcl > $(TOP_ABSTRACT)/abstract_$(corner).log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|ERROR' $(TOP_ABSTRACT)/abstract_$(corner).log; exit 1; };)
+	cp $(TOP_ABSTRACT)/pac_top_ss.lef $(HANDOFF)/pac_top/pac_top.lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(TOP_ABSTRACT)/pac_top_$(corner).lib $(HANDOFF)/pac_top/;)
+
+$(TOP_HANDOFF): export FLOW_SETTINGS  = flow/pac_top.tcl
+$(TOP_HANDOFF): export FLOW_THREADS   = $(THREADS)
+$(TOP_HANDOFF): export FLOW_PLATFORM  = $(PLATFORM)
+$(TOP_HANDOFF): export FLOW_HOOKS     = $(TOOLS_DIR)/hooks
+$(TOP_HANDOFF): export FLOW_DONT_USE  = $(DONT_USE)
+$(TOP_HANDOFF): export FLOW_FAST_LIBS =
+$(TOP_HANDOFF): export FLOW_SDC       = $(TOP_ABSTRACT)/abstract.sdc
+$(TOP_HANDOFF): export FLOW_INPUT     = $(BUILD)/pac_top/$(HANDOFF_STAGE).odb
