@@ -42,6 +42,58 @@ The macro views inside the block are the PDK's abstract views with
 typical-only timing. Every timing, area and power figure that rests on
 them is an estimate, and sign-off derates the macros by 10%.
 
+1.1 Hand-off files
+------------------
+
+``make handoff`` writes the views of each level into a folder of its own,
+``build/handoff/pac_slice/`` and ``build/handoff/pac_top/``, from the last
+stage of the layout flow. The files of one level are listed below, where
+``LEVEL`` stands for the level's name, ``CORNER`` for ``ss``, ``tt`` or
+``ff``, and ``MODE`` for ``func`` or ``shift``.
+
+=========================== ================================ ==============================================
+File                        Content                          How it is made
+=========================== ================================ ==============================================
+``LEVEL.gds``               Full layout of the level         Copy of the merged GDS, after a check that the
+                                                             level is its one top cell and that the top
+                                                             places the filled slice cell as often as its
+                                                             netlist does
+``LEVEL.lef``               Outline, signal and power pins,  The slice's is the abstract that the top
+                            and obstructions                 reads, and the top's is written the same way
+``LEVEL_CORNER.lib``        Timing model at one corner       One timing session for each corner, with that
+                                                             corner alone loaded and constraints without
+                                                             driving cells, derates or uncertainty. The
+                                                             slice's are those that the top reads
+``LEVEL.v``                 Netlist without fill, tap and    Written from the final database with those
+                            decap cells                      cells left out
+``LEVEL_physical.v``        Netlist with every cell          Netlist of the final layout stage
+``LEVEL_CORNER.spef``       Parasitics at one corner         Copy of sign-off's own extraction
+``LEVEL_MODE.sdc``          Constraints of one mode, with    Copy of the committed constraints
+                            clocks, port budgets and the
+                            reason for every exception
+``LEVEL_MODE_resolved.sdc`` The same constraints, with       Read on the final database with the clock
+                            every port delay set against a   tree built and clocks propagated, then
+                            named register clock pin         written back
+``manifest.txt``            Size and SHA-256 of every file   Written by the make rule
+=========================== ================================ ==============================================
+
+The parasitics are handed off only from a sign-off run of the level whose
+verdict is PASS and which read the same DEF. Otherwise ``make handoff``
+stops with a message and hands off no older file. The GDS and the slice
+views must also be newer than that DEF. ASAP7 has one set of extraction
+rules, so the three SPEF files of a level are the same.
+
+The committed constraints source a helper of the sign-off command, which
+sets each port delay against the register nearest the mean clock arrival
+of the layout. The resolved copies name the register pins that it chose,
+so they can be read without the helper. They hold no comments, so the
+reasons for the exceptions stand in the committed copies alone.
+
+The timing model of the top is written without the exceptions that name
+an end point or a point passed through, such as the bounds on the
+crossings between ``clk`` and ``pclk``, so an arc that they relax is
+pessimistic in the model.
+
 2 Clock-latency budget per slice
 ================================
 

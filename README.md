@@ -78,6 +78,7 @@ outside the checkout before the first run.
 | `make route-slice route-top` | clock trees, routing, GDS and the slice views |
 | `make own-checks` | scan shift, four-state reset, area shares, flat timing |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, and the own checks |
+| `make handoff` | views of both levels for chip integration in `build/handoff/`, with a manifest for each level, after a passing sign-off run of each |
 
 `make ci` runs the model tests, sign-off's lock, design, bench,
 coverage and mutant checks at both levels, the slice's flow through scan
