@@ -459,11 +459,15 @@ cells and 3,923 um2 with its macros (Rajkot-PAC run log, record R3). Of
 that area 2,934 um2 are cells, and synthesis counts each lane macro at its
 Liberty area of 82.4 um2. Utilization takes the macro outline instead, 12
 x 6.08 x 16.80 = 1,226 um2. At the required 56% utilization the core takes
-(2,934 + 1,226) / 0.56 = 7,428 um2, and with a height 1.5 times the width
-it is sqrt(7,428 / 1.5) = 70.37 um wide and 105.56 um tall. Rounded to
-sites (0.054 um) and rows (0.27 um), the core is 70.362 x 105.570 um, and
-with a margin of 1.08 um on each side the die is 72.522 x 107.730 um. The
-derivation stands with the slice layout settings (``flow/pac_slice.tcl``).
+(2,934 + 1,226) / 0.56 = 7,428 um2. The die is the outline that the top
+sees, so the die, not the core, is 1.5 times as tall as wide. Its width
+must be a whole number of sites (0.054 um) and its height a whole number
+of rows (0.27 um), which lets the width step only by 0.54 um. With the
+1.08 um core margin on each side, a die of 71.82 x 107.73 um gives a core
+of 69.66 x 105.57 um (7,354 um2), a utilization of 56.6 % and a die area
+of 7,737 um2. The next step, 72.36 x 108.54 um, would give 55.7 % but a
+die area of 7,854 um2, over the limit of 7,850 um2. The derivation
+stands with the slice layout settings (``flow/pac_slice.tcl``).
 The cell area moves by a few percent until the RTL is frozen, which is
 less than 2 points of utilization. A larger change derives the outline
 again.
@@ -474,7 +478,7 @@ steps of the 2.16 um grid that keeps each macro's M4 pins on the M4
 tracks, so a column is 5 x 17.28 + 16.80 = 103.20 um tall and runs nearly
 the full core height. The macro pins lie on the west edge of the macro in
 R0, so the west column is placed MY and the east column R0, and every pin
-edge faces the centre. The 70.362 - 2 x 6.08 = 58.20 um between the
+edge faces the centre. The 69.66 - 2 x 6.08 = 57.50 um between the
 columns holds each lane's logic against its macro's pins. Rows stop
 1.08 um short of each pin edge, and a 2.16 um strip along it is kept for
 hold buffers. The slice input registers, the target generator, the
@@ -487,12 +491,12 @@ which all stand on the south edge.
 The die is about 330 um wide and 180 um tall. The four slices sit in a row
 along the north edge, all in R0, at a pitch of 78.432 um. The pitch is a
 whole number of the top's M5 tracks (0.048 um), so every slice pin stays
-on a track. Four slices of 72.522 um then span 307.818 um with channels of
-5.910 um between them, against the largest channel of 10 um. A further
-10.0 um of core on each side carries the register file's west-edge ports
+on a track. Four slices of 71.82 um then span 307.116 um with channels of
+6.612 um between them, against the largest channel of 10 um. A further
+10.36 um of core on each side carries the register file's west-edge ports
 past the first slice and keeps the row centred on the clock entry, so that
 the slice clock pins lie symmetric about it. With the core margin the
-width is 307.818 + 2 x 10.0 + 2 x 1.08 = 330.0 um.
+width is 307.116 + 2 x 10.36 + 2 x 1.08 = 330.0 um.
 
 The height is the slices' 107.73 um, a 12.0 um channel under them for the
 dump buses and the hold strips, the 42 um profile macros and a 16.2 um
@@ -546,26 +550,37 @@ rests on the abstract views (estimate).
 Insertion is at most 595 ps from the die clock pin to every flop and macro
 clock pin, and skew at most 100 ps over the whole domain, slices
 included. The slice trees and the top's tree share only the root, so the
-skew is held with the 5% derate applied. The budget is as follows.
+skew is held with the 5% derate applied. Under the derate every ps of
+insertion adds about a tenth of a ps to the skew, so no tree is padded
+to a latency that the data paths do not need. The budget is as follows.
 
 ========================================= ============= ==================
 Segment                                   Latency (ps)  Note
 ========================================= ============= ==================
-slice clock pin to every slice sink       205 to 235    same in all four
-top trunk to the four slice clock pins    265 to 275    inner slices padded
-die clock pin to every top sink           470 to 510
-die clock pin to every slice sink         470 to 510    sum of the two above
+slice clock pin to every slice sink       180 to 220    same in all four
+top trunk to the four slice clock pins    110 to 125    within 10 ps
+die clock pin to every top sink           295 to 335
+die clock pin to every slice sink         295 to 335    sum of the two above
 ========================================= ============= ==================
 
-Every sink then lies between 470 and 510 ps. The derated worst pair is
-510 x 1.05 - 470 x 0.95 = 89 ps, within the 100 ps limit, and the
-longest insertion with derate is 510 x 1.05 = 536 ps, within 595 ps.
-Sign-off asks that the registers on port paths of each level stay within
-5% of the period (44.5 ps) of the mean arrival. The top's window is 40 ps
-wide and the slice's 30 ps, and the mean lies inside each, so no port
-register can be further from it. Macro clock pins may run up to 20 ps
-ahead of the lane flops inside the window to ease the macro's hold
-(estimate, from the abstract view).
+Every sink then lies between 295 and 335 ps. The derated worst pair is
+335 x 1.05 - 295 x 0.95 = 72 ps, within the 100 ps limit, and the
+longest insertion with derate is 335 x 1.05 = 352 ps, within 595 ps.
+The timer also carries the larger slew of the late edge through the
+tree, which widens the measured pair beyond the derate alone. The flat
+check measures it on sign-off's parasitics (Rajkot-PAC own checks,
+section 5). Sign-off asks that the registers on port paths of each level
+stay within 5% of the period (44.5 ps) of the mean arrival. Both windows
+are 40 ps wide and the mean lies inside each, so no port register can be
+further from it. Macro clock pins may run up to 20 ps ahead of the lane
+flops inside the window to ease the macro's hold (estimate, from the
+abstract view).
+
+The first trees were padded at the root to the plan's first budget of
+470 to 510 ps at every sink, which put 9 pad buffers (about 170 ps) in
+the top's trunk and gave a flat skew of 105.7 ps at SS. Without the
+padding the same trees land at about 300 to 320 ps (Rajkot-PAC run log,
+record R11).
 
 The broadcast and dump buses cross between top flops and slice flops at
 both corners. Hold on these crossings must be clean at SS and FF with

@@ -195,7 +195,7 @@ set clock_tree(macro_buffer_inset)  5
 set clock_tree(block_clocks)        {pac_slice clk}
 # The window holds the slices' sinks behind a trunk of about 100 ps and
 # the top's own sinks balanced to them, with no padding at the root.
-set clock_tree(windows)             {clk {295 340}}
+set clock_tree(windows)             {clk {295 335}}
 set clock_tree(pad_buffer)          BUFx4f_ASAP7_75t_L
 set clock_tree(pad_step)            12
 set clock_tree(pad_sizes)           {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
