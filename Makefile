@@ -23,8 +23,8 @@ abstract-slice views-slice: $(SLICE_VIEWS)
 place-top: $(BUILD)/pac_top/detail_place.odb
 	$(MAKE) --no-print-directory check-floorplan-pac_top
 
-route-slice: $(BUILD)/pac_slice/final.odb
-route-top: $(BUILD)/pac_top/final.odb
+route-slice: $(BUILD)/pac_slice/eco.odb
+route-top: $(BUILD)/pac_top/eco.odb
 
 gds-slice: $(BUILD)/pac_slice/final.gds
 gds-top: $(BUILD)/pac_top/final.gds

@@ -10,10 +10,10 @@ PLATFORM    := $(FLOW_HOME)/platforms/asap7
 LIB_DIR     := $(PLATFORM)/lib/NLDM
 LEF_DIR     := $(PLATFORM)/lef
 STAGES      := floorplan scan_swap macros_pins power_grid global_place scan_stitch detail_place \
-               clock_tree global_route detail_route final
+               clock_tree global_route detail_route final eco
 
 # The slice views come from the routed slice
-VIEW_STAGE  := final
+VIEW_STAGE  := eco
 
 # ------------------------------------------------------------------------
 # Libraries
@@ -138,6 +138,7 @@ clock_tree_GROUPS    := clock_tree detail_place global_route
 global_route_GROUPS  := global_route clock_tree detail_place
 detail_route_GROUPS  := detail_route
 final_GROUPS         := final clock_tree detail_place
+eco_GROUPS           := eco final clock_tree detail_place detail_route
 
 floorplan_FILES       = $($(1)_LEFS) $($(1)_LIBS) $(BUILD)/$(1)/synth.v
 macros_pins_FILES     = flow/scripts/$(1)_macros.tcl
@@ -148,6 +149,7 @@ clock_tree_FILES      = $(BUILD)/$(1)/flow.sdc $($(1)_FAST_LIBS) $(lastword $($(
 global_route_FILES    = $(BUILD)/$(1)/flow.sdc $($(1)_FAST_LIBS)
 detail_route_FILES    = $(BUILD)/$(1)/flow.sdc $($(1)_FAST_LIBS)
 final_FILES           = $(BUILD)/$(1)/flow.sdc $($(1)_FAST_LIBS)
+eco_FILES             = $(BUILD)/$(1)/flow.sdc $($(1)_FAST_LIBS) $($(1)_LEFS) $(lastword $($(1)_BLOCK_LATENCY))
 
 floorplan_BEFORE     := synth
 scan_swap_BEFORE     := floorplan
@@ -160,9 +162,10 @@ clock_tree_BEFORE    := detail_place
 global_route_BEFORE  := clock_tree
 detail_route_BEFORE  := global_route
 final_BEFORE         := detail_route
+eco_BEFORE           := final
 
 # Stages timed at both corners
-TWO_CORNERS          := clock_tree global_route detail_route final
+TWO_CORNERS          := clock_tree global_route detail_route final eco
 
 # $(call stage_rules,LEVEL,STAGE)
 define stage_rules
@@ -177,7 +180,7 @@ $(BUILD)/$(1)/$(2).stamp: FORCE | $(BUILD)/$(1)/$($(2)_BEFORE).$(if $(filter syn
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "layout: $(1) $(2)"
 	$$(call run_layout,flow/scripts/$(2).tcl,$(BUILD)/$(1)/$(2).log)
-	@grep -E '^(floorplan|scan|supply|constraints|macros|threshold|clock|hold|route|drc|antenna|fill|worst slack|tns)' $(BUILD)/$(1)/$(2).log | tail -16 || true
+	@grep -E '^(floorplan|scan|supply|constraints|macros|threshold|clock|hold|route|drc|antenna|fill|eco|worst slack|tns)' $(BUILD)/$(1)/$(2).log | tail -16 || true
 
 $(BUILD)/$(1)/$(2).odb: export FLOW_SETTINGS = flow/$(1).tcl
 $(BUILD)/$(1)/$(2).odb: export FLOW_THREADS  = $(THREADS)
@@ -195,6 +198,11 @@ $(BUILD)/$(1)/$(2).odb: export FLOW_OUTPUT   = $(BUILD)/$(1)/$(2)
 endef
 
 $(foreach level,pac_slice pac_top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# The ECO stage has its DEF extracted by the open tool, as sign-off does:
+# the router's own extraction read 11 % more capacitance on the same wires.
+EXTRACT_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+$(BUILD)/%/eco.odb: export FLOW_EXTRACT = $(EXTRACT_RUN)
 
 # ------------------------------------------------------------------------
 # Slice abstract
@@ -276,8 +284,8 @@ CELL_GDS       := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/a
 pac_slice_GDS  := $(CELL_GDS)
 pac_top_GDS    := $(CELL_GDS) $(BUILD)/pac_slice/final.gds
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/merge_gds.py
-	$(PYTHON) flow/merge_gds.py --tech $(KLAYOUT_TECH) --def $(BUILD)/$*/final.def --top $* \
+$(BUILD)/%/final.gds: $(BUILD)/%/eco.odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --tech $(KLAYOUT_TECH) --def $(BUILD)/$*/eco.def --top $* \
 	  --lefs $($*_LEFS) --gds $($*_GDS) --allow-empty '$($*_GDS_EMPTY)' --out $@.part \
 	  > $(BUILD)/$*/gds.log 2>&1 || { tail -5 $(BUILD)/$*/gds.log; exit 1; }
 	mv $@.part $@
@@ -342,7 +350,7 @@ define expect_failure
 	fi
 endef
 
-flow-selftest: $(SLICE)/scan_stitch.odb $(SLICE)/detail_route.odb $(EQUIVALENCE)/pass
+flow-selftest: $(SLICE)/scan_stitch.odb $(SLICE)/detail_route.odb $(SLICE)/final.odb $(EQUIVALENCE)/pass
 	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	sed '$$a set_false_path -to [get_ports no_such_port]' $(SLICE)/flow.sdc > $(SELFTEST)/unmatched.sdc
 	grep -v set_output_delay $(SLICE)/flow.sdc > $(SELFTEST)/unconstrained.sdc
@@ -352,6 +360,7 @@ flow-selftest: $(SLICE)/scan_stitch.odb $(SLICE)/detail_route.odb $(EQUIVALENCE)
 	sed '$$a set detail_route(iterations) 0' flow/pac_slice.tcl > $(SELFTEST)/unrouted.tcl
 	sed '$$a set clock_tree(hold_area_max) 0.01' flow/pac_slice.tcl > $(SELFTEST)/hold.tcl
 	sed '$$a proc filler_placement {args} {}' flow/pac_slice.tcl > $(SELFTEST)/unfilled.tcl
+	sed '$$a set eco(setup_margin) 100' flow/pac_slice.tcl > $(SELFTEST)/unreachable.tcl
 	$(call expect_failure,unmatched_constraint,\
 	  env FLOW_SDC=$(SELFTEST)/unmatched.sdc FLOW_INPUT=$(SLICE)/power_grid.odb \
 	  FLOW_OUTPUT=$(SELFTEST)/unmatched $(LAYOUT_RUN) flow/scripts/global_place.tcl)
@@ -373,6 +382,9 @@ flow-selftest: $(SLICE)/scan_stitch.odb $(SLICE)/detail_route.odb $(EQUIVALENCE)
 	$(call expect_failure,row_gaps,\
 	  env FLOW_SETTINGS=$(SELFTEST)/unfilled.tcl FLOW_INPUT=$(SLICE)/detail_route.odb \
 	  FLOW_FAST_LIBS="$(pac_slice_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unfilled $(LAYOUT_RUN) flow/scripts/final.tcl)
+	$(call expect_failure,eco_unrepaired,\
+	  env FLOW_SETTINGS=$(SELFTEST)/unreachable.tcl FLOW_INPUT=$(SLICE)/final.odb FLOW_EXTRACT="$(EXTRACT_RUN)" \
+	  FLOW_FAST_LIBS="$(pac_slice_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unreachable $(LAYOUT_RUN) flow/scripts/eco.tcl)
 	$(call expect_failure,floorplan_check,\
 	  $(PYTHON) flow/check_floorplan.py --level pac_slice --stage scan_stitch --def $(SELFTEST)/flipped.def \
 	  --build $(BUILD) --lefs $(pac_slice_LEFS))

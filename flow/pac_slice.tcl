@@ -12,6 +12,10 @@ set design(signal_layers)    M2-M6
 set design(clock_layers)     M4-M6
 set design(max_layer)        M6
 set design(supply_layer)     M6
+
+# The technology LEF gives the cut layers no resistance. Extraction takes
+# the platform's via resistances (kohm in setRC.tcl, ohm here), as
+# sign-off's extraction does.
 set design(cut_resistance)   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # ------------------------------------------------------------------------
@@ -198,6 +202,15 @@ set detail_route(iterations)    64
 
 set final(hold_names)           hold*
 set final(fillers)              {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------
+
+# Slack wanted on sign-off's parasitics, in ps. Those and both corners
+# are sign-off's own, so nothing is held back beyond its limits.
+set eco(setup_margin)        0
+set eco(hold_margin)         0
 
 # ------------------------------------------------------------------------
 # Floorplan targets

@@ -55,23 +55,12 @@ proc flow::load_design {} {
   }
   set_dont_use $::env(FLOW_DONT_USE)
   source [file join $::env(FLOW_PLATFORM) setRC.tcl]
-  flow::cut_resistance
   if {[info exists ::design(layer_resistance)]} {
     foreach {layer resistance} $::design(layer_resistance) {
       set_layer_rc -layer $layer -resistance $resistance
     }
   }
   flow::hook parasitics
-}
-
-# The technology LEF gives the cut layers no resistance, so extraction
-# would take every via as a short. Each cut gets the platform's via
-# resistance (kohm in setRC.tcl, ohm here), as sign-off's extraction does.
-proc flow::cut_resistance {} {
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} $::design(cut_resistance) {
-    [$tech findLayer $layer] setResistance $ohms
-  }
 }
 
 proc flow::two_corners {} {
