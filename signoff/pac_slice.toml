@@ -3,7 +3,7 @@ design  = "designs/pac_slice.json"
 
 [files]
 synth = "build/pac_slice/synth.v"
-def   = "build/pac_slice/final.def"
+def   = "build/pac_slice/eco.def"
 gds   = "build/pac_slice/final.gds"
 
 # ------------------------------------------------------------------------

@@ -3,7 +3,7 @@ design  = "design.json"
 
 [files]
 synth = "build/pac_top/synth.v"
-def   = "build/pac_top/final.def"
+def   = "build/pac_top/eco.def"
 gds   = "build/pac_top/final.gds"
 
 # ------------------------------------------------------------------------
