@@ -318,9 +318,9 @@ $(IMAGES)/%_placed.png: $(BUILD)/%/detail_place.odb flow/scripts/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl \
 	  > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 
-$(IMAGES)/%_routed.png: $(BUILD)/%/final.odb flow/scripts/picture.tcl
+$(IMAGES)/%_routed.png: $(BUILD)/%/eco.odb flow/scripts/picture.tcl
 	@mkdir -p $(IMAGES)
-	FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$(BUILD)/$*/final.def FLOW_IMAGE=$@ \
+	FLOW_LEFS="$($*_LEFS)" FLOW_DEF=$(BUILD)/$*/eco.def FLOW_IMAGE=$@ \
 	  FLOW_RESOLUTION=$($*_ROUTED_RESOLUTION) FLOW_ROUTED=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl \
 	  > $(BUILD)/$*/picture.log 2>&1 || { tail -5 $(BUILD)/$*/picture.log; exit 1; }

@@ -136,7 +136,7 @@ define share_check
 endef
 
 check-shares:
-	@echo "check: stage $(CHECK_STAGE)$(if $(filter final,$(CHECK_STAGE)),, (the final layout is not there yet))"
+	@echo "check: stage $(CHECK_STAGE)$(if $(filter eco,$(CHECK_STAGE)),, (the final layout is not there yet))"
 	@mkdir -p $(CHECKS)
 	$(call share_check,$(BUILD)/pac_slice/$(CHECK_STAGE).def,$(BUILD)/pac_top/$(CHECK_STAGE).def,flow/pac_slice.tcl,$(CHECKS)/shares.txt)
 
