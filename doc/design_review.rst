@@ -15,7 +15,9 @@ work began, by working concrete cases through it and recomputing its
 budgets. Findings DR-1 to DR-11 come from that review, and DR-12 to DR-15
 from a second review of the revised plan. DR-16 was found by the
 testbench. DR-17 records the change of the bank count from 10 to 12,
-which was reviewed in the same way. Each fix stands in the Rajkot-PAC
+which was reviewed in the same way, and DR-18 and DR-19 were found on the
+first full pass and reviewed in the same way before the layouts were
+changed. Each fix stands in the Rajkot-PAC
 specification and the Rajkot-PAC interface datasheet.
 
 The table below gives each finding with its failing case, its severity,
@@ -243,10 +245,10 @@ or at the first full pass through layout and sign-off.
      - Reviewed by working its cases through. The map gives at most 11
        phases a bank, 22 of 32 words and 3 entries a chip. The queue depth
        of 8 holds every mask of at most 16 pulses at the nominal spacing,
-       mask changes included. The slice outline of 70.362 x 105.570 um
+       mask changes included. The slice core of 70.362 x 105.570 um
        takes two columns of six macros at 56% utilization, and the four
        wider slices fit the 330 x 180 um top die with channels of
-       5.910 um against 10 um.
+       5.910 um against 10 um (outline since redrawn, DR-18).
      - Model tests ``test_bank_map_fits`` and
        ``test_standard_codes_fit_queue_depth``, the queue simulation at
        12 banks (record R3), the layout flow's floorplan check, the
@@ -254,6 +256,35 @@ or at the first full pass through layout and sign-off.
        of both levels at commit 4638066, and ``+test=workload`` and
        ``+test=overflow``.
      - placement
+   * - DR-18
+     - The slice die of 72.522 x 107.730 um is 1.486 times as tall as
+       wide. Only the core was drawn 1.5 times as tall as wide, so the
+       outline that the top places (the LEF size) breaks the required
+       shape.
+     - medium
+     - The die is drawn 1.5 times as tall as wide, 71.82 x 107.73 um on
+       the site and row grid, with a core of 69.66 x 105.57 um (56.6%) and
+       a die area of 7,737 um2. The slices keep their 78.432 um pitch, so
+       the channels grow to 6.612 um against 10 um.
+     - The layout flow's floorplan check (die aspect, die area, pins on
+       tracks), whose die-aspect line fails on the old outline, and the
+       die area goal of both levels' sign-off.
+     - placement
+   * - DR-19
+     - Change of clock budget. The first trees met the plan's budget of
+       470 to 510 ps at every sink only by 9 pad buffers (about 170 ps) at
+       the top's root and one in each slice. Under the 5% derate and the
+       late edge's larger slew, the flat skew at SS was 105.7 ps (record
+       R8) against 100 ps.
+     - high
+     - No tree is padded beyond what it needs. Slice pin to every sink
+       180 to 220 ps, top trunk to the slice pins 110 to 125 ps within
+       10 ps, every sink 295 to 335 ps. The derated worst pair is 72 ps
+       and the longest insertion 352 ps.
+     - The project's flat timing check on sign-off's parasitics, at SS
+       and FF in both modes (Rajkot-PAC own checks, section 5), and the
+       per-slice latency budget in the integration notes.
+     - full pass
 
 2 Status
 ========
