@@ -552,7 +552,8 @@ clock pin, and skew at most 100 ps over the whole domain, slices
 included. The slice trees and the top's tree share only the root, so the
 skew is held with the 5% derate applied. Under the derate every ps of
 insertion adds about a tenth of a ps to the skew, so no tree is padded
-to a latency that the data paths do not need. The budget is as follows.
+to a latency that the data paths do not need. The budget is as follows,
+each latency the mean of the early and the late arrival at SS.
 
 ========================================= ============= ==================
 Segment                                   Latency (ps)  Note
