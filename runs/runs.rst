@@ -38,7 +38,7 @@ R8   bce0994   pac_slice sign-off, PASS   +31.5    0       +6.8   0        0    
 R8   bce0994   pac_top   sign-off, FAIL   +14.1    0       +6.6   0        0     15,702  r8_signoff.rst
 R9   bce0994   pac_top   power, drop      --       --      --     --       --    --      r9_top_drop.rst
 R10  bce0994   pac_top   sign-off, 28 ok  +14.1    0       +6.6   0        0     15,702  r9_top_drop.rst
-R11  660c573   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     23,300  r11_outline_clock.rst
-R11  660c573   pac_top   sign-off, 29 ok  +56.9    0       +7.5   0        0     15,644  r11_outline_clock.rst
+R11  660c573   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r11_outline_clock.rst
+R11  660c573   pac_top   sign-off, 29 ok  +56.9    0       +7.5   0        0     10,958  r11_outline_clock.rst
 R11  660c573   both      flat check, PASS +21.0    0       +6.6   --       --    --      r11_outline_clock.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
