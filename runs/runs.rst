@@ -41,4 +41,6 @@ R10  bce0994   pac_top   sign-off, 28 ok  +14.1    0       +6.6   0        0    
 R11  660c573   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r11_outline_clock.rst
 R11  660c573   pac_top   sign-off, 29 ok  +56.9    0       +7.5   0        0     10,958  r11_outline_clock.rst
 R11  660c573   both      flat check, PASS +21.0    0       +6.6   --       --    --      r11_outline_clock.rst
+R12  b2017e5   pac_slice ECO, no margin   +21.0    0       +6.6   --       0     --      r12_eco_stage.rst
+R12  b2017e5   pac_slice ECO, hold 10 ps  +20.9    0       +12.6  --       0     --      r12_eco_stage.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
