@@ -19,6 +19,7 @@ import pac_model
 import queue_sim
 
 WORKLOAD = os.path.join(ROOT, "tests", "cases", "workload")
+DROPS = os.path.join(ROOT, "tests", "cases", "drops")
 
 
 # ========================================================================
@@ -257,4 +258,11 @@ def test_workload_files_reproduce():
     generated = gen_case.generate()
     for name, text in generated.items():
         with open(os.path.join(WORKLOAD, name)) as handle:
+            assert handle.read() == text, name
+
+
+def test_drops_case_matches_model():
+    generated = gen_case.generate_drops()
+    for name, text in generated.items():
+        with open(os.path.join(DROPS, name)) as handle:
             assert handle.read() == text, name
