@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 36,
+    "seconds": 40,
     "plusargs": [
       "+test=workload +cases=tests/cases/workload",
       "+test=config +seed=1",
@@ -70,6 +70,7 @@
       "+test=results +seed=1",
       "+test=strobes +seed=1",
       "+test=overflow +seed=1",
+      "+test=drops +cases=tests/cases/drops",
       "+test=limits +seed=1",
       "+test=resets +seed=1",
       "+test=transfer +seed=1"
