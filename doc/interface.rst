@@ -174,6 +174,16 @@ Updates of the new dwell during the drain      Go to the other buffer; the drain
                                                new dwell share the read port, updates first
 ============================================== ==========================================
 
+Each slice has 12 banks, and phase p = 4q + r is held in bank (q + 7r) mod 12.
+Every bank has a queue of 8 updates, from which its lane takes one update a
+cycle. The updates of a beat enter their queues together, in ascending code
+position k, and those that find the queue full are dropped, so a bank drops
+the highest k of a beat first. If beat j brings a[j] updates for a bank,
+g[j] cycles after the previous beat, the bank holds
+X[j] = min(8, max(0, X[j-1] - g[j]) + a[j]) updates after it, and
+max(0, X[j-1] - g[j]) + a[j] - X[j] of them are dropped. Every update that
+is not dropped is added exactly once.
+
 5 APB register file
 ===================
 
@@ -251,8 +261,12 @@ results of that dwell use the snapshot, so a change at a boundary never
 acts on the dwell that has just ended. A slice disabled at a boundary still
 drains and reports its last dwell.
 
-The status moves from ``clk`` to ``pclk`` by the same kind of handshake and
-is refreshed continuously, within about 10 ``pclk`` cycles.
+The status moves from ``clk`` to ``pclk`` by the same kind of handshake,
+which carries a snapshot of the core's status taken in one ``clk`` cycle, and
+is refreshed continuously. A read returns a snapshot taken at least 3 and at
+most about 10 ``pclk`` cycles before the rising edge that ends its setup
+phase. A change in the core, such as REALIGN set by a strobe beat, is never
+seen sooner than 3 ``pclk`` cycles after it.
 
 5.5 Requests that meet
 ----------------------
