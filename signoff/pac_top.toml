@@ -120,6 +120,6 @@ reason = "read address held on the pclk side until acknowledged, and read data h
 [power]
 workload = "test=workload,cases=workload"
 # Each slice draws what its own whole sign-off run measured on the same
-# workload (runs/signoff.csv, pac_slice power_mw 20.33), so the top's share
+# workload (runs/signoff.csv, pac_slice power_mw 20.32), so the top's share
 # of the drop carries the slices' current through its grid to their pins.
 macro_mw.pac_slice = 20.4
