@@ -278,9 +278,9 @@ or at the first full pass through layout and sign-off.
        R8) against 100 ps.
      - high
      - No tree is padded beyond what it needs. Slice pin to every sink
-       180 to 220 ps, top trunk to the slice pins 110 to 125 ps within
-       10 ps, every sink 295 to 335 ps. The derated worst pair is 72 ps
-       and the longest insertion 352 ps.
+       175 to 215 ps, top trunk to the slice pins 110 to 125 ps within
+       10 ps, every sink 290 to 330 ps. The derated worst pair is 71 ps
+       and the longest insertion 347 ps.
      - The project's flat timing check on sign-off's parasitics, at SS
        and FF in both modes (Rajkot-PAC own checks, section 5), and the
        per-slice latency budget in the integration notes.

@@ -558,15 +558,18 @@ each latency the mean of the early and the late arrival at SS.
 ========================================= ============= ==================
 Segment                                   Latency (ps)  Note
 ========================================= ============= ==================
-slice clock pin to every slice sink       180 to 220    same in all four
+slice clock pin to every slice sink       175 to 215    same in all four
 top trunk to the four slice clock pins    110 to 125    within 10 ps
-die clock pin to every top sink           295 to 335
-die clock pin to every slice sink         295 to 335    sum of the two above
+die clock pin to every top sink           290 to 330
+die clock pin to every slice sink         290 to 330    sum of the two above
 ========================================= ============= ==================
 
-Every sink then lies between 295 and 335 ps. The derated worst pair is
-335 x 1.05 - 295 x 0.95 = 72 ps, within the 100 ps limit, and the
-longest insertion with derate is 335 x 1.05 = 352 ps, within 595 ps.
+Every sink then lies between 290 and 330 ps. The derated worst pair is
+330 x 1.05 - 290 x 0.95 = 71 ps, within the 100 ps limit, and the
+longest insertion with derate is 330 x 1.05 = 347 ps, within 595 ps.
+The layout flow judges the windows on its own estimates, and the project's
+flat check on sign-off's parasitics, which read the same trees about
+10 ps faster. Each window holds the tree on both.
 The timer also carries the larger slew of the late edge through the
 tree, which widens the measured pair beyond the derate alone. The flat
 check measures it on sign-off's parasitics (Rajkot-PAC own checks,

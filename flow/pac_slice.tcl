@@ -164,8 +164,10 @@ set clock_tree(block_clocks)        {}
 
 # Port to every sink. The window is the budget that the top counts on,
 # and it is set around the tree as built, without padding: under the 5 %
-# derate each ps of insertion adds about a tenth of a ps to the skew.
-set clock_tree(windows)             {clk {180 220}}
+# derate each ps of insertion adds about a tenth of a ps to the skew. The
+# tree reads 187 to 213 ps here and 176 to 201 ps on sign-off's
+# parasitics, and the window holds both.
+set clock_tree(windows)             {clk {175 215}}
 set clock_tree(pad_buffer)          BUFx4f_ASAP7_75t_L
 set clock_tree(pad_step)            12
 set clock_tree(pad_sizes)           {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
