@@ -99,53 +99,95 @@ pessimistic in the model.
 
 The four slices are one hardened block, so the latency from the slice
 clock pin to its sinks is the same for every instance. The top's trunk
-reaches each slice clock pin inside its own window, the inner slices
-padded to match the outer ones. The table below gives the budget handed
-off, measured on the routed layouts of commit bce0994 (run R8): the slice
-figures from its clock ports to every flop and macro clock pin, the top's
-from the die clock pin to each slice clock pin. The SS figures use
-sign-off's parasitics. The FF figures of the slice use the layout flow's
-estimate, held to the platform's extraction rules. The plan's budget was
-205 to 235 ps inside the slice and 265 to 275 ps for the trunk.
+reaches the four slice clock pins within 10 ps of each other. The budget
+handed off is the one in the table below, measured by the project's flat
+check on sign-off's netlists and parasitics of the routed layouts (run
+R14). Each range runs from the early arrival of the earliest sink to the
+late arrival of the latest, so the 5% derate is included. The pin columns
+give the top's arrival at each slice clock pin.
 
-=========== ======================= ======================= ====================
-Instance    Pin to sinks, SS (ps)   Pin to sinks, FF (ps)   Top trunk to pin, SS
-=========== ======================= ======================= ====================
-u_slice0    209.7 to 229.5          122.0 to 139.7          265.9 to 275.7 ps
-u_slice1    209.7 to 229.5          122.0 to 139.7          265.9 to 275.7 ps
-u_slice2    209.7 to 229.5          122.0 to 139.7          265.9 to 275.7 ps
-u_slice3    209.7 to 229.5          122.0 to 139.7          265.9 to 275.7 ps
-=========== ======================= ======================= ====================
+=========== ================== ================== ================= =================
+Instance    Pin to sinks, SS   Pin to sinks, FF   Top to pin, SS    Top to pin, FF
+=========== ================== ================== ================= =================
+u_slice0    161.8 to 219.8 ps  95.9 to 132.2 ps   113.4 to 132.1 ps 71.8 to 82.8 ps
+u_slice1    161.7 to 219.7 ps  95.8 to 132.2 ps   109.7 to 127.8 ps 68.3 to 78.7 ps
+u_slice2    161.7 to 219.7 ps  95.8 to 132.2 ps   106.4 to 123.7 ps 65.6 to 75.4 ps
+u_slice3    161.8 to 219.7 ps  95.8 to 132.2 ps   108.9 to 126.5 ps 68.0 to 78.1 ps
+=========== ================== ================== ================= =================
 
-The trunk's range covers all four slice pins. The top's own sinks lie
-between 484.2 and 501.8 ps at SS. The project's flat clock check, which
-reads the router's extraction rather than sign-off's parasitics, gives a
-derated skew of 105.7 ps at SS over the whole domain against the limit of
-100 ps, and that item is open.
-
-With the plan's figures every sink of the domain lies between 470 and 510 ps
-from the die clock pin, the derated worst pair is 89 ps against the
-100 ps limit, and the longest derated insertion is 536 ps against 595 ps
-(Rajkot-PAC specification, section 11). Macro clock pins inside the slice
-may run up to 20 ps ahead of the lane flops within the slice window.
+On the mean of the early and late arrival, which is what the layout
+flow's windows hold, the slice's sinks lie 176 to 201 ps from its pin at
+SS (104 to 122 ps at FF), the slice pins 115 to 123 ps from the die
+clock pin, and every sink of the domain 291 to 327 ps from it. That meets
+the budget of the Rajkot-PAC specification, section 11 (slice 175 to
+215 ps, trunk 110 to 125 ps, every sink 290 to 330 ps). Over the whole
+domain the longest insertion is 352.4 ps at SS and 215.1 ps at FF
+against 595 ps, and the derated skew is 84.2 ps at SS and 53.6 ps at FF
+against 100 ps.
+The earliest sinks are lane macro read clocks, which run up to 16 ps ahead
+of their lane flops. Over the flops alone the skew is 79.4 ps at SS.
 
 3 Flat timing across both levels
 ================================
 
 The sign-off of the top times each slice through its Liberty view, and
 does not judge timing across the boundary, so the block is also timed
-flat by the project's own script. The script reads the final netlist of
-each level, links the top, reads the top's SPEF and each slice's SPEF
-under its instance path, and times every mode and corner with 5% OCV and
-the 10% macro derate. It reports setup and hold on every slice-to-top
-crossing (the broadcast, configuration and dump buses), insertion and
-skew over the whole domain, and the port budgets of each instance
-against the slice constraints. Its figures are recorded in runs/ with
-the run that made them.
+flat by the project's own check (Rajkot-PAC own checks, section 5). It
+reads the netlist and the SPEF of the corner that each level's own
+sign-off run wrote, links the top with the four slice netlists, reads
+each slice's SPEF under its instance path, and times both modes at SS and
+FF with 5% OCV and the 10% macro derate. The worst slacks of run R14 are
+given below, with each level's own sign-off figures beside them.
 
-The slice port budgets leave 60% of the period to the top side of each
-crossing, in both directions, which is 534 ps (Rajkot-PAC constraints,
-section 3.2).
+============= ============= ============= ================= =================
+Corner, mode  Flat setup    Flat hold     Top's sign-off    Slice's sign-off
+============= ============= ============= ================= =================
+SS, func      +21.0 ps      +24.1 ps      +56.9 / +24.2 ps  +21.2 / +24.1 ps
+SS, shift     +673.7 ps     +24.1 ps      +674.1 / +24.2 ps +6,777.8 / +24.1 ps
+FF, func      +237.2 ps     +6.6 ps       +237.1 / +7.5 ps  +230.1 / +6.6 ps
+FF, shift     +772.3 ps     +6.6 ps       +772.5 / +7.5 ps  +6,873.8 / +6.6 ps
+============= ============= ============= ================= =================
+
+The flat worst setup at SS is a lane path inside each slice, and the flat
+worst hold is a scan path inside a slice, so both equal the slice's own.
+Every endpoint of the flat design (60,230 of them) is constrained. The
+slice's own setup in shift mode and at FF is a broadcast input against
+the budget in the slice's constraints, which flat timing replaces by the
+real top path.
+
+The crossings between each slice and the top are given below, the worst
+over both modes at each corner. Setup is the slack of the whole path
+from top flop to slice flop or back. The slice port budgets leave 60% of
+the period to the top side of each crossing in both directions, which is
+534 ps (Rajkot-PAC constraints, section 3.2).
+
+=========== =========== ============ ============ ============= ============
+Instance    Crossing    Hold, SS     Hold, FF     Setup, SS     Setup, FF
+=========== =========== ============ ============ ============= ============
+u_slice0    broadcast   113.6 ps     52.7 ps      514.8 ps      684.4 ps
+u_slice0    dump        84.1 ps      38.1 ps      585.6 ps      711.1 ps
+u_slice0    scan        132.7 ps     65.5 ps      6,623.4 ps    6,787.4 ps
+u_slice1    broadcast   112.3 ps     48.9 ps      583.8 ps      718.4 ps
+u_slice1    dump        95.5 ps      39.9 ps      596.2 ps      721.1 ps
+u_slice1    scan        132.4 ps     63.8 ps      9,629.2 ps    9,789.5 ps
+u_slice2    broadcast   112.2 ps     53.6 ps      523.4 ps      685.3 ps
+u_slice2    dump        87.7 ps      38.2 ps      567.7 ps      704.5 ps
+u_slice2    scan        132.4 ps     62.6 ps      9,629.2 ps    9,789.5 ps
+u_slice3    broadcast   107.0 ps     51.3 ps      394.0 ps      614.6 ps
+u_slice3    dump        89.1 ps      39.1 ps      487.6 ps      663.1 ps
+u_slice3    scan        134.1 ps     62.6 ps      9,480.6 ps    9,712.7 ps
+=========== =========== ============ ============ ============= ============
+
+The slice's Liberty view leaves a margin that integration must know. The
+same crossings timed at the top with the slice's Liberty view in place of
+its netlist read up to 22.6 ps more hold slack at SS and 13.8 ps at FF,
+both on ``u_slice0``'s scan crossing in shift mode. The view carries the
+slice's inner clock and data delays without the 5% derate that flat
+timing applies to them. On the broadcast and dump crossings the view is
+optimistic by at most 12.2 ps of hold at SS and 6.8 ps at FF, and by at
+most 18.1 ps of setup at SS and 10.9 ps at FF. A chip-level analysis with
+the view must therefore keep at least 23 ps of margin on these
+crossings, or time the slices flat.
 
 4 Reset sequencing
 ==================
