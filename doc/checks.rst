@@ -238,8 +238,9 @@ flat_unconstrained  Top ``func`` SDC without the result port's      65 of 60,230
 7 Figures
 =========
 
-The latest run of the other checks read stage ``final`` of both levels,
-routed. Its figures are given below.
+The figures below come from the own checks of run R14, a whole
+``make signoff`` from a clean checkout, which read stage ``eco`` of both
+levels and the sign-off runs of the same layouts.
 
 ======================== ============================================================== =======
 Check                    Figure                                                         Result
@@ -249,61 +250,48 @@ Scan, top                chains 0 to 7 of 3,468 to 3,473 flops, chain 8 of 531, 
                          28,299 scan flops with the slices
 Reset, slice             600 samples, none unknown                                      pass
 Reset, top               719 ``clk`` and 64 ``pclk`` samples, none unknown              pass
-Utilization at synthesis 56.0 % of a 7,428 um2 slice core (69.4 % in the layout)        pass
-Hold buffers             slice 3,504 (5.76 % of 3,929 um2), top 2,651 (6.30 % of        pass
-                         2,594 um2)
-SLVT                     slice 3.3 %, top 4.7 %, chip 3.5 % of 108,998 cells            pass
+Utilization at synthesis 56.6 % of a 7,354 um2 slice core                               pass
+Hold buffers             slice 3,495 (5.69 % of 3,917 um2), top 2,390 (5.75 % of        pass
+                         2,552 um2)
+SLVT                     slice 3.2 %, top 2.6 %, chip 3.1 % of 108,844 cells            pass
 ======================== ============================================================== =======
 
-The flat timing check read sign-off's netlists and SPEF of the R8 layouts
-(commit bce0994). Its figures are given below, with each level's sign-off
-slack of the same mode and corner in parentheses (top, then slice).
+The flat timing figures are given below, with each level's sign-off slack
+of the same mode and corner in parentheses (top, then slice).
 
 =============================== ================================ ================================ =======
-Figure (R8 layouts, bce0994)    SS                               FF                               Result
+Figure                          SS                               FF                               Result
 =============================== ================================ ================================ =======
-Worst setup, ``func``           14.1 ps (14.1, 31.5)             213.5 ps (216.0, 227.0)          info
-Worst hold, ``func``            23.6 ps (24.9, 23.7)             6.6 ps (6.6, 6.8)                info
-Worst setup, ``shift``          661.4 ps (661.7, 6,768.1)        768.8 ps (768.9, 6,870.7)        info
-Worst hold, ``shift``           23.6 ps (24.9, 23.7)             6.6 ps (6.6, 6.8)                info
+Worst setup, ``func``           21.0 ps (56.9, 21.2)             237.2 ps (237.1, 230.1)          info
+Worst hold, ``func``            24.1 ps (24.2, 24.1)             6.6 ps (7.5, 6.6)                info
+Worst setup, ``shift``          673.7 ps (674.1, 6,777.8)        772.3 ps (772.5, 6,873.8)        info
+Worst hold, ``shift``           24.1 ps (24.2, 24.1)             6.6 ps (7.5, 6.6)                info
 Unconstrained endpoints         none of 60,230, both modes       none of 60,230, both modes       pass
-Crossing hold                   at least 93.6 ps, no end under 0 at least 40.1 ps, no end under 0 pass
-Crossings, flat less Liberty    -18.5 ps at most                 -12.4 ps at most                 info
-Insertion                       546.1 ps                         326.3 ps                         pass
-Skew                            107.2 ps                         68.2 ps                          fail
+Crossing hold                   at least 84.1 ps, no end under 0 at least 38.1 ps, no end under 0 pass
+Crossings, flat less Liberty    -22.6 ps at most                 -13.8 ps at most                 info
+Insertion                       352.4 ps                         215.1 ps                         pass
+Skew                            84.2 ps                          53.6 ps                          pass
 =============================== ================================ ================================ =======
 
-The flat worst slack is that of the weaker level to within 2.5 ps. The
-top's worst setup path runs from ``res_ready`` to ``res_data[48]`` in the
-result queue. At FF its input delay counts from the register nearest the
-mean arrival of both levels (a ``u_slice0`` flop at 313.4 ps), where
-sign-off counts from a top flop at 311.1 ps, so it is 2.4 ps tighter. The
-worst path inside each slice at SS (``a_base[0]`` to ``w_sum[2]``, 31.4 ps)
-is the slice's own. The slice's worst path at FF and in ``shift`` is its
-input ``bc_energy[6]`` against the budget of its SDC. Flat, that path is
-the broadcast crossing, with at least 693.5 ps at FF.
+The flat worst slack is that of the weaker level to within 1 ps. At SS the
+worst setup path lies inside each slice (``a_base`` to ``w_sum``), and
+the worst hold is a scan path inside a slice, as in the slice's own run.
+The slice's worst path at FF and in ``shift`` is its input ``bc_energy``
+against the budget of its SDC. Flat, that path is the broadcast crossing,
+with at least 614.6 ps at FF.
 
-The crossings are tighter flat than in the Liberty view, by up to 18.5 ps
-at SS (the scan hold of ``u_slice0``) and 12.4 ps at FF (its scan setup).
-The view's checks at the slice ports hold the slice's inner clock and data
-delays without the 5 % derates, which flat timing applies to them. On the
-broadcast hold of ``u_slice0`` at SS, 234 ps of inner clock and 74 ps of
-inner data make the 15.1 ps between 100.3 ps flat and 115.4 ps in the
-view.
+The crossings are tighter flat than in the Liberty view, by up to 22.6 ps
+at SS and 13.8 ps at FF, both on the scan hold of ``u_slice0`` in
+``shift``. The view's checks at the slice ports hold the slice's inner
+clock and data delays without the 5 % derates, which flat timing applies
+to them.
 
-The skew at SS runs from an accumulate macro's ``rclk`` in ``u_slice1``
-(438.9 ps early) to a flop in ``u_slice3`` (546.1 ps late). Over the flops
-alone it is 106.8 ps at SS and 65.0 ps at FF.
+The skew at SS runs from an accumulate macro's ``rclk`` in ``u_slice2``
+(268.1 ps early) to a top flop (352.4 ps late). Over the flops alone it
+is 79.4 ps at SS and 47.6 ps at FF. The latency of each slice, read from
+the earliest load of its clock net with derates included, is given in
+the Rajkot-PAC integration notes, section 2.
 
-The latency of each slice as measured flat on the R8 layouts is given
-below, for the integration notes. It is read from the earliest load of
-the slice's clock net, derates included.
-
-=========== ======================= ======================= ======================
-Instance    Pin to sinks, SS (ps)   Pin to sinks, FF (ps)   Top to pin, SS (ps)
-=========== ======================= ======================= ======================
-u_slice0    193.7 to 251.0          114.4 to 151.5          254.4 to 292.7
-u_slice1    191.6 to 248.6          113.0 to 149.9          247.3 to 284.5
-u_slice2    193.0 to 250.2          114.0 to 151.0          254.8 to 293.3
-u_slice3    193.8 to 251.1          114.5 to 151.6          256.3 to 295.0
-=========== ======================= ======================= ======================
+On the R8 layouts (commit bce0994), before the clock windows were set
+around the unpadded trees, the same check read a skew of 107.2 ps at SS
+and an insertion of 546.1 ps (Rajkot-PAC run log, record R11).

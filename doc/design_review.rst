@@ -307,6 +307,12 @@ commit 4638066 has a setup slack at SS of +40.8 ps in the slice and
 At the first full pass (runs R8 and R9), DR-10 and DR-13 are closed: the
 slice's whole sign-off run passed with each macro at its budget and a
 static drop of 0.29%, and the top's drop with the slices' current is
-1.30%. DR-9 stays open. The flat clock check gives a derated skew of
-105.7 ps at SS against 100 ps, read on the router's extraction, and is
-listed as open in the project's pending list.
+1.30%. DR-9 stayed open there, with a flat skew of 105.7 ps at SS.
+
+DR-9, DR-18 and DR-19 are closed by run R14, a whole ``make signoff``
+from a clean checkout. The floorplan check passed the 1.5:1 slice die
+and every pin on its track, both levels' sign-off passed their die area
+goals, and the flat check on sign-off's parasitics read a derated skew
+of 84.2 ps at SS and 53.6 ps at FF, with the longest insertion 352.4 ps,
+and every sink within the budget of DR-19 (Rajkot-PAC run log, records
+R13 and R14).

@@ -20,5 +20,7 @@ Document                                            Contents
 `Rajkot-PAC integration notes <integration.rst>`__  Hand-off views, clock budget, software sequence
 `Rajkot-PAC design review <design_review.rst>`__    Review findings, fixes and covering runs
 `Rajkot-PAC own checks <checks.rst>`__              Scan, reset, area share and flat timing checks
+`Rajkot-PAC testbench notes <../tb/README.rst>`__   Testbench runs, cases and equivalent mutants
 `Rajkot-PAC run log <../runs/runs.rst>`__           Synthesis and layout runs and their records
+`Rajkot-PAC release note <release.rst>`__           Release 1.0, its runs, views and open items
 =================================================== ==============================================

@@ -43,4 +43,9 @@ R11  660c573   pac_top   sign-off, 29 ok  +56.9    0       +7.5   0        0    
 R11  660c573   both      flat check, PASS +21.0    0       +6.6   --       --    --      r11_outline_clock.rst
 R12  b2017e5   pac_slice ECO, no margin   +21.0    0       +6.6   --       0     --      r12_eco_stage.rst
 R12  b2017e5   pac_slice ECO, hold 10 ps  +20.9    0       +12.6  --       0     --      r12_eco_stage.rst
+R13  e0224a6   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r13_clean_signoff.rst
+R13  e0224a6   pac_top   sign-off, FAIL   +56.9    0       +7.5   0        0     10,958  r13_clean_signoff.rst
+R14  fda64f8   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r13_clean_signoff.rst
+R14  fda64f8   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0     10,958  r13_clean_signoff.rst
+R14  fda64f8   both      flat check, PASS +21.0    0       +6.6   --       --    --      r13_clean_signoff.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================

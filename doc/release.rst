@@ -1,0 +1,104 @@
+.. ========================================================================
+.. release.rst
+.. Release note of Rajkot-PAC 1.0
+.. ========================================================================
+
+===========================
+Rajkot-PAC release note 1.0
+===========================
+
+1 Release
+=========
+
+Release 1.0 of Rajkot-PAC is the layout of commit fda64f8. Both levels
+were built on that commit's tree by one ``make signoff`` from a clean
+checkout and an empty build tree (run R14), and both passed their whole
+sign-off run. The commits after it change only documents and records.
+
+The runs that sign the release off are listed below.
+
+=============== =================================== ============================
+Run             What it ran                         Verdict
+=============== =================================== ============================
+R14 slice       ``signoff run signoff/pac_slice``   SIGNOFF PASS, 29 checks
+R14 top         ``signoff run signoff/pac_top``     SIGNOFF PASS, 30 checks
+R14 own checks  scan, reset, shares, flat timing    4 passed, 0 failed
+R14 release     ``--release`` at both levels        @RELEASE@
+=============== =================================== ============================
+
+The top's levels check passed on the slice's run of the same GDS and RTL.
+Nothing stands in the pending list.
+
+2 Hand-off views
+================
+
+``make handoff``, run after ``make signoff`` on the same build tree,
+writes the views of each level into ``build/handoff/LEVEL/`` with a
+manifest of sizes and SHA-256 sums (Rajkot-PAC integration notes,
+section 1.1). The views are the GDS (the top's with the four slices and
+all 52 macros), the LEF abstract, Liberty at SS, TT and FF, the netlist
+with and without physical cells, sign-off's SPEF at each corner, and the
+SDC of each mode as written and resolved. The rule hands off parasitics
+only from a passing sign-off run of the same DEF, and checks that the top's
+GDS places the filled slice cell four times.
+
+``make handoff`` ran on the build tree of run R14 in 20 s and passed its
+checks: the top's GDS places ``pac_slice`` four times, as its netlist
+does, both sign-off runs read the same DEF and said PASS, and every port
+delay of the resolved constraints has a reference pin (280 in the slice,
+398 in the top). The sizes of the main views are given below. The
+manifests hold the SHA-256 of every file. The GDS and SPEF carry a date
+and so differ between builds. The slice's LEF, Liberty and netlist from
+runs R13 and R14 are equal byte for byte. The top's views were not built
+in R13.
+
+=========================== ============== ==============
+View                        pac_slice      pac_top
+=========================== ============== ==============
+GDS                         31,266,076 B   94,647,536 B
+LEF                         23,481 B       32,750 B
+Liberty, SS                 397,709 B      540,203 B
+Netlist without fill        2,995,326 B    1,844,288 B
+SPEF, each corner           35,183,703 B   32,948,013 B
+=========================== ============== ==============
+
+3 Figures
+=========
+
+The main figures of run R14 are given below. Every figure that involves
+an SRAM rests on the kit's abstract views, with typical timing only, and
+is an estimate.
+
+=================================== ==================== ====================
+Figure                              pac_slice            pac_top or chip
+=================================== ==================== ====================
+Setup slack, SS                     +21.2 ps             +56.9 ps
+Hold slack, FF                      +6.6 ps              +7.5 ps
+Flat setup and hold, SS             +21.0 / +24.1 ps     whole chip
+Flat skew, SS / FF                  --                   84.2 / 53.6 ps
+Flat insertion, SS / FF             --                   352.4 / 215.1 ps
+Static IR drop                      0.25 %               1.25 %
+Power on the workload               20.3 mW              95.5 mW
+Placed cells                        23,300               108,844 with slices
+=================================== ==================== ====================
+
+4 Open items
+============
+
+No item of the specification is open. The following are known and
+stated.
+
+* Five mutants survive the testbench. Each has been shown equivalent to
+  the design by reasoning over its only reachable effects (Rajkot-PAC
+  testbench notes, section 4).
+* The slice's Liberty view is optimistic against flat timing at its
+  crossings, by up to 22.6 ps of hold at SS and 13.8 ps at FF, because it
+  holds the slice's inner delays without the 5% derate. A chip-level
+  analysis with the view keeps that margin or times the slices flat
+  (Rajkot-PAC integration notes, section 3).
+* The top's timing model leaves out the exceptions that name an end
+  point or a point passed through, so its arcs across them are
+  pessimistic.
+* The memory macros are the kit's abstract views. Their timing, power and
+  IR-drop figures are estimates, and the macros are black boxes in DRC
+  and LVS.

@@ -8,87 +8,93 @@ the strongest half-chip phase, its energy and a noise estimate. The design
 has two levels: `pac_slice`, one correlator with twelve accumulate macros,
 hardened once and placed four times, and `pac_top`, with the sample front
 end, the APB register file, the CFAR and peak search, four profile macros
-and the result port.
+and the result port. The routed chip holds 108,844 placed cells and 52
+SRAM macros.
 
 <img src="doc/images/pac_top_routed.png" width="480" alt="Routed pac_top with its four slices">
 
 ## Status
 
-The slice is signed off: the whole sign-off run of `pac_slice` gave
-SIGNOFF PASS on the layout of commit bce0994 (run R8, 27 checks passed).
-The top's recorded whole run on the same layouts (run R10) passed all 28
-checks that apply, including levels on the slice's passing run, and its
-verdict was still FAIL only because the pending list then held rows for
-levels and record under which nothing failed. Those rows are removed; the
-rerun that would show SIGNOFF PASS for the top was not made in this pass.
-Both levels' figures are in [runs/signoff.csv](runs/signoff.csv). The
-project's flat clock check misses its skew limit at the slow corner and
-stands open in [signoff/pending](signoff/pending), so the chip is not
-signed off. `make signoff` has not yet been run in one piece from a clean
-checkout: the figures come from the same make targets run in turn on one
-build tree.
+Both levels are signed off. One `make signoff` from a clean checkout of
+commit fda64f8 (run R14, 20 minutes) built both levels from RTL to
+GDS, ECO stage included, and gave SIGNOFF PASS for `pac_slice` (29 checks)
+and for `pac_top` (30 checks, its levels check on the slice's run of the
+same GDS), and the project's own checks passed (scan shift of every chain,
+four-state reset, area shares, flat timing with insertion and skew on
+sign-off's parasitics). Nothing is pending. The run is recorded in
+[runs/r13_clean_signoff.rst](runs/r13_clean_signoff.rst), and its
+sign-off figures stand in [runs/signoff.csv](runs/signoff.csv). Release
+1.0 is described in [doc/release.rst](doc/release.rst).
 
-RTL freeze is declared at commit 6b1953f: later RTL changes need a
-reason from a report, a review or a failing test.
+Every SRAM figure rests on the kit's abstract macro views, with typical
+timing only, and is an estimate. The slice has twelve accumulate banks,
+not the plan's ten, because the first synthesis count set the bank count
+(record R3). The preamble masks used in the tests are the length-31 codes
+1 to 8 of IEEE Std 802.15.4 standing in for the channel's 64 MHz PRF
+codes (Rajkot-PAC reference model, section 2).
 
-The slice has twelve accumulate banks, not the plan's ten, because the
-first synthesis count sets the bank count (record R3), so the chip holds
-52 macros (48 lane macros and 4 profile macros). Every SRAM figure rests
-on the kit's abstract macro views and is an estimate. The preamble masks
-used in the tests are the length-31 codes 1 to 8 of IEEE Std 802.15.4
-standing in for the channel's 64 MHz PRF codes, which could not be typed
-in here with certainty (Rajkot-PAC reference model, section 2).
+The table gives the specification's targets and the figures of run R14.
+SS is 0.63 V and 100 C with 5% OCV and 27 ps setup uncertainty, FF is
+timed with 8 ps hold uncertainty.
 
-The table gives the specification's targets and the measured figures.
-Each figure names the run that made it (runs are listed in
-[runs/runs.rst](runs/runs.rst)).
+| target | limit | pac_slice | pac_top or chip |
+|---|---|---|---|
+| throughput, cycles per 1,000 chips | at most 2,250 | 2,250 | 2,250 |
+| dropped bins on the workload | 0 | 0 | 0 |
+| setup slack, SS | at least 0 | +21.2 ps | +56.9 ps, flat +21.0 ps |
+| hold slack, SS and FF | at least 0 | +24.1 / +6.6 ps | +24.2 / +7.5 ps, flat +24.1 / +6.6 ps |
+| hold on every slice-to-top crossing | at least 0 at SS and FF | -- | at least 84.1 / 38.1 ps |
+| cells, synthesis | 25,000 / 11,000 planned | 17,334 | 10,958 |
+| placed cells and macros | about 111,000 and 52 | 23,300 and 12 | 108,844 and 52 |
+| slice utilization at RTL freeze | 56 % | 56.6 % | -- |
+| die, 1.5 times as tall as wide | 7,850 / 59,500 um2 at most | 71.82 x 107.73 um, 7,737 um2 | 330 x 180 um, 59,429 um2 |
+| channels between slices | at most 10 um | -- | 6.612 um |
+| clock insertion, die pin to every sink | at most 595 ps | -- | 352.4 ps SS, 215.1 ps FF |
+| clock skew over the whole domain, derated | at most 100 ps | -- | 84.2 ps SS, 53.6 ps FF |
+| slice clock latency, pin to sinks (mean) | 175 to 215 ps (budget) | 176 to 201 ps SS | trunk 115 to 123 ps SS |
+| hold buffers | under 10 % of cell area | 5.7 % | 5.8 % |
+| SLVT cells | at most 35 % | 3.2 % | 2.6 % (chip 3.1 %) |
+| static IR drop | 0.5 % slice, 1.5 % top | 0.25 % | 1.25 % with the slices' current |
+| power on the workload (estimate) | -- | 20.3 mW (16.0 mW macros) | 95.5 mW with the slices |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
+| line and branch coverage | at least 90 % | 100 %, 99.0 % | 100 %, 99.7 % |
+| mutants caught, all and control | 85 % / 70 % | 96.7 %, 90 % | 100 %, 90 % |
 
-| target | limit | pac_slice | pac_top | run |
-|---|---|---|---|---|
-| throughput, cycles per 1,000 chips | at most 2,250 | 2,250 | 2,250 | bench, workload run |
-| dropped bins | 0 | 0 | 0 | bench, workload run |
-| setup slack, SS, 5% OCV, 27 ps | at least 0 | +31.5 ps | +14.1 ps | sign-off R8 |
-| hold slack, FF, 8 ps | at least 0 | +6.8 ps | +6.6 ps | sign-off R8 |
-| cells (synthesis) | 25,000 / 11,000 planned | 17,334 | 10,958 | sign-off R8 |
-| slice utilization at RTL freeze | 56 % | 56.0 % | -- | own check, R8 |
-| clock insertion, flat | at most 595 ps | -- | 541.7 ps SS, 322.1 ps FF | own check, R8 |
-| clock skew, flat, with derate | at most 100 ps | -- | **105.7 ps SS (open)**, 66.7 ps FF | own check, R8 |
-| slice clock latency, port to sinks | 205 to 235 ps (plan) | 209.7 to 229.5 ps SS | slice pins 265.9 to 275.7 ps SS | R8 |
-| hold buffers | under 10 % of cell area | 5.5 % | 5.5 % | own check, R8 |
-| SLVT cells | at most 35 % | 4.5 % | 2.8 % | own check, R8 |
-| static IR drop | 0.5 % slice, 1.5 % top | 0.29 % | 1.30 % with the slices' current | sign-off R8, R9 |
-| power on the workload | -- | 20.3 mW (16.0 mW macros, estimate) | 95.8 mW with the slices (estimate) | sign-off R8, R9 |
-| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off R8 |
-| line and branch coverage | at least 90 % | 100 %, 98.0 % | 100 %, 99.7 % | sign-off R8 |
-| mutants caught | 85 % / 70 % control | pass | pass | sign-off R8 |
+What stays open is small. Five mutants survive, each shown equivalent to
+the design in [tb/README.rst](tb/README.rst). The timing model of the top
+is written without the exceptions that name an end point, so its arcs
+across those are pessimistic, and the slice's Liberty view is up to
+22.6 ps optimistic on hold at its crossings against flat timing
+([doc/integration.rst](doc/integration.rst), section 3).
 
 ## Building
 
 The project needs the machine's sign-off command, `signoff`, and the four
 house tools named in [tools/README.rst](tools/README.rst), which holds
-their versions and every command line of theirs. Everything else is
-committed here. `build/` is the build tree; make it a link to a folder
-outside the checkout before the first run.
+their versions, the step that each one runs and every command line of
+theirs. Everything else is committed here. `build/` is the build tree;
+make it a link to a folder outside the checkout before the first run.
 
 | command | result |
 |---|---|
 | `make ci` | the landing checks (the test command; `.ci/run` calls it) |
 | `make synth-slice synth-top` | synthesized netlists of both levels |
 | `make place-slice place-top` | placed levels, floorplan and scan check |
-| `make route-slice route-top` | clock trees, routing, GDS and the slice views |
+| `make route-slice route-top` | clock trees, routing, ECO stage and the slice views |
 | `make own-checks` | scan shift, four-state reset, area shares, flat timing |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, and the own checks |
-| `make handoff` | views of both levels for chip integration in `build/handoff/`, with a manifest for each level, after a passing sign-off run of each |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level for integration, after `make signoff` |
 
-`make ci` runs the model tests, sign-off's lock, design, bench,
-coverage and mutant checks at both levels, the slice's flow through scan
-stitching with its floorplan check, the equivalence proof of that netlist
-against the RTL and the flow's checks on bad inputs, and sign-off's early
-checks of both levels.
+`make ci` runs the model tests, sign-off's lock, design, bench, coverage
+and mutant checks at both levels, the slice's flow through scan stitching
+with its floorplan check, the equivalence proof of that netlist against
+the RTL and the flow's checks on bad inputs, and sign-off's early checks
+of both levels.
 
 ## Documents
 
 The datasheet and its companions are in [doc/](doc/index.rst): the
 specification, the interface datasheet (ports, registers, result word),
 the reference model and queue depth, the constraints, the own checks, the
-integration notes and the design review.
+integration notes, the design review and the release note. The runs and
+their records are in [runs/](runs/runs.rst).
