@@ -23,11 +23,22 @@ Run             What it ran                         Verdict
 R14 slice       ``signoff run signoff/pac_slice``   SIGNOFF PASS, 29 checks
 R14 top         ``signoff run signoff/pac_top``     SIGNOFF PASS, 30 checks
 R14 own checks  scan, reset, shares, flat timing    4 passed, 0 failed
-R14 release     ``--release`` at both levels        @RELEASE@
+R14 release     ``--release`` at both levels        SIGNOFF PASS at both levels
 =============== =================================== ============================
 
 The top's levels check passed on the slice's run of the same GDS and RTL.
-Nothing stands in the pending list.
+Nothing stands in the pending list. The release runs were made on the
+build tree of R14 after it, each into a folder of its own, and ended as
+follows:
+
+::
+
+  SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The landing checks (``make ci`` through ``.ci/run``, with an empty home
+folder) passed on commit f1d463c in 13 minutes, with 6 passed and 0
+failed.
 
 2 Hand-off views
 ================
