@@ -206,12 +206,11 @@ in the Liberty view), and the unconstrained endpoints to
 
 ``make own-checks-selftest`` builds each bad input from the current stage,
 RTL or constraints and runs the check on it. Every case below was seen to
-fail, with the message shown, on the final layouts of both levels, on
-which the real inputs pass every limit but the skew of section 7. The
-flat cases were run on sign-off's netlists and SPEF of the R8 layouts
-(commit bce0994). A flat case counts as failed only where the summary
-misses the limit that the case spoils, because the real inputs already
-miss the skew at SS.
+fail, with the message shown, on the build tree of run R14 (stage
+``eco`` of both levels and their sign-off runs), on which the real inputs
+pass every limit. A flat case counts as failed only where the summary
+misses the limit that the case spoils, so that a real miss of another
+limit cannot pass for it.
 
 =================== =============================================== ================================================
 Case                Bad input                                       Seen
@@ -221,16 +220,16 @@ scan_rewired_si     Slice netlist with the SI of one flop taken     ``chain 0: 2
 scan_enable_low     Slice netlist with the SE of one flop tied low  chain 1 shifts no stream, ``MISS`` (simulation)
 reset_short_slice   Slice reset released after 1 edge               ``dump_last dump_valid = xx`` at 1.3 ns
 reset_short_top     Top resets released after 1 ``pclk`` edge       committed set unknown at 16.5 ns
-reset_gate_slice    RTL copy without the reset force of the slice's dwell shadow unknown after reset
+reset_gate_slice    RTL copy without the reset force of the slice's gated configuration unknown at 16.5 ns
                     shadow gate (``pac_target_gen``)
-reset_gate_top      The same RTL copy, at the top                   every slice's dwell shadow unknown
+reset_gate_top      The same RTL copy, at the top                   gated configuration unknown at 39.6 ns
 shares_slvt         Slice DEF with every LVT master made SLVT       SLVT 100.0 % against 35 %
 shares_hold         Slice DEF with every AO and OA cell named       hold buffers 22.3 % against 10 %
                     ``hold_*``
-shares_utilization  Slice settings with a target of 50 %            56.0 % outside 50 +- 2 %
-flat_hold           Top SDC with 500 ps of hold uncertainty         hold -391.7 ps on the broadcast crossing of
+shares_utilization  Slice settings with a target of 50 %            56.6 % outside 50 +- 2 %
+flat_hold           Top SDC with 500 ps of hold uncertainty         hold -378.4 ps on the broadcast crossing of
                                                                     ``u_slice0`` at SS, 66 ends under 0
-flat_insertion      Top SDC with 700 ps of clock source latency     insertion 1,246.1 ps at SS against 595 ps
+flat_insertion      Top SDC with 700 ps of clock source latency     insertion 1,052.4 ps at SS against 595 ps
 flat_unconstrained  Top ``func`` SDC without the result port's      65 of 60,230 endpoints unconstrained at SS
                     ``set_output_delay -max``                       (``res_data[0]``, ...)
 =================== =============================================== ================================================

@@ -116,8 +116,8 @@ the offset between the two trees. The slice keeps 356 ps, less the
 27 ps uncertainty and the register's setup, for a path from its pin to a
 register beside it.
 
-Both minimums are 0. Every sink of the domain lies between 470 and
-510 ps from the die clock pin (Rajkot-PAC specification, section 11), so
+Both minimums are 0. Every sink of the domain lies between 290 and
+330 ps from the die clock pin (Rajkot-PAC specification, section 11), so
 a repeater clocks at most 40 ps ahead of the slice's mean arrival, and
 the clock-to-output of an ASAP7 flop at FF is about 40 ps. A launch at
 the top therefore reaches a slice input no earlier than the slice's mean
