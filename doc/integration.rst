@@ -252,3 +252,47 @@ cells. The top grid is on M8 and M9 and reaches the slices' M6 straps
 through M7. The chip grid feeds the top's M8 and M9 straps. The measured
 drop of each level and its power are recorded in runs/ from the first
 full pass, and all of them rest on the macro budgets (estimate).
+
+The figures of run R14 are given below. The top's figures count each
+slice at the 20.4 mW of its own run.
+
+================== ==================== ====================
+Figure             pac_slice            pac_top with slices
+================== ==================== ====================
+Power, workload    20.3 mW              95.5 mW
+Of it, macros      16.0 mW              90.1 mW
+Static drop        0.25 % (of 0.5 %)    1.25 % (of 1.5 %)
+================== ==================== ====================
+
+The two drops add to 1.5 % of the supply, against the 2 % limit.
+
+7 Pins, supplies and outlines
+=============================
+
+The outlines and the edges of each level's pins are given below. Every
+signal pin stands on a routing track of its layer, which the layout
+flow's floorplan check holds.
+
+=========== ===================== ================================ ===========================================
+Level       Outline               Signal pins                      Supply pins
+=========== ===================== ================================ ===========================================
+pac_slice   71.82 x 107.73 um     south edge, M5, 141 pins, clock  VDD and VSS, 20 M6 straps each across the
+                                  and reset at 35 to 37.5 um from  die, which the top's M7 straps meet
+                                  the west corner
+pac_top     329.99 x 180.09 um    south edge (sample bus, symbol   VDD and VSS on M9 straps at a 21.6 um
+                                  strobe, clock, reset, scan) and  pitch, for the chip grid above
+                                  west edge (APB, ``pclk``,
+                                  ``presetn``, result port)
+=========== ===================== ================================ ===========================================
+
+The clock enters the top at the centre of its south edge and the resets
+beside it. The four slices stand in a row along the north edge, all in
+R0, at a pitch of 78.432 um with channels of 6.612 um, and each profile
+macro under its slice's dump pins.
+
+Every SRAM in the block is one of the kit's abstract macros
+(``fakeregfile_32x46`` in the slices, ``fakeram7_256x32`` in the top).
+Their views have typical timing only, so sign-off derates them by 10 %
+at every corner. Their timing, power and drop figures are estimates, and
+DRC and LVS see them as black boxes at their LEF pins.
+

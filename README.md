@@ -47,7 +47,7 @@ timed with 8 ps hold uncertainty.
 | cells, synthesis | 25,000 / 11,000 planned | 17,334 | 10,958 |
 | placed cells and macros | about 111,000 and 52 | 23,300 and 12 | 108,844 and 52 |
 | slice utilization at RTL freeze | 56 % | 56.6 % | -- |
-| die, 1.5 times as tall as wide | 7,850 / 59,500 um2 at most | 71.82 x 107.73 um, 7,737 um2 | 329.99 x 180.09 um, 59,429 um2 |
+| die area, slice 1.5 times as tall as wide | 7,850 / 59,500 um2 at most | 71.82 x 107.73 um, 7,737 um2 | 329.99 x 180.09 um, 59,429 um2 |
 | channels between slices | at most 10 um | -- | 6.612 um |
 | clock insertion, die pin to every sink | at most 595 ps | -- | 352.4 ps SS, 215.1 ps FF |
 | clock skew over the whole domain, derated | at most 100 ps | -- | 84.2 ps SS, 53.6 ps FF |
