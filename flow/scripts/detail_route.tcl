@@ -16,17 +16,7 @@ detailed_route \
   -droute_end_iter $detail_route(iterations) \
   -verbose        1
 
-# Each violation in the report starts with its rule name
-set count 0
-if {[file exists $base.drc.rpt]} {
-  set file [open $base.drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr count
-    }
-  }
-  close $file
-}
+set count [flow::routed_violations $base.drc.rpt]
 puts "drc: $count violations after detailed routing"
 
 flow::save

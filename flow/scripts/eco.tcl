@@ -11,7 +11,6 @@ set_propagated_clock [all_clocks]
 flow::hook eco
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set base  [file rootname $::env(FLOW_OUTPUT)]
 
 # ------------------------------------------------------------------------
@@ -198,16 +197,7 @@ if {[llength $missed] == 0} {
     -output_drc      $base.drc.rpt \
     -droute_end_iter $detail_route(iterations) \
     -verbose         1
-  set count 0
-  if {[file exists $base.drc.rpt]} {
-    set file [open $base.drc.rpt]
-    foreach line [split [read $file] \n] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr count
-      }
-    }
-    close $file
-  }
+  set count [flow::routed_violations $base.drc.rpt]
   puts "drc: $count violations after detailed routing"
   if {$count > 0} {
     flow::fail "drc: $count violations"
@@ -223,27 +213,7 @@ if {[llength $missed] == 0} {
 # Hold buffers and threshold mix
 # ------------------------------------------------------------------------
 
-# Hold repair names its buffers, which are counted against all cells
-set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match $final(hold_names) [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
-}
-puts [format "hold: %d buffers, %.1f um2, %.1f %% of %.1f um2 of cells" \
-  $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
-if {$hold_area > $clock_tree(hold_area_max) * $cell_area} {
-  flow::fail "hold: buffers over [expr {100 * $clock_tree(hold_area_max)}] % of the cell area"
-}
+flow::check_hold_buffers
 flow::check_threshold $detail_place(fast_vt) $detail_place(fast_vt_max) $detail_place(tap_cells)
 
 # ------------------------------------------------------------------------
@@ -294,17 +264,7 @@ report_design_area
 # stage takes for it.
 if {[llength $missed] > 0} {
   estimate_parasitics -global_routing
-  set macro_pins [flow::macro_clock_pins $clock_tree(detached) $clock_tree(macro_pins)]
-  set block_pins [flow::macro_clock_pins [dict keys $clock_tree(block_clocks)] [dict values $clock_tree(block_clocks)]]
-  set inner      [flow::block_latencies]
-  set latency [open [file join [file dirname $base] clock_latency.txt] w]
-  puts $latency "# corner  min_ps  max_ps"
-  foreach corner [flow::corners] {
-    lassign [flow::spread [flow::domain_arrivals $corner $clock_tree(macro_port) [concat $macro_pins $block_pins] $inner]] first last
-    puts [format "clock latency %s %.1f %.1f skew %.1f" $corner $first $last [expr {$last - $first}]]
-    puts $latency [format "%-8s %7.1f %7.1f" $corner $first $last]
-  }
-  close $latency
+  flow::write_clock_latency [file dirname $base]
 }
 
 write_verilog $base.v

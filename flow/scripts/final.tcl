@@ -11,7 +11,6 @@ set_propagated_clock [all_clocks]
 flow::hook final
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set base  [file rootname $::env(FLOW_OUTPUT)]
 
 # ------------------------------------------------------------------------
@@ -28,27 +27,7 @@ if {$antennas > 0} {
 # Hold buffers
 # ------------------------------------------------------------------------
 
-# Hold repair names its buffers, which are counted against all cells
-set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match $final(hold_names) [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
-}
-puts [format "hold: %d buffers, %.1f um2, %.1f %% of %.1f um2 of cells" \
-  $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
-if {$hold_area > $clock_tree(hold_area_max) * $cell_area} {
-  flow::fail "hold: buffers over [expr {100 * $clock_tree(hold_area_max)}] % of the cell area"
-}
+flow::check_hold_buffers
 flow::check_threshold $detail_place(fast_vt) $detail_place(fast_vt_max) $detail_place(tap_cells)
 
 # ------------------------------------------------------------------------
@@ -93,30 +72,14 @@ if {$open_rows > 0} {
 # Routed timing
 # ------------------------------------------------------------------------
 
-# The router's own extraction read the slice clock 50 ps faster than
-# sign-off's did, where the estimate on the global routes came within a
-# few ps, so the estimate serves for the reports and the views.
+# The router's own extraction reads 11 % more capacitance than sign-off's
+# on the same wires, where the estimate on the global routes comes within
+# a few ps, so the estimate serves for the reports and the views.
 estimate_parasitics -global_routing
 flow::report_slacks
 report_clock_skew
 
-# Latency of every sink, which the level above balances against
-set macro_pins [flow::macro_clock_pins $clock_tree(detached) $clock_tree(macro_pins)]
-set block_pins [flow::macro_clock_pins [dict keys $clock_tree(block_clocks)] [dict values $clock_tree(block_clocks)]]
-set inner      [flow::block_latencies]
-set latency [open [file join [file dirname $base] clock_latency.txt] w]
-puts $latency "# corner  min_ps  max_ps"
-foreach corner [flow::corners] {
-  lassign [flow::spread [flow::domain_arrivals $corner $clock_tree(macro_port) [concat $macro_pins $block_pins] $inner]] first last
-  puts [format "clock latency %s %.1f %.1f skew %.1f" $corner $first $last [expr {$last - $first}]]
-  puts $latency [format "%-8s %7.1f %7.1f" $corner $first $last]
-}
-close $latency
-foreach item [flow::sink_arrivals slow $block_pins] {
-  if {[lindex $item 0] in $block_pins} {
-    puts [format "clock latency %s at %.1f ps" {*}$item]
-  }
-}
+flow::write_clock_latency [file dirname $base]
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $base.timing.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $base.timing.txt

@@ -178,6 +178,72 @@ proc flow::check_threshold {pattern ceiling taps} {
 }
 
 # ------------------------------------------------------------------------
+# Routed checks
+# ------------------------------------------------------------------------
+
+# Each violation in the router's report starts with its rule name
+proc flow::routed_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
+}
+
+# Hold repair names its buffers, which are counted against all cells
+proc flow::check_hold_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match $::final(hold_names) [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+    }
+  }
+  puts [format "hold: %d buffers, %.1f um2, %.1f %% of %.1f um2 of cells" \
+    $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+  if {$hold_area > $::clock_tree(hold_area_max) * $cell_area} {
+    flow::fail "hold: buffers over [expr {100 * $::clock_tree(hold_area_max)}] % of the cell area"
+  }
+}
+
+# Latency of every sink, which the level above balances against, on the
+# estimate of the global routes
+proc flow::write_clock_latency {folder} {
+  set macro_pins [flow::macro_clock_pins $::clock_tree(detached) $::clock_tree(macro_pins)]
+  set block_pins [flow::macro_clock_pins [dict keys $::clock_tree(block_clocks)] [dict values $::clock_tree(block_clocks)]]
+  set inner      [flow::block_latencies]
+  set latency [open [file join $folder clock_latency.txt] w]
+  puts $latency "# corner  min_ps  max_ps"
+  foreach corner [flow::corners] {
+    lassign [flow::spread [flow::domain_arrivals $corner $::clock_tree(macro_port) [concat $macro_pins $block_pins] $inner]] first last
+    puts [format "clock latency %s %.1f %.1f skew %.1f" $corner $first $last [expr {$last - $first}]]
+    puts $latency [format "%-8s %7.1f %7.1f" $corner $first $last]
+  }
+  close $latency
+  foreach item [flow::sink_arrivals slow $block_pins] {
+    if {[lindex $item 0] in $block_pins} {
+      puts [format "clock latency %s at %.1f ps" {*}$item]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------
 # Timing figures
 # ------------------------------------------------------------------------
 
