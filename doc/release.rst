@@ -10,25 +10,28 @@ Rajkot-PAC release note 1.0
 1 Release
 =========
 
-Release 1.0 of Rajkot-PAC is the layout of commit fda64f8. Both levels
+Release 1.0 of Rajkot-PAC is the layout of commit 02f3caa. Both levels
 were built on that commit's tree by one ``make signoff`` from a clean
-checkout and an empty build tree (run R14), and both passed their whole
-sign-off run. The commits after it change only documents and records.
+checkout and an empty build tree (run R15), and both passed their whole
+sign-off run. R15 repeated run R14 of commit fda64f8 after a change that
+only shared three routines between the final and ECO stages, and its
+layouts are equal to R14's byte for byte. The commits after 02f3caa
+change only documents and records.
 
 The runs that sign the release off are listed below.
 
 =============== =================================== ============================
 Run             What it ran                         Verdict
 =============== =================================== ============================
-R14 slice       ``signoff run signoff/pac_slice``   SIGNOFF PASS, 29 checks
-R14 top         ``signoff run signoff/pac_top``     SIGNOFF PASS, 30 checks
-R14 own checks  scan, reset, shares, flat timing    4 passed, 0 failed
-R14 release     ``--release`` at both levels        SIGNOFF PASS at both levels
+R15 slice       ``signoff run signoff/pac_slice``   SIGNOFF PASS, 29 checks
+R15 top         ``signoff run signoff/pac_top``     SIGNOFF PASS, 30 checks
+R15 own checks  scan, reset, shares, flat timing    4 passed, 0 failed
+R15 release     ``--release`` at both levels        SIGNOFF PASS at both levels
 =============== =================================== ============================
 
 The top's levels check passed on the slice's run of the same GDS and RTL.
 Nothing stands in the pending list. The release runs were made on the
-build tree of R14 after it, each into a folder of its own, and ended as
+build tree of R15 after it, each into a folder of its own, and ended as
 follows:
 
 ::
@@ -53,15 +56,15 @@ SDC of each mode as written and resolved. The rule hands off parasitics
 only from a passing sign-off run of the same DEF, and checks that the top's
 GDS places the filled slice cell four times.
 
-``make handoff`` ran on the build tree of run R14 in 20 s and passed its
+``make handoff`` ran on the build trees of runs R14 and R15 and passed its
 checks: the top's GDS places ``pac_slice`` four times, as its netlist
 does, both sign-off runs read the same DEF and said PASS, and every port
 delay of the resolved constraints has a reference pin (280 in the slice,
-398 in the top). The sizes of the main views are given below. The
+398 in the top). The sizes of the main views of R15 are given below. The
 manifests hold the SHA-256 of every file. The GDS and SPEF carry a date
 and so differ between builds. The slice's LEF, Liberty and netlist from
-runs R13 and R14 are equal byte for byte. The top's views were not built
-in R13.
+runs R13 to R15 are equal byte for byte, and so are the top's from R14
+and R15.
 
 =========================== ============== ==============
 View                        pac_slice      pac_top
@@ -70,13 +73,13 @@ GDS                         31,266,076 B   94,647,536 B
 LEF                         23,481 B       32,750 B
 Liberty, SS                 397,709 B      540,203 B
 Netlist without fill        2,995,326 B    1,844,288 B
-SPEF, each corner           35,183,703 B   32,948,013 B
+SPEF, each corner           35,183,705 B   32,948,015 B
 =========================== ============== ==============
 
 3 Figures
 =========
 
-The main figures of run R14 are given below. Every figure that involves
+The main figures of run R15 are given below, equal to those of R14. Every figure that involves
 an SRAM rests on the kit's abstract views, with typical timing only, and
 is an estimate.
 

@@ -4,7 +4,7 @@
 .. ========================================================================
 
 =================================================
-R13 and R14: make signoff from a clean checkout
+R13 to R15: make signoff from a clean checkout
 =================================================
 
 Each run cloned the repository into a new folder, linked ``build/`` to an
@@ -70,5 +70,13 @@ Static IR drop, slice / top        0.25 % / 1.25 %     0.25 % / 1.25 %
 ================================== =================== ===================
 
 ``make handoff`` then ran on R14's build tree in 20 s and wrote the views
-of both levels (Rajkot-PAC release note, section 2). The release runs
-(``--release``) are recorded in the release note.
+of both levels.
+
+R15 ran on commit 02f3caa, after the final and ECO stages had been given
+shared procedures for their router-violation count, hold-buffer share
+and clock-latency file. It took 21 minutes 56 seconds and ended with the
+same lines as R14. The DEF of each level, the flat check's figures and
+every sign-off figure but the simulation time equal R14's. ``make
+handoff`` on its build tree passed, and the release runs (``--release``)
+of both levels followed on the same tree (Rajkot-PAC release note,
+section 1). R15 is the run that signs off release 1.0.

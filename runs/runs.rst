@@ -48,4 +48,7 @@ R13  e0224a6   pac_top   sign-off, FAIL   +56.9    0       +7.5   0        0    
 R14  fda64f8   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r13_clean_signoff.rst
 R14  fda64f8   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0     10,958  r13_clean_signoff.rst
 R14  fda64f8   both      flat check, PASS +21.0    0       +6.6   --       --    --      r13_clean_signoff.rst
+R15  02f3caa   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r13_clean_signoff.rst
+R15  02f3caa   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0     10,958  r13_clean_signoff.rst
+R15  02f3caa   both      flat check, PASS +21.0    0       +6.6   --       --    --      r13_clean_signoff.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================

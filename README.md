@@ -16,15 +16,16 @@ SRAM macros.
 ## Status
 
 Both levels are signed off. One `make signoff` from a clean checkout of
-commit fda64f8 (run R14, 20 minutes) built both levels from RTL to
-GDS, ECO stage included, and gave SIGNOFF PASS for `pac_slice` (29 checks)
+commit 02f3caa (run R15, 22 minutes) built both levels from RTL to GDS,
+ECO stage included, and gave SIGNOFF PASS for `pac_slice` (29 checks)
 and for `pac_top` (30 checks, its levels check on the slice's run of the
-same GDS), and the project's own checks passed (scan shift of every chain,
-four-state reset, area shares, flat timing with insertion and skew on
-sign-off's parasitics). Nothing is pending. The run is recorded in
-[runs/r13_clean_signoff.rst](runs/r13_clean_signoff.rst), and its
-sign-off figures stand in [runs/signoff.csv](runs/signoff.csv). Release
-1.0 is described in [doc/release.rst](doc/release.rst).
+same GDS), and the project's own checks passed (scan shift of every
+chain, four-state reset, area shares, flat timing with insertion and skew
+on sign-off's parasitics). The release runs (`--release`) of both levels
+passed on the same build tree, and nothing is pending. The runs are
+recorded in [runs/r13_clean_signoff.rst](runs/r13_clean_signoff.rst),
+and their sign-off figures stand in [runs/signoff.csv](runs/signoff.csv).
+Release 1.0 is described in [doc/release.rst](doc/release.rst).
 
 Every SRAM figure rests on the kit's abstract macro views, with typical
 timing only, and is an estimate. The slice has twelve accumulate banks,
@@ -33,7 +34,8 @@ not the plan's ten, because the first synthesis count set the bank count
 1 to 8 of IEEE Std 802.15.4 standing in for the channel's 64 MHz PRF
 codes (Rajkot-PAC reference model, section 2).
 
-The table gives the specification's targets and the figures of run R14.
+The table gives the specification's targets and the figures of run R15,
+which equal those of run R14 on the same layouts.
 SS is 0.63 V and 100 C with 5% OCV and 27 ps setup uncertainty, FF is
 timed with 8 ps hold uncertainty.
 
