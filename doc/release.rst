@@ -40,8 +40,8 @@ follows:
   SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The landing checks (``make ci`` through ``.ci/run``, with an empty home
-folder) passed on commit f1d463c in 13 minutes, with 6 passed and 0
-failed.
+folder) passed on commit 7ee6f5c, whose build inputs are those of
+02f3caa, in 15 minutes, with 6 passed and 0 failed.
 
 2 Hand-off views
 ================
