@@ -14,6 +14,10 @@ its energy and a noise estimate. This document gives what is seen at the
 ports and registers of both levels, in enough detail to verify the block
 from it. Sizes, floorplan and clocking are in the Rajkot-PAC specification.
 
+This edition describes release 1.1, which adds the CFAR noise floor
+(register NOISE_FLOOR, sections 5.2 and 6.1). Release 1.0 behaves as
+release 1.1 with FLOOR = 0, except that its offset 0x030 is unmapped.
+
 1 Conventions
 =============
 
@@ -202,29 +206,34 @@ write. Reads return 0 in unused bits.
 
 The registers are listed below. Offsets are byte addresses.
 
-======== ========== ==== ===========================================================
-Offset   Name       Type Fields
-======== ========== ==== ===========================================================
-0x000    ID         RO   [31:0] 0x5041_4301
-0x004    ENABLE     RW   [3:0] slice enable, bit s for slice s (staged); reset 0
-0x008    DWELL      RW   [7:0] LENGTH in symbols, 16 to 128 (staged); reset 16
-0x00C    CFAR       RW   [7:0] SCALE, unsigned 4.4; [9:8] WINDOW, 0 = 4, 1 = 8,
-                         2 = 16 cells a side; [13:12] GUARD, 0 to 3 cells (staged);
-                         reset SCALE 0x40, WINDOW 1, GUARD 1
-0x010    MASK0      RW   [30:0] code mask of slice 0 (staged); reset 0
-0x014    MASK1      RW   [30:0] code mask of slice 1 (staged); reset 0
-0x018    MASK2      RW   [30:0] code mask of slice 2 (staged); reset 0
-0x01C    MASK3      RW   [30:0] code mask of slice 3 (staged); reset 0
-0x020    COMMIT     WO   writing 1 to bit 0 commits the staged set; reads 0
-0x024    STATUS     RO   [4:0] FIRST_SEQ, sequence number of the first dwell run
-                         with the last committed set; [8] PENDING; [9] CORE_READY;
-                         [10] CORE_CONFIGURED; [19:16] OVERFLOW, slice s;
-                         [20] OVERRUN; [21] REALIGN
-0x028    CLEAR      WO   writing 1 to bit 0 clears STATUS [21:16]; reads 0
-0x02C    PROFSEL    RW   [1:0] slice whose profile the window shows; reset 0
-0x400    PROFILE    RO   cell j of the selected profile at 0x400 + 4j, j = 0 to 247
-                         (up to 0x7DC); [22:0] the cell
-======== ========== ==== ===========================================================
+======== =========== ==== ===========================================================
+Offset   Name        Type Fields
+======== =========== ==== ===========================================================
+0x000    ID          RO   [31:0] 0x5041_4301
+0x004    ENABLE      RW   [3:0] slice enable, bit s for slice s (staged); reset 0
+0x008    DWELL       RW   [7:0] LENGTH in symbols, 16 to 128 (staged); reset 16
+0x00C    CFAR        RW   [7:0] SCALE, unsigned 4.4; [9:8] WINDOW, 0 = 4, 1 = 8,
+                          2 = 16 cells a side; [13:12] GUARD, 0 to 3 cells (staged);
+                          reset SCALE 0x40, WINDOW 1, GUARD 1
+0x010    MASK0       RW   [30:0] code mask of slice 0 (staged); reset 0
+0x014    MASK1       RW   [30:0] code mask of slice 1 (staged); reset 0
+0x018    MASK2       RW   [30:0] code mask of slice 2 (staged); reset 0
+0x01C    MASK3       RW   [30:0] code mask of slice 3 (staged); reset 0
+0x020    COMMIT      WO   writing 1 to bit 0 commits the staged set; reads 0
+0x024    STATUS      RO   [4:0] FIRST_SEQ, sequence number of the first dwell run
+                          with the last committed set; [8] PENDING; [9] CORE_READY;
+                          [10] CORE_CONFIGURED; [19:16] OVERFLOW, slice s;
+                          [20] OVERRUN; [21] REALIGN
+0x028    CLEAR       WO   writing 1 to bit 0 clears STATUS [21:16]; reads 0
+0x02C    PROFSEL     RW   [1:0] slice whose profile the window shows; reset 0
+0x030    NOISE_FLOOR RW   [22:0] FLOOR, lowest noise level of the detection rule
+                          (staged); reset 0
+0x400    PROFILE     RO   cell j of the selected profile at 0x400 + 4j, j = 0 to 247
+                          (up to 0x7DC); [22:0] the cell
+======== =========== ==== ===========================================================
+
+Every FLOOR value is legal. Bits [31:23] of NOISE_FLOOR read 0, and
+writes to them are ignored.
 
 PENDING is set by a commit and clears only when FIRST_SEQ holds the
 number of the first dwell run with that commit's set. Software that reads
@@ -238,7 +247,8 @@ set. CORE_READY is 1 while the core is out of reset as seen from
 
 ``apb_pslverr`` is raised, and the register is left unchanged, for a write
 of a mask with more than 16 bits set, a dwell length outside 16 to 128, a
-window code of 3, or any access to an unmapped offset. Reads of write-only
+window code of 3, or any access to an unmapped offset. Offsets 0x034 to
+0x3FC and 0x800 to 0xFFC are unmapped. Reads of write-only
 registers return 0 without error. A write to ID, STATUS or the profile
 window is an error. COMMIT and CLEAR act only when byte strobe 0 is set
 and bit 0 is 1; any other write to them does nothing.
@@ -246,9 +256,9 @@ and bit 0 is 1; any other write to them does nothing.
 5.4 Configuration transfer
 --------------------------
 
-ENABLE, DWELL, CFAR and MASK0 to MASK3 are staged. A write of 1 to COMMIT
-copies the staged set to the committed set and requests a transfer to the
-core. The transfer is a request and acknowledge handshake with the data
+ENABLE, DWELL, CFAR, MASK0 to MASK3 and NOISE_FLOOR are staged. A write
+of 1 to COMMIT copies the staged set to the committed set and requests a
+transfer to the core. The transfer is a request and acknowledge handshake with the data
 held on the ``pclk`` side, so the whole set moves at once. A commit while a
 transfer is in flight replaces the committed set, and that newest set is
 sent when the transfer in flight completes. The core applies a received
@@ -256,8 +266,8 @@ set at the next dwell start, never within a dwell, so every dwell runs
 entirely with one set.
 
 Each dwell takes a snapshot of the set at its start (slice enables, CFAR
-settings and the sequence number). The drain wait, the CFAR run and the
-results of that dwell use the snapshot, so a change at a boundary never
+settings, FLOOR and the sequence number). The drain wait, the CFAR run and
+the results of that dwell use the snapshot, so a change at a boundary never
 acts on the dwell that has just ended. A slice disabled at a boundary still
 drains and reports its last dwell.
 
@@ -323,7 +333,7 @@ The result word fields are listed below.
 Bits      Field    Meaning
 ========= ======== ==================================================================
 [63:62]   SLICE    Code (slice) index 0 to 3
-[61]      DETECT   1 if the reported cell exceeds SCALE x NOISE
+[61]      DETECT   1 if the reported cell is detected (section 6.1)
 [60]      OVERFLOW 1 if an update of this slice's dwell was dropped
 [59]      OVERRUN  1 if a result was discarded since the previous result was queued
 [58:51]   PHASE    Half-chip phase 2p + h of the reported cell, 0 to 247
@@ -343,9 +353,16 @@ The profile of a slice is the 248 cells x[j], j = 2p + h. For cell j the
 reference sum S[j] adds the W cells on each side beyond G guard cells,
 cyclically: x[j-G-W .. j-G-1] and x[j+G+1 .. j+G+W], indices modulo 248.
 NOISE[j] = floor(S[j] / (2W)). Cell j is detected when
-16 x x[j] > SCALE x NOISE[j]. The reported cell is the largest detected
-cell, or, if no cell is detected, the largest cell; ties go to the lowest
-j. DETECT says which case applies.
+16 x x[j] > SCALE x max(NOISE[j], FLOOR), with FLOOR from the dwell's
+snapshot. The reported cell is the largest detected cell, or, if no cell
+is detected, the largest cell; ties go to the lowest j. DETECT says which
+case applies. The NOISE field always holds NOISE[j] of the reported cell,
+never FLOOR. The products are exact: SCALE x max(NOISE[j], FLOOR) needs 31
+bits and 16 x x[j] needs 27.
+
+FLOOR = 0 leaves the rule of release 1.0. A FLOOR at or above NOISE[j]
+makes the threshold SCALE x FLOOR, so a cell with 16 x x[j] equal to
+SCALE x FLOOR is not detected.
 
 7 Resets
 ========

@@ -279,7 +279,7 @@ file.
 ------------------
 
 Every dwell carries a snapshot, taken at its start, of the enable set, the
-CFAR settings and the configuration sequence number. The drain wait, the
+CFAR settings, the noise floor and the configuration sequence number. The drain wait, the
 CFAR run and the results of a dwell use the snapshot of that dwell. A
 slice disabled at a boundary still drains its last dwell, and a newly
 enabled slice is first waited for at the end of its first full dwell.
@@ -294,10 +294,17 @@ keeps the window in a register delay line of 2(G + W) + 1 cells. For
 every cell it forms the sum of the W cells on each side beyond the G
 guard cells. The noise estimate is that sum divided by 2W, which is a
 shift because W is 4, 8 or 16. A cell is detected when
-16 x x[j] > SCALE x NOISE[j], SCALE being unsigned 4.4. The reported cell
-is the largest detected cell, or the largest cell when none is detected,
-and ties go to the lowest cell index (Rajkot-PAC interface datasheet,
-section 6.1).
+16 x x[j] > SCALE x max(NOISE[j], FLOOR), SCALE being unsigned 4.4 and
+FLOOR the noise floor of the snapshot (register NOISE_FLOOR, release 1.1).
+The reported cell is the largest detected cell, or the largest cell when
+none is detected, and ties go to the lowest cell index (Rajkot-PAC
+interface datasheet, section 6.1).
+
+The floor is applied in the stage that forms the noise estimate. That
+stage registers both the plain estimate, which travels with the cell to
+the NOISE field of the result, and the estimate raised to FLOOR, which
+feeds the SCALE multiplier. The pipeline keeps its length, so release 1.0
+behaves exactly as release 1.1 with FLOOR = 0.
 
 A profile takes about 300 cycles, so the four finish about 1,300 cycles
 after the last drain ends. The next dump begins at least 4,464 cycles after
