@@ -1,12 +1,12 @@
 # ------------------------------------------------------------------------
 # handoff.mk
-# Views of both levels for chip integration
+# Views of each level for chip integration
 # ------------------------------------------------------------------------
 
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_STAGE   ?= eco
-HANDOFF_LEVELS  := pac_slice pac_top
+HANDOFF_LEVELS  := pac_slice pac_top pac_top_floor
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_THREADS := 4
@@ -16,7 +16,13 @@ PHYSICAL_CELLS  := FILLER* TAPCELL* DECAP*
 
 # Hardened blocks that a level's GDS must hold, as often as its netlist
 # places them
-pac_top_GDS_BLOCKS := pac_slice
+pac_top_GDS_BLOCKS       := pac_slice
+pac_top_floor_GDS_BLOCKS := pac_slice
+
+# Release 1.1's top is release 1.0's top with a patch, so it keeps the
+# module name, layout settings and constraints of pac_top.
+pac_top_floor_MODULE := pac_top
+handoff_module        = $(or $($(1)_MODULE),$(1))
 
 # Sign-off names its corners in capitals
 signoff_corner = $(subst f,F,$(subst t,T,$(subst s,S,$(1))))
@@ -94,7 +100,7 @@ $(HANDOFF)/%.gds: export GDS_QUERY := $(GDS_QUERY)
 # Views of each level
 # ------------------------------------------------------------------------
 
-# $(call handoff_rules,LEVEL)
+# $(call handoff_rules,LEVEL,MODULE)
 define handoff_rules
 handoff-$(1): $(HANDOFF)/$(1)/manifest.txt
 
@@ -111,7 +117,7 @@ $(HANDOFF)/$(1)/$(1).gds: FORCE $(BUILD)/$(1)/$(HANDOFF_STAGE).def $(BUILD)/$(1)
 	@mkdir -p $$(@D)
 	@$$(call check_newer,$(BUILD)/$(1)/final.gds,$(BUILD)/$(1)/$(HANDOFF_STAGE).def)
 	@cmp -s $(BUILD)/$(1)/final.gds $$@ || { \
-	  $(PYTHON) -c "$$$$GDS_QUERY" $(BUILD)/$(1)/final.gds $(1) $(BUILD)/$(1)/$(HANDOFF_STAGE).v $($(1)_GDS_BLOCKS) \
+	  $(PYTHON) -c "$$$$GDS_QUERY" $(BUILD)/$(1)/final.gds $(2) $(BUILD)/$(1)/$(HANDOFF_STAGE).v $($(1)_GDS_BLOCKS) \
 	  && cp $(BUILD)/$(1)/final.gds $$@; }
 
 # Netlists, with and without physical cells
@@ -119,12 +125,12 @@ $(HANDOFF)/$(1)/$(1)_physical.v: $(BUILD)/$(1)/$(HANDOFF_STAGE).v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/$(HANDOFF_STAGE).def flow/scripts/netlist.tcl flow/scripts/load.tcl flow/$(1).tcl
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/$(HANDOFF_STAGE).def flow/scripts/netlist.tcl flow/scripts/load.tcl flow/$(2).tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	@echo "handoff: $(1) netlist"
 	$$(call run_layout,flow/scripts/netlist.tcl,$(HANDOFF_WORK)/$(1)/netlist.log)
 
-$(HANDOFF)/$(1)/$(1).v: export FLOW_LIBS         = $($(1)_LIBS)
+$(HANDOFF)/$(1)/$(1).v: export FLOW_LIBS         = $($(2)_LIBS)
 $(HANDOFF)/$(1)/$(1).v: export FLOW_REMOVE_PORTS =
 $(HANDOFF)/$(1)/$(1).v: export FLOW_REMOVE_CELLS = $(PHYSICAL_CELLS)
 $(HANDOFF)/$(1)/$(1).v: export FLOW_NETLIST_OUT  = $(HANDOFF)/$(1)/$(1).v
@@ -142,21 +148,21 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
 	  $(call deliver,$(SIGNOFF_OUT)/$(1)/parasitics/$(call signoff_corner,$(corner)).spef,$(HANDOFF)/$(1)/$(1)_$(corner).spef);)
 
 # Constraints as written, and resolved on the final layout
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(2)_%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: constraints/$(1)_%.sdc $(BUILD)/$(1)/$(HANDOFF_STAGE).def \
-    flow/scripts/handoff.tcl flow/scripts/load.tcl flow/$(1).tcl
+$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: constraints/$(2)_%.sdc $(BUILD)/$(1)/$(HANDOFF_STAGE).def \
+    flow/scripts/handoff.tcl flow/scripts/load.tcl flow/$(2).tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	@echo "handoff: $(1) $$* constraints"
 	FLOW_SDC=$$< FLOW_SDC_OUT=$$@ $$(call run_layout,flow/scripts/handoff.tcl,$(HANDOFF_WORK)/$(1)/$$*.log)
 	@grep '^handoff:' $(HANDOFF_WORK)/$(1)/$$*.log
 
-$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_LIBS      = $($(1)_LIBS)
-$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_FAST_LIBS = $($(1)_FAST_LIBS)
+$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_LIBS      = $($(2)_LIBS)
+$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_FAST_LIBS = $($(2)_FAST_LIBS)
 
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_SETTINGS = flow/$(1).tcl
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_SETTINGS = flow/$(2).tcl
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_THREADS  = $(THREADS)
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_PLATFORM = $(PLATFORM)
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
@@ -164,7 +170,7 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_DONT_USE
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_INPUT    = $(BUILD)/$(1)/$(HANDOFF_STAGE).odb
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level),$(call handoff_module,$(level)))))
 
 # ------------------------------------------------------------------------
 # Abstract and timing views
@@ -180,32 +186,39 @@ $(SLICE_HANDOFF) &: FORCE $(BUILD)/pac_slice/$(HANDOFF_STAGE).def
 	  $(call check_newer,$(BUILD)/pac_slice/$(view),$(BUILD)/pac_slice/$(HANDOFF_STAGE).def); \
 	  $(call deliver,$(BUILD)/pac_slice/$(view),$(HANDOFF)/pac_slice/$(view));)
 
-# The top's are written as the slice's are, one corner a session, from
-# constraints without driving cells, derates or uncertainty
-TOP_ABSTRACT := $(HANDOFF_WORK)/pac_top/abstract
-TOP_HANDOFF  := $(HANDOFF)/pac_top/pac_top.lef \
-                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pac_top/pac_top_$(corner).lib)
+# The tops' are written as the slice's are, one corner a session, from
+# the layout constraints without driving cells, derates or uncertainty.
+# Release 1.1's top is repaired on release 1.0's layout constraints, so
+# its views are written from those too.
+top_abstract = $(HANDOFF_WORK)/$(1)/abstract
+top_handoff  = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
 
-$(TOP_HANDOFF) &: $(BUILD)/pac_top/$(HANDOFF_STAGE).def $(BUILD)/pac_top/flow.sdc \
+# $(call top_view_rules,LEVEL,MODULE)
+define top_view_rules
+$(call top_handoff,$(1)) &: $(BUILD)/$(1)/$(HANDOFF_STAGE).def $(BUILD)/$(2)/flow.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pac_slice/pac_slice_$(corner).lib) \
-    flow/scripts/abstract.tcl flow/scripts/load.tcl flow/pac_top.tcl
-	@mkdir -p $(TOP_ABSTRACT)
+    flow/scripts/abstract.tcl flow/scripts/load.tcl flow/$(2).tcl
+	@mkdir -p $(call top_abstract,$(1))
 	grep -v -E 'set_driving_cell|set_timing_derate|set_clock_uncertainty' \
-	  $(BUILD)/pac_top/flow.sdc > $(TOP_ABSTRACT)/abstract.sdc
-	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff: pac_top views $(corner)"; \
-	  FLOW_LIBS="$(call CORNER_LIBS_$(corner)) $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$(pac_top_MACROS))) \
+	  $(BUILD)/$(2)/flow.sdc > $(call top_abstract,$(1))/abstract.sdc
+	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff: $(1) views $(corner)"; \
+	  FLOW_LIBS="$(call CORNER_LIBS_$(corner)) $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(2)_MACROS))) \
 	             $(HANDOFF)/pac_slice/pac_slice_$(corner).lib" \
-	  FLOW_OUTPUT=$(TOP_ABSTRACT)/pac_top_$(corner) \
-	  $(LAYOUT_RUN) flow/scripts/abstract.tcl > $(TOP_ABSTRACT)/abstract_$(corner).log 2>&1 \
-	  || { grep -E 'FLOW-FAIL|ERROR' $(TOP_ABSTRACT)/abstract_$(corner).log; exit 1; };)
-	cp $(TOP_ABSTRACT)/pac_top_ss.lef $(HANDOFF)/pac_top/pac_top.lef
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(TOP_ABSTRACT)/pac_top_$(corner).lib $(HANDOFF)/pac_top/;)
+	  FLOW_OUTPUT=$(call top_abstract,$(1))/$(1)_$(corner) \
+	  $$(LAYOUT_RUN) flow/scripts/abstract.tcl > $(call top_abstract,$(1))/abstract_$(corner).log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|ERROR' $(call top_abstract,$(1))/abstract_$(corner).log; exit 1; };)
+	cp $(call top_abstract,$(1))/$(1)_ss.lef $(HANDOFF)/$(1)/$(1).lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call top_abstract,$(1))/$(1)_$(corner).lib $(HANDOFF)/$(1)/;)
 
-$(TOP_HANDOFF): export FLOW_SETTINGS  = flow/pac_top.tcl
-$(TOP_HANDOFF): export FLOW_THREADS   = $(THREADS)
-$(TOP_HANDOFF): export FLOW_PLATFORM  = $(PLATFORM)
-$(TOP_HANDOFF): export FLOW_HOOKS     = $(TOOLS_DIR)/hooks
-$(TOP_HANDOFF): export FLOW_DONT_USE  = $(DONT_USE)
-$(TOP_HANDOFF): export FLOW_FAST_LIBS =
-$(TOP_HANDOFF): export FLOW_SDC       = $(TOP_ABSTRACT)/abstract.sdc
-$(TOP_HANDOFF): export FLOW_INPUT     = $(BUILD)/pac_top/$(HANDOFF_STAGE).odb
+$(call top_handoff,$(1)): export FLOW_SETTINGS  = flow/$(2).tcl
+$(call top_handoff,$(1)): export FLOW_THREADS   = $$(THREADS)
+$(call top_handoff,$(1)): export FLOW_PLATFORM  = $(PLATFORM)
+$(call top_handoff,$(1)): export FLOW_HOOKS     = $(TOOLS_DIR)/hooks
+$(call top_handoff,$(1)): export FLOW_DONT_USE  = $(DONT_USE)
+$(call top_handoff,$(1)): export FLOW_FAST_LIBS =
+$(call top_handoff,$(1)): export FLOW_SDC       = $(call top_abstract,$(1))/abstract.sdc
+$(call top_handoff,$(1)): export FLOW_INPUT     = $(BUILD)/$(1)/$(HANDOFF_STAGE).odb
+endef
+
+$(foreach level,$(filter-out pac_slice,$(HANDOFF_LEVELS)),\
+  $(eval $(call top_view_rules,$(level),$(call handoff_module,$(level)))))

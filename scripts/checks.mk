@@ -9,11 +9,16 @@ CHECKS        := $(or $(BUILD),build)/checks
 CHECK_THREADS := 4
 CHECK_TIMEOUT := timeout 900
 
+# Level checked as the top, and the folder of its checks
+CHECK_TOP_LEVEL   := pac_top
+CHECK_OUT          = $(CHECKS)
+CHECK_FLOOR_LEVEL := pac_top_floor
+
 # The last stage that both levels have reached, unless one is named
 CHECK_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(and \
                  $(wildcard $(BUILD)/pac_slice/$(stage).odb),$(wildcard $(BUILD)/pac_top/$(stage).odb)),$(stage))))
 
-STAGE_DIR     = $(CHECKS)/$(or $(CHECK_STAGE),none)
+STAGE_DIR     = $(CHECK_OUT)/$(or $(CHECK_STAGE),none)
 CELL_MODELS  := $(CHECKS)/models/cells.v
 MACRO_MODELS := tb/models/fakeregfile_32x46.v tb/models/fakeram7_256x32.v
 RESET_MODELS := tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
@@ -28,25 +33,36 @@ FLAT_LIBS_ff  = $(subst _SS_,_FF_,$(FLAT_LIBS_ss))
 
 OWN_CHECKS   := check-scan check-reset check-shares check-flat
 
-.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) check-scan-slice check-scan-top \
+# The ECO top at its last stage, with release 1.0's slice in each copy and
+# the slice's own sign-off run. The slice is not rebuilt, so its own checks
+# are not repeated. The results go to a folder of their own.
+FLOOR_CHECKS   := check-scan-top check-reset-top check-shares check-flat
+FLOOR_SETTINGS  = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_FLOOR_LEVEL) CHECK_OUT=$(CHECKS)/floor
+
+.PHONY: own-checks own-checks-floor own-checks-selftest $(OWN_CHECKS) check-scan-slice check-scan-top \
         check-reset-slice check-reset-top
 
 # The layout commands of these targets run on fewer threads than the flow
-own-checks own-checks-selftest $(OWN_CHECKS) check-scan-slice check-scan-top: THREADS = $(CHECK_THREADS)
+own-checks own-checks-floor own-checks-selftest $(OWN_CHECKS) check-scan-slice check-scan-top: THREADS = $(CHECK_THREADS)
 
 # ------------------------------------------------------------------------
 # All checks
 # ------------------------------------------------------------------------
 
-# Every check runs even when one before it fails, all at the same stage,
-# and the counts come last.
-own-checks:
+# Every check runs even when one before it fails, all with the same
+# settings, and the counts come last.
+own-checks:       CHECK_SERIES   = $(OWN_CHECKS)
+own-checks:       CHECK_SETTINGS = CHECK_STAGE=$(CHECK_STAGE)
+own-checks-floor: CHECK_SERIES   = $(FLOOR_CHECKS)
+own-checks-floor: CHECK_SETTINGS = $(FLOOR_SETTINGS)
+
+own-checks own-checks-floor:
 	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check CHECK_STAGE=$(CHECK_STAGE); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	for check in $(CHECK_SERIES); do \
+	  if $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$@: $$check failed"; fi; \
 	done; \
-	echo "own-checks: $$passed passed, $$failed failed"; \
+	echo "$@: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------
@@ -95,13 +111,13 @@ check-scan: check-scan-slice check-scan-top
 
 check-scan-slice: $(CELL_MODELS)
 	$(call stage_netlist,pac_slice)
-	$(call scan_check,pac_slice,slice_scan_tb,$(STAGE_DIR)/pac_slice.v,$(CHECKS)/scan)
+	$(call scan_check,pac_slice,slice_scan_tb,$(STAGE_DIR)/pac_slice.v,$(CHECK_OUT)/scan)
 
 # The top runs with the slice netlist of the same stage inside each copy
 check-scan-top: $(CELL_MODELS)
 	$(call stage_netlist,pac_slice)
-	$(call stage_netlist,pac_top)
-	$(call scan_check,pac_top,top_scan_tb,$(STAGE_DIR)/pac_slice.v $(STAGE_DIR)/pac_top.v,$(CHECKS)/scan)
+	$(call stage_netlist,$(CHECK_TOP_LEVEL))
+	$(call scan_check,pac_top,top_scan_tb,$(STAGE_DIR)/pac_slice.v $(STAGE_DIR)/$(CHECK_TOP_LEVEL).v,$(CHECK_OUT)/scan)
 
 # ------------------------------------------------------------------------
 # Four-state reset
@@ -120,10 +136,12 @@ endef
 check-reset: check-reset-slice check-reset-top
 
 check-reset-slice:
-	$(call reset_check,slice_reset_tb,$(pac_slice_RTL),,$(CHECKS)/reset/slice.log)
+	$(call reset_check,slice_reset_tb,$(pac_slice_RTL),,$(CHECK_OUT)/reset/slice.log)
 
-check-reset-top:
-	$(call reset_check,top_reset_tb,$(pac_top_RTL),,$(CHECKS)/reset/top.log)
+# The sources are prerequisites, so that a patched copy that is not there
+# stops the check by name.
+check-reset-top: $($(CHECK_TOP_LEVEL)_RTL)
+	$(call reset_check,top_reset_tb,$($(CHECK_TOP_LEVEL)_RTL),,$(CHECK_OUT)/reset/top.log)
 
 # ------------------------------------------------------------------------
 # Utilization, hold buffers and SLVT
@@ -137,8 +155,8 @@ endef
 
 check-shares:
 	@echo "check: stage $(CHECK_STAGE)$(if $(filter eco,$(CHECK_STAGE)),, (the final layout is not there yet))"
-	@mkdir -p $(CHECKS)
-	$(call share_check,$(BUILD)/pac_slice/$(CHECK_STAGE).def,$(BUILD)/pac_top/$(CHECK_STAGE).def,flow/pac_slice.tcl,$(CHECKS)/shares.txt)
+	@mkdir -p $(CHECK_OUT)
+	$(call share_check,$(BUILD)/pac_slice/$(CHECK_STAGE).def,$(BUILD)/$(CHECK_TOP_LEVEL)/$(CHECK_STAGE).def,flow/pac_slice.tcl,$(CHECK_OUT)/shares.txt)
 
 # ------------------------------------------------------------------------
 # Flat timing, insertion and skew
@@ -149,7 +167,7 @@ check-shares:
 CHECK_SIGNOFF := $(BUILD)/signoff
 FLAT_SPEF_ss  := SS
 FLAT_SPEF_ff  := FF
-FLAT_INPUTS    = $(foreach level,pac_slice pac_top,$(addprefix $(CHECK_SIGNOFF)/$(level)/, \
+FLAT_INPUTS    = $(foreach level,pac_slice $(CHECK_TOP_LEVEL),$(addprefix $(CHECK_SIGNOFF)/$(level)/, \
                    layout/final.v parasitics/SS.spef parasitics/FF.spef report.json)) \
                  $(BUILD)/pac_slice/pac_slice_ss.lib $(BUILD)/pac_slice/pac_slice_ff.lib
 
@@ -160,9 +178,9 @@ define flat_run
 	@CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_VIEW=$(5) CHECK_SDC=$(3) \
 	  CHECK_OUTPUT=$(4)/$(1)_$(2)$(if $(filter liberty,$(5)),_liberty) \
 	  CHECK_LIBS="$(FLAT_LIBS_$(1))" CHECK_TOP=pac_top CHECK_SLICE_MASTER=pac_slice \
-	  CHECK_TOP_NETLIST=$(CHECK_SIGNOFF)/pac_top/layout/final.v \
+	  CHECK_TOP_NETLIST=$(CHECK_SIGNOFF)/$(CHECK_TOP_LEVEL)/layout/final.v \
 	  CHECK_SLICE_NETLIST=$(CHECK_SIGNOFF)/pac_slice/layout/final.v \
-	  CHECK_TOP_SPEF=$(CHECK_SIGNOFF)/pac_top/parasitics/$(FLAT_SPEF_$(1)).spef \
+	  CHECK_TOP_SPEF=$(CHECK_SIGNOFF)/$(CHECK_TOP_LEVEL)/parasitics/$(FLAT_SPEF_$(1)).spef \
 	  CHECK_SLICE_SPEF=$(CHECK_SIGNOFF)/pac_slice/parasitics/$(FLAT_SPEF_$(1)).spef \
 	  CHECK_SLICE_LIBERTY=$(BUILD)/pac_slice/pac_slice_$(1).lib \
 	  $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/flat_timing.tcl > $(4)/$(1)_$(2)_$(5).log 2>&1 \
@@ -184,11 +202,11 @@ define flat_check
 	$(call flat_run,ff,func,$(1),$(3),liberty)
 	$(call flat_run,ff,shift,$(2),$(3),flat)
 	$(call flat_run,ff,shift,$(2),$(3),liberty)
-	$(PYTHON) scripts/flat_summary.py --runs $(3) --signoff $(CHECK_SIGNOFF) -o $(4)
+	$(PYTHON) scripts/flat_summary.py --runs $(3) --signoff $(CHECK_SIGNOFF) --top-level $(CHECK_TOP_LEVEL) -o $(4)
 endef
 
 check-flat:
-	$(call flat_check,constraints/pac_top_func.sdc,constraints/pac_top_shift.sdc,$(CHECKS)/flat,$(CHECKS)/flat_timing.txt)
+	$(call flat_check,constraints/pac_top_func.sdc,constraints/pac_top_shift.sdc,$(CHECK_OUT)/flat,$(CHECK_OUT)/flat_timing.txt)
 
 # ------------------------------------------------------------------------
 # Checks on bad inputs

@@ -14,7 +14,6 @@ CROSSING = re.compile(r"^crossing (\S+) (\S+) setup (\S+) hold (\S+) hold_failin
 WORST = re.compile(r"^worst (setup|hold) (\S+) end (\S+)$")
 REGION = re.compile(r"^region (\S+) setup (\S+) end (\S+) hold (\S+) end (\S+)$")
 UNCONSTRAINED = re.compile(r"^unconstrained (\d+) of (\d+) endpoints$")
-LEVELS = ("pac_top", "pac_slice")
 
 
 class SummaryError(Exception):
@@ -95,9 +94,9 @@ def read_unconstrained(path):
 
 
 # Sign-off's own slack of each level, in ps; None where the figure is missing
-def read_levels(folder, corners, modes):
+def read_levels(folder, names, corners, modes):
     levels = {}
-    for level in LEVELS:
+    for level in names:
         path = os.path.join(folder, level, "report.json")
         if not os.path.isfile(path):
             raise SummaryError(f"missing {path}")
@@ -119,6 +118,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--runs", required=True, help="folder of the flat runs")
     parser.add_argument("--signoff", required=True, help="folder of the levels' sign-off runs")
+    parser.add_argument("--top-level", default="pac_top", help="sign-off run of the top in that folder")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--insertion-max", type=float, default=595.0)
@@ -126,6 +126,7 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
+    names = (args.top_level, "pac_slice")
     lines = []
     misses = 0
 
@@ -144,11 +145,11 @@ def main():
                                       read_unconstrained(stem + ".unconstrained"))
         arrivals = {corner: read_arrivals(os.path.join(args.runs, f"{corner}_func.arrivals"))
                     for corner in args.corners}
-        levels = read_levels(args.signoff, args.corners, args.modes)
+        levels = read_levels(args.signoff, names, args.corners, args.modes)
     except (SummaryError, ValueError, OSError, IndexError) as error:
         sys.exit(f"flat: FAIL, {error}")
 
-    lines.append(f"read  sign-off netlists and SPEF of {' and '.join(LEVELS)} in {args.signoff}")
+    lines.append(f"read  sign-off netlists and SPEF of {' and '.join(names)} in {args.signoff}")
 
     # Setup and hold over the whole design, beside each level's sign-off
     differences = {}
@@ -159,7 +160,7 @@ def main():
                      f"worst hold {shown(hold)} ps at {hold_end}")
         lines.append(f"info  {corner} {mode}: sign-off " + ", ".join(
             f"{level} setup {level_text(levels[level, corner, mode, 'setup'])} "
-            f"hold {level_text(levels[level, corner, mode, 'hold'])}" for level in LEVELS))
+            f"hold {level_text(levels[level, corner, mode, 'hold'])}" for level in names))
         regions = flat["regions"]
         lines.append(f"info  {corner} {mode}: flat by region " + ", ".join(
             f"{region} setup {shown(regions[region][0][0])} hold {shown(regions[region][1][0])}"
