@@ -5,6 +5,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/floor/floor.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include ci.mk
@@ -51,9 +52,10 @@ versions:
 clean:
 	rm -rf $(BUILD)/pac_slice $(BUILD)/pac_top $(BUILD)/macros
 
-# Both levels to GDS, sign-off of each in turn and the own checks; every
-# step runs, and the closing line counts them
-SIGNOFF_STEPS := signoff-run-slice signoff-run-top own-checks
+# Release 1.0 of both levels to GDS, then release 1.1's patch of the top;
+# sign-off of each in turn and the own checks of both tops. Every step
+# runs, and the closing line counts them.
+SIGNOFF_STEPS := signoff-run-slice signoff-run-top own-checks signoff-run-floor own-checks-floor
 
 .PHONY: signoff
 signoff:
