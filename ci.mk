@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------
 
 CI_OUT      := $(BUILD)/ci
-CI_STEPS    := ci-model ci-function-slice ci-function-top ci-flow ci-early-slice ci-early-top
+CI_STEPS    := ci-model ci-function-slice ci-function-top ci-function-floor ci-flow ci-early-slice ci-early-top
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci $(CI_STEPS)
@@ -28,6 +28,12 @@ ci-function-slice:
 
 ci-function-top:
 	signoff run signoff/pac_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_pac_top
+
+# Release 1.1: the patched copy's model tests, then its bench at the bars
+# of release 1.0
+ci-function-floor: $(FLOOR_SRC)/applied
+	python3 -m pytest -q $(FLOOR_SRC)/tests
+	signoff run signoff/pac_top_floor.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_pac_top_floor
 
 # Constraints and taps of the placed slice, and of the top's netlist
 ci-early-slice: $(BUILD)/pac_slice/scan_stitch.odb

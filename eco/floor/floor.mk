@@ -126,3 +126,26 @@ $(FLOOR)/final.gds: $(FLOOR)/eco.odb $(BUILD)/pac_slice/final.gds flow/merge_gds
 # ------------------------------------------------------------------------
 
 signoff-run-pac_top_floor: $(FLOOR)/final.gds $(SLICE_VIEWS) $(FLOOR_SRC)/applied
+
+# ------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------
+
+# The strip under the slices, with the patch's cells highlighted
+FLOOR_PICTURE_AREA := 0 0 200 72
+
+pictures: $(IMAGES)/pac_top_floor_region.png $(IMAGES)/pac_top_floor_routed.png
+
+$(IMAGES)/pac_top_floor_region.png: $(FLOOR)/eco.odb eco/floor/picture.tcl
+	@mkdir -p $(IMAGES)
+	FLOW_LEFS="$(pac_top_LEFS)" FLOW_DEF=$(FLOOR)/eco.def FLOOR_ADDED=$(FLOOR)/floor.added.txt \
+	  FLOW_RESOLUTION=0.08 FLOOR_AREA="$(FLOOR_PICTURE_AREA)" FLOW_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/floor/picture.tcl \
+	  > $(FLOOR)/picture.log 2>&1 || { tail -5 $(FLOOR)/picture.log; exit 1; }
+
+$(IMAGES)/pac_top_floor_routed.png: $(FLOOR)/eco.odb flow/scripts/picture.tcl
+	@mkdir -p $(IMAGES)
+	FLOW_LEFS="$(pac_top_LEFS)" FLOW_DEF=$(FLOOR)/eco.def FLOW_IMAGE=$@ \
+	  FLOW_RESOLUTION=$(pac_top_ROUTED_RESOLUTION) FLOW_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl \
+	  > $(FLOOR)/picture.log 2>&1 || { tail -5 $(FLOOR)/picture.log; exit 1; }

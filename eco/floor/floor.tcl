@@ -69,6 +69,14 @@ proc find_net {reference} {
     port {
       set term [$::block findBTerm $name]
       set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+
+      # an input reaches logic through its port buffer
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {[regexp {^BUF} [[$buffer getMaster] getName]]} {
+          set net [[$buffer findITerm Y] getNet]
+        }
+      }
     }
     pin {
       set inst [$::block findInst $name]
@@ -84,11 +92,17 @@ proc find_net {reference} {
   return $net
 }
 
+# Names as the database keeps those read from the netlist: a bracket that
+# is part of a name, and not a bus index, is escaped.
+proc db_name {name} {
+  return [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} $name]
+}
+
 foreach name $patch(nets) {
   if {[$block findNet $name] ne "NULL"} {
     flow::fail "floor: net $name exists"
   }
-  odb::dbNet_create $block $name
+  odb::dbNet_create $block [db_name $name]
 }
 
 proc create_cell {name master_name} {
@@ -99,7 +113,7 @@ proc create_cell {name master_name} {
   if {[$::block findInst $name] ne "NULL"} {
     flow::fail "floor: cell $name exists"
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master [db_name $name]]
   note added $name $master_name
   return $inst
 }
@@ -123,7 +137,7 @@ foreach register $patch(registers) {
   set inst [create_cell $name $master]
   foreach {pin reference} $connections {
     if {$pin eq "CLK"} {
-      dict set clock_roots $name [find_net $reference]
+      dict set clock_roots [$inst getName] [find_net $reference]
     } else {
       [$inst findITerm $pin] connect [find_net $reference]
     }
