@@ -17,8 +17,11 @@ from a second review of the revised plan. DR-16 was found by the
 testbench. DR-17 records the change of the bank count from 10 to 12,
 which was reviewed in the same way, and DR-18 and DR-19 were found on the
 first full pass and reviewed in the same way before the layouts were
-changed. Each fix stands in the Rajkot-PAC
-specification and the Rajkot-PAC interface datasheet.
+changed. DR-20 to DR-23 come from the review of release 1.1, the CFAR
+noise floor, which was given the requirements, the specification, the
+interface datasheet and the change before the change was built. Each fix
+stands in the Rajkot-PAC specification and the Rajkot-PAC interface
+datasheet.
 
 The table below gives each finding with its failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. The
@@ -285,6 +288,60 @@ or at the first full pass through layout and sign-off.
        and FF in both modes (Rajkot-PAC own checks, section 5), and the
        per-slice latency budget in the integration notes.
      - full pass
+   * - DR-20
+     - The planned noise stage of release 1.1 forms max(NOISE, FLOOR) after
+       the shift select: the select arrives at 343 ps at SS, and a 23-bit
+       compare built as a ripple chain of OA332 cells takes about 470 ps,
+       so with the final select the stage misses 890.3 ps by 40 to 65 ps
+       (estimate from release 1.0's paths). The max cannot move a stage
+       later, where the multiplier's first adder has +55 ps.
+     - high
+     - FLOOR is held as FLOOR x 2W from the CFAR start and compared with
+       the reference sum, because floor(S / 2W) >= FLOOR exactly when
+       S >= 2W x FLOOR. The compare then runs beside the shift select, and
+       the stage count stays.
+     - Sign-off timing of ``pac_top_floor`` at SS. The ``floor`` run with
+       FLOOR at NOISE - 1, NOISE and NOISE + 1 for W = 4, 8 and 16, each
+       with a sum that is not a multiple of 2W.
+     - full pass
+   * - DR-21
+     - New flops of the set hung on a free-running leaf. A received FLOOR
+       on a free clk leaf follows the held set every cycle and reaches a
+       dwell that starts before the capture with a mixed set; a committed
+       FLOOR on a free pclk leaf follows the staged value, so a core reset
+       after an uncommitted write resends it.
+     - medium
+     - Each new flop takes its clock from a leaf of the tree under the
+       clock gate that its register has in the RTL (commit, held, received
+       or none), taken from the patched synthesis. Nets that also clock a
+       macro are not used.
+     - The ``frozen`` clock tree check with the new sinks listed, and the
+       ``floor`` run (an uncommitted write before a core reset is not
+       resent). The equivalence proof of the patched top.
+     - full pass
+   * - DR-22
+     - ``u_cfar.quarter_noise`` changes though the change text does not
+       name it: it now loads the plain mean. Left with its old cone, the
+       NOISE field reads FLOOR whenever FLOOR exceeds the mean (SCALE 0x40,
+       FLOOR 100, NOISE 50 reads 100).
+     - low
+     - The ECO script compares every register's next state between the
+       two syntheses in random simulation and fails where a changed
+       register is not on its list.
+     - The equivalence proof and the ``floor`` run, which checks the NOISE
+       field with FLOOR above the reported cell's NOISE.
+     - full pass
+   * - DR-23
+     - The datasheet defines DETECT as exceeding SCALE x NOISE: with SCALE
+       0x40, FLOOR 100, PEAK 400 and NOISE 50, 6,400 > 3,200 but DETECT is
+       0. The staged list and the snapshot name only release 1.0's set.
+     - low
+     - The interface datasheet (sections 5.2, 5.4, 6 and 6.1) and the
+       specification (sections 5.2 and 5.3) give the rule with
+       max(NOISE, FLOOR), FLOOR in the set and the snapshot, and release
+       1.0 as FLOOR = 0.
+     - The floor case of the workload run against the reference model.
+     - RTL
 
 2 Status
 ========
