@@ -259,3 +259,12 @@ Slice Code Phase Cell 2p+h
 2     5    93    186
 3     6    30    61
 ===== ==== ===== ==========
+
+Release 1.1 adds the floor case, which the patch in ``eco/floor/`` writes
+to ``tests/cases/floor/`` with ``python3 model/gen_case.py --case floor``.
+It is the workload case with one more file, ``floor.hex``, which holds the
+NOISE_FLOOR value that the testbench writes before its commit. The value
+(100,942) lies above the NOISE of every reported cell and makes SCALE x
+FLOOR equal to 16 times one peak, so the twelve results hold detected
+cells, cells below the threshold and one cell exactly at it, which is not
+detected.

@@ -28,3 +28,18 @@ pac_top,setup_slack_ns,0.056923
 pac_top,synth_cells,10958
 pac_top,timed_endpoints,17844
 pac_top,wire_length_um,103952
+pac_top_floor,bench_cycles_per_kchip,2250
+pac_top_floor,bench_dropped_bins,0
+pac_top_floor,cell_area_um2,2681.86
+pac_top_floor,core_area_um2,22659.9
+pac_top_floor,die_area_um2,59428.6
+pac_top_floor,excepted_endpoints,936
+pac_top_floor,exceptions,18
+pac_top_floor,hold_slack_ns,0.00855
+pac_top_floor,max_delays_ns,0.89
+pac_top_floor,period_ns,0.8903
+pac_top_floor,power_mw,95.6493
+pac_top_floor,setup_slack_ns,0.026527
+pac_top_floor,synth_cells,11600
+pac_top_floor,timed_endpoints,18612
+pac_top_floor,wire_length_um,116314

@@ -113,8 +113,13 @@ $(FLOOR)/eco.odb: export FLOW_SDC      = $(BUILD)/pac_top/flow.sdc
 $(FLOOR)/eco.odb: export FLOW_INPUT    = $(FLOOR)/floor.odb
 $(FLOOR)/eco.odb: export FLOW_OUTPUT   = $(FLOOR)/eco
 
+# Every cell and net that the patch and its repair changed, against the
+# release's routed top
+$(FLOOR)/changes.txt: $(FLOOR)/eco.odb eco/floor/changes.py
+	$(PYTHON) eco/floor/changes.py --release $(BUILD)/pac_top/eco.def --patched $(FLOOR)/eco.def -o $@
+
 # The patched top keeps the module name pac_top
-$(FLOOR)/final.gds: $(FLOOR)/eco.odb $(BUILD)/pac_slice/final.gds flow/merge_gds.py
+$(FLOOR)/final.gds: $(FLOOR)/eco.odb $(FLOOR)/changes.txt $(BUILD)/pac_slice/final.gds flow/merge_gds.py
 	$(PYTHON) flow/merge_gds.py --tech $(KLAYOUT_TECH) --def $(FLOOR)/eco.def --top pac_top \
 	  --lefs $(pac_top_LEFS) --gds $(pac_top_GDS) --allow-empty '$(pac_top_GDS_EMPTY)' --out $@.part \
 	  > $(FLOOR)/gds.log 2>&1 || { tail -5 $(FLOOR)/gds.log; exit 1; }
