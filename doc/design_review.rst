@@ -373,3 +373,11 @@ goals, and the flat check on sign-off's parasitics read a derated skew
 of 84.2 ps at SS and 53.6 ps at FF, with the longest insertion 352.4 ps,
 and every sink within the budget of DR-19 (Rajkot-PAC run log, records
 R13 and R14).
+
+DR-20 to DR-23 are closed by run R17, the whole ``make signoff`` of
+release 1.1 from a clean checkout. The patched top's sign-off passed,
+with its setup slack at SS +26.5 ps and the noise stage as its worst path
+(+19.7 ps in the flat check), its ``frozen`` check with every new sink
+listed, and the equivalence proof of the patched top. The ``floor`` run
+and the workload run on the floor case passed in the bench check and on
+both netlists (Rajkot-PAC run log, record R16).

@@ -12,8 +12,10 @@ Rajkot-PAC integration notes
 
 Rajkot-PAC is handed off as the hardened top level ``pac_top``, which
 contains the four placed instances of the hardened slice ``pac_slice``.
-The Makefile builds every view from the routed databases of both levels.
-The views are listed below.
+Release 1.1 hands off the patched top, built as ``pac_top_floor`` with
+the module name ``pac_top`` and the same slice, ports, outline and pins
+as release 1.0. The Makefile builds every view from the routed databases
+of the levels. The views are listed below.
 
 =========== ========================= ==================================================
 View        Levels                    Content
@@ -46,8 +48,10 @@ them is an estimate, and sign-off derates the macros by 10%.
 ------------------
 
 ``make handoff`` writes the views of each level into a folder of its own,
-``build/handoff/pac_slice/`` and ``build/handoff/pac_top/``, from the last
-stage of the layout flow. The files of one level are listed below, where
+``build/handoff/pac_slice/``, ``build/handoff/pac_top/`` (release 1.0)
+and ``build/handoff/pac_top_floor/`` (release 1.1), from the last stage
+of the layout flow. The files of release 1.1's top carry the level name,
+and the cell inside them is ``pac_top``. The files of one level are listed below, where
 ``LEVEL`` stands for the level's name, ``CORNER`` for ``ss``, ``tt`` or
 ``ff``, and ``MODE`` for ``func`` or ``shift``.
 

@@ -1,14 +1,14 @@
 .. ========================================================================
 .. release.rst
-.. Release note of Rajkot-PAC 1.0
+.. Release notes of Rajkot-PAC 1.0 and 1.1
 .. ========================================================================
 
-===========================
-Rajkot-PAC release note 1.0
-===========================
+========================
+Rajkot-PAC release notes
+========================
 
-1 Release
-=========
+1 Release 1.0
+=============
 
 Release 1.0 of Rajkot-PAC is the layout of commit 02f3caa. Both levels
 were built on that commit's tree by one ``make signoff`` from a clean
@@ -116,3 +116,85 @@ stated.
 * The memory macros are the kit's abstract views. Their timing, power and
   IR-drop figures are estimates, and the macros are black boxes in DRC
   and LVS.
+
+5 Release 1.1
+=============
+
+Release 1.1 adds the CFAR noise floor: the register NOISE_FLOOR at 0x030,
+staged and committed with the set, and the detection rule
+16 x x[j] > SCALE x max(NOISE[j], FLOOR) (Rajkot-PAC interface datasheet,
+sections 5.2 and 6.1). With FLOOR = 0 every result, flag, status and cycle
+is that of release 1.0. The change was reviewed before it was built
+(Rajkot-PAC design review, DR-20 to DR-23).
+
+It is an ECO on release 1.0's routed top. The RTL, model and bench
+changes are patches in ``eco/floor/``, which make applies to a copy, and
+``eco/floor/floor.tcl`` patches the routed database with the changed
+registers' cones from the copy's synthesis (Rajkot-PAC run log, records
+R16 and R17). The slice is not rebuilt: the patched top places release
+1.0's slice GDS, LEF and Liberty. Its sign-off configuration is
+``signoff/pac_top_floor.toml``, with the top's locked limits, a
+``[frozen]`` table that keeps ports, pins, pin order, outline, placement,
+logic and clock tree against release 1.0's routed DEF, and goals of its
+own for the cells moved, added and removed.
+
+Release 1.1 is the layout of commit 32682d2. One ``make signoff`` from a
+clean checkout of that commit (run R17, 38 minutes 34 seconds) built
+release 1.0 of both levels and then the ECO, and ended as follows:
+
+::
+
+  SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own-checks: 4 passed, 0 failed
+  SIGNOFF PASS pac_top_floor: 31 passed; not applicable: antenna, rebuilt, faults
+  own-checks-floor: 4 passed, 0 failed
+  5 passed, 0 failed
+
+The DEFs of the slice and of release 1.0's top equal R15's byte for byte,
+and the patched top's DEF equals that of the development run R16.
+``signoff run signoff/pac_top_floor.toml --release`` then ran on R17's
+build tree, into a folder of its own, and ended with
+``SIGNOFF PASS pac_top_floor: 31 passed; not applicable: antenna,
+rebuilt, faults``. Nothing stands in the pending list.
+
+``make handoff`` then ran on R17's build tree in 54 s and wrote the views
+of the three levels. The patched top's GDS holds ``pac_top`` as its one
+top cell with the four slices in place, and its views carry the level
+name ``pac_top_floor``.
+
+The figures of release 1.1's top are given below against release 1.0.
+Figures that involve an SRAM are estimates.
+
+=================================== ==================== ====================
+Figure                              Release 1.0          Release 1.1
+=================================== ==================== ====================
+Setup slack, SS                     +56.9 ps             +26.5 ps
+Hold slack, SS / FF                 +24.2 / +7.5 ps      +24.2 / +8.6 ps
+Flat setup, SS                      +21.0 ps             +19.7 ps
+Flat skew, SS / FF                  84.2 / 53.6 ps       84.8 / 56.5 ps
+Flat insertion, SS / FF             352.4 / 215.1 ps     352.9 / 217.9 ps
+Slice crossings, least hold SS / FF 84.1 / 38.1 ps       83.5 / 37.8 ps
+Static IR drop                      1.25 %               1.25 %
+Power on the workload               95.5 mW              95.6 mW
+Top cells placed                    15,644               16,522
+Cells moved, removed, added         --                   0, 178, 1,056
+Line and branch coverage            100 %, 99.7 %        100 %, 99.7 %
+Mutants caught, all / control       100 % / 90 %         100 % / 90 %
+=================================== ==================== ====================
+
+The following stay open or are stated for release 1.1.
+
+* The worst path of the top is now the CFAR's noise stage, from the copy
+  of FLOOR x 2W through the compare into ``noise`` (+19.7 ps in the flat
+  check), where release 1.0 had +56.9 ps at the top.
+* The bench's runs take about 54 s together, over the 40 s that sign-off
+  asks for to keep gate-level and mutant runs short. The landing checks
+  took 22 minutes in a trial that shared the machine with a whole
+  ``make signoff``, over their aim of 20.
+* The same two mutants of the top survive as at release 1.0, each shown
+  equivalent to the design (Rajkot-PAC testbench notes, section 4).
+* The patch script proves each reuse of an old net only where the net and
+  its match have at most 16 sources, and copies the gates otherwise. The
+  equivalence proof of the whole patched top stands behind the result.
+* The open items of release 1.0 (section 4) hold for release 1.1 as well.

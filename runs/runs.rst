@@ -14,7 +14,8 @@ Each run that decided something has a record beside this file. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derate and 27 ps setup
 uncertainty, in ps. Hold is at the fast corner. Area is standard-cell area
 from synthesis, or placed cell area from layout, in um2, without macros.
-A dash means the stage did not measure the figure.
+A dash means the stage did not measure the figure. The level ``floor`` is
+``pac_top_floor``, the patched top of release 1.1.
 
 The runs are listed below in the order they were made.
 
@@ -51,4 +52,9 @@ R14  fda64f8   both      flat check, PASS +21.0    0       +6.6   --       --   
 R15  02f3caa   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r13_clean_signoff.rst
 R15  02f3caa   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0     10,958  r13_clean_signoff.rst
 R15  02f3caa   both      flat check, PASS +21.0    0       +6.6   --       --    --      r13_clean_signoff.rst
+R16  0bfd092   floor     sign-off, 29 ok  +26.5    0       +8.6   0        0     11,600  r16_noise_floor.rst
+R17  32682d2   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r16_noise_floor.rst
+R17  32682d2   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0     10,958  r16_noise_floor.rst
+R17  32682d2   floor     sign-off, PASS   +26.5    0       +8.6   0        0     11,600  r16_noise_floor.rst
+R17  32682d2   floor     flat check, PASS +19.7    0       +6.6   --       --    --      r16_noise_floor.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
