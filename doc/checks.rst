@@ -53,6 +53,13 @@ sign-off runs instead (section 5). ``make own-checks-selftest`` runs every check
 on its bad inputs. The layout tool runs on 4 threads and the simulator on
 4.
 
+``make own-checks-floor`` runs the same top checks on release 1.1's top,
+``pac_top_floor``, at its ECO stage: scan shift with release 1.0's slice
+netlist in each copy, the four-state reset on the patched RTL, the area
+shares with the patched top's DEF, and flat timing on the sign-off runs
+of ``pac_slice`` and ``pac_top_floor``. The slice is not rebuilt, so its
+own checks are not repeated. The figures go to ``checks/floor/``.
+
 2 Scan shift
 ============
 
