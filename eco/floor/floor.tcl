@@ -13,9 +13,8 @@ set base  [file rootname $::env(FLOW_OUTPUT)]
 source $::env(FLOOR_PATCH)
 
 # South strip under the slices, where the register file and the CFAR lie
-set floor(region)      {1.08 1.08 328.914 71.28}
-set floor(fanout_max)  16
-set floor(moves_max)   10
+set floor(region)        {1.08 1.08 328.914 71.28}
+set floor(fanout_max)    16
 set floor(clock_masters) {BUF*}
 
 set report [open $base.changes.txt w]
