@@ -248,7 +248,7 @@ set. CORE_READY is 1 while the core is out of reset as seen from
 ``apb_pslverr`` is raised, and the register is left unchanged, for a write
 of a mask with more than 16 bits set, a dwell length outside 16 to 128, a
 window code of 3, or any access to an unmapped offset. Offsets 0x034 to
-0x3FC and 0x800 to 0xFFC are unmapped. Reads of write-only
+0x3FC, 0x7E0 to 0x7FC (section 5.6) and 0x800 to 0xFFC are unmapped. Reads of write-only
 registers return 0 without error. A write to ID, STATUS or the profile
 window is an error. COMMIT and CLEAR act only when byte strobe 0 is set
 and bit 0 is 1; any other write to them does nothing.
