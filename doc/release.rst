@@ -131,16 +131,17 @@ It is an ECO on release 1.0's routed top. The RTL, model and bench
 changes are patches in ``eco/floor/``, which make applies to a copy, and
 ``eco/floor/floor.tcl`` patches the routed database with the changed
 registers' cones from the copy's synthesis (Rajkot-PAC run log, records
-R16 and R17). The slice is not rebuilt: the patched top places release
+R16 to R18). The slice is not rebuilt: the patched top places release
 1.0's slice GDS, LEF and Liberty. Its sign-off configuration is
 ``signoff/pac_top_floor.toml``, with the top's locked limits, a
 ``[frozen]`` table that keeps ports, pins, pin order, outline, placement,
 logic and clock tree against release 1.0's routed DEF, and goals of its
 own for the cells moved, added and removed.
 
-Release 1.1 is the layout of commit 32682d2. One ``make signoff`` from a
-clean checkout of that commit (run R17, 38 minutes 34 seconds) built
-release 1.0 of both levels and then the ECO, and ended as follows:
+Release 1.1 is the layout of commit ead7c8f. One ``make signoff`` from a
+clean checkout of that commit (run R18, 49 minutes 57 seconds on a
+machine shared with a trial of the landing checks) built release 1.0 of
+both levels and then the ECO, and ended as follows:
 
 ::
 
@@ -151,14 +152,16 @@ release 1.0 of both levels and then the ECO, and ended as follows:
   own-checks-floor: 4 passed, 0 failed
   5 passed, 0 failed
 
-The DEFs of the slice and of release 1.0's top equal R15's byte for byte,
-and the patched top's DEF equals that of the development run R16.
-``signoff run signoff/pac_top_floor.toml --release`` then ran on R17's
-build tree, into a folder of its own, and ended with
-``SIGNOFF PASS pac_top_floor: 31 passed; not applicable: antenna,
-rebuilt, faults``. Nothing stands in the pending list.
+Run R17 of commit 32682d2, whose bench lacked one check of the ``resets``
+run, had ended the same way with the same layouts. The DEFs of the slice
+and of release 1.0's top equal R15's byte for byte, and the patched top's
+DEF equals that of R16 and R17.
+``signoff run signoff/pac_top_floor.toml --release`` then ran on R18's
+build tree, into a folder of its own, and ended with ``SIGNOFF PASS
+pac_top_floor: 31 passed; not applicable: antenna, rebuilt, faults``, as
+it had on R17's. Nothing stands in the pending list.
 
-``make handoff`` then ran on R17's build tree in 54 s and wrote the views
+``make handoff`` ran on R17's build tree in 54 s and wrote the views
 of the three levels. The patched top's GDS holds ``pac_top`` as its one
 top cell with the four slices in place, and its views carry the level
 name ``pac_top_floor``.
@@ -188,12 +191,16 @@ The following stay open or are stated for release 1.1.
 * The worst path of the top is now the CFAR's noise stage, from the copy
   of FLOOR x 2W through the compare into ``noise`` (+19.7 ps in the flat
   check), where release 1.0 had +56.9 ps at the top.
-* The bench's runs take about 54 s together, over the 40 s that sign-off
-  asks for to keep gate-level and mutant runs short. The landing checks
-  took 22 minutes in a trial that shared the machine with a whole
-  ``make signoff``, over their aim of 20.
-* The same two mutants of the top survive as at release 1.0, each shown
-  equivalent to the design (Rajkot-PAC testbench notes, section 4).
+* The bench's runs take about 55 s together, over the 40 s that sign-off
+  asks for to keep gate-level and mutant runs short. The landing checks (``.ci/run`` with
+  an empty home folder) passed on commit ead7c8f in 20 minutes 24
+  seconds on an otherwise idle machine, with 7 passed and 0 failed,
+  which is at their aim of 20 minutes.
+* Sign-off's draw of mutants holds none in the changed logic. Two more
+  draws were run for review: one survivor was observable and now fails
+  the ``resets`` run, and the others are argued equivalent in the patched
+  copy's testbench notes, section 4. The same two mutants of the top's
+  own draw survive as at release 1.0.
 * The patch script proves each reuse of an old net only where the net and
   its match have at most 16 sources, and copies the gates otherwise. The
   equivalence proof of the whole patched top stands behind the result.

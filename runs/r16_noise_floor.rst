@@ -4,7 +4,7 @@
 .. ========================================================================
 
 ===============================================
-R16 and R17: the noise floor as an ECO
+R16 to R18: the noise floor as an ECO
 ===============================================
 
 Release 1.1 adds the register NOISE_FLOOR and the detection rule
@@ -177,3 +177,32 @@ cells, and passed flat timing with the figures of section 3.
 into a folder of its own, took 14 minutes 55 seconds and ended with
 ``SIGNOFF PASS pac_top_floor: 31 passed``. ``make handoff`` on R17's build tree wrote the views of the
 three levels in 54 s.
+
+5 Mutant draws for review
+=========================
+
+Sign-off's own draw of mutants on the patched design holds none in the
+changed logic, so two more draws were run on R16's build tree for review
+(``--only mutants --seed 2`` and ``--seed 3``). Both passed their bars,
+with seven and four survivors. One was observable: in draw 3, a
+synchronizer stage stuck at 1 (``u_reset_ctrl.u_apb_seen_sync.stage1``)
+keeps the core side of the handshakes out of an APB reset alone, so the
+core takes the held set again and FIRST_SEQ moves. The ``resets`` run now
+reads STATUS before such a reset and again after the next dwell start,
+and fails on that mutant (``STATUS 0x00000602 a dwell after an APB reset
+alone, 0x00000600 before it``) while the design passes. The other
+survivors open a clock gate or a RAM read in more cycles, load the CFAR's
+run settings in every cycle, or invert a bit of the transfer tag, and no
+port test under the specification can see them. Each is argued in the
+Rajkot-PAC testbench notes, section 4, of the patched copy. The bench's
+runs then took about 61 s together in sign-off's bench check, against
+about 53 s before.
+
+R18 is one ``make signoff`` from a clean checkout of commit ead7c8f, which
+carries that bench. It took 49 minutes 57 seconds, on a machine shared
+with a trial of the landing checks, and ended with the same six lines as
+R17. Every DEF and every sign-off figure of the three levels equals
+R17's, but the bench's simulation time (54.6 s against 47.5 s). The
+seed 3 draw, run again on the new bench, left 3 survivors where it had
+left 4, and ``u_apb_seen_sync.stage1`` is caught. The release run of ``pac_top_floor`` on R18's build tree took 15 minutes
+39 seconds and passed with 31 checks.

@@ -57,4 +57,8 @@ R17  32682d2   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0    
 R17  32682d2   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0     10,958  r16_noise_floor.rst
 R17  32682d2   floor     sign-off, PASS   +26.5    0       +8.6   0        0     11,600  r16_noise_floor.rst
 R17  32682d2   floor     flat check, PASS +19.7    0       +6.6   --       --    --      r16_noise_floor.rst
+R18  ead7c8f   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r16_noise_floor.rst
+R18  ead7c8f   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0     10,958  r16_noise_floor.rst
+R18  ead7c8f   floor     sign-off, PASS   +26.5    0       +8.6   0        0     11,600  r16_noise_floor.rst
+R18  ead7c8f   floor     flat check, PASS +19.7    0       +6.6   --       --    --      r16_noise_floor.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================

@@ -25,7 +25,8 @@ no released cell. Release 1.0 stays as committed and is rebuilt by the
 same command.
 
 Both releases are signed off. One `make signoff` from a clean checkout
-of commit 32682d2 (run R17, 39 minutes) built release 1.0 of both levels
+of commit ead7c8f (run R18, 50 minutes on a machine shared with a
+landing-check trial) built release 1.0 of both levels
 and then the ECO, and gave SIGNOFF PASS for `pac_slice` (29 checks),
 `pac_top` (30 checks) and release 1.1's top `pac_top_floor` (31 checks,
 its `frozen` check with no released cell moved). The project's own
@@ -45,8 +46,9 @@ not the plan's ten, because the first synthesis count set the bank count
 1 to 8 of IEEE Std 802.15.4 standing in for the channel's 64 MHz PRF
 codes (Rajkot-PAC reference model, section 2).
 
-The table gives the specification's targets and the figures of run R17.
-The slice and release 1.0's top equal those of runs R14 and R15.
+The table gives the specification's targets and the figures of run R18,
+which equal those of run R17 (commit 32682d2) on the same layouts. The
+slice and release 1.0's top equal those of runs R14 and R15.
 SS is 0.63 V and 100 C with 5% OCV and 27 ps setup uncertainty, FF is
 timed with 8 ps hold uncertainty.
 
@@ -76,14 +78,15 @@ timed with 8 ps hold uncertainty.
 
 What stays open is small. Five mutants survive at release 1.0 and the
 same two of the top's survive at release 1.1, each shown equivalent to
-the design in [tb/README.rst](tb/README.rst). The bench's runs take
-about 54 s together at release 1.1, over the 40 s that sign-off asks for
-to keep the gate-level and mutant runs short, which makes the landing
-checks about 22 minutes. The timing model of the top is written without
-the exceptions that name an end point, so its arcs across those are
-pessimistic, and the slice's Liberty view is up to 22.6 ps optimistic on
-hold at its crossings against flat timing
-([doc/integration.rst](doc/integration.rst), section 3).
+the design in [tb/README.rst](tb/README.rst) (and, for release 1.1's
+review draws, in the patched copy's notes). The bench's runs take about
+55 s together at release 1.1, over the 40 s that sign-off asks for to
+keep the gate-level and mutant runs short. The landing checks passed on
+commit ead7c8f in 20 minutes 24 seconds (7 passed, 0 failed). The timing
+model of the top is written without the exceptions that name an end
+point, so its arcs across those are pessimistic, and the slice's Liberty
+view is up to 22.6 ps optimistic on hold at its crossings against flat
+timing ([doc/integration.rst](doc/integration.rst), section 3).
 
 ## Building
 
