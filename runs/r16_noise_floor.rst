@@ -105,7 +105,9 @@ Cells added by the patch           --                    915 (723 gates, 192
                                                          flops)
 Cells added by the repair          --                    141 (49 hold buffers)
 Cells removed, resized, moved      --                    178, 0, 0
-Nets rerouted or new               --                    1,958
+Nets rerouted or new, sign-off     --                    1,958
+Nets rerouted or new, change list  --                    1,782
+Nets rerouted, patch and repair    --                    1,489 and 369
 Setup slack before repair, SS      --                    -200.1 ps
 Setup slack, SS (sign-off)         +56.9 ps              +26.5 ps
 Hold slack, SS / FF (sign-off)     +24.2 / +7.5 ps       +24.2 / +8.6 ps
@@ -118,6 +120,14 @@ Power on the workload (estimate)   95.5 mW               95.6 mW
 Scan chains 0 to 7, top flops      456 and 457           471 and 472
 Scan chain 8                       531                   600
 ================================== ===================== =====================
+
+The three counts of nets come from three counters. Sign-off's
+``frozen`` check gives 1,958 (``nets_rerouted``, every net whose wires
+differ from release 1.0's routed DEF). The change list of
+``eco/floor/changes.py`` gives 1,782, with the nets of fill and tap cells
+left out. The patch script and the repair each count the nets that they
+gave to the router, 1,489 and 369. A net can be in both counts, so
+their sum is no count of nets.
 
 Before the repair the worst path ran from ``run_floor_sum`` through the
 28-bit compare into ``noise``, whose select drove 46 pins at 466 ps of

@@ -183,7 +183,8 @@ reason = "The noise floor adds NOISE_FLOOR, its bits of the committed, held and 
 # No released cell moves. The patch adds the cells of the patched
 # synthesis's cones of the 192 new and 79 listed registers that no proved
 # equal net of the release already gives (915 in run R16, eco/floor/cones.py
-# counts them), and the repair adds buffers on the patch's paths (162).
+# counts them), and the repair adds buffers on the patch's paths (141 in
+# runs R17 and R18).
 # It removes only the released cells that no longer drive anything once
 # the listed registers take their new cones (178).
 [[goal]]
