@@ -261,13 +261,10 @@ def check_utilization(report, settings, design, lefs, netlist):
     report.check(not unknown, f"synthesized cells all known to the LEF views {sorted(unknown)[:5]}")
     width = float(settings[("floorplan", "core_width")])
     height = float(settings[("floorplan", "core_height")])
-    margin = float(settings[("floorplan", "core_margin")])
     die = design["die"]
     dbu = design["dbu"]
     die_width = (die[2] - die[0]) / dbu
     die_height = (die[3] - die[1]) / dbu
-    report.check(abs(die_width - width - 2 * margin) < 1e-3 and abs(die_height - height - 2 * margin) < 1e-3,
-                 f"die {die_width:.3f} x {die_height:.3f} um holds the core of the settings")
     utilization = area / (width * height)
     report.check(abs(utilization - target) <= tolerance,
                  f"utilization at synthesis {100 * utilization:.1f} % within "
@@ -277,6 +274,18 @@ def check_utilization(report, settings, design, lefs, netlist):
     if ("targets", "aspect") in settings:
         wanted = float(settings[("targets", "aspect")])
         report.check(abs(aspect - wanted) < 1e-6, f"die aspect {aspect:.4f}, {wanted} wanted")
+
+
+def check_outline(report, settings, design):
+    dbu = design["dbu"]
+    die = design["die"]
+    die_width = (die[2] - die[0]) / dbu
+    die_height = (die[3] - die[1]) / dbu
+    width = float(settings[("floorplan", "core_width")])
+    height = float(settings[("floorplan", "core_height")])
+    margin = float(settings[("floorplan", "core_margin")])
+    report.check(abs(die_width - width - 2 * margin) < 1e-3 and abs(die_height - height - 2 * margin) < 1e-3,
+                 f"die {die_width:.3f} x {die_height:.3f} um holds the core of the settings")
     if ("targets", "die_area_max") in settings:
         ceiling = float(settings[("targets", "die_area_max")])
         report.check(die_width * die_height <= ceiling,
@@ -371,6 +380,77 @@ def check_under(report, settings, design, lefs):
             centre = (box[0] + box[2]) / 2
             inside = bool(xs) and min(xs) <= centre <= max(xs) and box[3] <= host["place"][1]
             report.check(inside, f"{name} stands under the {pattern} pins of its {block}")
+
+
+# A macro beside a pin group of a block with the same index: below the
+# block, with its pin edge within the distance given of the group's span
+def check_beside(report, settings, design, lefs):
+    for rule in tcl_list(settings.get(("targets", "beside"), "")):
+        master, block, pattern, reach = tcl_list(rule)
+        regex = re.escape(pattern).replace(r"\*", ".*")
+        blocks = {}
+        for name, component in design["components"].items():
+            match = re.search(r"(\d+)", name)
+            if component["master"] == block and match and component["place"]:
+                blocks[match.group(1)] = component
+        for name, component in sorted(design["components"].items()):
+            match = re.search(r"(\d+)", name)
+            if component["master"] != master or not match:
+                continue
+            host = blocks.get(match.group(1))
+            if host is None:
+                report.check(False, f"{name} has a {block} of its index")
+                continue
+            xs = [host["place"][0] + (left + right) / 2
+                  for pin, entry in lefs[block]["pins"].items() if re.fullmatch(regex, pin)
+                  for left, bottom, right, top in entry["rects"]]
+            box = placed_box(component, lefs[master])
+            facing = pin_side(component, lefs[master])
+            if not xs or facing not in ("east", "west"):
+                report.check(False, f"{name} has {pattern} pins on its {block} and a pin edge facing them")
+                continue
+            distance = box[0] - max(xs) if facing == "west" else min(xs) - box[2]
+            inside = 0 <= distance <= float(reach) and box[3] <= host["place"][1]
+            report.check(inside, f"{name} stands below its {block}, its pin edge {distance:.2f} um "
+                                 f"from the {pattern} pins, at most {reach}")
+
+
+# The strip under a row of blocks: cells and macros over its core area,
+# and cells over its rows
+def check_strip(report, settings, design, lefs):
+    if ("targets", "strip_master") not in settings:
+        return
+    dbu = design["dbu"]
+    master = settings[("targets", "strip_master")]
+    blocks = [component for component in design["components"].values()
+              if component["master"] == master and component["place"]]
+    report.check(bool(blocks), f"{len(blocks)} {master} blocks above the strip")
+    if not blocks:
+        return
+    top = min(component["place"][1] for component in blocks)
+    die = [value / dbu for value in design["die"]]
+    margin = float(settings[("floorplan", "core_margin")])
+    strip_area = (die[2] - die[0] - 2 * margin) * (top - die[1] - margin)
+    row_area = sum((x1 - x0) / dbu * 0.27 for x0, y0, x1, y1 in design["rows"] if y0 / dbu < top)
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in design["components"].values():
+        macro = lefs.get(component["master"])
+        if macro is None or component["place"] is None or component["master"] == master:
+            continue
+        box = placed_box(component, macro)
+        if box[1] >= top:
+            continue
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        if macro["class"] == "BLOCK":
+            macro_area += area
+        elif not component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+            cell_area += area
+    print(f"info  strip {die[2] - die[0] - 2 * margin:.2f} x {top - die[1] - margin:.2f} um: "
+          f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
+          f"{100 * (cell_area + macro_area) / strip_area:.1f} % of its core area, "
+          f"cells {100 * cell_area / row_area:.1f} % of its {row_area:.1f} um2 of rows")
+    report.check(row_area > 0, "the strip has rows")
 
 
 def check_pins(report, settings, design):
@@ -510,28 +590,34 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", default="detail_place")
     parser.add_argument("--build", default="build")
-    parser.add_argument("--settings")
+    parser.add_argument("--settings", nargs="+")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--netlist")
     parser.add_argument("--lefs", nargs="+", required=True)
     args = parser.parse_args()
 
-    settings_path = args.settings or os.path.join("flow", f"{args.level}.tcl")
+    settings_paths = args.settings or [os.path.join("flow", f"{args.level}.tcl")]
     def_path = args.def_file or os.path.join(args.build, args.level, f"{args.stage}.def")
     netlist = args.netlist or os.path.join(args.build, args.level, "synth.v")
-    for path in [settings_path, def_path, netlist] + args.lefs:
+    for path in settings_paths + [def_path, netlist] + args.lefs:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: missing {path}")
 
-    settings = read_settings(settings_path)
+    # A later settings file sets over an earlier one
+    settings = {}
+    for path in settings_paths:
+        settings.update(read_settings(path))
     lefs = read_lefs(args.lefs)
     design = read_def(def_path)
     report = Report()
     print(f"check_floorplan: {args.level}, {def_path}")
 
+    check_outline(report, settings, design)
     check_utilization(report, settings, design, lefs, netlist)
     check_macros(report, settings, design, lefs)
     check_under(report, settings, design, lefs)
+    check_beside(report, settings, design, lefs)
+    check_strip(report, settings, design, lefs)
     check_pins(report, settings, design)
     check_layers(report, settings, design)
     if args.stage in ("scan_stitch", "detail_place"):

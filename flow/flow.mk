@@ -82,6 +82,12 @@ pac_top_GDS_EMPTY    := fake(ram7|regfile)_.*
 SYNTH_EFFORT         := high
 SIGNOFF_HELPERS      := /opt/signoff
 
+# A level's module, settings files (a base first, then its own) and layout
+# additions to its constraints, where they are not named after the level
+level_module         = $(or $($(1)_MODULE),$(1))
+level_settings       = $(or $($(1)_SETTINGS),flow/$(1).tcl)
+layout_sdc           = $(or $($(1)_LAYOUT_SDC),$(wildcard flow/$(1)_flow.sdc))
+
 .PHONY: FORCE
 FORCE:
 
@@ -92,7 +98,7 @@ FORCE:
 define synthesis_rules
 $(BUILD)/$(1)/synth.stamp: FORCE $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(1)_MACROS)))
 	@$(PYTHON) flow/stamp.py $$@ \
-	  --files $$($(1)_RTL) $$($(1)_SDC) $(wildcard flow/$(1)_flow.sdc) $(TOOLS_DIR)/synth.tcl $(STD_LIBS) \
+	  --files $$($(1)_RTL) $$($(1)_SDC) $(call layout_sdc,$(1)) $(TOOLS_DIR)/synth.tcl $(STD_LIBS) \
 	          $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(1)_MACROS))) \
 	  --values "top=$(1)" "blackbox=$($(1)_BLACKBOX)" "barred=$(SYNTH_BARRED)" \
 	           "effort=$(SYNTH_EFFORT)" "threads=$(THREADS)"
@@ -103,7 +109,7 @@ $(BUILD)/$(1)/synth.stamp: FORCE $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $(BUILD)/$(1) && rm -rf $(BUILD)/$(1)/stages
 	cp $$($(1)_SDC) $(BUILD)/$(1)/synth.sdc
-	sed '/set_case_analysis.*scan_en/d' $$($(1)_SDC) $(wildcard flow/$(1)_flow.sdc) > $(BUILD)/$(1)/flow.sdc
+	sed '/set_case_analysis.*scan_en/d' $$($(1)_SDC) $(call layout_sdc,$(1)) > $(BUILD)/$(1)/flow.sdc
 	$$(call run_synthesis,$(BUILD)/$(1))
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/synth_results.txt
 
@@ -141,7 +147,7 @@ final_GROUPS         := final clock_tree detail_place
 eco_GROUPS           := eco final clock_tree detail_place detail_route
 
 floorplan_FILES       = $($(1)_LEFS) $($(1)_LIBS) $(BUILD)/$(1)/synth.v
-macros_pins_FILES     = flow/scripts/$(1)_macros.tcl
+macros_pins_FILES     = flow/scripts/$(call level_module,$(1))_macros.tcl
 global_place_FILES    = $(BUILD)/$(1)/flow.sdc
 scan_stitch_FILES     = $(BUILD)/$(1)/flow.sdc
 detail_place_FILES    = $(BUILD)/$(1)/flow.sdc
@@ -171,7 +177,7 @@ TWO_CORNERS          := clock_tree global_route detail_route final eco
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: FORCE | $(BUILD)/$(1)/$($(2)_BEFORE).$(if $(filter synth,$($(2)_BEFORE)),v,odb)
 	@$(PYTHON) flow/stamp.py $$@ \
-	  --settings flow/$(1).tcl --groups design $($(2)_GROUPS) \
+	  --settings $(call level_settings,$(1)) --groups design $($(2)_GROUPS) \
 	  --files flow/scripts/$(2).tcl flow/scripts/load.tcl $(call $(2)_FILES,$(1)) \
 	          $(wildcard $(TOOLS_DIR)/hooks/$(2).tcl $(TOOLS_DIR)/hooks/parasitics.tcl) \
 	  --upstream $(BUILD)/$(1)/$($(2)_BEFORE).stamp \
@@ -182,7 +188,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call run_layout,flow/scripts/$(2).tcl,$(BUILD)/$(1)/$(2).log)
 	@grep -E '^(floorplan|scan|supply|constraints|macros|threshold|clock|hold|route|drc|antenna|fill|eco|worst slack|tns)' $(BUILD)/$(1)/$(2).log | tail -16 || true
 
-$(BUILD)/$(1)/$(2).odb: export FLOW_SETTINGS = flow/$(1).tcl
+$(BUILD)/$(1)/$(2).odb: export FLOW_SETTINGS = $(lastword $(call level_settings,$(1)))
 $(BUILD)/$(1)/$(2).odb: export FLOW_THREADS  = $(THREADS)
 $(BUILD)/$(1)/$(2).odb: export FLOW_PLATFORM = $(PLATFORM)
 $(BUILD)/$(1)/$(2).odb: export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
@@ -285,7 +291,7 @@ pac_slice_GDS  := $(CELL_GDS)
 pac_top_GDS    := $(CELL_GDS) $(BUILD)/pac_slice/final.gds
 
 $(BUILD)/%/final.gds: $(BUILD)/%/eco.odb flow/merge_gds.py
-	$(PYTHON) flow/merge_gds.py --tech $(KLAYOUT_TECH) --def $(BUILD)/$*/eco.def --top $* \
+	$(PYTHON) flow/merge_gds.py --tech $(KLAYOUT_TECH) --def $(BUILD)/$*/eco.def --top $(call level_module,$*) \
 	  --lefs $($*_LEFS) --gds $($*_GDS) --allow-empty '$($*_GDS_EMPTY)' --out $@.part \
 	  > $(BUILD)/$*/gds.log 2>&1 || { tail -5 $(BUILD)/$*/gds.log; exit 1; }
 	mv $@.part $@
@@ -327,7 +333,7 @@ $(IMAGES)/%_routed.png: $(BUILD)/%/eco.odb flow/scripts/picture.tcl
 
 check-floorplan-%: $(BUILD)/%/detail_place.odb
 	$(PYTHON) flow/check_floorplan.py --level $* --build $(BUILD) \
-	  --lefs $($*_LEFS)
+	  --settings $(call level_settings,$*) --lefs $($*_LEFS)
 
 # The top reads the slice abstract from its first stage on
 $(BUILD)/pac_top/floorplan.stamp: | $(SLICE_VIEWS)

@@ -68,8 +68,10 @@ def main():
     if errors:
         sys.exit(f"merge_gds: {errors} faults")
 
+    # No time stamps, so that the same layout gives the same file
     writer = db.SaveLayoutOptions()
     writer.format = "GDS2"
+    writer.gds2_write_timestamps = False
     merged.write(args.out, writer)
     print(f"merge_gds: {args.out}, {merged.cells()} cells")
 

@@ -71,6 +71,7 @@ set macros(slice_grid_x)     0.048
 # edge 9.84 um below the slice fell inside an M6 strap, whose vias to the
 # macro grid then stuck out of the strap and bent the M6 shape there.
 set macros(profile_master)   fakeram7_256x32
+set macros(profile_place)    under
 set macros(profile_orient)   R0
 set macros(profile_under)    dump_*
 set macros(profile_gap)      12.0

@@ -33,7 +33,7 @@ def settings_of(path, groups):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stamp")
-    parser.add_argument("--settings")
+    parser.add_argument("--settings", nargs="*", default=[])
     parser.add_argument("--groups", nargs="*", default=[])
     parser.add_argument("--files", nargs="*", default=[])
     parser.add_argument("--values", nargs="*", default=[])
@@ -50,10 +50,11 @@ def main():
             content = hashlib.sha256(source.read()).hexdigest()
         listing.append(f"{content}  {path}")
 
-    if args.settings:
-        text = settings_of(args.settings, set(args.groups))
+    # A level may read a base file and then its own, which sets over it
+    for path in args.settings:
+        text = settings_of(path, set(args.groups))
         listing.append(f"{hashlib.sha256(text.encode()).hexdigest()}  "
-                       f"{args.settings} {' '.join(sorted(args.groups))}")
+                       f"{path} {' '.join(sorted(args.groups))}")
 
     for value in args.values:
         listing.append(f"value  {value}")

@@ -78,16 +78,29 @@ if {$pins_east == 0} {
 set profile_master [[lindex $profiles 0 1] getMaster]
 set profile_width  [$profile_master getWidth]
 set profile_height [$profile_master getHeight]
-set profile_top    [expr {$slice_y - [um $macros(profile_gap)]}]
-set profile_y      [snap_down [expr {$profile_top - $profile_height}] [um $macros(grid_y)]]
 set halo_x         [um $macros(halo_x)]
 set strip          [um $macros(hold_strip)]
 set site_x         [um 0.054]
+set grid_y         [um $macros(grid_y)]
+
+# Under the dump pins, the set gap below the slice, or on the south edge
+# of the core east of them, the halo above the core's edge
+set beside [expr {$macros(profile_place) eq "beside"}]
+if {$beside} {
+  set profile_y [expr {([$core yMin] + [um $macros(halo_y)] + $grid_y - 1) / $grid_y * $grid_y}]
+} else {
+  set profile_top [expr {$slice_y - [um $macros(profile_gap)]}]
+  set profile_y   [snap_down [expr {$profile_top - $profile_height}] $grid_y]
+}
 
 foreach item $profiles {
   lassign $item index inst
-  set centre [expr {[dict get $slice_x $index] + ($pins_west + $pins_east) / 2}]
-  set x [expr {[$core xMin] + [snap_down [expr {$centre - $profile_width / 2 - [$core xMin]}] $site_x]}]
+  if {$beside} {
+    set left [expr {[dict get $slice_x $index] + $pins_east + [um $macros(profile_offset)]}]
+  } else {
+    set left [expr {[dict get $slice_x $index] + ($pins_west + $pins_east) / 2 - $profile_width / 2}]
+  }
+  set x [expr {[$core xMin] + [snap_down [expr {$left - [$core xMin]}] $site_x]}]
   $inst setOrient $macros(profile_orient)
   $inst setLocation $x $profile_y
   $inst setPlacementStatus FIRM
