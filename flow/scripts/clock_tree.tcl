@@ -233,7 +233,8 @@ proc route_estimate {} {
 }
 
 # Hardened blocks of one kind take their clock at the same time: the
-# earlier ones get pad buffers at their clock pins up to the latest.
+# earlier ones get pad buffers at their clock pins up to the latest, or
+# up to the blocks' own aim where one is set and is later.
 proc block_arrivals {} {
   set found {}
   foreach item [flow::sink_arrivals slow $::block_pins] {
@@ -244,9 +245,31 @@ proc block_arrivals {} {
   return $found
 }
 
+# The pad is sized to land its block nearest the target, and the gap
+# left is returned
+proc size_pad {pad pin target} {
+  set best [[$pad getMaster] getName]
+  set best_gap [expr {abs($target - [flow::pin_arrival [get_pins $pin] slow])}]
+  foreach name $::clock_tree(pad_sizes) {
+    $pad swapMaster [[ord::get_db] findMaster $name]
+    route_estimate
+    set gap [expr {abs($target - [flow::pin_arrival [get_pins $pin] slow])}]
+    if {$gap < $best_gap} {
+      set best $name
+      set best_gap $gap
+    }
+  }
+  $pad swapMaster [[ord::get_db] findMaster $best]
+  return $best_gap
+}
+
 if {[llength $block_pins] > 1} {
   route_estimate
   set latest [lindex [flow::spread [block_arrivals]] 1]
+  if {[info exists clock_tree(block_aim)]} {
+    set latest [expr {max($latest, $clock_tree(block_aim))}]
+  }
+  set block_pads [dict create]
   foreach item [block_arrivals] {
     lassign $item pin time
     set count 0
@@ -263,28 +286,31 @@ if {[llength $block_pins] > 1} {
     # The last pad is sized to land nearest the latest block
     if {$pad ne ""} {
       set pad [$block findInst [get_full_name $pad]]
-      set best [[$pad getMaster] getName]
-      set best_gap [expr {abs($latest - $time)}]
-      foreach name $clock_tree(pad_sizes) {
-        $pad swapMaster [[ord::get_db] findMaster $name]
-        route_estimate
-        set gap [expr {abs($latest - [flow::pin_arrival [get_pins $pin] slow])}]
-        if {$gap < $best_gap} {
-          set best $name
-          set best_gap $gap
-        }
-      }
-      $pad swapMaster [[ord::get_db] findMaster $best]
+      set best_gap [size_pad $pad $pin $latest]
 
       # A pad that overshoots by more than the gap it closed comes out
       if {$best_gap > $before} {
         remove_buffers [list [get_cells [$pad getName]]]
         incr count -1
+      } else {
+        dict set block_pads $pin [$pad getName]
       }
       route_estimate
       set time [flow::pin_arrival [get_pins $pin] slow]
     }
     puts [format "clock tree: %s at %.1f ps, %d pad buffers, latest %.1f ps" $pin $time $count $latest]
+  }
+
+  # Pads sized to the aim land apart by the steps between their sizes, so
+  # each padded block is sized again against the latest block
+  if {[info exists clock_tree(block_aim)] && [dict size $block_pads] > 0} {
+    set latest [lindex [flow::spread [block_arrivals]] 1]
+    dict for {pin name} $block_pads {
+      size_pad [$block findInst $name] $pin $latest
+      route_estimate
+      puts [format "clock tree: %s at %.1f ps, pad sized against the latest block at %.1f ps" \
+        $pin [flow::pin_arrival [get_pins $pin] slow] $latest]
+    }
   }
 }
 
