@@ -6,6 +6,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include eco/floor/floor.mk
+include flow/compact.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include ci.mk
@@ -52,10 +53,12 @@ versions:
 clean:
 	rm -rf $(BUILD)/pac_slice $(BUILD)/pac_top $(BUILD)/macros
 
-# Release 1.0 of both levels to GDS, then release 1.1's patch of the top;
-# sign-off of each in turn and the own checks of both tops. Every step
-# runs, and the closing line counts them.
-SIGNOFF_STEPS := signoff-run-slice signoff-run-top own-checks signoff-run-floor own-checks-floor
+# Release 1.0 of both levels to GDS, then release 1.1's patch of the top
+# and release 1.2's compact top; sign-off of each in turn and the own
+# checks of the three tops. Every step runs, and the closing line counts
+# them.
+SIGNOFF_STEPS := signoff-run-slice signoff-run-top own-checks signoff-run-floor own-checks-floor \
+                 signoff-run-compact own-checks-compact
 
 .PHONY: signoff
 signoff:

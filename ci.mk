@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------------
 
 CI_OUT      := $(BUILD)/ci
-CI_STEPS    := ci-model ci-function-slice ci-function-top ci-function-floor ci-flow ci-early-slice ci-early-top
+CI_STEPS    := ci-model ci-function-slice ci-function-top ci-function-floor ci-flow ci-early-slice ci-early-top \
+               ci-floorplan-compact ci-early-compact
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci $(CI_STEPS)
@@ -41,3 +42,13 @@ ci-early-slice: $(BUILD)/pac_slice/scan_stitch.odb
 
 ci-early-top: $(BUILD)/pac_top/synth.v
 	signoff run signoff/pac_top.toml --early $(BUILD)/pac_top/synth.v --out $(CI_OUT)/early_pac_top
+
+# Release 1.2's function is release 1.1's, whose checks run above. Its
+# outline is checked on the placed compact top, which reads the views of
+# the routed slice, and the check is seen to fail on bad inputs.
+ci-floorplan-compact: $(COMPACT)/detail_place.odb
+	$(MAKE) --no-print-directory check-floorplan-pac_top_compact
+	$(MAKE) --no-print-directory compact-selftest
+
+ci-early-compact: $(COMPACT)/scan_stitch.odb
+	signoff run signoff/pac_top_compact.toml --early $(COMPACT)/scan_stitch.def --out $(CI_OUT)/early_pac_top_compact

@@ -6,7 +6,7 @@
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_STAGE   ?= eco
-HANDOFF_LEVELS  := pac_slice pac_top pac_top_floor
+HANDOFF_LEVELS  := pac_slice pac_top pac_top_floor pac_top_compact
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_THREADS := 4
@@ -18,9 +18,12 @@ PHYSICAL_CELLS  := FILLER* TAPCELL* DECAP*
 # places them
 pac_top_GDS_BLOCKS       := pac_slice
 pac_top_floor_GDS_BLOCKS := pac_slice
+pac_top_compact_GDS_BLOCKS := pac_slice
 
 # Release 1.1's top is release 1.0's top with a patch, so it keeps the
-# module name, layout settings and constraints of pac_top.
+# module name, layout settings and constraints of pac_top. Release 1.2's
+# compact top keeps the module name and constraints too, and its views
+# are written with release 1.0's settings, whose outline they do not read.
 pac_top_floor_MODULE := pac_top
 handoff_module        = $(or $($(1)_MODULE),$(1))
 
@@ -189,7 +192,8 @@ $(SLICE_HANDOFF) &: FORCE $(BUILD)/pac_slice/$(HANDOFF_STAGE).def
 # The tops' are written as the slice's are, one corner a session, from
 # the layout constraints without driving cells, derates or uncertainty.
 # Release 1.1's top is repaired on release 1.0's layout constraints, so
-# its views are written from those too.
+# its views are written from those too, and release 1.2's layout
+# constraints are the same file.
 top_abstract = $(HANDOFF_WORK)/$(1)/abstract
 top_handoff  = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
 

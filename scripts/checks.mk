@@ -13,6 +13,7 @@ CHECK_TIMEOUT := timeout 900
 CHECK_TOP_LEVEL   := pac_top
 CHECK_OUT          = $(CHECKS)
 CHECK_FLOOR_LEVEL := pac_top_floor
+CHECK_COMPACT_LEVEL := pac_top_compact
 
 # The last stage that both levels have reached, unless one is named
 CHECK_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(and \
@@ -33,17 +34,20 @@ FLAT_LIBS_ff  = $(subst _SS_,_FF_,$(FLAT_LIBS_ss))
 
 OWN_CHECKS   := check-scan check-reset check-shares check-flat
 
-# The ECO top at its last stage, with release 1.0's slice in each copy and
-# the slice's own sign-off run. The slice is not rebuilt, so its own checks
-# are not repeated. The results go to a folder of their own.
-FLOOR_CHECKS   := check-scan-top check-reset-top check-shares check-flat
-FLOOR_SETTINGS  = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_FLOOR_LEVEL) CHECK_OUT=$(CHECKS)/floor
+# The ECO top and the compact top at their last stage, with release 1.0's
+# slice in each copy and the slice's own sign-off run. The slice is not
+# rebuilt, so its own checks are not repeated. The results of each top go
+# to a folder of their own.
+TOP_CHECKS       := check-scan-top check-reset-top check-shares check-flat
+FLOOR_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_FLOOR_LEVEL) CHECK_OUT=$(CHECKS)/floor
+COMPACT_SETTINGS  = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_COMPACT_LEVEL) CHECK_OUT=$(CHECKS)/compact
 
-.PHONY: own-checks own-checks-floor own-checks-selftest $(OWN_CHECKS) check-scan-slice check-scan-top \
-        check-reset-slice check-reset-top
+.PHONY: own-checks own-checks-floor own-checks-compact own-checks-selftest $(OWN_CHECKS) \
+        check-scan-slice check-scan-top check-reset-slice check-reset-top
 
 # The layout commands of these targets run on fewer threads than the flow
-own-checks own-checks-floor own-checks-selftest $(OWN_CHECKS) check-scan-slice check-scan-top: THREADS = $(CHECK_THREADS)
+own-checks own-checks-floor own-checks-compact own-checks-selftest $(OWN_CHECKS) check-scan-slice check-scan-top: \
+  THREADS = $(CHECK_THREADS)
 
 # ------------------------------------------------------------------------
 # All checks
@@ -53,10 +57,12 @@ own-checks own-checks-floor own-checks-selftest $(OWN_CHECKS) check-scan-slice c
 # settings, and the counts come last.
 own-checks:       CHECK_SERIES   = $(OWN_CHECKS)
 own-checks:       CHECK_SETTINGS = CHECK_STAGE=$(CHECK_STAGE)
-own-checks-floor: CHECK_SERIES   = $(FLOOR_CHECKS)
+own-checks-floor: CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-floor: CHECK_SETTINGS = $(FLOOR_SETTINGS)
+own-checks-compact: CHECK_SERIES   = $(TOP_CHECKS)
+own-checks-compact: CHECK_SETTINGS = $(COMPACT_SETTINGS)
 
-own-checks own-checks-floor:
+own-checks own-checks-floor own-checks-compact:
 	@passed=0; failed=0; \
 	for check in $(CHECK_SERIES); do \
 	  if $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS); then passed=$$((passed + 1)); \
