@@ -28,6 +28,21 @@ pac_top,setup_slack_ns,0.056923
 pac_top,synth_cells,10958
 pac_top,timed_endpoints,17844
 pac_top,wire_length_um,103952
+pac_top_compact,bench_cycles_per_kchip,2250
+pac_top_compact,bench_dropped_bins,0
+pac_top_compact,cell_area_um2,2672.82
+pac_top_compact,core_area_um2,13273.6
+pac_top_compact,die_area_um2,47703.3
+pac_top_compact,excepted_endpoints,936
+pac_top_compact,exceptions,18
+pac_top_compact,hold_slack_ns,0.007885
+pac_top_compact,max_delays_ns,0.89
+pac_top_compact,period_ns,0.8903
+pac_top_compact,power_mw,95.5862
+pac_top_compact,setup_slack_ns,0.035103
+pac_top_compact,synth_cells,11600
+pac_top_compact,timed_endpoints,18612
+pac_top_compact,wire_length_um,113804
 pac_top_floor,bench_cycles_per_kchip,2250
 pac_top_floor,bench_dropped_bins,0
 pac_top_floor,cell_area_um2,2681.86
