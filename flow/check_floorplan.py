@@ -354,28 +354,34 @@ def check_macros(report, settings, design, lefs):
             report.check(0 <= gap <= limit, f"channel of {gap:.2f} um between {master} blocks, at most {limit}")
 
 
+# Each macro of a master with the block of the same index, and the x of
+# that block's pins in a group
+def macros_by_block(report, design, lefs, master, block, pattern):
+    regex = re.escape(pattern).replace(r"\*", ".*")
+    blocks = {}
+    for name, component in design["components"].items():
+        match = re.search(r"(\d+)", name)
+        if component["master"] == block and match and component["place"]:
+            blocks[match.group(1)] = component
+    for name, component in sorted(design["components"].items()):
+        match = re.search(r"(\d+)", name)
+        if component["master"] != master or not match:
+            continue
+        host = blocks.get(match.group(1))
+        if host is None:
+            report.check(False, f"{name} has a {block} of its index")
+            continue
+        xs = [host["place"][0] + (left + right) / 2
+              for pin, entry in lefs[block]["pins"].items() if re.fullmatch(regex, pin)
+              for left, bottom, right, top in entry["rects"]]
+        yield name, component, host, xs
+
+
 # A macro that must stand under a pin group of a block with the same index
 def check_under(report, settings, design, lefs):
     for rule in tcl_list(settings.get(("targets", "under"), "")):
         master, block, pattern = tcl_list(rule)
-        regex = re.escape(pattern).replace(r"\*", ".*")
-        blocks = {}
-        for name, component in design["components"].items():
-            match = re.search(r"(\d+)", name)
-            if component["master"] == block and match and component["place"]:
-                blocks[match.group(1)] = component
-        for name, component in sorted(design["components"].items()):
-            match = re.search(r"(\d+)", name)
-            if component["master"] != master or not match:
-                continue
-            host = blocks.get(match.group(1))
-            if host is None:
-                report.check(False, f"{name} has a {block} of its index")
-                continue
-            macro = lefs[block]
-            xs = [host["place"][0] + (left + right) / 2
-                  for pin, entry in macro["pins"].items() if re.fullmatch(regex, pin)
-                  for left, bottom, right, top in entry["rects"]]
+        for name, component, host, xs in macros_by_block(report, design, lefs, master, block, pattern):
             box = placed_box(component, lefs[master])
             centre = (box[0] + box[2]) / 2
             inside = bool(xs) and min(xs) <= centre <= max(xs) and box[3] <= host["place"][1]
@@ -387,23 +393,7 @@ def check_under(report, settings, design, lefs):
 def check_beside(report, settings, design, lefs):
     for rule in tcl_list(settings.get(("targets", "beside"), "")):
         master, block, pattern, reach = tcl_list(rule)
-        regex = re.escape(pattern).replace(r"\*", ".*")
-        blocks = {}
-        for name, component in design["components"].items():
-            match = re.search(r"(\d+)", name)
-            if component["master"] == block and match and component["place"]:
-                blocks[match.group(1)] = component
-        for name, component in sorted(design["components"].items()):
-            match = re.search(r"(\d+)", name)
-            if component["master"] != master or not match:
-                continue
-            host = blocks.get(match.group(1))
-            if host is None:
-                report.check(False, f"{name} has a {block} of its index")
-                continue
-            xs = [host["place"][0] + (left + right) / 2
-                  for pin, entry in lefs[block]["pins"].items() if re.fullmatch(regex, pin)
-                  for left, bottom, right, top in entry["rects"]]
+        for name, component, host, xs in macros_by_block(report, design, lefs, master, block, pattern):
             box = placed_box(component, lefs[master])
             facing = pin_side(component, lefs[master])
             if not xs or facing not in ("east", "west"):
