@@ -59,6 +59,17 @@ netlist in each copy, the four-state reset on the patched RTL, the area
 shares with the patched top's DEF, and flat timing on the sign-off runs
 of ``pac_slice`` and ``pac_top_floor``. The slice is not rebuilt, so its
 own checks are not repeated. The figures go to ``checks/floor/``.
+``make own-checks-compact`` runs them on release 1.2's compact top,
+``pac_top_compact``, in the same way, into ``checks/compact/``. Its
+figures are given in the Rajkot-PAC run log, record R19.
+
+The floorplan check of the layout flow (``flow/check_floorplan.py``)
+holds the compact top's outline too: the die area against its goal of
+51,000 um2, each profile macro below its slice with its pin edge at most
+6 um from the slice's dump pins, and the strip's utilization, which it
+prints. ``make compact-selftest`` runs it on a placed DEF with the first
+profile macro moved 20 um east and on settings with a die area goal of
+45,000 um2, and each must fail on that target.
 
 2 Scan shift
 ============

@@ -19,7 +19,11 @@ which was reviewed in the same way, and DR-18 and DR-19 were found on the
 first full pass and reviewed in the same way before the layouts were
 changed. DR-20 to DR-23 come from the review of release 1.1, the CFAR
 noise floor, which was given the requirements, the specification, the
-interface datasheet and the change before the change was built. Each fix
+interface datasheet and the change before the change was built. DR-24 to
+DR-26 come from the review of release 1.2, the compact top outline,
+which was given the requirements, the specification, the integration
+notes and the planned outline, and worked from those alone while the
+candidate outlines were laid out. Each fix
 stands in the Rajkot-PAC specification and the Rajkot-PAC interface
 datasheet.
 
@@ -343,6 +347,58 @@ or at the first full pass through layout and sign-off.
      - The floor case of the workload run against the reference model.
      - RTL
 
+   * - DR-24
+     - The clock window of 290 to 330 ps had about 1 ps to spare at its
+       low end on sign-off's parasitics in release 1.0 (earliest sink
+       291.05 ps, a lane macro read clock of ``u_slice2``, behind a trunk
+       of 115.05 ps). The compact outline moves the slice pins 25.92 um
+       nearer the clock entry, so the earliest slice sinks land at 288.6
+       to 290.2 ps, below the window. The layout flow reads those sinks
+       about 10 ps later and adds no pad, and a pad at the root would push
+       the top's latest sink to about 337 ps.
+     - medium
+     - The compact top keeps the window and pads each slice clock pin up
+       to at least 110 ps on the flow's estimates, then sizes the pads
+       against the latest slice, so that the trunk stays within its
+       budget, the window less the slice's measured latency (Rajkot-PAC
+       specification, section 11). A first layout without the pads
+       reached the slice pins in 88 to 96 ps and read a flat skew of
+       98.2 ps at SS.
+     - The project's flat check on the routed compact top: every sink's
+       mean arrival at SS, the derated skew at SS and FF and the longest
+       insertion.
+     - full pass
+   * - DR-25
+     - The specification's clock budget does not add up. A trunk of 110 to
+       125 ps and a slice of 175 to 215 ps give 285 to 340 ps, not the
+       window of 290 to 330 ps, and the derated worst pair of the window
+       is quoted as 71 ps, while release 1.0 measured the late edge 9.05 ps
+       later and the early edge 8.25 ps earlier than the derate alone.
+       At the corners of the stated budget the pair is 340 x 1.05 + 9.05 -
+       (285 x 0.95 - 8.25) = 103.6 ps, over the 100 ps limit.
+     - medium
+     - The trunk budget of each top is the window less the slice's
+       measured latency, and the skew of the window is quoted with the
+       slew widening that release 1.0 measured (Rajkot-PAC specification,
+       section 11).
+     - The flat check's derated skew of each top on sign-off's parasitics.
+     - full pass
+   * - DR-26
+     - Release 1.0's M6 offset puts an M6 pair 0.039 um under the south
+       edge of every profile macro (2.16 um) and of every slice
+       (45.36 um) in the compact outline, inside the grid's 0.2 um macro
+       halo. The pair under the slices is cut to short pieces in the
+       channels, and the rows under the slices lose that pair.
+     - low
+     - The compact top's M6 straps are moved 0.27 um down (offset
+       0.243 um), so every pair clears the macros' south edges and the
+       slices' south edges by 0.309 um and the macros' north edges by
+       0.219 um, and the pairs at 44.5 and 44.9 um run the full width of
+       the core.
+     - The grid, IR and DRC checks of the compact top's sign-off, and the
+       special wires of its routed DEF.
+     - full pass
+
 2 Status
 ========
 
@@ -381,3 +437,11 @@ with its setup slack at SS +26.5 ps and the noise stage as its worst path
 listed, and the equivalence proof of the patched top. The ``floor`` run
 and the workload run on the floor case passed in the bench check and on
 both netlists (Rajkot-PAC run log, record R16).
+
+DR-24 to DR-26 are closed by run R21, the whole ``make signoff`` of
+release 1.2 from a clean checkout. The compact top's sign-off passed,
+with its grid, IR and DRC checks on the moved M6 straps and a drop of
+1.21 %. Its flat check on sign-off's parasitics read every sink between
+298.4 and 326.1 ps of mean arrival at SS, the slice pins at 121 to
+125 ps, a derated skew of 79.6 ps at SS and 50.1 ps at FF and a longest
+insertion of 354.6 ps (Rajkot-PAC run log, record R19).

@@ -14,7 +14,10 @@ Rajkot-PAC is handed off as the hardened top level ``pac_top``, which
 contains the four placed instances of the hardened slice ``pac_slice``.
 Release 1.1 hands off the patched top, built as ``pac_top_floor`` with
 the module name ``pac_top`` and the same slice, ports, outline and pins
-as release 1.0. The Makefile builds every view from the routed databases
+as release 1.0. Release 1.2 hands off the compact top, built as
+``pac_top_compact`` with the module name ``pac_top``, release 1.1's
+function and ports, release 1.0's slice, and an outline and pins of its
+own (section 7). The Makefile builds every view from the routed databases
 of the levels. The views are listed below.
 
 =========== ========================= ==================================================
@@ -48,10 +51,11 @@ them is an estimate, and sign-off derates the macros by 10%.
 ------------------
 
 ``make handoff`` writes the views of each level into a folder of its own,
-``build/handoff/pac_slice/``, ``build/handoff/pac_top/`` (release 1.0)
-and ``build/handoff/pac_top_floor/`` (release 1.1), from the last stage
-of the layout flow. The files of release 1.1's top carry the level name,
-and the cell inside them is ``pac_top``. The files of one level are listed below, where
+``build/handoff/pac_slice/``, ``build/handoff/pac_top/`` (release 1.0),
+``build/handoff/pac_top_floor/`` (release 1.1) and
+``build/handoff/pac_top_compact/`` (release 1.2), from the last stage of
+the layout flow. The files of the tops of releases 1.1 and 1.2 carry the
+level name, and the cell inside them is ``pac_top``. The files of one level are listed below, where
 ``LEVEL`` stands for the level's name, ``CORNER`` for ``ss``, ``tt`` or
 ``ff``, and ``MODE`` for ``func`` or ``shift``.
 
@@ -131,6 +135,32 @@ against 100 ps.
 The earliest sinks are lane macro read clocks, which run up to 16 ps ahead
 of their lane flops. Over the flops alone the skew is 79.4 ps at SS.
 
+2.1 Compact top
+---------------
+
+The compact top meets the same budget with a trunk of its own. Its slice
+clock pins lie about 26 um nearer the clock entry, and each carries a pad
+buffer that brings it to 110 ps or later on the layout flow's estimates
+(Rajkot-PAC specification, section 11). The budget that it meets is
+given below, measured by the flat check in the same way on the compact
+top's sign-off run (run R20).
+
+=========== ================== ================== ================= =================
+Instance    Pin to sinks, SS   Pin to sinks, FF   Top to pin, SS    Top to pin, FF
+=========== ================== ================== ================= =================
+u_slice0    162.0 to 220.1 ps  95.9 to 132.4 ps   114.0 to 133.2 ps 72.4 to 83.6 ps
+u_slice1    163.4 to 221.8 ps  96.5 to 133.0 ps   111.5 to 130.2 ps 69.4 to 80.0 ps
+u_slice2    162.6 to 220.7 ps  96.2 to 132.6 ps   114.0 to 132.7 ps 71.5 to 82.4 ps
+u_slice3    162.6 to 220.7 ps  96.2 to 132.6 ps   115.1 to 133.9 ps 72.1 to 83.0 ps
+=========== ================== ================== ================= =================
+
+On the mean of the early and late arrival, the slice pins lie 121 to
+125 ps from the die clock pin, within the trunk's budget of 114 to
+129 ps, and every sink of the domain lies 298.4 to 326.1 ps from it.
+The longest insertion is 354.6 ps at SS and 216.0 ps at FF, and the
+derated skew is 79.6 ps at SS and 50.1 ps at FF, against 595 ps and
+100 ps.
+
 3 Flat timing across both levels
 ================================
 
@@ -192,6 +222,15 @@ optimistic by at most 12.2 ps of hold at SS and 6.8 ps at FF, and by at
 most 18.1 ps of setup at SS and 10.9 ps at FF. A chip-level analysis with
 the view must therefore keep at least 23 ps of margin on these
 crossings, or time the slices flat.
+
+The compact top was timed flat in the same way (run R20). Its worst
+flat setup at SS is +19.0 ps, into ``u_result_queue.res_data[54]``, and
+inside the slices +21.0 ps as in release 1.0. Its worst flat hold is the
+slice's own, +24.1 ps at SS and +6.6 ps at FF. Every crossing keeps at
+least 85.9 ps of hold at SS and 38.0 ps at FF, and the slice's Liberty
+view reads up to 22.8 ps more hold than flat timing at SS and 14.0 ps at
+FF, so the same margin of 23 ps applies. Its crossings are listed in the
+Rajkot-PAC run log, record R19, section 3.
 
 4 Reset sequencing
 ==================
@@ -268,7 +307,10 @@ Of it, macros      16.0 mW              90.1 mW
 Static drop        0.25 % (of 0.5 %)    1.25 % (of 1.5 %)
 ================== ==================== ====================
 
-The two drops add to 1.5 % of the supply, against the 2 % limit.
+The two drops add to 1.5 % of the supply, against the 2 % limit. The
+compact top, on its smaller grid, draws 95.6 mW with the slices and
+drops 1.21 % (run R20), so with the slice's 0.25 % the drops add to
+1.46 %.
 
 7 Pins, supplies and outlines
 =============================
@@ -277,22 +319,30 @@ The outlines and the edges of each level's pins are given below. Every
 signal pin stands on a routing track of its layer, which the layout
 flow's floorplan check holds.
 
-=========== ===================== ================================ ===========================================
-Level       Outline               Signal pins                      Supply pins
-=========== ===================== ================================ ===========================================
-pac_slice   71.82 x 107.73 um     south edge, M5, 141 pins, clock  VDD and VSS, 20 M6 straps each across the
-                                  and reset at 35 to 37.5 um from  die, which the top's M7 straps meet
-                                  the west corner
-pac_top     329.99 x 180.09 um    south edge (sample bus, symbol   VDD and VSS on M9 straps at a 21.6 um
-                                  strobe, clock, reset, scan) and  pitch, for the chip grid above
-                                  west edge (APB, ``pclk``,
-                                  ``presetn``, result port)
-=========== ===================== ================================ ===========================================
+=============== ===================== ================================ ===========================================
+Level           Outline               Signal pins                      Supply pins
+=============== ===================== ================================ ===========================================
+pac_slice       71.82 x 107.73 um     south edge, M5, 141 pins, clock  VDD and VSS, 20 M6 straps each across the
+                                      and reset at 35 to 37.5 um from  die, which the top's M7 straps meet
+                                      the west corner
+pac_top         329.99 x 180.09 um    south edge (sample bus, symbol   VDD and VSS on M9 straps at a 21.6 um
+                                      strobe, clock, reset, scan) and  pitch, for the chip grid above
+                                      west edge (APB, ``pclk``,
+                                      ``presetn``, result port)
+pac_top_compact 309.42 x 154.17 um    south edge at 141.7 to 182.7 um  as ``pac_top``
+                                      from the west corner, west edge
+                                      at 2.5 to 43.5 um from the south
+                                      corner
+=============== ===================== ================================ ===========================================
 
 The clock enters the top at the centre of its south edge and the resets
 beside it. The four slices stand in a row along the north edge, all in
 R0, at a pitch of 78.432 um with channels of 6.612 um, and each profile
-macro under its slice's dump pins.
+macro under its slice's dump pins. In the compact top the slices keep
+that row and pitch, 1.152 um from the die's west and east edges, and
+each profile macro stands upright on the south edge of the core, 4.3 um
+east of its slice's dump pins. The compact top's pins are listed in the
+Rajkot-PAC specification, section 10.6.
 
 Every SRAM in the block is one of the kit's abstract macros
 (``fakeregfile_32x46`` in the slices, ``fakeram7_256x32`` in the top).

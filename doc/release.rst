@@ -1,6 +1,6 @@
 .. ========================================================================
 .. release.rst
-.. Release notes of Rajkot-PAC 1.0 and 1.1
+.. Release notes of Rajkot-PAC 1.0 to 1.2
 .. ========================================================================
 
 ========================
@@ -205,3 +205,63 @@ The following stay open or are stated for release 1.1.
   its match have at most 16 sources, and copies the gates otherwise. The
   equivalence proof of the whole patched top stands behind the result.
 * The open items of release 1.0 (section 4) hold for release 1.1 as well.
+
+6 Release 1.2
+=============
+
+Release 1.2 is the compact top, ``pac_top_compact``: release 1.1's
+function, the patched copy that make builds from ``eco/floor/``,
+synthesized and laid out in full on a die of 309.42 x 154.17 um
+(47,703 um2). That is 20 % under release 1.0's 59,429 um2, against the
+goal of at most 51,000 um2 in its sign-off configuration. It places
+release 1.0's slice, whose GDS, LEF and Liberty are not rebuilt, and
+keeps every target of the specification. Its outline is derived in the
+Rajkot-PAC specification, section 10.6, and was chosen among three
+candidates laid out through global routing (Rajkot-PAC run log,
+record R19). The design review of the outline found DR-24 to DR-26,
+each fixed in the layout and closed by the compact top's sign-off and
+flat check.
+
+Releases 1.0 and 1.1 are built and signed off by the same command as
+before, and their layouts are unchanged byte for byte. One
+``make signoff`` from a clean checkout of commit 83ab359 and an empty
+build tree (run R21, 46 minutes 47 seconds) ended with the lines below.
+
+::
+
+  SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own-checks: 4 passed, 0 failed
+  SIGNOFF PASS pac_top_floor: 31 passed; not applicable: antenna, rebuilt, faults
+  own-checks-floor: 4 passed, 0 failed
+  SIGNOFF PASS pac_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own-checks-compact: 4 passed, 0 failed
+  7 passed, 0 failed
+
+``signoff run signoff/pac_top_compact.toml --release`` then ran on R21's
+build tree, into a folder of its own, and ended with
+``SIGNOFF PASS pac_top_compact: 30 passed; not applicable: frozen,
+antenna, rebuilt, faults``.
+Nothing stands in the pending list. ``make handoff`` writes the compact
+top's views into ``build/handoff/pac_top_compact/``, with the cell
+``pac_top`` inside them.
+
+The compact top's figures against releases 1.0 and 1.1 are given in
+record R19, section 4, and its clock-latency budget per slice in the
+Rajkot-PAC integration notes, section 2.1.
+
+The following stay open or are stated for release 1.2.
+
+* The compact top's global routing ends with 365 gcell edges over the
+  capacity that the router holds back, by 382 tracks, each with free
+  tracks. They lie over the first profile macro, where 24 nets from the
+  read logic that the four profile stores share cross it on M6.
+  Detailed routing ends with no violation.
+* The profile macros were not turned, which could make the strip about
+  20 um lower. A turned macro's M4 pins and supply connection were not
+  shown to work, and no run was made with them.
+* Each slice clock pin of the compact top carries a pad buffer, which
+  brings its sinks into the window with the top's own (design review
+  finding DR-24).
+* The open items of releases 1.0 and 1.1 (sections 4 and 5) hold for
+  release 1.2 as well.

@@ -551,6 +551,67 @@ worst setup slack at SS, with the 5% derate and 27 ps uncertainty, is
 +40.8 ps in the slice and +34.7 ps at the top. The macro timing in both
 rests on the abstract views (estimate).
 
+10.6 Compact top
+----------------
+
+Release 1.2 lays out release 1.1's top again on a smaller die. The
+slices, the function, the ports and every target stay as they are, and
+only the top's outline, floorplan, clock tree and layout change. The die
+is 309.42 x 154.17 um (47,703 um2), 20 % under release 1.0's 59,429 um2,
+against the goal of at most 51,000 um2. The derivation stands with the
+compact top's layout settings (``flow/pac_top_compact.tcl``), which are
+read over those of release 1.0.
+
+The four slices keep their row and their pitch of 78.432 um, so they
+span 307.116 um. The core is the least whole number of sites that holds
+the row once the west edge of the first slice lies on the 0.048 um track
+grid: 5,690 sites of 0.054 um, or 307.26 um. Each end slice then stands
+1.152 um from the edge of the die, and no port can enter beside the
+slices. The register file and the result port therefore move down the
+west edge to the strip.
+
+The profile macros stand upright on the south edge of the core, 1.08 um
+above it, so that the rows below them fall inside their halo. The slices
+stand against the north edge, 1.2 um above the macros, which is the halo
+rounded up to whole rows. The core is then 1.08 + 42 + 1.2 + 107.73 =
+152.01 um tall (563 rows), and the rows of the strip run from 1.08 um to
+1.08 um under the slices, 43.2 um in all.
+
+Each profile macro stands 4.29 to 4.32 um east of its slice's last dump
+pin, in R0 with its pins facing west. Its hold strip and halo lie
+between, and its profile store sits under the dump pins. The result
+queue and the register file lie between the first and the second macro,
+and the CFAR engine and the front end spread around the second. The strip
+holds about 2,300 um2 of cells at placement, 20 % of its 11,454 um2 of
+rows, or 27 % of its core area with the macros counted.
+
+The pins of the compact top are listed below. Every south pin lies
+between the second and the third profile macro, and the clock enters at
+the centre of the die.
+
+========== ====== ===== ==================== ==========================================
+Level      Edge   Pins  Place (um)           Ports
+========== ====== ===== ==================== ==========================================
+compact    south  26    141.7 to 152.2       sample bus and symbol strobe
+compact    south  2     153.2 to 156.2       ``clk``, ``rst_n``
+compact    south  10    157.2 to 169.2       ``scan_en``, ``scan_in``
+compact    south  9     170.2 to 182.7       ``scan_out``
+compact    west   90    2.5 to 22.5          APB, ``pclk``, ``presetn``
+compact    west   66    23.5 to 43.5         result port
+========== ====== ===== ==================== ==========================================
+
+The profile macros are not turned. A macro turned by 90 degrees would lie
+along the strip and let it be about 20 um lower. Its signal pins are
+0.024 um squares on M4 along one edge, and its supply pins run on M4,
+so a turned macro would put every pin on an edge along which M4 runs,
+and the macro grid's M5 straps would run along its supply pins instead
+of across them. Neither was shown to work, and no run was made with
+turned macros. The upright outline is 6.5 % under the goal.
+
+Three outlines were laid out through placement and global routing, and
+the smallest was taken, since it routed with no overflow and timing met
+(Rajkot-PAC run log, record R19).
+
 11 Clock tree
 =============
 
@@ -560,32 +621,47 @@ included. The slice trees and the top's tree share only the root, so the
 skew is held with the 5% derate applied. Under the derate every ps of
 insertion adds about a tenth of a ps to the skew, so no tree is padded
 to a latency that the data paths do not need. The budget is as follows,
-each latency the mean of the early and the late arrival at SS.
+each latency the mean of the early and the late arrival at SS. The
+slice's own latency is measured on the routed slice, and the trunk's
+budget is the window less that latency.
 
-========================================= ============= ==================
+========================================= ============= ====================
 Segment                                   Latency (ps)  Note
-========================================= ============= ==================
-slice clock pin to every slice sink       175 to 215    same in all four
-top trunk to the four slice clock pins    110 to 125    within 10 ps
-die clock pin to every top sink           290 to 330
-die clock pin to every slice sink         290 to 330    sum of the two above
-========================================= ============= ==================
+========================================= ============= ====================
+slice clock pin to every slice sink       176 to 201    same in all four,
+                                                        within the slice
+                                                        tree's own window of
+                                                        175 to 215
+die clock pin to every sink of the domain 290 to 330    both tops
+top trunk to the four slice clock pins    114 to 129    within 10 ps of each
+                                                        other
+========================================= ============= ====================
 
-Every sink then lies between 290 and 330 ps. The derated worst pair is
-330 x 1.05 - 290 x 0.95 = 71 ps, within the 100 ps limit, and the
-longest insertion with derate is 330 x 1.05 = 347 ps, within 595 ps.
-The layout flow judges the windows on its own estimates, and the project's
-flat check on sign-off's parasitics, which read the same trees about
-10 ps faster. Each window holds the tree on both.
-The timer also carries the larger slew of the late edge through the
-tree, which widens the measured pair beyond the derate alone. The flat
-check measures it on sign-off's parasitics (Rajkot-PAC own checks,
-section 5). Sign-off asks that the registers on port paths of each level
+The derate alone makes the worst pair of the window 330 x 1.05 - 290 x
+0.95 = 71 ps. The timer also carries the larger slew of the late edge
+through the tree. In release 1.0 the latest sink read 9.05 ps later and
+the earliest 8.25 ps earlier than the derate alone gives, so the worst
+pair of the window is about 88 ps, within the 100 ps limit, and the
+longest insertion about 356 ps, within 595 ps. The flat check measures
+both on sign-off's parasitics (Rajkot-PAC own checks, section 5).
+
+The layout flow judges the windows on its own estimates, and the
+project's flat check on sign-off's parasitics, which read the slices'
+sinks about 10 ps faster. Each window holds the tree on both. Sign-off asks that the registers on port paths of each level
 stay within 5% of the period (44.5 ps) of the mean arrival. Both windows
 are 40 ps wide and the mean lies inside each, so no port register can be
 further from it. Macro clock pins may run up to 20 ps ahead of the lane
 flops inside the window to ease the macro's hold (estimate, from the
 abstract view).
+
+The compact top's slice pins lie about 26 um nearer the clock entry
+than release 1.0's. Its tree builder reached them in 88 to 96 ps in one
+layout, under the trunk's budget, which put the earliest slice sinks
+98 ps ahead of the latest top sink on sign-off's parasitics. The compact
+top therefore pads each slice clock pin up to at least 110 ps on the
+layout flow's estimates, and then sizes the pads against the latest
+slice. Its measured budget is given in the Rajkot-PAC integration notes,
+section 2.
 
 The first trees were padded at the root to the plan's first budget of
 470 to 510 ps at every sink, which put 9 pad buffers (about 170 ps) in

@@ -15,7 +15,10 @@ at the slow corner (SS, 0.63 V, 100 C) with 5% derate and 27 ps setup
 uncertainty, in ps. Hold is at the fast corner. Area is standard-cell area
 from synthesis, or placed cell area from layout, in um2, without macros.
 A dash means the stage did not measure the figure. The level ``floor`` is
-``pac_top_floor``, the patched top of release 1.1.
+``pac_top_floor``, the patched top of release 1.1, and ``compact`` is
+``pac_top_compact``, the compact top of release 1.2. The first and second
+layouts of R20 were made on working trees between commits 0f6db0b and
+464b97b, with the settings that record R19 describes.
 
 The runs are listed below in the order they were made.
 
@@ -61,4 +64,18 @@ R18  ead7c8f   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0    
 R18  ead7c8f   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0     10,958  r16_noise_floor.rst
 R18  ead7c8f   floor     sign-off, PASS   +26.5    0       +8.6   0        0     11,600  r16_noise_floor.rst
 R18  ead7c8f   floor     flat check, PASS +19.7    0       +6.6   --       --    --      r16_noise_floor.rst
+R19  0f6db0b   compact   global route, A  +37.1    0       +8.6   0        --    16,771  r19_compact_outline.rst
+R19  0f6db0b   compact   global route, B  +52.2    0       +8.1   0        --    16,528  r19_compact_outline.rst
+R19  0f6db0b   compact   global route, C  +53.2    0       +8.6   0        --    17,108  r19_compact_outline.rst
+R20  --        compact   sign-off, 29 ok  +58.3    0       +7.6   0        0     11,600  r19_compact_outline.rst
+R20  --        compact   flat check, 1st  +21.0    0       +6.6   --       --    --      r19_compact_outline.rst
+R20  --        compact   sign-off, PASS   +61.1    0       +8.0   0        0     11,600  r19_compact_outline.rst
+R20  --        compact   flat check, 2nd  +21.0    0       +6.6   --       --    --      r19_compact_outline.rst
+R20  464b97b   compact   sign-off, PASS   +35.1    0       +7.9   0        0     11,600  r19_compact_outline.rst
+R20  464b97b   compact   flat check, PASS +19.0    0       +6.6   --       --    --      r19_compact_outline.rst
+R21  83ab359   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r19_compact_outline.rst
+R21  83ab359   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0     10,958  r19_compact_outline.rst
+R21  83ab359   floor     sign-off, PASS   +26.5    0       +8.6   0        0     11,600  r19_compact_outline.rst
+R21  83ab359   compact   sign-off, PASS   +35.1    0       +7.9   0        0     11,600  r19_compact_outline.rst
+R21  83ab359   compact   flat check, PASS +19.0    0       +6.6   --       --    --      r19_compact_outline.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================

@@ -8,35 +8,39 @@ the strongest half-chip phase, its energy and a noise estimate. The design
 has two levels: `pac_slice`, one correlator with twelve accumulate macros,
 hardened once and placed four times, and `pac_top`, with the sample front
 end, the APB register file, the CFAR and peak search, four profile macros
-and the result port. The routed chip holds 109,722 placed cells and 52
-SRAM macros at release 1.1 (108,844 at release 1.0).
+and the result port. The routed chip holds 109,792 placed cells and 52
+SRAM macros at release 1.2 (109,722 at release 1.1, 108,844 at 1.0).
 
-<img src="doc/images/pac_top_routed.png" width="480" alt="Routed pac_top with its four slices">
+<img src="doc/images/pac_top_compact_routed.png" width="480" alt="Routed compact pac_top with its four slices">
 
 ## Status
 
-Release 1.1 adds a programmable CFAR noise floor (register NOISE_FLOOR,
-detection against the larger of NOISE and FLOOR) as an ECO on the routed
-top of release 1.0. With FLOOR = 0 it behaves exactly as release 1.0. The
-RTL, model and bench changes are patches in [eco/floor/](eco/floor),
-which make applies to a copy, and a script patches release 1.0's routed
-top with the changed registers' cones from the copy's synthesis, moving
-no released cell. Release 1.0 stays as committed and is rebuilt by the
-same command.
+Release 1.2 lays out release 1.1's top again on a compact outline of
+309.42 x 154.17 um (47,703 um2, 20 % under release 1.0's 59,429 um2,
+against a goal of 51,000 um2). The profile macros stand upright on the
+south edge of the core beside their slices' dump pins, the register file
+and the result port move down the west edge of the strip, and the slice
+clock pins are padded so that the slices' sinks and the top's own share
+one clock window. The function, the slices and every target are those
+of release 1.1, and the compact top is synthesized and laid out in full
+as the level `pac_top_compact`. Release 1.1 added a programmable CFAR
+noise floor as an ECO on release 1.0's routed top. Releases 1.0 and 1.1
+stay as committed and are rebuilt by the same command, their layouts
+unchanged byte for byte.
 
-Both releases are signed off. One `make signoff` from a clean checkout
-of commit ead7c8f (run R18, 50 minutes on a machine shared with a
-landing-check trial) built release 1.0 of both levels
-and then the ECO, and gave SIGNOFF PASS for `pac_slice` (29 checks),
-`pac_top` (30 checks) and release 1.1's top `pac_top_floor` (31 checks,
-its `frozen` check with no released cell moved). The project's own
-checks passed on both tops (scan shift of every chain, four-state reset,
-area shares, flat timing with insertion and skew on sign-off's
-parasitics). `signoff run signoff/pac_top_floor.toml --release` then
-passed on the same build tree, and nothing is pending. The runs are
-recorded in [runs/r16_noise_floor.rst](runs/r16_noise_floor.rst) and
+All three releases are signed off. One `make signoff` from a clean
+checkout of commit 83ab359 (run R21, 46 minutes 47 seconds) built release 1.0 of both
+levels, release 1.1's ECO and release 1.2's compact top, and gave SIGNOFF
+PASS for `pac_slice` (29 checks), `pac_top` (30), `pac_top_floor` (31)
+and `pac_top_compact` (30). The project's own checks passed on the three
+tops (scan shift of every chain, four-state reset, area shares, flat
+timing with insertion and skew on sign-off's parasitics).
+`signoff run signoff/pac_top_compact.toml --release` then passed on the
+same build tree, and nothing is pending. The runs are recorded in
+[runs/r19_compact_outline.rst](runs/r19_compact_outline.rst),
+[runs/r16_noise_floor.rst](runs/r16_noise_floor.rst) and
 [runs/r13_clean_signoff.rst](runs/r13_clean_signoff.rst), and their
-sign-off figures stand in [runs/signoff.csv](runs/signoff.csv). Both
+sign-off figures stand in [runs/signoff.csv](runs/signoff.csv). The
 releases are described in [doc/release.rst](doc/release.rst).
 
 Every SRAM figure rests on the kit's abstract macro views, with typical
@@ -46,47 +50,52 @@ not the plan's ten, because the first synthesis count set the bank count
 1 to 8 of IEEE Std 802.15.4 standing in for the channel's 64 MHz PRF
 codes (Rajkot-PAC reference model, section 2).
 
-The table gives the specification's targets and the figures of run R18,
-which equal those of run R17 (commit 32682d2) on the same layouts. The
-slice and release 1.0's top equal those of runs R14 and R15.
-SS is 0.63 V and 100 C with 5% OCV and 27 ps setup uncertainty, FF is
-timed with 8 ps hold uncertainty.
+The table gives the specification's targets and the figures of run R21.
+Those of releases 1.0 and 1.1 equal runs R15 and R18 on the same
+layouts. SS is 0.63 V and 100 C with 5% OCV and 27 ps setup uncertainty,
+FF is timed with 8 ps hold uncertainty.
 
-| target | limit | pac_slice | pac_top, release 1.0 | pac_top_floor, release 1.1 |
-|---|---|---|---|---|
-| throughput, cycles per 1,000 chips | at most 2,250 | 2,250 | 2,250 | 2,250 |
-| dropped bins on the workload | 0 | 0 | 0 | 0 |
-| setup slack, SS | at least 0 | +21.2 ps | +56.9 ps, flat +21.0 ps | +26.5 ps, flat +19.7 ps |
-| hold slack, SS and FF | at least 0 | +24.1 / +6.6 ps | +24.2 / +7.5 ps | +24.2 / +8.6 ps |
-| hold on every slice-to-top crossing | at least 0 at SS and FF | -- | at least 84.1 / 38.1 ps | at least 83.5 / 37.8 ps |
-| cells, synthesis | 25,000 / 11,000 planned | 17,334 | 10,958 | 11,600 |
-| placed cells and macros | about 111,000 and 52 | 23,300 and 12 | 108,844 and 52 | 109,722 and 52 |
-| ECO: released cells moved, removed, added | 0 moved | -- | -- | 0 moved, 178 removed, 1,056 added (915 patch, 141 repair) |
-| slice utilization at RTL freeze | 56 % | 56.6 % | -- | -- |
-| die area, slice 1.5 times as tall as wide | 7,850 / 59,500 um2 at most | 71.82 x 107.73 um, 7,737 um2 | 329.99 x 180.09 um, 59,429 um2 | the same |
-| channels between slices | at most 10 um | -- | 6.612 um | the same |
-| clock insertion, die pin to every sink | at most 595 ps | -- | 352.4 ps SS, 215.1 ps FF | 352.9 ps SS, 217.9 ps FF |
-| clock skew over the whole domain, derated | at most 100 ps | -- | 84.2 ps SS, 53.6 ps FF | 84.8 ps SS, 56.5 ps FF |
-| top sinks, mean arrival at SS | 290 to 330 ps (budget) | 176 to 201 ps from the slice pin | 309.0 to 326.8 ps | 309.3 to 327.6 ps, new sinks 312.6 to 327.6 ps |
-| hold buffers | under 10 % of cell area | 5.7 % | 5.8 % | 5.7 % |
-| SLVT cells | at most 35 % | 3.2 % | 2.6 % (chip 3.1 %) | 2.7 % (chip 3.1 %) |
-| static IR drop | 0.5 % slice, 1.5 % top | 0.25 % | 1.25 % with the slices' current | 1.25 % with the slices' current |
-| power on the workload (estimate) | -- | 20.3 mW (16.0 mW macros) | 95.5 mW with the slices | 95.6 mW with the slices |
-| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| line and branch coverage | at least 90 % | 100 %, 99.0 % | 100 %, 99.7 % | 100 %, 99.7 % |
-| mutants caught, all and control | 85 % / 70 % | 96.7 %, 90 % | 100 %, 90 % | 100 %, 90 % |
+| target | limit | pac_slice | pac_top, release 1.0 | pac_top_floor, release 1.1 | pac_top_compact, release 1.2 |
+|---|---|---|---|---|---|
+| throughput, cycles per 1,000 chips | at most 2,250 | 2,250 | 2,250 | 2,250 | 2,250 |
+| dropped bins on the workload | 0 | 0 | 0 | 0 | 0 |
+| setup slack, SS | at least 0 | +21.2 ps | +56.9 ps, flat +21.0 ps | +26.5 ps, flat +19.7 ps | +35.1 ps, flat +19.0 ps |
+| hold slack, SS and FF | at least 0 | +24.1 / +6.6 ps | +24.2 / +7.5 ps | +24.2 / +8.6 ps | +27.5 / +7.9 ps |
+| hold on every slice-to-top crossing | at least 0 at SS and FF | -- | at least 84.1 / 38.1 ps | at least 83.5 / 37.8 ps | at least 85.9 / 38.0 ps |
+| cells, synthesis | 25,000 / 11,000 planned | 17,334 | 10,958 | 11,600 | 11,600 |
+| placed cells and macros | about 111,000 and 52 | 23,300 and 12 | 108,844 and 52 | 109,722 and 52 | 109,792 and 52 |
+| ECO: released cells moved, removed, added | 0 moved | -- | -- | 0 moved, 178 removed, 1,056 added | -- |
+| slice utilization at RTL freeze | 56 % | 56.6 % | -- | -- | -- |
+| die area | slice 7,850, top 59,500, compact 51,000 um2 at most | 71.82 x 107.73 um, 7,737 um2 | 329.99 x 180.09 um, 59,429 um2 | the same | 309.42 x 154.17 um, 47,703 um2 |
+| strip under the slices, rows used by cells | -- | -- | 12.3 % | 12.9 % | 23.3 % |
+| channels between slices | at most 10 um | -- | 6.612 um | the same | the same |
+| clock insertion, die pin to every sink | at most 595 ps | -- | 352.4 ps SS, 215.1 ps FF | 352.9 ps SS, 217.9 ps FF | 354.6 ps SS, 216.0 ps FF |
+| clock skew over the whole domain, derated | at most 100 ps | -- | 84.2 ps SS, 53.6 ps FF | 84.8 ps SS, 56.5 ps FF | 79.6 ps SS, 50.1 ps FF |
+| every sink, mean arrival at SS | 290 to 330 ps (budget) | 176 to 201 ps from the slice pin | 291 to 327 ps | 291.2 to 327.6 ps | 298.4 to 326.1 ps |
+| hold buffers | under 10 % of cell area | 5.7 % | 5.8 % | 5.7 % | 5.6 % |
+| SLVT cells | at most 35 % | 3.2 % | 2.6 % (chip 3.1 %) | 2.7 % (chip 3.1 %) | 1.9 % (chip 3.0 %) |
+| static IR drop | 0.5 % slice, 1.5 % top | 0.25 % | 1.25 % with the slices' current | 1.25 % | 1.21 % |
+| power on the workload (estimate) | -- | 20.3 mW (16.0 mW macros) | 95.5 mW with the slices | 95.6 mW | 95.6 mW |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| line and branch coverage | at least 90 % | 100 %, 99.0 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % |
+| mutants caught, all and control | 85 % / 70 % | 96.7 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % |
 
-What stays open is small. Five mutants survive at release 1.0 and the
-same two of the top's survive at release 1.1, each shown equivalent to
-the design in [tb/README.rst](tb/README.rst) (and, for release 1.1's
-review draws, in the patched copy's notes). The bench's runs take about
-55 s together at release 1.1, over the 40 s that sign-off asks for to
-keep the gate-level and mutant runs short. The landing checks passed on
-commit ead7c8f in 20 minutes 24 seconds (7 passed, 0 failed). The timing
-model of the top is written without the exceptions that name an end
-point, so its arcs across those are pessimistic, and the slice's Liberty
-view is up to 22.6 ps optimistic on hold at its crossings against flat
-timing ([doc/integration.rst](doc/integration.rst), section 3).
+What stays open is small. The compact top's global routing ends with
+365 gcell edges over the capacity that the router holds back, each with
+free tracks, over the first profile macro, where 24 nets of the shared
+profile read logic cross it on M6; detailed routing is clean. Turned
+profile macros, which could make the strip about 20 um lower, were not
+tried. Five mutants survive at release 1.0 and the same two of the top's
+survive at releases 1.1 and 1.2, each shown equivalent to the design in
+[tb/README.rst](tb/README.rst) (and, for release 1.1's review draws, in
+the patched copy's notes). The bench's runs take about 55 s together,
+over the 40 s that sign-off asks for to keep the gate-level and mutant
+runs short. The landing checks passed on commit CICOMMIT in CITIME
+(CICOUNT). The timing model of each top is written without the
+exceptions that name an end point, so its arcs across those are
+pessimistic, and the slice's Liberty view is up to 22.8 ps optimistic on
+hold at its crossings against flat timing
+([doc/integration.rst](doc/integration.rst), section 3).
 
 ## Building
 
@@ -105,15 +114,18 @@ make it a link to a folder outside the checkout before the first run.
 | `make own-checks` | scan shift, four-state reset, area shares, flat timing |
 | `make eco-floor` | release 1.1: the patched copy, its synthesis and the patch of the routed top |
 | `make own-checks-floor` | the own checks on release 1.1's top |
-| `make signoff` | release 1.0 of both levels and then release 1.1's ECO, from a clean checkout to GDS, sign-off of the three, and the own checks of both tops |
+| `make place-compact route-compact` | release 1.2: the compact top placed with its floorplan check, then routed through the ECO stage |
+| `make own-checks-compact` | the own checks on release 1.2's top |
+| `make signoff` | release 1.0 of both levels, release 1.1's ECO and release 1.2's compact top, from a clean checkout to GDS, sign-off of the four, and the own checks of the three tops |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level for integration, after `make signoff` |
 
 `make ci` runs the model tests, sign-off's lock, design, bench, coverage
 and mutant checks at both levels and on release 1.1's patched copy (with
 its model tests), the slice's flow through scan stitching
 with its floorplan check, the equivalence proof of that netlist against
-the RTL and the flow's checks on bad inputs, and sign-off's early checks
-of both levels.
+the RTL and the flow's checks on bad inputs, sign-off's early checks
+of both levels, and the compact top's placement with its floorplan check,
+that check's runs on bad inputs, and its early check.
 
 ## Documents
 
