@@ -279,4 +279,5 @@ the others), and so do the own checks' figures. The compact top's
 ``record`` check compared its figures with the rows that R20 wrote and
 passed (17 items). ``signoff run signoff/pac_top_compact.toml --release``
 then ran on R21's build tree, into a folder of its own, and ended with
-RELEASELINE.
+``SIGNOFF PASS pac_top_compact: 30 passed; not applicable: frozen,
+antenna, rebuilt, faults``.
