@@ -22,8 +22,9 @@ noise floor, which was given the requirements, the specification, the
 interface datasheet and the change before the change was built. DR-24 to
 DR-26 come from the review of release 1.2, the compact top outline,
 which was given the requirements, the specification, the integration
-notes and the planned outline, and worked from those alone while the
-candidate outlines were laid out. Each fix
+notes and the planned outline, and worked from those and the layout
+settings and scripts, without the layouts, while the candidate outlines
+were laid out. Each fix
 stands in the Rajkot-PAC specification and the Rajkot-PAC interface
 datasheet.
 

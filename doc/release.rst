@@ -242,9 +242,10 @@ build tree (run R21, 46 minutes 47 seconds) ended with the lines below.
 build tree, into a folder of its own, and ended with
 ``SIGNOFF PASS pac_top_compact: 30 passed; not applicable: frozen,
 antenna, rebuilt, faults``.
-Nothing stands in the pending list. ``make handoff`` writes the compact
-top's views into ``build/handoff/pac_top_compact/``, with the cell
-``pac_top`` inside them.
+Nothing stands in the pending list. ``make handoff`` then ran on R21's
+build tree in 66 s and wrote the views of the four levels. The compact
+top's GDS holds ``pac_top`` as its one top cell with the four slices in
+place, and its views carry the level name ``pac_top_compact``.
 
 The compact top's figures against releases 1.0 and 1.1 are given in
 record R19, section 4, and its clock-latency budget per slice in the
