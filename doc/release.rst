@@ -247,6 +247,13 @@ build tree in 66 s and wrote the views of the four levels. The compact
 top's GDS holds ``pac_top`` as its one top cell with the four slices in
 place, and its views carry the level name ``pac_top_compact``.
 
+The landing checks (``.ci/run`` with an empty home folder and an empty
+build tree) passed on commit 41b3eb4, whose build inputs are those of
+83ab359 but for the floorplan check's shared search, in 17 minutes
+28 seconds, with 9 passed and 0 failed. They now also place the compact
+top, run its floorplan check, see that check fail on its two bad inputs,
+and run its early sign-off check.
+
 The compact top's figures against releases 1.0 and 1.1 are given in
 record R19, section 4, and its clock-latency budget per slice in the
 Rajkot-PAC integration notes, section 2.1.
