@@ -152,6 +152,15 @@ profile stores, and cross the macro on M6 to its west pin edge.
 Detailed routing ended with 0 violations, as in the first layout, whose
 global routes had 15 such edges.
 
+The pictures of the third layout, placed and routed, are drawn by
+``make pictures`` from its detailed placement and ECO stage.
+
+.. image:: ../doc/images/pac_top_compact_placed.png
+   :width: 100%
+
+.. image:: ../doc/images/pac_top_compact_routed.png
+   :width: 100%
+
 3 Clock and crossings
 =====================
 
