@@ -68,8 +68,10 @@ holds the compact top's outline too: the die area against its goal of
 51,000 um2, each profile macro below its slice with its pin edge at most
 6 um from the slice's dump pins, and the strip's utilization, which it
 prints. ``make compact-selftest`` runs it on a placed DEF with the first
-profile macro moved 20 um east and on settings with a die area goal of
-45,000 um2, and each must fail on that target.
+profile macro moved 20 um east, on settings with a die area goal of
+45,000 um2, on settings that name a block the layout does not hold above
+the strip, and on a placed DEF without rows, and each must fail on that
+target.
 
 2 Scan shift
 ============

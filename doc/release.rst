@@ -251,7 +251,7 @@ The landing checks (``.ci/run`` with an empty home folder and an empty
 build tree) passed on commit 41b3eb4, whose build inputs are those of
 83ab359 but for the floorplan check's shared search, in 17 minutes
 28 seconds, with 9 passed and 0 failed. They now also place the compact
-top, run its floorplan check, see that check fail on its two bad inputs,
+top, run its floorplan check, see that check fail on its bad inputs,
 and run its early sign-off check.
 
 The compact top's figures against releases 1.0 and 1.1 are given in

@@ -436,11 +436,12 @@ def check_strip(report, settings, design, lefs):
             macro_area += area
         elif not component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
             cell_area += area
-    print(f"info  strip {die[2] - die[0] - 2 * margin:.2f} x {top - die[1] - margin:.2f} um: "
-          f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
-          f"{100 * (cell_area + macro_area) / strip_area:.1f} % of its core area, "
-          f"cells {100 * cell_area / row_area:.1f} % of its {row_area:.1f} um2 of rows")
-    report.check(row_area > 0, "the strip has rows")
+    report.check(row_area > 0, f"the strip has rows, {row_area:.1f} um2")
+    if row_area > 0:
+        print(f"info  strip {die[2] - die[0] - 2 * margin:.2f} x {top - die[1] - margin:.2f} um: "
+              f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
+              f"{100 * (cell_area + macro_area) / strip_area:.1f} % of its core area, "
+              f"cells {100 * cell_area / row_area:.1f} % of its {row_area:.1f} um2 of rows")
 
 
 def check_pins(report, settings, design):

@@ -62,7 +62,9 @@ pictures: $(IMAGES)/pac_top_compact_placed.png $(IMAGES)/pac_top_compact_routed.
 # ------------------------------------------------------------------------
 
 # The outline's own targets are each seen to fail once: a profile macro
-# moved 20 um east of its dump pins, and a die area goal under the die.
+# moved 20 um east of its dump pins, a die area goal under the die, a
+# strip under blocks that the layout does not hold, and a strip without
+# rows.
 COMPACT_SELFTEST := $(COMPACT)/selftest
 COMPACT_CHECK     = $(PYTHON) flow/check_floorplan.py --level pac_top_compact --build $(BUILD) \
                       --lefs $(pac_top_compact_LEFS)
@@ -83,6 +85,10 @@ compact-selftest: $(COMPACT)/detail_place.odb
 	rm -rf $(COMPACT_SELFTEST) && mkdir -p $(COMPACT_SELFTEST)
 	awk '$$3 == "fakeram7_256x32" && $$2 ~ /profile..0/ { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 20000; break } } { print }' \
 	  $(COMPACT)/detail_place.def > $(COMPACT_SELFTEST)/moved.def
+	sed '/^ROW /d' $(COMPACT)/detail_place.def > $(COMPACT_SELFTEST)/rowless.def
 	sed '$$a set targets(die_area_max) 45000' flow/pac_top_compact.tcl > $(COMPACT_SELFTEST)/small.tcl
+	sed '$$a set targets(strip_master) no_such_block' flow/pac_top_compact.tcl > $(COMPACT_SELFTEST)/strip.tcl
 	$(call compact_fails,macro_moved,--def $(COMPACT_SELFTEST)/moved.def --settings $(pac_top_compact_SETTINGS),stands below)
 	$(call compact_fails,die_area,--settings flow/pac_top.tcl $(COMPACT_SELFTEST)/small.tcl,die area)
+	$(call compact_fails,strip_blocks,--settings flow/pac_top.tcl $(COMPACT_SELFTEST)/strip.tcl,above the strip)
+	$(call compact_fails,strip_rows,--def $(COMPACT_SELFTEST)/rowless.def --settings $(pac_top_compact_SETTINGS),strip has rows)
