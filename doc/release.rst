@@ -248,9 +248,10 @@ top's GDS holds ``pac_top`` as its one top cell with the four slices in
 place, and its views carry the level name ``pac_top_compact``.
 
 The landing checks (``.ci/run`` with an empty home folder and an empty
-build tree) passed on commit 41b3eb4, whose build inputs are those of
-83ab359 but for the floorplan check's shared search, in 17 minutes
-28 seconds, with 9 passed and 0 failed. They now also place the compact
+build tree) passed on commit 8dd9d57, whose build inputs are those of
+83ab359, in 16 minutes 55 seconds, with 9 passed and 0 failed. Only the
+floorplan check and its cases on bad inputs changed between the two
+commits, and make signoff reads neither. They now also place the compact
 top, run its floorplan check, see that check fail on its bad inputs,
 and run its early sign-off check.
 

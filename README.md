@@ -90,7 +90,7 @@ survive at releases 1.1 and 1.2, each shown equivalent to the design in
 [tb/README.rst](tb/README.rst) (and, for release 1.1's review draws, in
 the patched copy's notes). The bench's runs take about 55 s together,
 over the 40 s that sign-off asks for to keep the gate-level and mutant
-runs short. The landing checks passed on commit 41b3eb4 in 17 minutes 28 seconds
+runs short. The landing checks passed on commit 8dd9d57 in 16 minutes 55 seconds
 (9 passed, 0 failed). The timing model of each top is written without the
 exceptions that name an end point, so its arcs across those are
 pessimistic, and the slice's Liberty view is up to 22.8 ps optimistic on
