@@ -248,7 +248,7 @@ top's GDS holds ``pac_top`` as its one top cell with the four slices in
 place, and its views carry the level name ``pac_top_compact``.
 
 The landing checks (``.ci/run`` with an empty home folder and an empty
-build tree) passed on commit 8dd9d57, whose build inputs are those of
+build tree) passed on commit 8dd9d57, whose layout and sign-off inputs are those of
 83ab359, in 16 minutes 55 seconds, with 9 passed and 0 failed. Only the
 floorplan check and its cases on bad inputs changed between the two
 commits, and make signoff reads neither. They now also place the compact
