@@ -17,6 +17,9 @@ from it. Sizes, floorplan and clocking are in the Rajkot-PAC specification.
 This edition describes release 1.1, which adds the CFAR noise floor
 (register NOISE_FLOOR, sections 5.2 and 6.1). Release 1.0 behaves as
 release 1.1 with FLOOR = 0, except that its offset 0x030 is unmapped.
+Release 1.2 behaves as release 1.1. Release 1.3's change adds the flag
+``STATUS.DETECTED`` and reads a new ID, to mend erratum 1 (section 8);
+where this edition gives a release, the rest holds for all of them.
 
 1 Conventions
 =============
@@ -209,7 +212,7 @@ The registers are listed below. Offsets are byte addresses.
 ======== =========== ==== ===========================================================
 Offset   Name        Type Fields
 ======== =========== ==== ===========================================================
-0x000    ID          RO   [31:0] 0x5041_4301
+0x000    ID          RO   [31:0] 0x5041_4301; 0x5041_4302 in release 1.3's change
 0x004    ENABLE      RW   [3:0] slice enable, bit s for slice s (staged); reset 0
 0x008    DWELL       RW   [7:0] LENGTH in symbols, 16 to 128 (staged); reset 16
 0x00C    CFAR        RW   [7:0] SCALE, unsigned 4.4; [9:8] WINDOW, 0 = 4, 1 = 8,
@@ -223,8 +226,10 @@ Offset   Name        Type Fields
 0x024    STATUS      RO   [4:0] FIRST_SEQ, sequence number of the first dwell run
                           with the last committed set; [8] PENDING; [9] CORE_READY;
                           [10] CORE_CONFIGURED; [19:16] OVERFLOW, slice s;
-                          [20] OVERRUN; [21] REALIGN
-0x028    CLEAR       WO   writing 1 to bit 0 clears STATUS [21:16]; reads 0
+                          [20] OVERRUN; [21] REALIGN; [22] DETECTED (release 1.3's
+                          change; reads 0 before it)
+0x028    CLEAR       WO   writing 1 to bit 0 clears STATUS [21:16] ([22:16] in release
+                          1.3's change); reads 0
 0x02C    PROFSEL     RW   [1:0] slice whose profile the window shows; reset 0
 0x030    NOISE_FLOOR RW   [22:0] FLOOR, lowest noise level of the detection rule
                           (staged); reset 0
@@ -384,3 +389,26 @@ reset is released through its synchronizer (3 cycles after the pin
 rises). While ``presetn`` is low the APB port is idle. A reset of either
 domain alone leaves the other domain's side of each handshake idle and
 consistent.
+
+8 Errata
+========
+
+Erratum 1 (releases 1.0 to 1.2): a detection is reported only in the
+DETECT bit of its result word. A result that finds the queue full is
+discarded with its DETECT bit, and ``STATUS.OVERRUN`` does not say
+whether a detection was among the discarded results.
+
+Mended in release 1.3's change:
+
+- ``STATUS.DETECTED`` (bit 22) is a sticky flag, set by every result with
+  DETECT = 1 that a finished dwell produces, whether the queue takes it or
+  discards it.
+- A write of 1 to bit 0 of CLEAR clears it with bits 21:16. An event in
+  the cycle in which the core applies the clear wins, as for the other
+  flags.
+- A core reset clears it. An APB reset alone clears what ``pclk`` reads,
+  which then follows the core's flag again with the next status taken
+  after the last clear.
+- It reaches ``pclk`` in the status snapshot with the other flags, so a
+  read never sees it sooner than 3 ``pclk`` cycles after its event.
+- ID reads 0x5041_4302. Nothing else changes.

@@ -612,6 +612,122 @@ Three outlines were laid out through placement and global routing, and
 the smallest was taken, since it routed with no overflow and timing met
 (Rajkot-PAC run log, record R19).
 
+10.7 Spare cells
+----------------
+
+Release 1.3 lays out the compact top of release 1.2 again with spare
+cells, so that a fault found after tape-out can be mended by new wiring
+alone (section 14). The outline, pins, slice row, power grid and clock
+tree plan are those of section 10.6, and the slices are release 1.0's.
+The plan below was written before the layout; the layout settings
+(``flow/pac_top_spare.tcl``) carry it in the same numbers, and the
+project's spare check holds the layout to it (Rajkot-PAC checks,
+section 2).
+
+**Mix.** A small fix needs state, a few gates of logic, a way to move a
+select or a bit, and its own timing repair. The spares are therefore:
+
+========== ===================== ============================================================
+Kind       Cell                  Reason
+========== ===================== ============================================================
+flop_clk   SDFHx1, clock ``clk``  new state in the core domain; the kind of every register
+                                 of the top
+flop_pclk  SDFHx1, clock ``pclk`` new state in the register file's domain
+nand2      NAND2xp5              two-input logic and, with nor2, any function
+nor2       NOR2xp33              two-input logic, decodes of inputs that must be low
+aoi21      AOI21xp5              a set or hold term in one cell (sticky flags)
+oai21      OAI21xp5              the dual of aoi21
+mux2       AO22x1                the kit has no two-input multiplexer: an AO22 with its
+                                 second select from a spare inverter is one
+aoi22      AOI22xp5              an inverting multiplexer or hold term
+xor2       XOR2xp5               compare of two toggles (handshakes and clears)
+inv        INVx1                 polarity, and the second select of a mux2
+buf        BUFx2                 a buffer for a short new net
+buf_strong BUFx4f                a buffer for a long or loaded new net
+delay      HB1xp67               hold repair of a new path, the cell that the flow's hold
+                                 repair uses
+tiehi      TIEHIx1               a new constant 1 (a changed reset value or ID bit)
+tielo      TIELOx1               a new constant 0
+========== ===================== ============================================================
+
+Every register of the top is an SDFHx1 with a synchronous reset, which is
+logic in front of its D pin, so a spare flop with reset is a spare flop
+and a nand2 or nor2 of its cluster, and one without is the flop alone.
+There is no spare clock gate: a new register takes its enable as logic,
+as the status flags do. The cells are LVT, as the top's registers and
+most of its logic are.
+
+**Places and count.** Clusters stand on a regular grid over the strip's
+rows: twelve columns 25.92 um apart from x = 16.2 um, each 4.5 um or more
+clear of a profile macro, and two rows at y = 11.88 and 33.48 um, which
+cut the strip's 43.2 um of rows into four equal bands. No point of the
+strip is then more than 18.6 um from a grid cluster. Five more clusters
+stand at the centre of the cells of the register file, the status
+transfer, the configuration transfer, the result queue and the CFAR
+engine, placed there after global placement. The counts are:
+
+=============== ======== ======================================================= =======
+Cluster         Clusters Contents                                                Cells
+=============== ======== ======================================================= =======
+grid            24       2 flop_clk, 2 nand2, 2 nor2, aoi21, oai21, mux2, aoi22,  20
+                         xor2, 2 inv, buf, buf_strong, 2 delay, tiehi, tielo
+register file   1        3 flop_pclk, 4 nand2, 6 nor2, 2 aoi21, 2 oai21, 3 mux2,  37
+                         2 aoi22, 2 xor2, 4 inv, 2 buf, buf_strong, 3 delay,
+                         tiehi, tielo
+status          1        3 flop_clk, 3 flop_pclk, 3 nand2, 4 nor2, 2 aoi21,       35
+                         2 oai21, 2 mux2, 2 aoi22, 2 xor2, 4 inv, buf,
+                         buf_strong, 3 delay, tiehi, tielo
+configuration   1        2 flop_clk, 2 flop_pclk, 2 nand2, 2 nor2, aoi21, oai21,  23
+                         2 mux2, aoi22, xor2, 2 inv, buf, buf_strong, 2 delay,
+                         tiehi, tielo
+result queue    1        3 flop_clk, 3 nand2, 3 nor2, 2 aoi21, 2 oai21, 2 mux2,   27
+                         aoi22, xor2, 3 inv, buf, buf_strong, 2 delay, tiehi,
+                         tielo
+CFAR            1        as the result queue                                     27
+=============== ======== ======================================================= =======
+
+Each count includes the cluster's own tie cell. That is 629 cells, 59
+flop_clk and 8 flop_pclk among them, and about 60 um2, or 2 to 2.5 % of
+the top's own cell area, inside the 1 to 3 % asked for. The register
+file's cluster is the largest, since a change to a register's read value
+needs a decode of the APB address, which the synthesized read logic does
+not give as one net.
+
+**Ties and outputs.** Each cluster has a TIELOx1 of its own that holds
+every input of its gates and the D pins of its flops low; outputs are
+left open. Spare gates and tie cells are ``dont_touch``, so that repair
+neither removes nor resizes them. They are created after global
+placement, at the cluster's point, so that the placer does not draw them
+away from it, and detailed placement makes them legal.
+
+**Spare flops.** Spare flops are not ``dont_touch``, since the tree
+builder must connect them: each takes its clock from its own domain's
+root, ``clk`` or ``pclk``, and joins that domain's tree like any other
+sink. They are stitched into the scan chains with the rest of their
+domain, by place, so that a spare taken into use by a later fix is
+already testable and the fix leaves the chains as they are. Their QN pin
+then drives the next scan input, and that is the only load a spare may
+have before it is used.
+
+**ID revision.** Synthesis folds the ID constant into the read
+multiplexer, so no bit of ID comes from a cell of its own, and making it
+so would change the release's RTL or synthesis. The read path has spares
+beside it instead: the register file's cluster stands at the centre of
+its cells, and a new revision is a decode of the ID offset from the APB
+ports and a spare multiplexer in front of each changed bit's read data
+register. Release 1.3's change uses it (section 14).
+
+**Global routing.** The global routes of release 1.2 ended with 365
+gcell edges over the capacity that the router holds back, all of them
+over the first two profile macros and a few over the third, between 27
+and 44 um up the strip. The nets on them are the strip's east-west
+traffic where it meets the slices' pins: the configuration set to the
+first slice's repeater, the register file's and result port's nets from
+the west pins, clock nets and scan, and only a few of the profile read
+nets. Over a macro M6 is the only layer that runs east to west, and the
+router held back a quarter of it for pin access that no cell there
+needs. The spare top holds back 5 % of M6 over the profile macros.
+
 11 Clock tree
 =============
 
@@ -728,3 +844,36 @@ IR drop         slice 0.5%, top 1.5% (macro power estimate)   sign-off IR check
 
 The testbench figures are those of the sign-off bench check, in which all
 nine testbench runs pass.
+
+14 Erratum 1 and the metal-only change
+======================================
+
+Erratum 1 of release 1.2: the block reports a detection only in the
+DETECT bit of each result word. A result discarded by a full queue is
+lost with its DETECT bit, and software that finds ``STATUS.OVERRUN`` set
+cannot tell whether a detection was among the lost results.
+
+Release 1.3's change (level ``pac_top_metal``) adds the sticky flag
+``STATUS.DETECTED``, bit 22:
+
+- Every result with DETECT = 1 that a finished dwell produces sets it,
+  whether the queue takes the result or discards it: the flag's event is
+  the CFAR engine's result strobe with the word's bit 61 set.
+- A write of 1 to CLEAR clears it together with bits 21:16, and an event
+  in the cycle in which the core applies the clear wins, as for the
+  other flags.
+- A core reset clears it, and an APB reset alone clears its copy on the
+  ``pclk`` side, which takes the core's value again with the next status
+  taken after the last clear.
+- It reaches ``pclk`` in the status snapshot with the other flags, as
+  qualified data, so that a read never sees it sooner than 3 ``pclk``
+  cycles after its event.
+
+ID reads 0x5041_4302. Nothing else changes.
+
+The change is made on the routed layout of the spare top by new wiring
+alone: the flag, its snapshot bit and its ``pclk`` copy take spare flops,
+and their logic, the decode of the STATUS and ID offsets and the read
+multiplexers take spare gates. No cell is added, removed, moved or
+resized, and M8 and M9 are unchanged (Rajkot-PAC integration notes,
+section on metal-only fixes).
