@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/floor/floor.mk
 include flow/compact.mk
+include flow/spare.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include ci.mk

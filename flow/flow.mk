@@ -173,14 +173,17 @@ eco_BEFORE           := final
 # Stages timed at both corners
 TWO_CORNERS          := clock_tree global_route detail_route final eco
 
+# A level may put a stage of its own before another
+stage_before         = $(or $($(1)_$(2)_BEFORE),$($(2)_BEFORE))
+
 # $(call stage_rules,LEVEL,STAGE)
 define stage_rules
-$(BUILD)/$(1)/$(2).stamp: FORCE | $(BUILD)/$(1)/$($(2)_BEFORE).$(if $(filter synth,$($(2)_BEFORE)),v,odb)
+$(BUILD)/$(1)/$(2).stamp: FORCE | $(BUILD)/$(1)/$(call stage_before,$(1),$(2)).$(if $(filter synth,$(call stage_before,$(1),$(2))),v,odb)
 	@$(PYTHON) flow/stamp.py $$@ \
 	  --settings $(call level_settings,$(1)) --groups design $($(2)_GROUPS) \
 	  --files flow/scripts/$(2).tcl flow/scripts/load.tcl $(call $(2)_FILES,$(1)) \
 	          $(wildcard $(TOOLS_DIR)/hooks/$(2).tcl $(TOOLS_DIR)/hooks/parasitics.tcl) \
-	  --upstream $(BUILD)/$(1)/$($(2)_BEFORE).stamp \
+	  --upstream $(BUILD)/$(1)/$(call stage_before,$(1),$(2)).stamp \
 	  --values "barred=$(DONT_USE)" "threads=$(THREADS)"
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
@@ -199,7 +202,7 @@ $(BUILD)/$(1)/$(2).odb: export FLOW_BLOCK_LATENCY = $($(1)_BLOCK_LATENCY)
 $(BUILD)/$(1)/$(2).odb: export FLOW_DONT_USE = $(DONT_USE)
 $(BUILD)/$(1)/$(2).odb: export FLOW_NETLIST  = $(BUILD)/$(1)/synth.v
 $(BUILD)/$(1)/$(2).odb: export FLOW_SDC      = $(BUILD)/$(1)/flow.sdc
-$(BUILD)/$(1)/$(2).odb: export FLOW_INPUT    = $(if $(filter synth,$($(2)_BEFORE)),,$(BUILD)/$(1)/$($(2)_BEFORE).odb)
+$(BUILD)/$(1)/$(2).odb: export FLOW_INPUT    = $(if $(filter synth,$(call stage_before,$(1),$(2))),,$(BUILD)/$(1)/$(call stage_before,$(1),$(2)).odb)
 $(BUILD)/$(1)/$(2).odb: export FLOW_OUTPUT   = $(BUILD)/$(1)/$(2)
 endef
 
