@@ -8,6 +8,7 @@ include flow/flow.mk
 include eco/floor/floor.mk
 include flow/compact.mk
 include flow/spare.mk
+include eco/metal/metal.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include ci.mk
@@ -54,17 +55,39 @@ versions:
 clean:
 	rm -rf $(BUILD)/pac_slice $(BUILD)/pac_top $(BUILD)/macros
 
-# Release 1.0 of both levels to GDS, then release 1.1's patch of the top
-# and release 1.2's compact top; sign-off of each in turn and the own
-# checks of the three tops. Every step runs, and the closing line counts
-# them.
-SIGNOFF_STEPS := signoff-run-slice signoff-run-top own-checks signoff-run-floor own-checks-floor \
-                 signoff-run-compact own-checks-compact
+# Every level to GDS first, one build after the other: releases 1.0 and
+# 1.1, release 1.2's compact top, and release 1.3's spare top and its
+# metal-only change. Then the sign-offs run side by side, each with its
+# own folder, log and cores, and then the own checks of the five tops.
+# Every step runs, and the closing line counts them.
+SIGNOFF_LEVELS := pac_slice pac_top pac_top_floor pac_top_compact pac_top_spare pac_top_metal
+SIGNOFF_CORES  := 2
+OWN_STEPS      := own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal
+SIGNOFF_INPUTS  = $(BUILD)/pac_slice/final.gds $(BUILD)/pac_top/final.gds $(SLICE_VIEWS) \
+                  $(FLOOR)/final.gds $(FLOOR_SRC)/applied $(COMPACT)/final.gds $(SPARE)/final.gds \
+                  $(METAL)/final.gds $(METAL)/synth.v $(METAL_SRC)/applied
 
-.PHONY: signoff
+.PHONY: signoff signoff-inputs signoff-runs
+
+signoff-inputs: $(SIGNOFF_INPUTS)
+
+signoff-runs:
+	@mkdir -p $(SIGNOFF_OUT); jobs=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1 & jobs="$$jobs $$level:$$!"; \
+	done; \
+	failed=0; \
+	for job in $$jobs; do \
+	  level=$${job%%:*}; \
+	  if ! wait $${job##*:}; then failed=$$((failed + 1)); fi; \
+	  echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; \
+	done; \
+	test $$failed -eq 0
+
 signoff:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in signoff-inputs signoff-runs $(OWN_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \

@@ -29,6 +29,36 @@ index 0fc06e3..f3477b0 100644
                            status_realign,
                            status_overrun,
                            status_overflow,
+diff --git a/rtl/top/pac_result_queue.sv b/rtl/top/pac_result_queue.sv
+index 7715983..d071d0b 100644
+--- a/rtl/top/pac_result_queue.sv
++++ b/rtl/top/pac_result_queue.sv
+@@ -13,6 +13,7 @@ module pac_result_queue (
+   input  logic [63:0] push_data,
+   /* verilator lint_on UNUSEDSIGNAL */
+   output logic        overrun_event,
++  output logic        detect_event,
+ 
+   output logic        res_valid,
+   output logic [63:0] res_data,
+@@ -60,6 +61,7 @@ module pac_result_queue (
+       stored        <= 3'd0;
+       overrun_mark  <= 1'b0;
+       overrun_event <= 1'b0;
++      detect_event  <= 1'b0;
+       res_valid     <= 1'b0;
+     end else begin
+       if (entry_write)
+@@ -74,6 +76,9 @@ module pac_result_queue (
+         overrun_mark <= 1'b0;
+       overrun_event <= push && full;
+ 
++      // a detection is flagged in the cycle of the overrun that may lose it
++      detect_event  <= push && push_data[61];
++
+       if (output_free)
+         res_valid <= stored != 3'd0 || accept;
+     end
 diff --git a/rtl/top/pac_status_transfer.sv b/rtl/top/pac_status_transfer.sv
 index 980f9cf..8854062 100644
 --- a/rtl/top/pac_status_transfer.sv
@@ -102,18 +132,28 @@ index 980f9cf..8854062 100644
    end
  
 diff --git a/rtl/top/pac_top.sv b/rtl/top/pac_top.sv
-index 51be5e6..0e62a55 100644
+index 51be5e6..f48d308 100644
 --- a/rtl/top/pac_top.sv
 +++ b/rtl/top/pac_top.sv
-@@ -106,6 +106,7 @@ module pac_top (
+@@ -106,7 +106,9 @@ module pac_top (
    logic [3:0]       status_overflow;
    logic             status_overrun;
    logic             status_realign;
 +  logic             status_detected;
    logic             overrun_event;
++  logic             detect_event;
  
    // profile window
-@@ -405,6 +406,7 @@ module pac_top (
+   logic             window_start;
+@@ -368,6 +370,7 @@ module pac_top (
+     .push          (result_push),
+     .push_data     (result_word),
+     .overrun_event (overrun_event),
++    .detect_event  (detect_event),
+     .res_valid     (res_valid),
+     .res_data      (res_data),
+     .res_ready     (res_ready)
+@@ -405,6 +408,7 @@ module pac_top (
      .status_overflow   (status_overflow),
      .status_overrun    (status_overrun),
      .status_realign    (status_realign),
@@ -121,15 +161,15 @@ index 51be5e6..0e62a55 100644
      .window_start      (window_start),
      .window_slice      (window_select),
      .window_cell       (window_address),
-@@ -457,6 +459,7 @@ module pac_top (
+@@ -457,6 +461,7 @@ module pac_top (
      .overflow_event    (drain_done & drain_overflow),
      .overrun_event     (overrun_event),
      .realign_event     (realign_event),
-+    .detect_event      (result_push & result_word[61]),
++    .detect_event      (detect_event),
      .pclk              (pclk),
      .apb_link_rst_n    (apb_link_rst_n),
      .clear             (clear),
-@@ -466,7 +469,8 @@ module pac_top (
+@@ -466,7 +471,8 @@ module pac_top (
      .status_configured (status_configured),
      .status_overflow   (status_overflow),
      .status_overrun    (status_overrun),

@@ -1,0 +1,126 @@
+# ------------------------------------------------------------------------
+# metal.mk
+# Release 1.3 change: erratum 1 in metal on spare cells
+# ------------------------------------------------------------------------
+
+METAL         := $(BUILD)/pac_top_metal
+METAL_SRC     := $(METAL)/src
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+
+.PHONY: metal-src synth-metal eco-metal gds-metal signoff-run-metal
+
+metal-src: $(METAL_SRC)/applied
+synth-metal: $(METAL)/synth.v
+eco-metal: $(METAL)/eco.odb
+gds-metal: $(METAL)/final.gds
+signoff-run-metal: signoff-run-pac_top_metal
+
+# ------------------------------------------------------------------------
+# Patched copy
+# ------------------------------------------------------------------------
+
+# Release 1.1's patches first, then the change's own
+$(METAL)/src.stamp: FORCE
+	@mkdir -p $(METAL)
+	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(FLOOR_PATCHES) $(METAL_PATCHES) \
+	  $(shell find $(FLOOR_COPY) -type f | sort)
+
+$(METAL_SRC)/applied: $(METAL)/src.stamp
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cp -r --parents $(FLOOR_COPY) $(METAL_SRC)
+	$(foreach patch,$(FLOOR_PATCHES) $(METAL_PATCHES),patch -d $(METAL_SRC) -p1 --batch --quiet < $(patch) &&) true
+	$(PYTHON) eco/floor/relocate.py $(METAL_SRC)/design.json --prefix $(METAL_SRC)
+	touch $@
+
+# ------------------------------------------------------------------------
+# Synthesis of the change
+# ------------------------------------------------------------------------
+
+# The reference of the equivalence proof; the layout takes none of it.
+pac_top_metal_MODULE    := pac_top
+pac_top_metal_RTL       := $(addprefix $(METAL_SRC)/,$(pac_top_RTL))
+pac_top_metal_SDC       := $(pac_top_SDC)
+pac_top_metal_BLACKBOX  := $(pac_top_BLACKBOX)
+pac_top_metal_MACROS    := $(pac_top_MACROS)
+pac_top_metal_LEFS      := $(pac_top_LEFS)
+pac_top_metal_GDS       := $(pac_top_GDS)
+pac_top_metal_GDS_EMPTY := $(pac_top_GDS_EMPTY)
+
+$(eval $(call synthesis_rules,pac_top_metal))
+$(METAL)/synth.stamp: $(METAL_SRC)/applied
+$(METAL)/synth.v: export SYNTH_TOP = pac_top
+
+# ------------------------------------------------------------------------
+# Spares and wiring
+# ------------------------------------------------------------------------
+
+# The change's logic on named spares and on nets of the base, from the
+# base's routed layout
+$(METAL)/patch.tcl: $(SPARE)/eco.odb eco/metal/plan.py eco/metal/change.txt eco/floor/cones.py flow/check_floorplan.py
+	@mkdir -p $(METAL)
+	$(PYTHON) eco/metal/plan.py --def $(SPARE)/eco.def --lefs $(pac_top_LEFS) --libs $(STD_LIBS) \
+	  --change eco/metal/change.txt --used $(METAL)/used.txt -o $@ > $(METAL)/plan.log \
+	  || { tail -3 $(METAL)/plan.log; exit 1; }
+	@tail -1 $(METAL)/plan.log
+
+# The planner must find no net for a clear command decoded from a wrong
+# offset (STATUS's bit 5 inverted)
+.PHONY: metal-selftest
+metal-selftest: $(SPARE)/eco.odb
+	@mkdir -p $(METAL)/selftest
+	sed '/^match clear/s/& paddr5 &/\& ~paddr5 \&/' eco/metal/change.txt > $(METAL)/selftest/wrong_offset.txt
+	@if $(PYTHON) eco/metal/plan.py --def $(SPARE)/eco.def --lefs $(pac_top_LEFS) --libs $(STD_LIBS) \
+	    --change $(METAL)/selftest/wrong_offset.txt --used $(METAL)/selftest/used.txt \
+	    -o $(METAL)/selftest/patch.tcl > $(METAL)/selftest/wrong_offset.log 2>&1; then \
+	  echo "selftest: wrong_offset passed a bad input"; exit 1; \
+	elif ! grep -q 'no net is proved' $(METAL)/selftest/wrong_offset.log; then \
+	  echo "selftest: wrong_offset failed, but not on the proof"; exit 1; \
+	else \
+	  echo "selftest: wrong_offset fails: $$(grep -m1 'no net is proved' $(METAL)/selftest/wrong_offset.log | cut -c1-100)"; \
+	fi
+
+$(METAL)/eco.stamp: FORCE $(METAL)/patch.tcl
+	@$(PYTHON) flow/stamp.py $@ \
+	  --settings $(pac_top_spare_SETTINGS) --groups design detail_route \
+	  --files eco/metal/metal.tcl flow/scripts/load.tcl $(METAL)/patch.tcl $(pac_top_LEFS) \
+	          $(BUILD)/pac_top_spare/flow.sdc $(pac_top_FAST_LIBS) \
+	  --upstream $(SPARE)/eco.stamp --values "threads=$(THREADS)"
+
+$(METAL)/eco.odb: $(METAL)/eco.stamp
+	@echo "layout: pac_top_metal wiring"
+	$(call run_layout,eco/metal/metal.tcl,$(METAL)/eco.log)
+	@grep -E '^(metal|drc|antenna|worst slack)' $(METAL)/eco.log | tail -12
+
+$(METAL)/eco.odb: export FLOW_SETTINGS = flow/pac_top_spare.tcl
+$(METAL)/eco.odb: export FLOW_SCRIPTS  = flow/scripts
+$(METAL)/eco.odb: export FLOW_THREADS  = $(THREADS)
+$(METAL)/eco.odb: export FLOW_PLATFORM = $(PLATFORM)
+$(METAL)/eco.odb: export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
+$(METAL)/eco.odb: export FLOW_LEFS     = $(pac_top_LEFS)
+$(METAL)/eco.odb: export FLOW_LIBS     = $(pac_top_LIBS)
+$(METAL)/eco.odb: export FLOW_FAST_LIBS = $(pac_top_FAST_LIBS)
+$(METAL)/eco.odb: export FLOW_BLOCK_LATENCY = $(pac_top_BLOCK_LATENCY)
+$(METAL)/eco.odb: export FLOW_DONT_USE = $(DONT_USE)
+$(METAL)/eco.odb: export FLOW_SDC      = $(BUILD)/pac_top_spare/flow.sdc
+$(METAL)/eco.odb: export FLOW_INPUT    = $(SPARE)/eco.odb
+$(METAL)/eco.odb: export FLOW_OUTPUT   = $(METAL)/eco
+$(METAL)/eco.odb: export METAL_PATCH   = $(METAL)/patch.tcl
+
+# The spares that the change takes, checked against the plan with the
+# rest still free
+check-spares-metal: $(METAL)/eco.odb
+	cut -d' ' -f1 $(METAL)/used.txt > $(METAL)/used.names
+	$(SPARE_CHECK) --def $(METAL)/eco.def --used $(METAL)/used.names
+
+$(METAL)/final.gds: $(METAL)/eco.odb $(BUILD)/pac_slice/final.gds flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --tech $(KLAYOUT_TECH) --def $(METAL)/eco.def --top pac_top \
+	  --lefs $(pac_top_LEFS) --gds $(pac_top_GDS) --allow-empty '$(pac_top_GDS_EMPTY)' --out $@.part \
+	  > $(METAL)/gds.log 2>&1 || { tail -5 $(METAL)/gds.log; exit 1; }
+	mv $@.part $@
+	@tail -1 $(METAL)/gds.log
+
+# ------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------
+
+signoff-run-pac_top_metal: $(METAL)/final.gds $(METAL)/synth.v $(SLICE_VIEWS) $(METAL_SRC)/applied
