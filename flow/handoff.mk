@@ -6,7 +6,7 @@
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_STAGE   ?= eco
-HANDOFF_LEVELS  := pac_slice pac_top pac_top_floor pac_top_compact
+HANDOFF_LEVELS  := pac_slice pac_top pac_top_floor pac_top_compact pac_top_spare pac_top_metal
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_THREADS := 4
@@ -19,11 +19,14 @@ PHYSICAL_CELLS  := FILLER* TAPCELL* DECAP*
 pac_top_GDS_BLOCKS       := pac_slice
 pac_top_floor_GDS_BLOCKS := pac_slice
 pac_top_compact_GDS_BLOCKS := pac_slice
+pac_top_spare_GDS_BLOCKS := pac_slice
+pac_top_metal_GDS_BLOCKS := pac_slice
 
 # Release 1.1's top is release 1.0's top with a patch, so it keeps the
 # module name, layout settings and constraints of pac_top. Release 1.2's
-# compact top keeps the module name and constraints too, and its views
-# are written with release 1.0's settings, whose outline they do not read.
+# compact top and release 1.3's spare top and change keep the module name
+# and constraints too, and their views are written with release 1.0's
+# settings, whose outline they do not read.
 pac_top_floor_MODULE := pac_top
 handoff_module        = $(or $($(1)_MODULE),$(1))
 
@@ -226,3 +229,23 @@ endef
 
 $(foreach level,$(filter-out pac_slice,$(HANDOFF_LEVELS)),\
   $(eval $(call top_view_rules,$(level),$(call handoff_module,$(level)))))
+
+# ------------------------------------------------------------------------
+# Spare map
+# ------------------------------------------------------------------------
+
+# Each spare of the release 1.3 base with its cluster, kind, cell and
+# place, and on the change the spares that it took
+handoff-pac_top_spare: $(HANDOFF)/pac_top_spare/pac_top_spare_spares.csv
+handoff-pac_top_metal: $(HANDOFF)/pac_top_metal/pac_top_metal_spares.csv
+
+$(HANDOFF)/pac_top_spare/pac_top_spare_spares.csv: $(BUILD)/pac_top_spare/$(HANDOFF_STAGE).def flow/check_spares.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(SPARE_CHECK) --def $< --map $@ > $(HANDOFF_WORK)/pac_top_spare_spares.log \
+	  || { tail -5 $(HANDOFF_WORK)/pac_top_spare_spares.log; exit 1; }
+
+$(HANDOFF)/pac_top_metal/pac_top_metal_spares.csv: $(BUILD)/pac_top_metal/eco.def $(BUILD)/pac_top_metal/used.txt flow/check_spares.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	cut -d' ' -f1 $(BUILD)/pac_top_metal/used.txt > $(HANDOFF_WORK)/pac_top_metal_used.txt
+	$(SPARE_CHECK) --def $< --used $(HANDOFF_WORK)/pac_top_metal_used.txt --map $@ \
+	  > $(HANDOFF_WORK)/pac_top_metal_spares.log || { tail -5 $(HANDOFF_WORK)/pac_top_metal_spares.log; exit 1; }

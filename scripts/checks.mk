@@ -14,6 +14,8 @@ CHECK_TOP_LEVEL   := pac_top
 CHECK_OUT          = $(CHECKS)
 CHECK_FLOOR_LEVEL := pac_top_floor
 CHECK_COMPACT_LEVEL := pac_top_compact
+CHECK_SPARE_LEVEL   := pac_top_spare
+CHECK_METAL_LEVEL   := pac_top_metal
 
 # The last stage that both levels have reached, unless one is named
 CHECK_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(and \
@@ -41,12 +43,15 @@ OWN_CHECKS   := check-scan check-reset check-shares check-flat
 TOP_CHECKS       := check-scan-top check-reset-top check-shares check-flat
 FLOOR_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_FLOOR_LEVEL) CHECK_OUT=$(CHECKS)/floor
 COMPACT_SETTINGS  = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_COMPACT_LEVEL) CHECK_OUT=$(CHECKS)/compact
+SPARE_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_SPARE_LEVEL) CHECK_OUT=$(CHECKS)/spare
+METAL_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_METAL_LEVEL) CHECK_OUT=$(CHECKS)/metal
 
-.PHONY: own-checks own-checks-floor own-checks-compact own-checks-selftest $(OWN_CHECKS) \
+.PHONY: own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-selftest $(OWN_CHECKS) \
         check-scan-slice check-scan-top check-reset-slice check-reset-top
 
 # The layout commands of these targets run on fewer threads than the flow
-own-checks own-checks-floor own-checks-compact own-checks-selftest $(OWN_CHECKS) check-scan-slice check-scan-top: \
+own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-selftest $(OWN_CHECKS) \
+  check-scan-slice check-scan-top: \
   THREADS = $(CHECK_THREADS)
 
 # ------------------------------------------------------------------------
@@ -61,8 +66,12 @@ own-checks-floor: CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-floor: CHECK_SETTINGS = $(FLOOR_SETTINGS)
 own-checks-compact: CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-compact: CHECK_SETTINGS = $(COMPACT_SETTINGS)
+own-checks-spare:   CHECK_SERIES   = $(TOP_CHECKS)
+own-checks-spare:   CHECK_SETTINGS = $(SPARE_SETTINGS)
+own-checks-metal:   CHECK_SERIES   = $(TOP_CHECKS)
+own-checks-metal:   CHECK_SETTINGS = $(METAL_SETTINGS)
 
-own-checks own-checks-floor own-checks-compact:
+own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal:
 	@passed=0; failed=0; \
 	for check in $(CHECK_SERIES); do \
 	  if $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS); then passed=$$((passed + 1)); \
