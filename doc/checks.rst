@@ -63,6 +63,13 @@ own checks are not repeated. The figures go to ``checks/floor/``.
 ``pac_top_compact``, in the same way, into ``checks/compact/``. Its
 figures are given in the Rajkot-PAC run log, record R19.
 
+``make own-checks-spare`` and ``make own-checks-metal`` run them on
+release 1.3's spare top, ``pac_top_spare``, and on its metal-only change,
+``pac_top_metal``, into ``checks/spare/`` and ``checks/metal/``. The
+spares are cells of the top there: the scan check shifts the spare
+flops with their chains, and the area shares count the spares. Their
+figures are given in the Rajkot-PAC run log, record R22.
+
 The floorplan check of the layout flow (``flow/check_floorplan.py``)
 holds the compact top's outline too: the die area against its goal of
 51,000 um2, each profile macro below its slice with its pin edge at most
@@ -314,3 +321,42 @@ the Rajkot-PAC integration notes, section 2.
 On the R8 layouts (commit bce0994), before the clock windows were set
 around the unpadded trees, the same check read a skew of 107.2 ps at SS
 and an insertion of 546.1 ps (Rajkot-PAC run log, record R11).
+
+8 Spare check
+=============
+
+The spare check (``flow/check_spares.py``, ``make check-spares``) holds
+the placed or routed spare top to the spare plan of the Rajkot-PAC
+specification, section 10.7, which the layout settings carry. It reads
+the plan, the DEF and the LEF views, and misses on the items below.
+
+=============== ==============================================================================
+Item            Limit
+=============== ==============================================================================
+clusters        Every planned cluster, grid and beside, holds exactly its count of each kind,
+                by cell; a spare flop may take any drive of its cell, as repair sizes it
+names           Every cell named ``spare_`` belongs to a planned cluster and kind
+place           Every spare within 6 um of its cluster's point; a beside cluster's point is
+                the centre of its block's cells in the same DEF
+reach           Every cell of the top, fill, taps and decaps aside, within 20 um of a cluster
+share           The spares take 1 to 3 % of the top's own cell area
+ties            Every input of a spare gate and the D pin of a spare flop on its cluster's
+                tie net, which carries no other pin
+outputs         A spare gate's output on no net or an unloaded one; a spare flop's QN drives
+                only scan inputs or a scan output port, through repair buffers at most
+=============== ==============================================================================
+
+On the change, ``--used`` names the spares that the change took: they
+are exempt from the last two items and listed with their new nets, and
+every other spare must still meet them. ``--map`` writes the spare map
+of the hand-off (Rajkot-PAC integration notes, section 8).
+
+``make spare-selftest`` builds bad inputs from the placed spare top and
+each must fail on its item: a grid cluster taken out with its nets, a
+spare gate's output on a functional net, a spare input taken off its tie
+net, a spare moved 20 um, a plan line that cannot be read, a plan with an
+unbalanced brace, a missing DEF and a used spare that the layout does not
+hold. The change's planner (``eco/metal/plan.py``) takes a net of the
+base for a signal only where evaluation over every value of their joint
+sources proves them equal; ``make metal-selftest`` gives it a clear
+command decoded from a wrong offset, for which it must find no net.

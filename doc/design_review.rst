@@ -24,9 +24,13 @@ DR-26 come from the review of release 1.2, the compact top outline,
 which was given the requirements, the specification, the integration
 notes and the planned outline, and worked from those and the layout
 settings and scripts, without the layouts, while the candidate outlines
-were laid out. Each fix
-stands in the Rajkot-PAC specification and the Rajkot-PAC interface
-datasheet.
+were laid out. DR-27 to DR-35 come from the review of release 1.3, the
+spare top and its metal-only change, which was given the requirements,
+the specification, the interface datasheet, the integration notes, the
+spare plan and the change before either was built, and ran a few probes
+of its own on a trial placement and a simulation of the status
+transfer. DR-36 was found by the bench of the change. Each fix stands in
+the Rajkot-PAC specification and the Rajkot-PAC interface datasheet.
 
 The table below gives each finding with its failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. The
@@ -399,6 +403,134 @@ or at the first full pass through layout and sign-off.
      - The grid, IR and DRC checks of the compact top's sign-off, and the
        special wires of its routed DEF.
      - full pass
+   * - DR-27
+     - Erratum 1 as first written said that software finding OVERRUN set
+       cannot tell whether a lost result held a detection. A flag set by
+       taken and discarded results alike does not tell that either: with
+       one taken result with DETECT = 1, discarded results with and
+       without DETECT read the same STATUS.
+     - high
+     - The erratum is restated (a detection in a discarded result is lost
+       without a trace), and the specification and the datasheet say how
+       software uses the flag: DETECTED = 1 with no taken result of DETECT
+       = 1 since the last CLEAR means a discarded result held a detection.
+       The flag's definition is release 1.3's as asked.
+     - The ``results`` run, which discards a dwell of detections after
+       only DETECT = 0 results were taken and reads DETECTED and OVERRUN.
+     - RTL
+   * - DR-28
+     - Two writes of CLEAR in consecutive APB transfers: a snapshot taken
+       before the core applied the first clear is captured after the
+       second has set the clear parity back, and the cleared flags read 1
+       again for 3 ``pclk`` cycles. Present since release 1.0 and in every
+       flag of bits 21:16, and in DETECTED.
+     - high
+     - Not mended: release 1.3's change is erratum 1 alone, and a fix
+       needs a second bit of clear count in the snapshot. Published as
+       erratum 2 with a rule for software (an idle cycle or any other
+       access between two writes of CLEAR), and listed as open.
+     - A simulation of the status transfer alone: 100 of 320 alignments
+       fail with the clear pulses 2 ``pclk`` cycles apart, none at 3 to 6
+       (Rajkot-PAC run log, record R22). The bench never writes CLEAR
+       twice in a row.
+     - RTL
+   * - DR-29
+     - The first plan held back 5 % of M6 over the profile macros by a
+       region setting. The router applies such a setting as a cut of
+       capacity at the macros' edges: 526 gcell edges over the held-back
+       capacity against 15 without it on the same placement. The
+       specification's account of release 1.2's edges also differed from
+       the release note's.
+     - high
+     - The region setting is dropped. The spare top holds back 10 % of M6
+       everywhere and a quarter of the other layers, since no cell pin
+       needs M6 for access; the account of release 1.2's 365 edges is
+       corrected from its congestion report (158 over the first macro,
+       174 over the second, 33 over the third).
+     - The spare top's global routing: 1 edge over the held-back
+       capacity, at the first macro's east edge, and detailed routing
+       with 0 violations.
+     - placement
+   * - DR-30
+     - A used spare keeps its name, since sign-off counts cells by name.
+       The spare that holds the snapshot's DETECTED bit is then a
+       crossing from ``clk`` to ``pclk`` that no crossing entry names,
+       and the equivalence proof must pair renamed registers.
+     - medium-high
+     - The change's plan writes which spare takes which register, and the
+       change's configuration names the snapshot bit's spare in the
+       qualified crossing of the status snapshot, with its reason. Cells
+       are never renamed.
+     - The crossings, equivalence, RTL and frozen checks of
+       ``pac_top_metal``.
+     - full pass
+   * - DR-31
+     - The released bench rejects the change: it fails any STATUS with bit
+       22 set and expects ID 0x5041_4301.
+     - medium
+     - ``eco/metal/bench.patch`` moves the model and the bench to the
+       change (ID, STATUS bits 22:16) and adds the DETECTED and ID checks
+       to the ``results`` run, which fail on release 1.2's RTL.
+     - The bench check of ``pac_top_metal`` and the ``results`` run on
+       release 1.2's RTL.
+     - RTL
+   * - DR-32
+     - Decoding the STATUS and ID offsets from the APB ports takes about
+       21 two-input gates, more than the register file's cluster holds.
+     - medium
+     - The change's plan reuses existing nets where a proof over their
+       sources shows them equal (the clear command, the clear flags, the
+       transfer's busy and capture terms, the link reset), and takes the
+       decode's gates from the grid clusters along the west pins, 4 to
+       25 um from their loads.
+     - The change's plan log and the spare check on the change's DEF,
+       which lists every spare taken.
+     - full pass
+   * - DR-33
+     - Release 1.1's ECO stage repairs with new buffers, legalizes and
+       refills, each of which breaks a metal-only change, and no hold
+       repair of the new paths at FF was planned.
+     - medium
+     - The change has a stage of its own that rewires the spares and
+       reroutes only the nets whose pins changed, with no repair, no
+       legalization and no fill. A hold miss would take spare delay cells
+       in the change's plan.
+     - The frozen check with its four cell goals at 0 and M8 and M9 held,
+       and the slack check of ``pac_top_metal`` at SS and FF.
+     - full pass
+   * - DR-34
+     - One tie cell holds every spare input of its cluster, up to 69
+       pins, and repair reports each such net as holding too many pins.
+     - low
+     - Kept: a tie net is constant, and the electrical check of the spare
+       top passes with it. The spare check counts a tie net's pins and
+       holds them to their own cluster.
+     - The electrical check of ``pac_top_spare`` and the spare check.
+     - full pass
+   * - DR-35
+     - Document errors: the spare check was cited in a section of the own
+       checks that did not hold it, the integration notes had no section
+       on metal-only fixes yet, a column's clearance was rounded up to
+       4.5 um, and the cluster table's counts include the tie cell
+       without saying so.
+     - low
+     - Corrected in the specification, section 10.7, the own checks,
+       section 8, and the integration notes, section 8.
+     - Reading.
+     - RTL
+   * - DR-36
+     - The first change took the DETECTED event from the CFAR engine's
+       result strobe, one cycle ahead of the queue's overrun event. A
+       clear applied in that cycle cleared DETECTED and left OVERRUN set
+       for the same discarded detection, found by the bench's sweep of a
+       CLEAR around a discarded detection.
+     - medium
+     - The result queue registers the detection event together with its
+       overrun event, so both flags of a discarded result are set in the
+       same cycle.
+     - The ``results`` run's sweep, which reads DETECTED against OVERRUN
+       at twelve clear offsets.
+     - RTL
 
 2 Status
 ========

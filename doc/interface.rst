@@ -395,8 +395,8 @@ consistent.
 
 Erratum 1 (releases 1.0 to 1.2): a detection is reported only in the
 DETECT bit of its result word. A result that finds the queue full is
-discarded with its DETECT bit, and ``STATUS.OVERRUN`` does not say
-whether a detection was among the discarded results.
+discarded with its DETECT bit, and ``STATUS.OVERRUN`` says only that
+results were lost, not whether one of them held a detection.
 
 Mended in release 1.3's change:
 
@@ -412,3 +412,13 @@ Mended in release 1.3's change:
 - It reaches ``pclk`` in the status snapshot with the other flags, so a
   read never sees it sooner than 3 ``pclk`` cycles after its event.
 - ID reads 0x5041_4302. Nothing else changes.
+
+Software that reads DETECTED as 1 while none of the results it took
+since its last CLEAR had DETECT = 1 knows that a discarded result held a
+detection.
+
+Erratum 2 (releases 1.0 to 1.3): two writes of 1 to CLEAR in
+consecutive transfers, with no idle ``pclk`` cycle between them, can
+make the flags that the first write cleared read 1 again for 3 ``pclk``
+cycles, with no new event. Leave at least one ``pclk`` cycle, or any
+other access, between two writes of CLEAR.

@@ -621,8 +621,8 @@ alone (section 14). The outline, pins, slice row, power grid and clock
 tree plan are those of section 10.6, and the slices are release 1.0's.
 The plan below was written before the layout; the layout settings
 (``flow/pac_top_spare.tcl``) carry it in the same numbers, and the
-project's spare check holds the layout to it (Rajkot-PAC checks,
-section 2).
+project's spare check holds the layout to it (Rajkot-PAC own checks,
+section 8).
 
 **Mix.** A small fix needs state, a few gates of logic, a way to move a
 select or a bit, and its own timing repair. The spares are therefore:
@@ -658,13 +658,14 @@ as the status flags do. The cells are LVT, as the top's registers and
 most of its logic are.
 
 **Places and count.** Clusters stand on a regular grid over the strip's
-rows: twelve columns 25.92 um apart from x = 16.2 um, each 4.5 um or more
+rows: twelve columns 25.92 um apart from x = 16.2 um, each 4.4 um or more
 clear of a profile macro, and two rows at y = 11.88 and 33.48 um, which
 cut the strip's 43.2 um of rows into four equal bands. No point of the
 strip is then more than 18.6 um from a grid cluster. Five more clusters
 stand at the centre of the cells of the register file, the status
 transfer, the configuration transfer, the result queue and the CFAR
-engine, placed there after global placement. The counts are:
+engine, placed there after global placement. The counts are below; each
+cluster's count of cells includes its own tie cell.
 
 =============== ======== ======================================================= =======
 Cluster         Clusters Contents                                                Cells
@@ -718,15 +719,19 @@ ports and a spare multiplexer in front of each changed bit's read data
 register. Release 1.3's change uses it (section 14).
 
 **Global routing.** The global routes of release 1.2 ended with 365
-gcell edges over the capacity that the router holds back, all of them
-over the first two profile macros and a few over the third, between 27
-and 44 um up the strip. The nets on them are the strip's east-west
-traffic where it meets the slices' pins: the configuration set to the
-first slice's repeater, the register file's and result port's nets from
-the west pins, clock nets and scan, and only a few of the profile read
-nets. Over a macro M6 is the only layer that runs east to west, and the
-router held back a quarter of it for pin access that no cell there
-needs. The spare top holds back 5 % of M6 over the profile macros.
+gcell edges over the capacity that the router holds back, 158 of them
+over the first profile macro, 174 over the second and 33 over the third,
+between 27 and 44 um up the strip. The nets on them are the strip's
+east-west traffic where it meets the slices' pins: the configuration set
+on its way to the first two slices' repeaters, the register file's and
+result port's nets from the west pins, clock nets and scan, and a few of
+the profile read nets. Over a macro M6 is the only layer that runs east
+to west, and the router held back a quarter of it, as of every layer,
+for pin access. Cell pins are on M1 and are reached through M2 and M3,
+so the spare top holds back 10 % of M6 and a quarter of the other layers.
+A region setting that would have held back less over the macros alone
+was tried first and raised the count, since the router applies it at the
+macros' edges as a cut in capacity (Rajkot-PAC run log, record R22).
 
 11 Clock tree
 =============
@@ -848,17 +853,19 @@ nine testbench runs pass.
 14 Erratum 1 and the metal-only change
 ======================================
 
-Erratum 1 of release 1.2: the block reports a detection only in the
-DETECT bit of each result word. A result discarded by a full queue is
-lost with its DETECT bit, and software that finds ``STATUS.OVERRUN`` set
-cannot tell whether a detection was among the lost results.
+Erratum 1 of release 1.2: a detection is reported only in the DETECT
+bit of its result word, so a detection in a result that the full queue
+discards is lost without a trace. ``STATUS.OVERRUN`` says that results
+were lost, not whether one of them held a detection.
 
 Release 1.3's change (level ``pac_top_metal``) adds the sticky flag
 ``STATUS.DETECTED``, bit 22:
 
 - Every result with DETECT = 1 that a finished dwell produces sets it,
-  whether the queue takes the result or discards it: the flag's event is
-  the CFAR engine's result strobe with the word's bit 61 set.
+  whether the queue takes the result or discards it. The result queue
+  registers the event, a result pushed with the word's bit 61 set, in the
+  same cycle as its overrun event, so a discarded detection sets
+  DETECTED and OVERRUN in one cycle and a clear treats them alike.
 - A write of 1 to CLEAR clears it together with bits 21:16, and an event
   in the cycle in which the core applies the clear wins, as for the
   other flags.
@@ -870,6 +877,21 @@ Release 1.3's change (level ``pac_top_metal``) adds the sticky flag
   cycles after its event.
 
 ID reads 0x5041_4302. Nothing else changes.
+
+Software that reads DETECTED as 1 while none of the results it took
+since its last CLEAR had DETECT = 1 knows that a discarded result held a
+detection, and can repeat the acquisition.
+
+Erratum 2, found in the review of release 1.3 and present since release
+1.0: two writes of CLEAR in consecutive APB transfers, with no idle
+``pclk`` cycle between them, can let a status snapshot taken before the
+core applied the first clear pass as one taken after the second, and
+the flags cleared by the first then read 1 again for 3 ``pclk`` cycles.
+A simulation of the status transfer alone showed it with the clear
+pulses 2 ``pclk`` cycles apart, at 100 of 320 alignments, and at none of
+them 3 to 6 cycles apart. Release 1.3 does not mend it, since its change
+is erratum 1 alone; software leaves at least one ``pclk`` cycle, or any
+other access, between two writes of CLEAR.
 
 The change is made on the routed layout of the spare top by new wiring
 alone: the flag, its snapshot bit and its ``pclk`` copy take spare flops,
