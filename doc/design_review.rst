@@ -429,9 +429,9 @@ or at the first full pass through layout and sign-off.
        needs a second bit of clear count in the snapshot. Published as
        erratum 2 with a rule for software (an idle cycle or any other
        access between two writes of CLEAR), and listed as open.
-     - A simulation of the status transfer alone: 100 of 320 alignments
-       fail with the clear pulses 2 ``pclk`` cycles apart, none at 3 to 6
-       (Rajkot-PAC run log, record R22). The bench never writes CLEAR
+     - ``make check-clear-pair``, a simulation of the status transfer
+       alone: 21 of 64 trials fail with the clear pulses 2 ``pclk``
+       cycles apart, none of 64 at 3 to 6. The bench never writes CLEAR
        twice in a row.
      - RTL
    * - DR-29

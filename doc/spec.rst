@@ -887,9 +887,9 @@ Erratum 2, found in the review of release 1.3 and present since release
 ``pclk`` cycle between them, can let a status snapshot taken before the
 core applied the first clear pass as one taken after the second, and
 the flags cleared by the first then read 1 again for 3 ``pclk`` cycles.
-A simulation of the status transfer alone showed it with the clear
-pulses 2 ``pclk`` cycles apart, at 100 of 320 alignments, and at none of
-them 3 to 6 cycles apart. Release 1.3 does not mend it, since its change
+A simulation of the status transfer alone (``make check-clear-pair``)
+showed it in 21 of 64 trials with the clear pulses 2 ``pclk`` cycles
+apart, and in none of 64 at 3, 4, 5 or 6 cycles apart. Release 1.3 does not mend it, since its change
 is erratum 1 alone; software leaves at least one ``pclk`` cycle, or any
 other access, between two writes of CLEAR.
 

@@ -120,6 +120,20 @@ $(METAL)/final.gds: $(METAL)/eco.odb $(BUILD)/pac_slice/final.gds flow/merge_gds
 	@tail -1 $(METAL)/gds.log
 
 # ------------------------------------------------------------------------
+# Erratum 2
+# ------------------------------------------------------------------------
+
+# Two CLEAR pulses against the change's status transfer, 2 to 6 pclk
+# cycles apart: the published erratum holds if only 2 cycles apart fails
+.PHONY: check-clear-pair
+check-clear-pair: $(METAL_SRC)/applied
+	@mkdir -p $(METAL)
+	$(SIM_FOUR_STATE) clear_pair_tb $(METAL_SRC)/rtl/common/sync_cell.sv \
+	  $(METAL_SRC)/rtl/top/pac_status_transfer.sv eco/metal/clear_pair_tb.sv +trials=64 \
+	  > $(METAL)/clear_pair.log 2>&1 || { grep -E 'clear pair|rror' $(METAL)/clear_pair.log | tail -8; exit 1; }
+	@grep 'clear pair:' $(METAL)/clear_pair.log
+
+# ------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------
 
