@@ -17,7 +17,10 @@ the module name ``pac_top`` and the same slice, ports, outline and pins
 as release 1.0. Release 1.2 hands off the compact top, built as
 ``pac_top_compact`` with the module name ``pac_top``, release 1.1's
 function and ports, release 1.0's slice, and an outline and pins of its
-own (section 7). The Makefile builds every view from the routed databases
+own (section 7). Release 1.3 hands off the spare top, ``pac_top_spare``,
+which is release 1.2's top laid out again with spare cells, and its
+metal-only change, ``pac_top_metal``, both with the module name
+``pac_top`` and release 1.2's outline and pins (section 8). The Makefile builds every view from the routed databases
 of the levels. The views are listed below.
 
 =========== ========================= ==================================================
@@ -52,9 +55,11 @@ them is an estimate, and sign-off derates the macros by 10%.
 
 ``make handoff`` writes the views of each level into a folder of its own,
 ``build/handoff/pac_slice/``, ``build/handoff/pac_top/`` (release 1.0),
-``build/handoff/pac_top_floor/`` (release 1.1) and
-``build/handoff/pac_top_compact/`` (release 1.2), from the last stage of
-the layout flow. The files of the tops of releases 1.1 and 1.2 carry the
+``build/handoff/pac_top_floor/`` (release 1.1),
+``build/handoff/pac_top_compact/`` (release 1.2), and
+``build/handoff/pac_top_spare/`` and ``build/handoff/pac_top_metal/``
+(release 1.3's base and change), from the last stage of the layout flow.
+The two levels of release 1.3 also get the spare map (section 8). The files of the tops of releases 1.1 and 1.2 carry the
 level name, and the cell inside them is ``pac_top``. The files of one level are listed below, where
 ``LEVEL`` stands for the level's name, ``CORNER`` for ``ss``, ``tt`` or
 ``ff``, and ``MODE`` for ``func`` or ``shift``.
@@ -333,6 +338,8 @@ pac_top_compact 309.42 x 154.17 um    south edge at 141.7 to 182.7 um  as ``pac_
                                       from the west corner, west edge
                                       at 2.5 to 43.5 um from the south
                                       corner
+pac_top_spare   309.42 x 154.17 um    as ``pac_top_compact``           as ``pac_top``
+pac_top_metal   309.42 x 154.17 um    as ``pac_top_compact``           as ``pac_top``
 =============== ===================== ================================ ===========================================
 
 The clock enters the top at the centre of its south edge and the resets
@@ -350,3 +357,78 @@ Their views have typical timing only, so sign-off derates them by 10 %
 at every corner. Their timing, power and drop figures are estimates, and
 DRC and LVS see them as black boxes at their LEF pins.
 
+8 Metal-only fixes
+==================
+
+Release 1.3's spare top carries 629 spare cells in 29 clusters, so that
+a fault found after tape-out can be mended by new wiring on M1 to M7
+alone, with every cell and M8 and M9 as they are. The plan, its mix and
+its places are given in the Rajkot-PAC specification, section 10.7.
+
+8.1 Spare map
+-------------
+
+``make handoff`` writes the spare map of each level of release 1.3,
+``pac_top_spare_spares.csv`` and ``pac_top_metal_spares.csv``, with a row
+for each spare, listed below. The change's map marks the spares that it
+took as used.
+
+============= ===============================================================
+Column        Content
+============= ===============================================================
+name          Instance name, ``spare_CLUSTER_KIND_N``, or ``spare_CLUSTER_tie``
+cluster       Grid cluster ``xCCyR`` (column and row of the grid) or the block
+              it stands beside (``apb``, ``status``, ``cfg``, ``result``,
+              ``cfar``)
+kind          Kind of the plan (``flop_clk``, ``nand2``, ``mux2`` and so on)
+master        Cell
+x_um, y_um    Centre of the cell in the die, in um
+orientation   Orientation of the cell
+state         ``free`` or ``used``
+============= ===============================================================
+
+A free spare gate has every input on its cluster's tie net
+(``spare_CLUSTER_low``) and its output open. A free spare flop has its D
+pin on the tie net, its clock on its domain's tree and its scan pins in
+a chain, so its QN drives the next scan input.
+
+8.2 Procedure
+-------------
+
+Release 1.3's change shows the procedure. A fix is written as RTL and
+bench patches over the released copy, and the changed RTL is synthesized
+as the reference of the equivalence proof. Its logic is then written by
+hand as a list of spare gates and flops over named sources
+(``eco/metal/change.txt``): a register's QN, a port after its buffer, a
+register's D pin to intercept, or a net of the base that is named by its
+function. The planner (``eco/metal/plan.py``) reads the base's routed
+DEF, takes a net of the base for a signal only where an evaluation over
+every value of their joint sources proves them equal, and gives each new
+gate the free spare of its kind nearest the pins that it joins. It
+writes the connections as a script, and the wiring stage
+(``eco/metal/metal.tcl``) applies them to the base's routed database,
+takes the wires off every net whose pins changed, routes those nets
+again, and fails if any cell differs from the base's. A hold miss on a
+new path is mended by adding spare delay cells to the list. The change's
+sign-off then holds it to its ``[frozen]`` table and to every target of
+the base.
+
+8.3 Frozen table
+----------------
+
+The change is judged against the base's routed DEF with the table below,
+and with the goals ``cells_added``, ``cells_removed``, ``cells_moved``
+and ``cells_resized`` each at most 0. Sign-off counts cells by name, so
+a spare keeps its name once used. Where a check needs a used spare, it
+is named with its reason: the spare flop that holds the status
+snapshot's DETECTED bit is listed in the qualified crossing of the
+status snapshot.
+
+============= ===================================================================
+Key           Value
+============= ===================================================================
+start         ``build/pac_top_spare/eco.def``
+keep          ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+              ``base_layers``, ``clock_tree``
+layers        ``M8``, ``M9``
+============= ===================================================================
