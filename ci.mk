@@ -5,7 +5,7 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_STEPS    := ci-model ci-function-slice ci-function-top ci-function-floor ci-flow ci-early-slice ci-early-top \
-               ci-floorplan-compact ci-early-compact
+               ci-floorplan-compact ci-early-compact ci-spare ci-function-metal
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci $(CI_STEPS)
@@ -52,3 +52,17 @@ ci-floorplan-compact: $(COMPACT)/detail_place.odb
 
 ci-early-compact: $(COMPACT)/scan_stitch.odb
 	signoff run signoff/pac_top_compact.toml --early $(COMPACT)/scan_stitch.def --out $(CI_OUT)/early_pac_top_compact
+
+# Release 1.3: the spare check on the base's placement, seen to fail on
+# bad inputs; the change's model tests and bench; its results run, which
+# holds the DETECTED and ID checks, failing on release 1.2's RTL and
+# passing on the change's; and the erratum 2 probe
+ci-spare: $(SPARE)/detail_place.odb
+	$(MAKE) --no-print-directory check-spares
+	$(MAKE) --no-print-directory spare-selftest
+
+ci-function-metal: $(METAL_SRC)/applied
+	python3 -m pytest -q $(METAL_SRC)/tests
+	signoff run signoff/pac_top_metal.toml --only lock,design,bench --out $(CI_OUT)/function_pac_top_metal
+	$(MAKE) --no-print-directory check-metal-case
+	$(MAKE) --no-print-directory check-clear-pair

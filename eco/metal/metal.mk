@@ -120,6 +120,59 @@ $(METAL)/final.gds: $(METAL)/eco.odb $(BUILD)/pac_slice/final.gds flow/merge_gds
 	@tail -1 $(METAL)/gds.log
 
 # ------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------
+
+# The west half of the strip, where every spare that the change took
+# lies, with those spares highlighted
+METAL_PICTURE_AREA := 0 0 160 46
+
+pictures: $(IMAGES)/pac_top_metal_region.png
+
+$(IMAGES)/pac_top_metal_region.png: $(METAL)/eco.odb eco/floor/picture.tcl
+	@mkdir -p $(IMAGES)
+	cut -d' ' -f1 $(METAL)/used.txt > $(METAL)/used.names
+	FLOW_LEFS="$(pac_top_LEFS)" FLOW_DEF=$(METAL)/eco.def FLOOR_ADDED=$(METAL)/used.names \
+	  FLOW_RESOLUTION=0.08 FLOOR_AREA="$(METAL_PICTURE_AREA)" FLOW_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/floor/picture.tcl \
+	  > $(METAL)/picture.log 2>&1 || { tail -5 $(METAL)/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------
+# The change's case on both RTLs
+# ------------------------------------------------------------------------
+
+# The results run, which holds the DETECTED and ID checks, must fail on
+# release 1.2's RTL with the change's bench and pass on the change's RTL.
+METAL_OLD := $(METAL)/old
+
+$(METAL_OLD)/applied: $(METAL)/src.stamp
+	rm -rf $(METAL_OLD) && mkdir -p $(METAL_OLD)
+	cp -r --parents $(FLOOR_COPY) $(METAL_OLD)
+	$(foreach patch,$(FLOOR_PATCHES) $(filter-out %rtl.patch,$(METAL_PATCHES)),patch -d $(METAL_OLD) -p1 --batch --quiet < $(patch) &&) true
+	$(PYTHON) eco/floor/relocate.py $(METAL_OLD)/design.json --prefix $(METAL_OLD)
+	touch $@
+
+# $(call bench_files,DESIGN_JSON,LIST)
+define bench_files
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $(1) > $(2)
+endef
+
+.PHONY: check-metal-case
+check-metal-case: $(METAL_SRC)/applied $(METAL_OLD)/applied
+	$(call bench_files,$(METAL_OLD)/design.json,$(METAL)/case_old.f)
+	$(call bench_files,$(METAL_SRC)/design.json,$(METAL)/case_new.f)
+	@$(SIM_FOUR_STATE) pac_top_tb -f $(METAL)/case_old.f +test=results +seed=1 +period_ns=0.8903 \
+	  > $(METAL)/case_old.log 2>&1; true
+	@grep -q 'BENCH FAIL' $(METAL)/case_old.log && grep -q 'ID: 0x000 reads 0x50414301' $(METAL)/case_old.log \
+	  || { tail -5 $(METAL)/case_old.log; echo "metal case: release 1.2's RTL does not fail on the ID"; exit 1; }
+	@echo "metal case: release 1.2's RTL fails: $$(grep -m2 ERROR $(METAL)/case_old.log | cut -c1-90 | tr '\n' ' ')"
+	@$(SIM_FOUR_STATE) pac_top_tb -f $(METAL)/case_new.f +test=results +seed=1 +period_ns=0.8903 \
+	  > $(METAL)/case_new.log 2>&1 && grep -q 'BENCH PASS' $(METAL)/case_new.log \
+	  && ! grep -q 'BENCH FAIL' $(METAL)/case_new.log \
+	  || { tail -5 $(METAL)/case_new.log; echo "metal case: FAIL on the change's RTL"; exit 1; }
+	@echo "metal case: the change's RTL passes: $$(grep -m1 'BENCH PASS' $(METAL)/case_new.log)"
+
+# ------------------------------------------------------------------------
 # Erratum 2
 # ------------------------------------------------------------------------
 
