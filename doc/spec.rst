@@ -688,8 +688,9 @@ CFAR            1        as the result queue                                    
 =============== ======== ======================================================= =======
 
 Each count includes the cluster's own tie cell. That is 629 cells, 59
-flop_clk and 8 flop_pclk among them, and about 60 um2, or 2 to 2.5 % of
-the top's own cell area, inside the 1 to 3 % asked for. The register
+flop_clk and 8 flop_pclk among them, and 63.8 um2, 2.3 % of the top's
+own cell area once routed (2.7 % at placement), inside the 1 to 3 %
+asked for (Rajkot-PAC run log, record R22). The register
 file's cluster is the largest, since a change to a register's read value
 needs a decode of the APB address, which the synthesized read logic does
 not give as one net.

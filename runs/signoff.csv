@@ -58,3 +58,33 @@ pac_top_floor,setup_slack_ns,0.026527
 pac_top_floor,synth_cells,11600
 pac_top_floor,timed_endpoints,18612
 pac_top_floor,wire_length_um,116314
+pac_top_spare,bench_cycles_per_kchip,2250
+pac_top_spare,bench_dropped_bins,0
+pac_top_spare,cell_area_um2,2758.24
+pac_top_spare,core_area_um2,13273.6
+pac_top_spare,die_area_um2,47703.3
+pac_top_spare,excepted_endpoints,936
+pac_top_spare,exceptions,18
+pac_top_spare,hold_slack_ns,0.00766
+pac_top_spare,max_delays_ns,0.89
+pac_top_spare,period_ns,0.8903
+pac_top_spare,power_mw,95.9487
+pac_top_spare,setup_slack_ns,0.060961
+pac_top_spare,synth_cells,11600
+pac_top_spare,timed_endpoints,18746
+pac_top_spare,wire_length_um,115193
+pac_top_metal,bench_cycles_per_kchip,2250
+pac_top_metal,bench_dropped_bins,0
+pac_top_metal,cell_area_um2,2758.24
+pac_top_metal,core_area_um2,13273.6
+pac_top_metal,die_area_um2,47703.3
+pac_top_metal,excepted_endpoints,940
+pac_top_metal,exceptions,18
+pac_top_metal,hold_slack_ns,0.00766
+pac_top_metal,max_delays_ns,0.89
+pac_top_metal,period_ns,0.8903
+pac_top_metal,power_mw,95.9498
+pac_top_metal,setup_slack_ns,0.060394
+pac_top_metal,synth_cells,11583
+pac_top_metal,timed_endpoints,18754
+pac_top_metal,wire_length_um,116268

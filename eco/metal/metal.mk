@@ -120,6 +120,29 @@ $(METAL)/final.gds: $(METAL)/eco.odb $(BUILD)/pac_slice/final.gds flow/merge_gds
 	@tail -1 $(METAL)/gds.log
 
 # ------------------------------------------------------------------------
+# New paths
+# ------------------------------------------------------------------------
+
+# Worst setup and hold of the paths into every pin that the change wired
+# and out of the spare flops that it took, on the netlist and parasitics
+# of the change's sign-off run, at SS and FF
+.PHONY: metal-paths
+metal-paths:
+	@for file in $(SIGNOFF_OUT)/pac_top_metal/layout/final.v $(SIGNOFF_OUT)/pac_top_metal/parasitics/SS.spef \
+	             $(SIGNOFF_OUT)/pac_top_metal/parasitics/FF.spef; do \
+	  test -f $$file || { echo "paths: FAIL, no $$file"; exit 1; }; \
+	done
+	@$(foreach corner,ss ff,rm -f $(METAL)/paths_$(corner).txt.paths; \
+	  PATHS_LIBS="$(FLAT_LIBS_$(corner)) $(BUILD)/pac_slice/pac_slice_$(corner).lib" \
+	  PATHS_NETLIST=$(SIGNOFF_OUT)/pac_top_metal/layout/final.v \
+	  PATHS_SPEF=$(SIGNOFF_OUT)/pac_top_metal/parasitics/$(FLAT_SPEF_$(corner)).spef \
+	  PATHS_SDC=constraints/pac_top_func.sdc PATHS_USED=$(METAL)/used.txt \
+	  PATHS_OUTPUT=$(METAL)/paths_$(corner).txt \
+	  $(LAYOUT_RUN) eco/metal/paths.tcl > $(METAL)/paths_$(corner).log 2>&1 \
+	  || { tail -5 $(METAL)/paths_$(corner).log; exit 1; }; \
+	  sed 's/^paths:/paths: $(corner)/' $(METAL)/paths_$(corner).txt;)
+
+# ------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------
 
