@@ -57,33 +57,29 @@ clean:
 
 # Every level to GDS first, one build after the other: releases 1.0 and
 # 1.1, release 1.2's compact top, and release 1.3's spare top and its
-# metal-only change. Then the sign-offs run side by side, each with its
-# own folder, log and cores, and then the own checks of the five tops.
-# Every step runs, and the closing line counts them.
-SIGNOFF_LEVELS := pac_slice pac_top pac_top_floor pac_top_compact pac_top_spare pac_top_metal
-SIGNOFF_CORES  := 2
-OWN_STEPS      := own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal
-SIGNOFF_INPUTS  = $(BUILD)/pac_slice/final.gds $(BUILD)/pac_top/final.gds $(SLICE_VIEWS) \
-                  $(FLOOR)/final.gds $(FLOOR_SRC)/applied $(COMPACT)/final.gds $(SPARE)/final.gds \
-                  $(METAL)/final.gds $(METAL)/synth.v $(METAL_SRC)/applied
+# metal-only change. Then the sign-offs run side by side, three at a time
+# on four cores each, longest first, each with its own folder and log,
+# and then the own checks of the five tops. Every step runs, and the
+# closing line counts them.
+SIGNOFF_LEVELS   := pac_top_metal pac_top_spare pac_top_compact pac_top_floor pac_top pac_slice
+SIGNOFF_CORES    := 4
+SIGNOFF_PARALLEL := 3
+OWN_STEPS        := own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal
+SIGNOFF_INPUTS    = $(BUILD)/pac_slice/final.gds $(BUILD)/pac_top/final.gds $(SLICE_VIEWS) \
+                    $(FLOOR)/final.gds $(FLOOR_SRC)/applied $(COMPACT)/final.gds $(SPARE)/final.gds \
+                    $(METAL)/final.gds $(METAL)/synth.v $(METAL_SRC)/applied
 
 .PHONY: signoff signoff-inputs signoff-runs
 
 signoff-inputs: $(SIGNOFF_INPUTS)
 
 signoff-runs:
-	@mkdir -p $(SIGNOFF_OUT); jobs=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level \
-	    > $(SIGNOFF_OUT)/$$level.log 2>&1 & jobs="$$jobs $$level:$$!"; \
-	done; \
-	failed=0; \
-	for job in $$jobs; do \
-	  level=$${job%%:*}; \
-	  if ! wait $${job##*:}; then failed=$$((failed + 1)); fi; \
-	  echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; \
-	done; \
-	test $$failed -eq 0
+	@mkdir -p $(SIGNOFF_OUT)
+	@printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL sh -c \
+	  'signoff run signoff/LEVEL.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/LEVEL > $(SIGNOFF_OUT)/LEVEL.log 2>&1'; \
+	status=$$?; \
+	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; done; \
+	test $$status -eq 0
 
 signoff:
 	@passed=0; failed=0; \
