@@ -895,8 +895,10 @@ is erratum 1 alone; software leaves at least one ``pclk`` cycle, or any
 other access, between two writes of CLEAR.
 
 The change is made on the routed layout of the spare top by new wiring
-alone: the flag, its snapshot bit and its ``pclk`` copy take spare flops,
+alone: the detection event, the flag, its snapshot bit and its ``pclk``
+copy take spare flops, which stay in the scan chains where stitching put
+them, so that the new state is testable and the chains are unchanged,
 and their logic, the decode of the STATUS and ID offsets and the read
 multiplexers take spare gates. No cell is added, removed, moved or
 resized, and M8 and M9 are unchanged (Rajkot-PAC integration notes,
-section on metal-only fixes).
+section 8).

@@ -150,7 +150,9 @@ metal-paths:
 # lies, with those spares highlighted
 METAL_PICTURE_AREA := 0 0 160 46
 
-pictures: $(IMAGES)/pac_top_metal_region.png
+pac_top_metal_ROUTED_RESOLUTION := $(pac_top_ROUTED_RESOLUTION)
+
+pictures: $(IMAGES)/pac_top_metal_region.png $(IMAGES)/pac_top_metal_routed.png
 
 $(IMAGES)/pac_top_metal_region.png: $(METAL)/eco.odb eco/floor/picture.tcl
 	@mkdir -p $(IMAGES)
