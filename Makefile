@@ -57,33 +57,41 @@ clean:
 
 # Every level to GDS first, one build after the other: releases 1.0 and
 # 1.1, release 1.2's compact top, and release 1.3's spare top and its
-# metal-only change. Then the sign-offs run side by side, three at a time
-# on four cores each, longest first, each with its own folder and log,
-# and then the own checks of the five tops. Every step runs, and the
+# metal-only change. Then the slice's sign-off alone, since each top's
+# check of its levels needs the slice's passing run, and then the five
+# tops' side by side on three cores each, each with its own folder and
+# log. Then the own checks of the five tops. Every step runs, and the
 # closing line counts them.
-SIGNOFF_LEVELS   := pac_top_metal pac_top_spare pac_top_compact pac_top_floor pac_top pac_slice
-SIGNOFF_CORES    := 4
-SIGNOFF_PARALLEL := 3
+TOP_LEVELS       := pac_top_metal pac_top_spare pac_top_compact pac_top_floor pac_top
+SIGNOFF_CORES    := 3
+SLICE_CORES      := 12
 OWN_STEPS        := own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal
 SIGNOFF_INPUTS    = $(BUILD)/pac_slice/final.gds $(BUILD)/pac_top/final.gds $(SLICE_VIEWS) \
                     $(FLOOR)/final.gds $(FLOOR_SRC)/applied $(COMPACT)/final.gds $(SPARE)/final.gds \
                     $(METAL)/final.gds $(METAL)/synth.v $(METAL_SRC)/applied
 
-.PHONY: signoff signoff-inputs signoff-runs
+.PHONY: signoff signoff-inputs signoff-slice signoff-tops
 
 signoff-inputs: $(SIGNOFF_INPUTS)
 
-signoff-runs:
+signoff-slice:
 	@mkdir -p $(SIGNOFF_OUT)
-	@printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL sh -c \
+	@signoff run signoff/pac_slice.toml -j $(SLICE_CORES) --out $(SIGNOFF_OUT)/pac_slice \
+	  > $(SIGNOFF_OUT)/pac_slice.log 2>&1; status=$$?; \
+	echo "pac_slice: $$(tail -1 $(SIGNOFF_OUT)/pac_slice.log)"; \
+	test $$status -eq 0
+
+signoff-tops:
+	@mkdir -p $(SIGNOFF_OUT)
+	@printf '%s\n' $(TOP_LEVELS) | xargs -P $(words $(TOP_LEVELS)) -I LEVEL sh -c \
 	  'signoff run signoff/LEVEL.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/LEVEL > $(SIGNOFF_OUT)/LEVEL.log 2>&1'; \
 	status=$$?; \
-	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; done; \
+	for level in $(TOP_LEVELS); do echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; done; \
 	test $$status -eq 0
 
 signoff:
 	@passed=0; failed=0; \
-	for step in signoff-inputs signoff-runs $(OWN_STEPS); do \
+	for step in signoff-inputs signoff-slice signoff-tops $(OWN_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
