@@ -54,15 +54,16 @@ ci-early-compact: $(COMPACT)/scan_stitch.odb
 	signoff run signoff/pac_top_compact.toml --early $(COMPACT)/scan_stitch.def --out $(CI_OUT)/early_pac_top_compact
 
 # Release 1.3: the spare check on the base's placement, seen to fail on
-# bad inputs; the change's model tests and bench; its results run, which
-# holds the DETECTED and ID checks, failing on release 1.2's RTL and
-# passing on the change's; and the erratum 2 probe
+# bad inputs; the change's model tests and design check; its results run,
+# which holds the DETECTED and ID checks, failing on release 1.2's RTL and
+# passing on the change's; and the erratum 2 probe. The change's other
+# runs are release 1.1's, which run above, and make signoff runs all.
 ci-spare: $(SPARE)/detail_place.odb
 	$(MAKE) --no-print-directory check-spares
 	$(MAKE) --no-print-directory spare-selftest
 
 ci-function-metal: $(METAL_SRC)/applied
 	python3 -m pytest -q $(METAL_SRC)/tests
-	signoff run signoff/pac_top_metal.toml --only lock,design,bench --out $(CI_OUT)/function_pac_top_metal
+	signoff run signoff/pac_top_metal.toml --only lock,design --out $(CI_OUT)/function_pac_top_metal
 	$(MAKE) --no-print-directory check-metal-case
 	$(MAKE) --no-print-directory check-clear-pair
