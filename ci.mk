@@ -56,8 +56,8 @@ ci-early-compact: $(COMPACT)/scan_stitch.odb
 # Release 1.3: the spare check on the base's placement, seen to fail on
 # bad inputs; the change's model tests and design check; its results run,
 # which holds the DETECTED and ID checks, failing on release 1.2's RTL and
-# passing on the change's; and the erratum 2 probe. The change's other
-# runs are release 1.1's, which run above, and make signoff runs all.
+# passing on the change's; and the erratum 2 probe. The change's whole
+# bench, with coverage and mutants, runs in make signoff.
 ci-spare: $(SPARE)/detail_place.odb
 	$(MAKE) --no-print-directory check-spares
 	$(MAKE) --no-print-directory spare-selftest
