@@ -447,9 +447,10 @@ or at the first full pass through layout and sign-off.
        needs M6 for access; the account of release 1.2's 365 edges is
        corrected from its congestion report (158 over the first macro,
        174 over the second, 33 over the third).
-     - The spare top's global routing: 1 edge over the held-back
-       capacity, at the first macro's east edge, and detailed routing
-       with 0 violations.
+     - The spare top's global routing: no edge over the held-back
+       capacity at its end (one in the clock-tree stage's estimate route,
+       at the first macro's east edge), and detailed routing with 0
+       violations.
      - placement
    * - DR-30
      - A used spare keeps its name, since sign-off counts cells by name.
@@ -578,3 +579,15 @@ with its grid, IR and DRC checks on the moved M6 straps and a drop of
 298.4 and 326.1 ps of mean arrival at SS, the slice pins at 121 to
 125 ps, a derated skew of 79.6 ps at SS and 50.1 ps at FF and a longest
 insertion of 354.6 ps (Rajkot-PAC run log, record R19).
+
+DR-27, DR-29 to DR-36 are closed by run R24, the whole ``make signoff``
+of release 1.3 from a clean checkout. The spare top's and the change's
+sign-offs passed: the change's ``frozen`` check with no cell added,
+removed, moved or resized and M8 and M9 unchanged, its crossings check
+with the snapshot bit's spare named, its equivalence and RTL proofs with
+every used spare flop paired to its register, and its bench with the
+DETECTED and ID checks of the ``results`` run, which fail on release
+1.2's RTL (Rajkot-PAC run log, records R22 to R24). The spare check
+passed on the base and on the change, and the base's global routing
+ended with no edge over the held-back capacity. DR-28 stays open as
+erratum 2, with the probe that shows it.

@@ -274,3 +274,93 @@ The following stay open or are stated for release 1.2.
   finding DR-24).
 * The open items of releases 1.0 and 1.1 (sections 4 and 5) hold for
   release 1.2 as well.
+
+7 Release 1.3
+=============
+
+Release 1.3 prepares the block for fixes in metal alone and makes one.
+Its base, ``pac_top_spare``, is release 1.2's compact top laid out again
+in full by the flow on the same outline, pins, slice row, grid and clock
+tree plan, with release 1.1's function and release 1.0's slice, and with
+629 spare cells in 29 clusters designed in (Rajkot-PAC specification,
+section 10.7). Its change, ``pac_top_metal``, mends erratum 1 on the
+base's routed layout with 42 of those spares and new wiring on M1 to M7
+alone (specification, section 14): the sticky flag ``STATUS.DETECTED``
+(bit 22) and ID 0x5041_4302. The design review of the plan and the change
+found DR-27 to DR-36.
+
+The following errata are stated for release 1.3.
+
+* Erratum 1 (releases 1.0 to 1.2): a detection in a result that the full
+  queue discards is lost without a trace. Mended by release 1.3's change.
+* Erratum 2 (releases 1.0 to 1.3): two writes of CLEAR in consecutive APB
+  transfers can make the flags that the first cleared read 1 again for 3
+  ``pclk`` cycles. Not mended; software leaves an idle cycle or another
+  access between two writes of CLEAR (Rajkot-PAC interface datasheet,
+  section 8).
+
+Releases 1.0 to 1.2 are built and signed off by the same command as
+before, and their layouts are unchanged byte for byte. The six sign-offs
+run three at a time after every level is built.
+
+One ``make signoff`` from a clean checkout of commit a088526 and an
+empty build tree (run R24, 1 hour 12 minutes 56 seconds) ended with the
+lines below.
+
+::
+
+  pac_slice: SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_top_metal: SIGNOFF PASS pac_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top_spare: SIGNOFF PASS pac_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_compact: SIGNOFF PASS pac_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_floor: SIGNOFF PASS pac_top_floor: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top: SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own-checks: 4 passed, 0 failed
+  own-checks-floor: 4 passed, 0 failed
+  own-checks-compact: 4 passed, 0 failed
+  own-checks-spare: 4 passed, 0 failed
+  own-checks-metal: 4 passed, 0 failed
+  8 passed, 0 failed
+
+Every routed DEF and GDS of R24 equals the development build's, and the
+DEFs of releases 1.0 to 1.2 equal those of run R21. The figures of each
+sign-off equal those of a run of the same level made by a command of
+its own (record R22, section 6).
+
+``signoff run signoff/pac_top_metal.toml --release`` then ran on R24's
+build tree, into a folder of its own, and ended with ``SIGNOFF PASS
+pac_top_metal: 31 passed; not applicable: antenna, rebuilt, faults``,
+its ``frozen`` check with no cell added, removed, moved or resized, M8
+and M9 unchanged and 105 nets rerouted. Nothing stands in the pending
+list. ``make handoff`` then ran on R24's build tree in 1 minute 51
+seconds and wrote the views of the six levels and the spare maps of the
+base and the change.
+
+RELEASE_CI
+
+The base's figures against release 1.2, the spares that the change took,
+its nets, its frozen figures and the slack of its new paths are given in
+the Rajkot-PAC run log, record R22. The spare map and the procedure of a
+metal-only fix are given in the Rajkot-PAC integration notes, section 8.
+
+The following stay open or are stated for release 1.3.
+
+* Erratum 2 above.
+* The base's global routing ends with no gcell edge over the capacity
+  that the router holds back. The clock-tree stage's estimate route,
+  before the repair, leaves one, with free tracks, on the east edge of
+  the first profile macro (x = 61.0 um, y = 39.9 um).
+* The spare flops add 67 sinks to the trees, and the flat skew of the
+  base is 90.2 ps at SS against release 1.2's 79.6 ps, 9.8 ps under the
+  limit.
+* The ID revision changes through spare multiplexers on the read data,
+  not through a cell of its own for each bit, since synthesis folds the
+  constant into the read logic. Another revision needs another pair of
+  spare multiplexers from the register file's cluster or the grid.
+* The bench's runs take 65 s on the change, over the 40 s that sign-off
+  asks for to keep gate-level and mutant runs short, and the change's
+  DETECTED and ID checks run inside the ``results`` run, since sign-off
+  allows at most 12 runs.
+* The open items of releases 1.0 to 1.2 (sections 4 to 6) hold for
+  release 1.3 as well, but for release 1.2's 365 gcell edges over the
+  held-back capacity, which the base brings down to none.

@@ -16,7 +16,9 @@ uncertainty, in ps. Hold is at the fast corner. Area is standard-cell area
 from synthesis, or placed cell area from layout, in um2, without macros.
 A dash means the stage did not measure the figure. The level ``floor`` is
 ``pac_top_floor``, the patched top of release 1.1, and ``compact`` is
-``pac_top_compact``, the compact top of release 1.2. The first and second
+``pac_top_compact``, the compact top of release 1.2, ``spare`` is
+``pac_top_spare``, the spare top of release 1.3, and ``metal`` is
+``pac_top_metal``, its metal-only change. The first and second
 layouts of R20 were made on working trees between commits 0f6db0b and
 464b97b, with the settings that record R19 describes.
 
@@ -78,4 +80,16 @@ R21  83ab359   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0    
 R21  83ab359   floor     sign-off, PASS   +26.5    0       +8.6   0        0     11,600  r19_compact_outline.rst
 R21  83ab359   compact   sign-off, PASS   +35.1    0       +7.9   0        0     11,600  r19_compact_outline.rst
 R21  83ab359   compact   flat check, PASS +19.0    0       +6.6   --       --    --      r19_compact_outline.rst
+R22  fb5d7dc   spare     sign-off, 29 ok  +61.0    0       +7.7   0        0     11,600  r22_spare_metal.rst
+R22  fb5d7dc   spare     flat check, PASS +21.0    0       +6.6   --       --    --      r22_spare_metal.rst
+R22  fb5d7dc   metal     sign-off, 30 ok  +60.4    0       +7.7   0        0     11,583  r22_spare_metal.rst
+R22  fb5d7dc   metal     flat check, PASS +21.0    0       +6.6   --       --    --      r22_spare_metal.rst
+R24  a088526   pac_slice sign-off, PASS   +21.2    0       +6.6   0        0     17,334  r22_spare_metal.rst
+R24  a088526   pac_top   sign-off, PASS   +56.9    0       +7.5   0        0     10,958  r22_spare_metal.rst
+R24  a088526   floor     sign-off, PASS   +26.5    0       +8.6   0        0     11,600  r22_spare_metal.rst
+R24  a088526   compact   sign-off, PASS   +35.1    0       +7.9   0        0     11,600  r22_spare_metal.rst
+R24  a088526   spare     sign-off, PASS   +61.0    0       +7.7   0        0     11,600  r22_spare_metal.rst
+R24  a088526   spare     flat check, PASS +21.0    0       +6.6   --       --    --      r22_spare_metal.rst
+R24  a088526   metal     sign-off, PASS   +60.4    0       +7.7   0        0     11,583  r22_spare_metal.rst
+R24  a088526   metal     flat check, PASS +21.0    0       +6.6   --       --    --      r22_spare_metal.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
