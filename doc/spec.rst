@@ -627,31 +627,33 @@ section 8).
 **Mix.** A small fix needs state, a few gates of logic, a way to move a
 select or a bit, and its own timing repair. The spares are therefore:
 
-========== ===================== ============================================================
-Kind       Cell                  Reason
-========== ===================== ============================================================
+========== ====================== ============================================================
+Kind       Cell                   Reason
+========== ====================== ============================================================
 flop_clk   SDFHx1, clock ``clk``  new state in the core domain; the kind of every register
-                                 of the top
+                                  of the top
 flop_pclk  SDFHx1, clock ``pclk`` new state in the register file's domain
-nand2      NAND2xp5              two-input logic and, with nor2, any function
-nor2       NOR2xp33              two-input logic, decodes of inputs that must be low
-aoi21      AOI21xp5              a set or hold term in one cell (sticky flags)
-oai21      OAI21xp5              the dual of aoi21
-mux2       AO22x1                the kit has no two-input multiplexer: an AO22 with its
-                                 second select from a spare inverter is one
-aoi22      AOI22xp5              an inverting multiplexer or hold term
-xor2       XOR2xp5               compare of two toggles (handshakes and clears)
-inv        INVx1                 polarity, and the second select of a mux2
-buf        BUFx2                 a buffer for a short new net
-buf_strong BUFx4f                a buffer for a long or loaded new net
-delay      HB1xp67               hold repair of a new path, the cell that the flow's hold
-                                 repair uses
-tiehi      TIEHIx1               a new constant 1 (a changed reset value or ID bit)
-tielo      TIELOx1               a new constant 0
-========== ===================== ============================================================
+nand2      NAND2xp5               two-input logic and, with nor2, any function
+nor2       NOR2xp33               two-input logic, decodes of inputs that must be low
+aoi21      AOI21xp5               a set or hold term in one cell (sticky flags)
+oai21      OAI21xp5               the dual of aoi21
+mux2       AO22x1                 the kit has no two-input multiplexer: an AO22 with its
+                                  second select from a spare inverter is one
+aoi22      AOI22xp5               an inverting multiplexer or hold term
+xor2       XOR2xp5                compare of two toggles (handshakes and clears)
+inv        INVx1                  polarity, and the second select of a mux2
+buf        BUFx2                  a buffer for a short new net
+buf_strong BUFx4f                 a buffer for a long or loaded new net
+delay      HB1xp67                hold repair of a new path, the cell that the flow's hold
+                                  repair uses
+tiehi      TIEHIx1                a new constant 1 (a changed reset value or ID bit)
+tielo      TIELOx1                a new constant 0
+========== ====================== ============================================================
 
-Every register of the top is an SDFHx1 with a synchronous reset, which is
-logic in front of its D pin, so a spare flop with reset is a spare flop
+Every register of the top is an SDFH scan flop (SDFHx1 as the scan swap
+makes it, resized by repair where it must drive more; spare flops are
+resized in the same way) with a synchronous reset, which is logic in
+front of its D pin, so a spare flop with reset is a spare flop
 and a nand2 or nor2 of its cluster, and one without is the flop alone.
 There is no spare clock gate: a new register takes its enable as logic,
 as the status flags do. The cells are LVT, as the top's registers and

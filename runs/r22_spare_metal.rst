@@ -3,9 +3,9 @@
 .. Spare cells in the compact top, and erratum 1 in metal
 .. ========================================================================
 
-===============================================================
+================================================================
 R22 to R24: the spare top and the metal-only change, release 1.3
-===============================================================
+================================================================
 
 Release 1.3 lays out release 1.2's compact top again with spare cells
 designed in, as ``pac_top_spare``, and then mends erratum 1 (the flag
@@ -119,7 +119,7 @@ Top cell area                   2,672.8 um2           2,758.2 um2
 Hold buffers                    5.63 %                5.47 %
 SLVT, top (chip)                1.9 % (3.0 %)         2.8 % (3.1 %)
 Static IR drop                  1.21 %                1.21 %
-Power on the workload           95.6 mW              95.9 mW
+Power on the workload           95.6 mW               95.9 mW
 Wire                            113,804 um            115,193 um
 Global routing edges over       365                   0
 the held-back capacity
