@@ -336,7 +336,14 @@ list. ``make handoff`` then ran on R24's build tree in 1 minute 51
 seconds and wrote the views of the six levels and the spare maps of the
 base and the change.
 
-RELEASE_CI
+The landing checks (``.ci/run`` with an empty home folder and an empty
+build tree) passed on commit acf16b5, whose flow and sign-off inputs are
+those of a088526, in 21 minutes 17 seconds, with 11 passed and 0 failed,
+a little over their aim of 20 minutes. They now also place the spare
+top, run the spare check and see it fail on its bad inputs, run the
+change's model tests and design check, run the change's ``results`` run
+on release 1.2's RTL, where it must fail, and on the change's, and run
+the erratum 2 probe.
 
 The base's figures against release 1.2, the spares that the change took,
 its nets, its frozen figures and the slack of its new paths are given in

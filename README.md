@@ -103,7 +103,8 @@ shown equivalent to the design in [tb/README.rst](tb/README.rst). The
 bench's runs take 65 s together on the change, over the 40 s that
 sign-off asks for to keep the gate-level and mutant runs short, and the
 change's DETECTED and ID checks sit inside the `results` run, since
-sign-off allows at most 12 runs. README_CI The timing model of each top
+sign-off allows at most 12 runs. The landing checks passed on commit acf16b5 in 21 minutes 17 seconds
+(11 passed, 0 failed), a little over their aim of 20 minutes. The timing model of each top
 is written without the exceptions that name an end point, so its arcs
 across those are pessimistic, and the slice's Liberty view is up to
 22.8 ps optimistic on hold at its crossings against flat timing
