@@ -87,28 +87,29 @@ setup uncertainty, FF is timed with 8 ps hold uncertainty.
 | line and branch coverage | at least 90 % | 100 %, 99.0 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % |
 | mutants caught, all and control | 85 % / 70 % | 96.7 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % |
 
-What stays open is small. Erratum 2, found in the review of release
-1.3 and present since release 1.0, is published and not mended: two
-writes of CLEAR in consecutive APB transfers can make the flags that the
-first cleared read 1 again for 3 `pclk` cycles, so software leaves an
-idle cycle or another access between them
+What stays open is small. Erratum 2, found in the review of release 1.3
+and present since release 1.0, is published and not mended: two writes
+of CLEAR in consecutive APB transfers can make the flags that the first
+cleared read 1 again for 3 `pclk` cycles, so software leaves an idle
+cycle or another access between them
 ([doc/interface.rst](doc/interface.rst), section 8). The clock-tree
 stage's estimate route of the base leaves one gcell edge over the
 held-back capacity, with free tracks, at the first profile macro's east
 edge, where release 1.2's global routing ended with 365; the base's
-global routing itself ends with none. The spare flops' 67 sinks raise the flat skew to 90.2 ps at SS.
-Turned profile macros were not tried. Five mutants survive at release
-1.0 and the same two of the top's survive at releases 1.1 to 1.3, each
-shown equivalent to the design in [tb/README.rst](tb/README.rst). The
-bench's runs take 65 s together on the change, over the 40 s that
-sign-off asks for to keep the gate-level and mutant runs short, and the
-change's DETECTED and ID checks sit inside the `results` run, since
-sign-off allows at most 12 runs. The landing checks passed on commit acf16b5 in 21 minutes 17 seconds
-(11 passed, 0 failed), a little over their aim of 20 minutes. The timing model of each top
-is written without the exceptions that name an end point, so its arcs
-across those are pessimistic, and the slice's Liberty view is up to
-22.8 ps optimistic on hold at its crossings against flat timing
-([doc/integration.rst](doc/integration.rst), section 3).
+global routing itself ends with none. The spare flops' 67 sinks raise
+the flat skew to 90.2 ps at SS. Turned profile macros were not tried.
+Five mutants survive at release 1.0 and the same two of the top's
+survive at releases 1.1 to 1.3, each shown equivalent to the design in
+[tb/README.rst](tb/README.rst). The bench's runs take 65 s together on
+the change, over the 40 s that sign-off asks for to keep the gate-level
+and mutant runs short, and the change's DETECTED and ID checks sit
+inside the `results` run, since sign-off allows at most 12 runs. The
+landing checks passed on commit acf16b5 in 21 minutes 17 seconds (11
+passed, 0 failed), a little over their aim of 20 minutes. The timing
+model of each top is written without the exceptions that name an end
+point, so its arcs across those are pessimistic, and the slice's Liberty
+view is up to 22.8 ps optimistic on hold at its crossings against flat
+timing ([doc/integration.rst](doc/integration.rst), section 3).
 
 ## Building
 
