@@ -300,8 +300,10 @@ The following errata are stated for release 1.3.
   section 8).
 
 Releases 1.0 to 1.2 are built and signed off by the same command as
-before, and their layouts are unchanged byte for byte. The six sign-offs
-run three at a time after every level is built.
+before, and their layouts are unchanged byte for byte. Once every level
+is built, the slice's sign-off runs alone, since each top's check of its
+levels needs the slice's passing run, and then the five tops' run side
+by side, each with its own folder and three cores.
 
 One ``make signoff`` from a clean checkout of commit a088526 and an
 empty build tree (run R24, 1 hour 12 minutes 56 seconds) ended with the

@@ -133,7 +133,7 @@ make it a link to a folder outside the checkout before the first run.
 | `make place-spare route-spare` | release 1.3's base: the spare top placed with its floorplan and spare checks, then routed |
 | `make eco-metal` | release 1.3's change: the patched copy, its synthesis, and the spares wired on the base's routed layout |
 | `make own-checks-spare own-checks-metal` | the own checks on release 1.3's base and change |
-| `make signoff` | every level of releases 1.0 to 1.3 from a clean checkout to GDS, the six sign-offs three at a time, and the own checks of the five tops |
+| `make signoff` | every level of releases 1.0 to 1.3 from a clean checkout to GDS, the slice's sign-off and then the five tops' side by side, and the own checks of the five tops |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level for integration, after `make signoff` |
 
 `make ci` runs the model tests, sign-off's lock, design, bench, coverage
