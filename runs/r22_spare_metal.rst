@@ -29,14 +29,14 @@ Kind             Count   Cell                   Free
 ================ ======= ====================== ==========
 flop_clk         59      SDFHx1                 56
 flop_pclk        8       SDFHx1                 7
-nand2            63      NAND2xp5               58
-nor2             66      NOR2xp33               52
+nand2            63      NAND2xp5               56
+nor2             66      NOR2xp33               50
 aoi21            33      AOI21xp5               33
 oai21            33      OAI21xp5               33
 mux2             35      AO22x1                 32
 aoi22            31      AOI22xp5               29
 xor2             31      XOR2xp5                30
-inv              64      INVx1                  53
+inv              64      INVx1                  55
 buf              30      BUFx2                  30
 buf_strong       29      BUFx4f                 29
 delay            60      HB1xp67                60
