@@ -9,6 +9,7 @@ include eco/floor/floor.mk
 include flow/compact.mk
 include flow/spare.mk
 include eco/metal/metal.mk
+include eco/power/power.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include ci.mk

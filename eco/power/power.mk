@@ -1,0 +1,216 @@
+# ------------------------------------------------------------------------
+# power.mk
+# Release 1.4: slice and top laid out again for power
+# ------------------------------------------------------------------------
+
+LP_SLICE      := $(BUILD)/pac_slice_lp
+LP_TOP        := $(BUILD)/pac_top_lp
+LP_SLICE_SRC  := $(LP_SLICE)/src
+LP_TOP_SRC    := $(LP_TOP)/src
+POWER_PATCHES := eco/power/slice.patch eco/power/top.patch
+
+.PHONY: power-src synth-slice-lp synth-top-lp place-slice-lp place-top-lp route-slice-lp route-top-lp \
+        gds-slice-lp gds-top-lp views-slice-lp check-spares-lp
+
+power-src: $(LP_SLICE_SRC)/applied $(LP_TOP_SRC)/applied
+synth-slice-lp: $(LP_SLICE)/synth.v
+synth-top-lp: $(LP_TOP)/synth.v
+route-slice-lp: $(LP_SLICE)/eco.odb
+route-top-lp: $(LP_TOP)/eco.odb
+gds-slice-lp: $(LP_SLICE)/final.gds
+gds-top-lp: $(LP_TOP)/final.gds
+
+place-slice-lp: $(LP_SLICE)/detail_place.odb
+	$(MAKE) --no-print-directory check-floorplan-pac_slice_lp
+
+place-top-lp: $(LP_TOP)/detail_place.odb
+	$(MAKE) --no-print-directory check-floorplan-pac_top_lp
+	$(MAKE) --no-print-directory check-spares-lp
+
+# ------------------------------------------------------------------------
+# Patched copies
+# ------------------------------------------------------------------------
+
+# The slice: release 1.0's sources with the slice's gates. The top:
+# release 1.3's change (release 1.1's patches, then the metal change's),
+# with both power patches, so that its bench runs the new slice too.
+$(LP_SLICE)/src.stamp: FORCE
+	@mkdir -p $(LP_SLICE)
+	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py eco/power/slice.patch \
+	  $(shell find $(FLOOR_COPY) -type f | sort)
+
+$(LP_SLICE_SRC)/applied: $(LP_SLICE)/src.stamp
+	rm -rf $(LP_SLICE_SRC) && mkdir -p $(LP_SLICE_SRC)
+	cp -r --parents $(FLOOR_COPY) $(LP_SLICE_SRC)
+	patch -d $(LP_SLICE_SRC) -p1 --batch --quiet < eco/power/slice.patch
+	$(PYTHON) eco/floor/relocate.py $(LP_SLICE_SRC)/designs/pac_slice.json --prefix $(LP_SLICE_SRC)
+	touch $@
+
+$(LP_TOP)/src.stamp: FORCE
+	@mkdir -p $(LP_TOP)
+	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(FLOOR_PATCHES) $(METAL_PATCHES) $(POWER_PATCHES) \
+	  $(shell find $(FLOOR_COPY) -type f | sort)
+
+$(LP_TOP_SRC)/applied: $(LP_TOP)/src.stamp
+	rm -rf $(LP_TOP_SRC) && mkdir -p $(LP_TOP_SRC)
+	cp -r --parents $(FLOOR_COPY) $(LP_TOP_SRC)
+	$(foreach patch,$(FLOOR_PATCHES) $(METAL_PATCHES) $(POWER_PATCHES),patch -d $(LP_TOP_SRC) -p1 --batch --quiet < $(patch) &&) true
+	$(PYTHON) eco/floor/relocate.py $(LP_TOP_SRC)/design.json --prefix $(LP_TOP_SRC)
+	touch $@
+
+# ------------------------------------------------------------------------
+# Slice
+# ------------------------------------------------------------------------
+
+# Release 1.0's outline, pins and settings, with the tree of its own
+# settings over them
+pac_slice_lp_MODULE        := pac_slice
+pac_slice_lp_SETTINGS      := flow/pac_slice.tcl flow/pac_slice_lp.tcl
+pac_slice_lp_RTL           := $(addprefix $(LP_SLICE_SRC)/,$(pac_slice_RTL))
+pac_slice_lp_SDC           := $(pac_slice_SDC)
+pac_slice_lp_BLACKBOX      := $(pac_slice_BLACKBOX)
+pac_slice_lp_MACROS        := $(pac_slice_MACROS)
+pac_slice_lp_LEFS          := $(pac_slice_LEFS)
+pac_slice_lp_LIBS          := $(pac_slice_LIBS)
+pac_slice_lp_FAST_LIBS     := $(pac_slice_FAST_LIBS)
+pac_slice_lp_GDS           := $(pac_slice_GDS)
+pac_slice_lp_GDS_EMPTY     := $(pac_slice_GDS_EMPTY)
+pac_slice_lp_RESOLUTION    := $(pac_slice_RESOLUTION)
+pac_slice_lp_ROUTED_RESOLUTION := $(pac_slice_ROUTED_RESOLUTION)
+
+$(eval $(call synthesis_rules,pac_slice_lp))
+$(LP_SLICE)/synth.stamp: $(LP_SLICE_SRC)/applied
+$(LP_SLICE)/synth.v: export SYNTH_TOP = pac_slice
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,pac_slice_lp,$(stage))))
+
+# Views of the routed slice for the top, one corner a session, as for
+# release 1.0's slice
+LP_ABSTRACT    := $(LP_SLICE)/abstract
+LP_SLICE_VIEWS := $(LP_SLICE)/pac_slice.lef $(foreach corner,ss tt ff,$(LP_SLICE)/pac_slice_$(corner).lib)
+
+views-slice-lp: $(LP_SLICE_VIEWS)
+
+$(LP_ABSTRACT)/abstract.stamp: FORCE | $(LP_SLICE)/$(VIEW_STAGE).odb
+	@$(PYTHON) flow/stamp.py $@ \
+	  --files flow/scripts/abstract.tcl flow/scripts/load.tcl $(wildcard $(TOOLS_DIR)/hooks/parasitics.tcl) \
+	  --upstream $(LP_SLICE)/$(VIEW_STAGE).stamp
+
+$(LP_SLICE_VIEWS) &: $(LP_ABSTRACT)/abstract.stamp
+	@mkdir -p $(LP_ABSTRACT)
+	grep -v -E 'set_driving_cell|set_timing_derate|set_clock_uncertainty' \
+	  $(LP_SLICE)/flow.sdc > $(LP_ABSTRACT)/abstract.sdc
+	@$(foreach corner,ss tt ff,echo "views: pac_slice_lp $(corner)"; \
+	  FLOW_LIBS="$(call CORNER_LIBS_$(corner)) $(MACRO_DIR)/fakeregfile_32x46.lib" \
+	  FLOW_OUTPUT=$(LP_ABSTRACT)/pac_slice_$(corner) \
+	  $(LAYOUT_RUN) flow/scripts/abstract.tcl > $(LP_ABSTRACT)/abstract_$(corner).log 2>&1 \
+	  || { grep -E 'FLOW-FAIL|ERROR' $(LP_ABSTRACT)/abstract_$(corner).log; exit 1; };)
+	cp $(LP_ABSTRACT)/pac_slice_ss.lef $(LP_SLICE)/pac_slice.lef
+	$(foreach corner,ss tt ff,cp $(LP_ABSTRACT)/pac_slice_$(corner).lib $(LP_SLICE)/;)
+
+$(LP_SLICE_VIEWS): export FLOW_SETTINGS = flow/pac_slice_lp.tcl
+$(LP_SLICE_VIEWS): export FLOW_THREADS  = $(THREADS)
+$(LP_SLICE_VIEWS): export FLOW_PLATFORM = $(PLATFORM)
+$(LP_SLICE_VIEWS): export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
+$(LP_SLICE_VIEWS): export FLOW_DONT_USE = $(DONT_USE)
+$(LP_SLICE_VIEWS): export FLOW_SDC      = $(LP_ABSTRACT)/abstract.sdc
+$(LP_SLICE_VIEWS): export FLOW_INPUT    = $(LP_SLICE)/$(VIEW_STAGE).odb
+
+# ------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------
+
+# Release 1.3's spare top, its plan and settings, on the new slice's
+# views, with the tree of its own settings over them
+pac_top_lp_MODULE        := pac_top
+pac_top_lp_SETTINGS      := flow/pac_top.tcl flow/pac_top_compact.tcl flow/pac_top_spare.tcl flow/pac_top_lp.tcl
+pac_top_lp_RTL           := $(addprefix $(LP_TOP_SRC)/,$(pac_top_RTL))
+pac_top_lp_SDC           := $(pac_top_SDC)
+pac_top_lp_LAYOUT_SDC    := flow/pac_top_flow.sdc
+pac_top_lp_BLACKBOX      := $(pac_top_BLACKBOX)
+pac_top_lp_MACROS        := $(pac_top_MACROS)
+pac_top_lp_LEFS          := $(STD_LEFS) $(LEF_DIR)/fakeram7_256x32.lef $(LP_SLICE)/pac_slice.lef
+pac_top_lp_LIBS          := $(STD_LIBS) $(MACRO_DIR)/fakeram7_256x32.lib $(MACRO_DIR)/fakeregfile_32x46.lib \
+                            $(LP_SLICE)/pac_slice_ss.lib
+pac_top_lp_FAST_LIBS     := $(FAST_LIBS) $(MACRO_DIR)/fakeram7_256x32.lib $(MACRO_DIR)/fakeregfile_32x46.lib \
+                            $(LP_SLICE)/pac_slice_ff.lib
+pac_top_lp_BLOCK_LATENCY := pac_slice $(LP_SLICE)/clock_latency.txt
+pac_top_lp_GDS           := $(CELL_GDS) $(LP_SLICE)/final.gds
+pac_top_lp_GDS_EMPTY     := $(pac_top_GDS_EMPTY)
+pac_top_lp_RESOLUTION    := $(pac_top_RESOLUTION)
+pac_top_lp_ROUTED_RESOLUTION := $(pac_top_ROUTED_RESOLUTION)
+pac_top_lp_scan_stitch_BEFORE := spares
+
+$(eval $(call synthesis_rules,pac_top_lp))
+$(LP_TOP)/synth.stamp: $(LP_TOP_SRC)/applied
+$(LP_TOP)/synth.v: export SYNTH_TOP = pac_top
+
+$(foreach stage,$(STAGES) spares,$(eval $(call stage_rules,pac_top_lp,$(stage))))
+
+$(LP_TOP)/floorplan.stamp: | $(LP_SLICE_VIEWS)
+
+$(LP_TOP)/final.gds: $(LP_SLICE)/final.gds
+
+# The spare plan of release 1.3 holds on the new top, every spare free
+LP_SPARE_CHECK = $(PYTHON) flow/check_spares.py --settings $(pac_top_lp_SETTINGS) --lefs $(pac_top_lp_LEFS)
+
+check-spares-lp: $(LP_TOP)/eco.odb
+	$(LP_SPARE_CHECK) --def $(LP_TOP)/eco.def
+
+# ------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------
+
+signoff-run-pac_slice_lp: $(LP_SLICE)/final.gds $(LP_SLICE_SRC)/applied
+signoff-run-pac_top_lp: $(LP_TOP)/final.gds $(LP_SLICE_VIEWS) $(LP_TOP_SRC)/applied
+
+# ------------------------------------------------------------------------
+# Power analysis of a sign-off run
+# ------------------------------------------------------------------------
+
+# Each level's power on the workload by class, unit, gate and tree, with
+# its leakage at SS and 100 C on the same netlist and parasitics. The
+# run's folder is sign-off's own; the tables go to POWER_OUT.
+POWER_RUN   ?= $(SIGNOFF_OUT)
+POWER_OUT   ?= $(BUILD)/power
+POWER_LEFS   = $(STD_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+vt_all       = $(foreach vt,RVT LVT SLVT,$(subst _SS_,_$(1)_,$(call vt_logic,$(vt)) \
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib))
+POWER_CLOCKS_pac_slice  := clk
+POWER_CLOCKS_pac_top    := clk pclk
+
+# $(call power_analysis,LEVEL,MODULE)
+define power_analysis
+	@mkdir -p $(POWER_OUT)
+	@for file in layout/final.odb layout/final.v parasitics/SS.spef power/instances.tsv power/ports.sdc \
+	    activity/activity.tcl; do \
+	  test -f $(POWER_RUN)/$(1)/$$file || { echo "power: FAIL, no $(POWER_RUN)/$(1)/$$file"; exit 1; }; \
+	done
+	POWER_ODB=$(POWER_RUN)/$(1)/layout/final.odb POWER_TREE=$(POWER_OUT)/$(1).tree.tsv \
+	  POWER_CLOCKS="$(POWER_CLOCKS_$(2))" POWER_ROUTED=1 \
+	  openroad -no_init -no_splash -exit scripts/power_tree.tcl > $(POWER_OUT)/$(1).tree.log 2>&1 \
+	  || { tail -3 $(POWER_OUT)/$(1).tree.log; exit 1; }
+	POWER_LIBS="$(call vt_all,SS) $(wildcard $(POWER_RUN)/$(1)/power/macro*.lib)" \
+	  POWER_ODB=$(POWER_RUN)/$(1)/layout/final.odb POWER_SPEF=$(POWER_RUN)/$(1)/parasitics/SS.spef \
+	  POWER_SDC=$(POWER_RUN)/$(1)/power/ports.sdc POWER_ACTIVITY=$(POWER_RUN)/$(1)/activity/activity.tcl \
+	  POWER_OUT=$(POWER_OUT)/$(1).ss.tsv \
+	  openroad -no_init -no_splash -exit scripts/power_instances.tcl > $(POWER_OUT)/$(1).ss.log 2>&1 \
+	  && grep -q 'power: table written' $(POWER_OUT)/$(1).ss.log \
+	  || { grep -v STA-1212 $(POWER_OUT)/$(1).ss.log | tail -3; exit 1; }
+	$(PYTHON) scripts/power_analysis.py --level $(1) --instances $(POWER_RUN)/$(1)/power/instances.tsv \
+	  --tree $(POWER_OUT)/$(1).tree.tsv --activity $(POWER_RUN)/$(1)/activity/activity.tcl \
+	  --netlist $(POWER_RUN)/$(1)/layout/final.v --leakage $(POWER_OUT)/$(1).ss.tsv \
+	  --out $(POWER_OUT)/$(1).txt
+endef
+
+.PHONY: power-analysis power-analysis-13 power-analysis-14
+
+power-analysis-13:
+	$(call power_analysis,pac_slice,pac_slice)
+	$(call power_analysis,pac_top_metal,pac_top)
+
+power-analysis-14:
+	$(call power_analysis,pac_slice_lp,pac_slice)
+	$(call power_analysis,pac_top_lp,pac_top)
+
+power-analysis: power-analysis-13 power-analysis-14
