@@ -22,6 +22,14 @@ define run_reference
 	  || { tail -20 $(4).log; exit 1; }
 endef
 
+# $(call run_boxed_reference,TOP,LIBS,BOXES,OUT,SOURCES): the modules named
+# in BOXES are black boxes
+define run_boxed_reference
+	gatesyn ref --top $(1) $(addprefix --lib ,$(2)) --ignore-assertions \
+	  $(addprefix --blackbox ,$(3)) -o $(4) --findings $(4).found $(5) > $(4).log 2>&1 \
+	  || { tail -20 $(4).log; exit 1; }
+endef
+
 # ------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------
