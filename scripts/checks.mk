@@ -16,6 +16,11 @@ CHECK_FLOOR_LEVEL := pac_top_floor
 CHECK_COMPACT_LEVEL := pac_top_compact
 CHECK_SPARE_LEVEL   := pac_top_spare
 CHECK_METAL_LEVEL   := pac_top_metal
+CHECK_LP_LEVEL      := pac_top_lp
+
+# Slice level placed in the checked top, with its settings
+CHECK_SLICE_LEVEL    := pac_slice
+CHECK_SLICE_SETTINGS  = $(call level_settings,$(CHECK_SLICE_LEVEL))
 
 # The last stage that both levels have reached, unless one is named
 CHECK_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(and \
@@ -27,7 +32,7 @@ MACRO_MODELS := tb/models/fakeregfile_32x46.v tb/models/fakeram7_256x32.v
 RESET_MODELS := tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
 
 SHARE_LEFS    = $(STD_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
-                $(LEF_DIR)/fakeregfile_32x46.lef $(LEF_DIR)/fakeram7_256x32.lef $(BUILD)/pac_slice/pac_slice.lef
+                $(LEF_DIR)/fakeregfile_32x46.lef $(LEF_DIR)/fakeram7_256x32.lef $(BUILD)/$(CHECK_SLICE_LEVEL)/pac_slice.lef
 
 # RVT joins for the cells that hold repair may add
 FLAT_LIBS_ss  = $(STD_LIBS) $(call vt_logic,RVT) \
@@ -45,13 +50,15 @@ FLOOR_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_FLOOR_LEVEL) CHECK_O
 COMPACT_SETTINGS  = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_COMPACT_LEVEL) CHECK_OUT=$(CHECKS)/compact
 SPARE_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_SPARE_LEVEL) CHECK_OUT=$(CHECKS)/spare
 METAL_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_METAL_LEVEL) CHECK_OUT=$(CHECKS)/metal
+LP_SETTINGS       = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_LP_LEVEL) CHECK_SLICE_LEVEL=pac_slice_lp \
+                    CHECK_OUT=$(CHECKS)/lp
 
-.PHONY: own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-selftest $(OWN_CHECKS) \
+.PHONY: own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-selftest $(OWN_CHECKS) \
         check-scan-slice check-scan-top check-reset-slice check-reset-top
 
 # The layout commands of these targets run on fewer threads than the flow
-own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-selftest $(OWN_CHECKS) \
-  check-scan-slice check-scan-top: \
+own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-selftest \
+  $(OWN_CHECKS) check-scan-slice check-scan-top: \
   THREADS = $(CHECK_THREADS)
 
 # ------------------------------------------------------------------------
@@ -70,8 +77,10 @@ own-checks-spare:   CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-spare:   CHECK_SETTINGS = $(SPARE_SETTINGS)
 own-checks-metal:   CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-metal:   CHECK_SETTINGS = $(METAL_SETTINGS)
+own-checks-lp:      CHECK_SERIES   = $(TOP_CHECKS)
+own-checks-lp:      CHECK_SETTINGS = $(LP_SETTINGS)
 
-own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal:
+own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp:
 	@passed=0; failed=0; \
 	for check in $(CHECK_SERIES); do \
 	  if $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS); then passed=$$((passed + 1)); \
@@ -130,9 +139,9 @@ check-scan-slice: $(CELL_MODELS)
 
 # The top runs with the slice netlist of the same stage inside each copy
 check-scan-top: $(CELL_MODELS)
-	$(call stage_netlist,pac_slice)
+	$(call stage_netlist,$(CHECK_SLICE_LEVEL))
 	$(call stage_netlist,$(CHECK_TOP_LEVEL))
-	$(call scan_check,pac_top,top_scan_tb,$(STAGE_DIR)/pac_slice.v $(STAGE_DIR)/$(CHECK_TOP_LEVEL).v,$(CHECK_OUT)/scan)
+	$(call scan_check,pac_top,top_scan_tb,$(STAGE_DIR)/$(CHECK_SLICE_LEVEL).v $(STAGE_DIR)/$(CHECK_TOP_LEVEL).v,$(CHECK_OUT)/scan)
 
 # ------------------------------------------------------------------------
 # Four-state reset
@@ -165,13 +174,13 @@ check-reset-top: $($(CHECK_TOP_LEVEL)_RTL)
 # $(call share_check,SLICE_DEF,TOP_DEF,SETTINGS,OUT)
 define share_check
 	$(PYTHON) scripts/area_shares.py --slice-def $(1) --top-def $(2) --lefs $(SHARE_LEFS) \
-	  --slice-settings $(3) --slice-netlist $(BUILD)/pac_slice/synth.v -o $(4)
+	  --slice-settings $(3) --slice-netlist $(BUILD)/$(CHECK_SLICE_LEVEL)/synth.v -o $(4)
 endef
 
 check-shares:
 	@echo "check: stage $(CHECK_STAGE)$(if $(filter eco,$(CHECK_STAGE)),, (the final layout is not there yet))"
 	@mkdir -p $(CHECK_OUT)
-	$(call share_check,$(BUILD)/pac_slice/$(CHECK_STAGE).def,$(BUILD)/$(CHECK_TOP_LEVEL)/$(CHECK_STAGE).def,flow/pac_slice.tcl,$(CHECK_OUT)/shares.txt)
+	$(call share_check,$(BUILD)/$(CHECK_SLICE_LEVEL)/$(CHECK_STAGE).def,$(BUILD)/$(CHECK_TOP_LEVEL)/$(CHECK_STAGE).def,$(firstword $(CHECK_SLICE_SETTINGS)),$(CHECK_OUT)/shares.txt)
 
 # ------------------------------------------------------------------------
 # Flat timing, insertion and skew
@@ -182,9 +191,9 @@ check-shares:
 CHECK_SIGNOFF := $(BUILD)/signoff
 FLAT_SPEF_ss  := SS
 FLAT_SPEF_ff  := FF
-FLAT_INPUTS    = $(foreach level,pac_slice $(CHECK_TOP_LEVEL),$(addprefix $(CHECK_SIGNOFF)/$(level)/, \
+FLAT_INPUTS    = $(foreach level,$(CHECK_SLICE_LEVEL) $(CHECK_TOP_LEVEL),$(addprefix $(CHECK_SIGNOFF)/$(level)/, \
                    layout/final.v parasitics/SS.spef parasitics/FF.spef report.json)) \
-                 $(BUILD)/pac_slice/pac_slice_ss.lib $(BUILD)/pac_slice/pac_slice_ff.lib
+                 $(BUILD)/$(CHECK_SLICE_LEVEL)/pac_slice_ss.lib $(BUILD)/$(CHECK_SLICE_LEVEL)/pac_slice_ff.lib
 
 # $(call flat_run,CORNER,MODE,SDC,OUT_DIR,VIEW): VIEW is flat, or liberty
 # for the top with the slice's Liberty view in each copy
@@ -194,10 +203,10 @@ define flat_run
 	  CHECK_OUTPUT=$(4)/$(1)_$(2)$(if $(filter liberty,$(5)),_liberty) \
 	  CHECK_LIBS="$(FLAT_LIBS_$(1))" CHECK_TOP=pac_top CHECK_SLICE_MASTER=pac_slice \
 	  CHECK_TOP_NETLIST=$(CHECK_SIGNOFF)/$(CHECK_TOP_LEVEL)/layout/final.v \
-	  CHECK_SLICE_NETLIST=$(CHECK_SIGNOFF)/pac_slice/layout/final.v \
+	  CHECK_SLICE_NETLIST=$(CHECK_SIGNOFF)/$(CHECK_SLICE_LEVEL)/layout/final.v \
 	  CHECK_TOP_SPEF=$(CHECK_SIGNOFF)/$(CHECK_TOP_LEVEL)/parasitics/$(FLAT_SPEF_$(1)).spef \
-	  CHECK_SLICE_SPEF=$(CHECK_SIGNOFF)/pac_slice/parasitics/$(FLAT_SPEF_$(1)).spef \
-	  CHECK_SLICE_LIBERTY=$(BUILD)/pac_slice/pac_slice_$(1).lib \
+	  CHECK_SLICE_SPEF=$(CHECK_SIGNOFF)/$(CHECK_SLICE_LEVEL)/parasitics/$(FLAT_SPEF_$(1)).spef \
+	  CHECK_SLICE_LIBERTY=$(BUILD)/$(CHECK_SLICE_LEVEL)/pac_slice_$(1).lib \
 	  $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/flat_timing.tcl > $(4)/$(1)_$(2)_$(5).log 2>&1 \
 	  || { grep -E 'FAIL|Error|ERROR' $(4)/$(1)_$(2)_$(5).log | tail -5; echo "flat: FAIL, $(1) $(2) $(5) did not finish"; exit 1; }
 endef
@@ -217,7 +226,8 @@ define flat_check
 	$(call flat_run,ff,func,$(1),$(3),liberty)
 	$(call flat_run,ff,shift,$(2),$(3),flat)
 	$(call flat_run,ff,shift,$(2),$(3),liberty)
-	$(PYTHON) scripts/flat_summary.py --runs $(3) --signoff $(CHECK_SIGNOFF) --top-level $(CHECK_TOP_LEVEL) -o $(4)
+	$(PYTHON) scripts/flat_summary.py --runs $(3) --signoff $(CHECK_SIGNOFF) --top-level $(CHECK_TOP_LEVEL) \
+	  --slice-level $(CHECK_SLICE_LEVEL) -o $(4)
 endef
 
 check-flat:

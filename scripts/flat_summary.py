@@ -119,6 +119,7 @@ def main():
     parser.add_argument("--runs", required=True, help="folder of the flat runs")
     parser.add_argument("--signoff", required=True, help="folder of the levels' sign-off runs")
     parser.add_argument("--top-level", default="pac_top", help="sign-off run of the top in that folder")
+    parser.add_argument("--slice-level", default="pac_slice", help="sign-off run of the slice in that folder")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--insertion-max", type=float, default=595.0)
@@ -126,7 +127,7 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    names = (args.top_level, "pac_slice")
+    names = (args.top_level, args.slice_level)
     lines = []
     misses = 0
 

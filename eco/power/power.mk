@@ -214,3 +214,45 @@ power-analysis-14:
 	$(call power_analysis,pac_top_lp,pac_top)
 
 power-analysis: power-analysis-13 power-analysis-14
+
+# ------------------------------------------------------------------------
+# The power patches against the released designs
+# ------------------------------------------------------------------------
+
+# Each level's synthesized netlist is proved equal to its released RTL,
+# register by name, with the new gates read as enables and scan off:
+# the slice against release 1.0's, the top against release 1.3's change.
+# The checker takes no path through a link and no input in its own
+# folder, so each proof runs in the real build folder, inputs in in/.
+LP_PROOF_SLICE := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/pac_slice_lp/proof
+LP_PROOF_TOP   := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/pac_top_lp/proof
+LP_PROOF_LIBS   = $(STD_LIBS) $(abspath $(MACRO_DIR)/fakeregfile_32x46.lib)
+LP_PROOF_TOP_LIBS = $(LP_PROOF_LIBS) $(abspath $(MACRO_DIR)/fakeram7_256x32.lib)
+quoted          = $(shell echo $(1) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")
+
+# $(call power_job,DIR,TOP,LIBS,CLOCKS,CONTROL)
+define power_job
+	sed -e "s|@TOP@|$(2)|" -e "s|@LIBERTY@|$(call quoted,$(3))|" -e "s|@CLOCKS@|$(call quoted,$(4))|" \
+	  -e "s|@CONTROL@|$(5)|" $(TOOLS_DIR)/equivalence/power.yaml > $(1)/job.yaml
+endef
+
+.PHONY: check-power-proof
+check-power-proof: $(LP_PROOF_SLICE)/pass $(LP_PROOF_TOP)/pass
+
+$(LP_PROOF_SLICE)/pass: $(LP_SLICE)/synth.v $(TOOLS_DIR)/equivalence/power.yaml
+	rm -rf $(LP_PROOF_SLICE) && mkdir -p $(LP_PROOF_SLICE)/in
+	$(call run_reference,pac_slice,$(LP_PROOF_LIBS),,$(LP_PROOF_SLICE)/in/ref.v,$(pac_slice_RTL))
+	cp $(LP_SLICE)/synth.v $(LP_PROOF_SLICE)/in/net.v
+	cp -r $(LP_SLICE)/stages $(LP_PROOF_SLICE)/in/stages
+	$(call power_job,$(LP_PROOF_SLICE),pac_slice,$(LP_PROOF_LIBS),clk,on)
+	$(call run_equivalence,$(LP_PROOF_SLICE))
+	touch $@
+
+$(LP_PROOF_TOP)/pass: $(LP_TOP)/synth.v $(METAL_SRC)/applied $(TOOLS_DIR)/equivalence/power.yaml
+	rm -rf $(LP_PROOF_TOP) && mkdir -p $(LP_PROOF_TOP)/in
+	$(call run_boxed_reference,pac_top,$(LP_PROOF_TOP_LIBS),pac_slice,$(LP_PROOF_TOP)/in/ref.v,$(pac_top_metal_RTL))
+	cp $(LP_TOP)/synth.v $(LP_PROOF_TOP)/in/net.v
+	cp -r $(LP_TOP)/stages $(LP_PROOF_TOP)/in/stages
+	$(call power_job,$(LP_PROOF_TOP),pac_top,$(LP_PROOF_TOP_LIBS),clk pclk,off)
+	$(call run_equivalence,$(LP_PROOF_TOP))
+	touch $@
