@@ -50,8 +50,8 @@ spare cells, and all other logic.
 2 Logic power by class
 ======================
 
-The chip's logic draws 4 x 4.36 + 5.83 = 23.26 mW on the workload.
-The clock network and the registers take 87 % of it.
+The chip's logic draws 4 x 4.358 + 5.833 = 23.27 mW on the workload.
+The clock network and the registers take 88 % of it.
 
 ============================= ========= ========= ==============
 Class (mW)                    pac_slice pac_top   Chip
@@ -111,21 +111,22 @@ registers and open on 0.3 to 4 % of cycles, and 1,783 registers on clk
 and 255 on pclk are free.
 
 The free groups of the slice, with the share of cycles in which a bit
-changes (the busiest bit, and the sum over the group's bits, which bounds
-the cycles in which the group takes new data):
+changes (the busiest bit, and the sum over the group's bits, capped at 1,
+which bounds the cycles in which the group takes new data; for a row of
+twelve copies the sum runs over all twelve):
 
 =================================== ==== ===== =========== ========
 Registers (a slice)                 Bits mW    Busiest bit All bits
 =================================== ==== ===== =========== ========
-Lane word valid flags (x12)         264  0.370 0.0000      0.0045
-Bank queue count (x12)              48   0.073 0.0569      0.9862
-Dump reader word index              48   0.067 0.0002      0.0043
-Bank queue head and tail (x12)      72   0.111 0.0522      1.0000
-Input energy                        24   0.053 0.2509      1.0000
-Input mask                          31   0.044 0.0000      0.0001
-Lane stage flags (x12, 4 each)      48   0.074 0.0420      0.4885
-Dump reader other                   46   0.066 0.0022      0.0074
-Input chip, valid, enable, last     10   0.015 0.0735      0.0745
+Lane word valid flags (x12)         264  0.370 0.0000      0.0089
+Bank queue count (x12)              48   0.073 0.1138      1.0000
+Dump reader word index              48   0.067 0.0004      0.0086
+Bank queue head and tail (x12)      72   0.111 0.1044      1.0000
+Input energy                        24   0.053 0.5018      1.0000
+Input mask                          31   0.044 0.0000      0.0002
+Lane stage flags (x12, 4 each)      48   0.074 0.0840      0.9770
+Dump reader other                   46   0.066 0.0044      0.0148
+Input chip, valid, enable, last     10   0.015 0.1470      0.1490
 =================================== ==== ===== =========== ========
 
 The largest free groups of the top (on clk unless noted):
@@ -133,15 +134,15 @@ The largest free groups of the top (on clk unless noted):
 =================================== ==== ===== =========== ========
 Registers                           Bits mW    Busiest bit All bits
 =================================== ==== ===== =========== ========
-CFAR centre pipeline                184  0.261 0.0096      1.0000
-Broadcast repeaters' energy         96   0.212 0.2509      1.0000
-CFAR quarter                        98   0.138 0.0100      0.0993
-Profile stores' port data           92   0.129 0.0025      0.1388
-Profile stores' read data           92   0.127 0.0033      0.1859
-Result queue output data            64   0.089 0.0001      0.0015
-CFAR result                         63   0.087 0.0001      0.0015
-Spare flops (59 clk, 8 pclk)        67   0.085 0.0001      0.0002
-CFAR, all other free registers     624  0.875 0.0100      --
+CFAR centre pipeline                184  0.261 0.0192      1.0000
+Broadcast repeaters' energy         96   0.212 0.5018      1.0000
+CFAR quarter                        98   0.138 0.0200      0.1986
+Profile stores' port data           92   0.129 0.0050      0.2776
+Profile stores' read data           92   0.127 0.0066      0.3718
+Result queue output data            64   0.089 0.0002      0.0030
+CFAR result                         63   0.087 0.0002      0.0030
+Spare flops (59 clk, 8 pclk)        67   0.085 0.0002      0.0004
+CFAR, all other free registers     624  0.875 0.0200      --
 Dwell control running and ended     108  0.152 0.0000      0.0000
 All free registers on pclk          255  0.029 --          --
 =================================== ==== ===== =========== ========
@@ -178,10 +179,11 @@ Free                trunk    36     87     1,408    0.621
 The free part, which toggles every cycle, takes 1.90 of the tree's 2.22
 mW. Of the free leaves, 89 BUFx12f each drive about 7 sinks at 6.4 uW of
 internal power and 3.5 uW of switching; the 24 memory clock buffers add
-0.40 mW, mostly the switching of the memories' clock pins, which no
-measure can lower. The free trunk's 0.62 mW is mostly switching of its 36
+0.40 mW, mostly the switching of the memories' clock pins every cycle;
+only gating the memories' clocks themselves would lower it, which no
+measure below does. The free trunk's 0.62 mW is mostly switching of its 36
 nets, which carry the input pins of the BUFx12f below them. Behind the
-gates the buffers cost 0.3 uW each. At the top the free leaves take 1.75
+gates the buffers cost 0.55 uW each. At the top the free leaves take 1.75
 mW (159 buffers, 1,862 sinks) and the free trunk 0.73 mW.
 
 5 Leakage at SS and 100 C
@@ -222,10 +224,11 @@ moves on every valid sample) stay free: a gate there would need a new
 enable, and the proof register by register would not hold.
 
 Expected saving: a register that goes behind a gate saves about 1.3 uW
-of its own and up to 1.9 uW of free leaf tree (1.274 mW over 682 free
-sinks of the slice; 0.94 uW at the top), and each new gate costs about
-0.7 uW and one free sink. About 1.0 mW a slice and 1.5 to 2.5 mW at the
-top, depending on how many of the top's registers have a condition.
+of its own and about 1.3 uW of free leaf tree (the free leaves' 1.274
+mW less the 0.40 mW of the memory clock buffers, over 658 free sinks of
+the slice; 0.94 uW at the top), and each new gate costs about 0.7 uW
+and one free sink. About 1.0 mW a slice and 1.4 to 2.0 mW at the top,
+depending on how many of the top's registers have a condition.
 
 Risks: a gate that misses an update (the proof covers it); scan shift
 through a closed gate (the test enable opens every gate in shift, and
@@ -259,7 +262,7 @@ skew at most 100 ps over the whole domain.
 ----------------------------
 
 Logic other than the clock network and registers draws 0.46 mW a slice
-and 0.43 mW at the top (12 % of the chip's logic), and leakage at the
+and 0.43 mW at the top (9.8 % of the chip's logic), and leakage at the
 typical corner 0.22 mW for the chip. Downsizing off the critical paths
 could save a tenth of the first, some 0.2 mW for the chip, and a threshold
 swap to RVT mostly the leakage at SS (2.0 mW for the chip), which the
@@ -274,8 +277,9 @@ The 67 spare flops of the top draw 0.085 mW (0.4 % of the chip's logic).
 They stay clocked: a spare flop that a fix takes then needs only its D and
 Q wired in metal, with its clock and its place in the tree and the scan
 chain unchanged. A gate in front of each cluster's flops, its enable tied
-low, would save at most 0.06 mW and add a second metal edit (the enable)
-and a gated branch per cluster to every fix.
+low, would save about 0.09 mW less the 29 gates' own clock power, and
+add a second metal edit (the enable) and a gated branch per cluster to
+every fix.
 
 6.5 Expected result
 -------------------
@@ -285,12 +289,29 @@ Level (mW)   Rel. 1.3 6.1       6.2      Expected
 ============ ======== ========= ======== =========
 Slice        4.36     -1.0      -0.3     3.1
 Top          5.83     -2.0      --       3.8
-Chip         23.27    -6.0      -1.2     16.2
+Chip         23.27    -6.0      -1.2     16.1
 ============ ======== ========= ======== =========
 
 That is 30 % under release 1.3's 23.27 mW, against the target of 15 %
 (19.8 mW). The goals in the two sign-off configurations are set at the
 figures that the layouts predict after the clock tree (record R26).
+
+6.6 What the workload hides
+---------------------------
+
+The workload holds 5,952 beats in 83,115 cycles, and the beats take
+13,389 of them, so the block is idle for 84 % of the run. In dwells
+that follow each other without a gap the lanes' gates open on about 59
+% of cycles rather than 10 %, and a register behind a new gate then
+saves about 45 % of what this workload shows. The figures of release
+1.4 are those of the sign-off workload, as the specification's power
+target is; a busier workload would show a smaller saving (Rajkot-PAC
+design review, DR-39).
+
+The review of release 1.4 (DR-37 to DR-45) found slips in an earlier
+draft of this record, which are corrected above: the change shares of
+section 3 were half the true rate, a few sums and shares were off, and
+the tree's price per gated register counted the memory clock buffers.
 
 7 Tables
 ========

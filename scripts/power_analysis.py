@@ -290,7 +290,8 @@ def main():
         group = re.sub(r"\$.*", "", re.sub(r"\[\d+\]", "[*]", name))
         if name.startswith("spare_"):
             group = "spare flops " + ("clk" if abs(clock[0] - clock_rate) < 0.01 * clock_rate else "pclk")
-        groups[group].append((total, output[0] / clock[0], clock[0] / 2))
+        # A clock pin toggles twice a cycle, a bit that changes once
+        groups[group].append((total, 2 * output[0] / clock[0], clock[0] / 2))
     rows = []
     for group, items in sorted(groups.items(), key=lambda item: -sum(i[0] for i in item[1])):
         domain = "clk" if abs(items[0][2] - clock_hz) < 0.1 * clock_hz else "pclk"
