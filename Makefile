@@ -57,19 +57,27 @@ clean:
 	rm -rf $(BUILD)/pac_slice $(BUILD)/pac_top $(BUILD)/macros
 
 # Every level to GDS first, one build after the other: releases 1.0 and
-# 1.1, release 1.2's compact top, and release 1.3's spare top and its
-# metal-only change. Then the slice's sign-off alone, since each top's
-# check of its levels needs the slice's passing run, and then the five
-# tops' side by side on three cores each, each with its own folder and
-# log. Then the own checks of the five tops. Every step runs, and the
-# closing line counts them.
-TOP_LEVELS       := pac_top_metal pac_top_spare pac_top_compact pac_top_floor pac_top
+# 1.1, release 1.2's compact top, release 1.3's spare top and its
+# metal-only change, and release 1.4's slice and top. Then the two
+# slices' sign-offs side by side, since each top's check of its levels
+# needs its slice's passing run, and then the six tops' on three cores
+# each, five at a time (five tops peaked at 39.9 GB of the machine's 47),
+# release 1.4's first, each with its own folder and log. Then the own
+# checks of the six tops, the spare check of release 1.4's top, the
+# proofs of the power patches and the chip's logic power. Every step
+# runs, and the closing line counts them.
+SLICE_LEVELS     := pac_slice_lp pac_slice
+TOP_LEVELS       := pac_top_lp pac_top_metal pac_top_spare pac_top_compact pac_top_floor pac_top
+TOPS_AT_ONCE     := 5
 SIGNOFF_CORES    := 3
-SLICE_CORES      := 12
-OWN_STEPS        := own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal
+SLICE_CORES      := 6
+OWN_STEPS        := own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp \
+                    check-spares-lp check-power-proof check-chip-power chip-power-selftest
 SIGNOFF_INPUTS    = $(BUILD)/pac_slice/final.gds $(BUILD)/pac_top/final.gds $(SLICE_VIEWS) \
                     $(FLOOR)/final.gds $(FLOOR_SRC)/applied $(COMPACT)/final.gds $(SPARE)/final.gds \
-                    $(METAL)/final.gds $(METAL)/synth.v $(METAL_SRC)/applied
+                    $(METAL)/final.gds $(METAL)/synth.v $(METAL_SRC)/applied \
+                    $(LP_SLICE)/final.gds $(LP_SLICE_VIEWS) $(LP_SLICE_SRC)/applied \
+                    $(LP_TOP)/final.gds $(LP_TOP_SRC)/applied
 
 .PHONY: signoff signoff-inputs signoff-slice signoff-tops
 
@@ -77,14 +85,15 @@ signoff-inputs: $(SIGNOFF_INPUTS)
 
 signoff-slice:
 	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/pac_slice.toml -j $(SLICE_CORES) --out $(SIGNOFF_OUT)/pac_slice \
-	  > $(SIGNOFF_OUT)/pac_slice.log 2>&1; status=$$?; \
-	echo "pac_slice: $$(tail -1 $(SIGNOFF_OUT)/pac_slice.log)"; \
+	@printf '%s\n' $(SLICE_LEVELS) | xargs -P 2 -I LEVEL sh -c \
+	  'signoff run signoff/LEVEL.toml -j $(SLICE_CORES) --out $(SIGNOFF_OUT)/LEVEL > $(SIGNOFF_OUT)/LEVEL.log 2>&1'; \
+	status=$$?; \
+	for level in $(SLICE_LEVELS); do echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; done; \
 	test $$status -eq 0
 
 signoff-tops:
 	@mkdir -p $(SIGNOFF_OUT)
-	@printf '%s\n' $(TOP_LEVELS) | xargs -P $(words $(TOP_LEVELS)) -I LEVEL sh -c \
+	@printf '%s\n' $(TOP_LEVELS) | xargs -P $(TOPS_AT_ONCE) -I LEVEL sh -c \
 	  'signoff run signoff/LEVEL.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/LEVEL > $(SIGNOFF_OUT)/LEVEL.log 2>&1'; \
 	status=$$?; \
 	for level in $(TOP_LEVELS); do echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; done; \

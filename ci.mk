@@ -5,17 +5,36 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_STEPS    := ci-model ci-function-slice ci-function-top ci-function-floor ci-flow ci-early-slice ci-early-top \
-               ci-floorplan-compact ci-early-compact ci-spare ci-function-metal
+               ci-floorplan-compact ci-early-compact ci-spare ci-function-metal ci-function-lp
 CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_PARALLEL := 4
+CI_JOBS     := 4
 
-.PHONY: ci $(CI_STEPS)
+# Everything that the steps build, made first and in order, so that no
+# two steps build the same file at once
+CI_BUILDS    = $(BUILD)/pac_slice/eco.odb $(SLICE_VIEWS) $(BUILD)/pac_slice/final.odb \
+               $(BUILD)/pac_top/synth.v $(COMPACT)/scan_stitch.odb $(COMPACT)/detail_place.odb \
+               $(SPARE)/detail_place.odb $(FLOOR_SRC)/applied $(METAL_SRC)/applied $(METAL_OLD)/applied \
+               $(LP_SLICE)/synth.v $(LP_TOP)/synth.v
 
-# Every step runs, and the closing line counts them
+.PHONY: ci ci-builds $(CI_STEPS)
+
+ci-builds:
+	$(MAKE) --no-print-directory $(CI_BUILDS)
+
+# The steps then run four at a time, each into a log of its own, which
+# is printed whole once all have ended. Every step runs, and the closing
+# line counts them.
 ci:
-	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-builds > $(CI_OUT)/ci-builds.log 2>&1 \
+	  || { tail -30 $(CI_OUT)/ci-builds.log; echo "=== ci-builds FAILED"; exit 1; }
+	@printf '%s\n' $(CI_STEPS) | xargs -P $(CI_PARALLEL) -I STEP sh -c \
+	  '$(MAKE) --no-print-directory STEP > $(CI_OUT)/STEP.log 2>&1; echo $$? > $(CI_OUT)/STEP.status'
+	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  echo "=== $$step"; cat $(CI_OUT)/$$step.log; \
+	  if [ "$$(cat $(CI_OUT)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -25,16 +44,16 @@ ci-model:
 	python3 -m pytest -q tests
 
 ci-function-slice:
-	signoff run signoff/pac_slice.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_pac_slice
+	signoff run signoff/pac_slice.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/function_pac_slice
 
 ci-function-top:
-	signoff run signoff/pac_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_pac_top
+	signoff run signoff/pac_top.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/function_pac_top
 
 # Release 1.1: the patched copy's model tests, then its bench at the bars
 # of release 1.0
 ci-function-floor: $(FLOOR_SRC)/applied
 	python3 -m pytest -q $(FLOOR_SRC)/tests
-	signoff run signoff/pac_top_floor.toml --only $(CI_FUNCTION) --out $(CI_OUT)/function_pac_top_floor
+	signoff run signoff/pac_top_floor.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/function_pac_top_floor
 
 # Constraints and taps of the placed slice, and of the top's netlist
 ci-early-slice: $(BUILD)/pac_slice/scan_stitch.odb
@@ -67,3 +86,10 @@ ci-function-metal: $(METAL_SRC)/applied
 	signoff run signoff/pac_top_metal.toml --only lock,design --out $(CI_OUT)/function_pac_top_metal
 	$(MAKE) --no-print-directory check-metal-case
 	$(MAKE) --no-print-directory check-clear-pair
+
+# Release 1.4: the design and bench checks of both patched levels, and
+# the proofs that each patch keeps its released design's function
+ci-function-lp: $(LP_SLICE_SRC)/applied $(LP_TOP_SRC)/applied
+	signoff run signoff/pac_slice_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_pac_slice_lp
+	signoff run signoff/pac_top_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_pac_top_lp
+	$(MAKE) --no-print-directory check-power-proof

@@ -225,7 +225,22 @@ def centre(component, lefs):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-# A beside cluster stands at the mean centre of its block's cells
+# A beside cluster stands at the mean centre of its block's cells. A
+# centre on a macro or its halo moves to the nearer east or west side,
+# half the spread beyond the macro, as the spare stage places it.
+def clear_of_macros(x, y, design, lefs, margin):
+    for component in design["components"].values():
+        macro = lefs.get(component["master"])
+        if not component["place"] or macro is None or macro["class"] != "BLOCK":
+            continue
+        west, south, east, north = placed_box(component, macro)
+        west -= margin
+        east += margin
+        if west < x < east and south < y < north:
+            x = west if x - west < east - x else east
+    return x
+
+
 def cluster_points(report, plan, design, lefs):
     for cluster, entry in plan["clusters"].items():
         if entry["pattern"] is None:
@@ -235,7 +250,9 @@ def cluster_points(report, plan, design, lefs):
                    if component["place"] and component["master"] in lefs and regex.fullmatch(plain(name))]
         report.check(bool(centres), f"cluster {cluster}: {len(centres)} placed cells match {entry['pattern']}")
         if centres:
-            entry["point"] = (sum(x for x, y in centres) / len(centres), sum(y for x, y in centres) / len(centres))
+            x = sum(x for x, y in centres) / len(centres)
+            y = sum(y for x, y in centres) / len(centres)
+            entry["point"] = (clear_of_macros(x, y, design, lefs, plan["spread_max"] / 2), y)
 
 
 def check_spread(report, plan, spares, lefs):

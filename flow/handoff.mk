@@ -6,7 +6,9 @@
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_STAGE   ?= eco
-HANDOFF_LEVELS  := pac_slice pac_top pac_top_floor pac_top_compact pac_top_spare pac_top_metal
+HANDOFF_LEVELS  := pac_slice pac_top pac_top_floor pac_top_compact pac_top_spare pac_top_metal \
+                   pac_slice_lp pac_top_lp
+HANDOFF_SLICES  := pac_slice pac_slice_lp
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_THREADS := 4
@@ -21,6 +23,11 @@ pac_top_floor_GDS_BLOCKS := pac_slice
 pac_top_compact_GDS_BLOCKS := pac_slice
 pac_top_spare_GDS_BLOCKS := pac_slice
 pac_top_metal_GDS_BLOCKS := pac_slice
+pac_top_lp_GDS_BLOCKS    := pac_slice
+
+# The slice level whose views a top was built with
+pac_top_lp_SLICE         := pac_slice_lp
+handoff_slice             = $(or $($(1)_SLICE),pac_slice)
 
 # Release 1.1's top is release 1.0's top with a patch, so it keeps the
 # module name, layout settings and constraints of pac_top. Release 1.2's
@@ -136,7 +143,7 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/$(HANDOFF_STAGE).def flow/scripts/netlist.
 	@echo "handoff: $(1) netlist"
 	$$(call run_layout,flow/scripts/netlist.tcl,$(HANDOFF_WORK)/$(1)/netlist.log)
 
-$(HANDOFF)/$(1)/$(1).v: export FLOW_LIBS         = $($(2)_LIBS)
+$(HANDOFF)/$(1)/$(1).v: export FLOW_LIBS         = $(or $($(1)_LIBS),$($(2)_LIBS))
 $(HANDOFF)/$(1)/$(1).v: export FLOW_REMOVE_PORTS =
 $(HANDOFF)/$(1)/$(1).v: export FLOW_REMOVE_CELLS = $(PHYSICAL_CELLS)
 $(HANDOFF)/$(1)/$(1).v: export FLOW_NETLIST_OUT  = $(HANDOFF)/$(1)/$(1).v
@@ -165,8 +172,8 @@ $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: constraints/$(2)_%.sdc $(BUILD)/$(1)/$(HAND
 	FLOW_SDC=$$< FLOW_SDC_OUT=$$@ $$(call run_layout,flow/scripts/handoff.tcl,$(HANDOFF_WORK)/$(1)/$$*.log)
 	@grep '^handoff:' $(HANDOFF_WORK)/$(1)/$$*.log
 
-$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_LIBS      = $($(2)_LIBS)
-$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_FAST_LIBS = $($(2)_FAST_LIBS)
+$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_LIBS      = $(or $($(1)_LIBS),$($(2)_LIBS))
+$(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_FAST_LIBS = $(or $($(1)_FAST_LIBS),$($(2)_FAST_LIBS))
 
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_SETTINGS = flow/$(2).tcl
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_%_resolved.sdc: export FLOW_THREADS  = $(THREADS)
@@ -182,15 +189,20 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level),$(call ha
 # Abstract and timing views
 # ------------------------------------------------------------------------
 
-# The slice's views are those that the top was built with
-SLICE_HANDOFF := $(HANDOFF)/pac_slice/pac_slice.lef \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pac_slice/pac_slice_$(corner).lib)
+# A slice's views are those that the top was built with
+# (release 1.4's under its level's name)
+slice_handoff = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
 
-$(SLICE_HANDOFF) &: FORCE $(BUILD)/pac_slice/$(HANDOFF_STAGE).def
-	@mkdir -p $(HANDOFF)/pac_slice
-	@$(foreach view,$(notdir $(SLICE_HANDOFF)),\
-	  $(call check_newer,$(BUILD)/pac_slice/$(view),$(BUILD)/pac_slice/$(HANDOFF_STAGE).def); \
-	  $(call deliver,$(BUILD)/pac_slice/$(view),$(HANDOFF)/pac_slice/$(view));)
+# $(call slice_view_rules,LEVEL)
+define slice_view_rules
+$(call slice_handoff,$(1)) &: FORCE $(BUILD)/$(1)/$(HANDOFF_STAGE).def
+	@mkdir -p $(HANDOFF)/$(1)
+	@$$(foreach view,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib),\
+	  $$(call check_newer,$(BUILD)/$(1)/pac_slice$$(view),$(BUILD)/$(1)/$(HANDOFF_STAGE).def); \
+	  $$(call deliver,$(BUILD)/$(1)/pac_slice$$(view),$(HANDOFF)/$(1)/$(1)$$(view));)
+endef
+
+$(foreach level,$(HANDOFF_SLICES),$(eval $(call slice_view_rules,$(level))))
 
 # The tops' are written as the slice's are, one corner a session, from
 # the layout constraints without driving cells, derates or uncertainty.
@@ -203,14 +215,14 @@ top_handoff  = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HA
 # $(call top_view_rules,LEVEL,MODULE)
 define top_view_rules
 $(call top_handoff,$(1)) &: $(BUILD)/$(1)/$(HANDOFF_STAGE).def $(BUILD)/$(2)/flow.sdc \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pac_slice/pac_slice_$(corner).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(call handoff_slice,$(1))/$(call handoff_slice,$(1))_$(corner).lib) \
     flow/scripts/abstract.tcl flow/scripts/load.tcl flow/$(2).tcl
 	@mkdir -p $(call top_abstract,$(1))
 	grep -v -E 'set_driving_cell|set_timing_derate|set_clock_uncertainty' \
 	  $(BUILD)/$(2)/flow.sdc > $(call top_abstract,$(1))/abstract.sdc
 	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff: $(1) views $(corner)"; \
 	  FLOW_LIBS="$(call CORNER_LIBS_$(corner)) $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(2)_MACROS))) \
-	             $(HANDOFF)/pac_slice/pac_slice_$(corner).lib" \
+	             $(HANDOFF)/$(call handoff_slice,$(1))/$(call handoff_slice,$(1))_$(corner).lib" \
 	  FLOW_OUTPUT=$(call top_abstract,$(1))/$(1)_$(corner) \
 	  $$(LAYOUT_RUN) flow/scripts/abstract.tcl > $(call top_abstract,$(1))/abstract_$(corner).log 2>&1 \
 	  || { grep -E 'FLOW-FAIL|ERROR' $(call top_abstract,$(1))/abstract_$(corner).log; exit 1; };)
@@ -227,7 +239,7 @@ $(call top_handoff,$(1)): export FLOW_SDC       = $(call top_abstract,$(1))/abst
 $(call top_handoff,$(1)): export FLOW_INPUT     = $(BUILD)/$(1)/$(HANDOFF_STAGE).odb
 endef
 
-$(foreach level,$(filter-out pac_slice,$(HANDOFF_LEVELS)),\
+$(foreach level,$(filter-out $(HANDOFF_SLICES),$(HANDOFF_LEVELS)),\
   $(eval $(call top_view_rules,$(level),$(call handoff_module,$(level)))))
 
 # ------------------------------------------------------------------------
@@ -249,3 +261,22 @@ $(HANDOFF)/pac_top_metal/pac_top_metal_spares.csv: $(BUILD)/pac_top_metal/eco.de
 	cut -d' ' -f1 $(BUILD)/pac_top_metal/used.txt > $(HANDOFF_WORK)/pac_top_metal_used.txt
 	$(SPARE_CHECK) --def $< --used $(HANDOFF_WORK)/pac_top_metal_used.txt --map $@ \
 	  > $(HANDOFF_WORK)/pac_top_metal_spares.log || { tail -5 $(HANDOFF_WORK)/pac_top_metal_spares.log; exit 1; }
+
+# ------------------------------------------------------------------------
+# Power by class
+# ------------------------------------------------------------------------
+
+# Release 1.4's levels with their power on the workload by class, unit,
+# gate and tree, from their sign-off runs
+handoff-pac_slice_lp: $(HANDOFF)/pac_slice_lp/pac_slice_lp_power.txt
+handoff-pac_top_lp: $(HANDOFF)/pac_top_lp/pac_top_lp_power.txt
+
+$(HANDOFF)/pac_slice_lp/pac_slice_lp_power.txt: $(SIGNOFF_OUT)/pac_slice_lp/report.json scripts/power_analysis.py
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory power-analysis-slice-lp POWER_OUT=$(HANDOFF_WORK)/power
+	cp $(HANDOFF_WORK)/power/pac_slice_lp.txt $@
+
+$(HANDOFF)/pac_top_lp/pac_top_lp_power.txt: $(SIGNOFF_OUT)/pac_top_lp/report.json scripts/power_analysis.py
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory power-analysis-top-lp POWER_OUT=$(HANDOFF_WORK)/power
+	cp $(HANDOFF_WORK)/power/pac_top_lp.txt $@

@@ -88,3 +88,17 @@ pac_top_metal,setup_slack_ns,0.060394
 pac_top_metal,synth_cells,11583
 pac_top_metal,timed_endpoints,18754
 pac_top_metal,wire_length_um,116268
+pac_slice_lp,bench_cycles_per_kchip,2250
+pac_slice_lp,bench_dropped_bins,0
+pac_slice_lp,cell_area_um2,3839.12
+pac_slice_lp,core_area_um2,5837.6
+pac_slice_lp,die_area_um2,7737.17
+pac_slice_lp,excepted_endpoints,0
+pac_slice_lp,exceptions,2
+pac_slice_lp,hold_slack_ns,0.007777
+pac_slice_lp,period_ns,0.8903
+pac_slice_lp,power_mw,19.0712
+pac_slice_lp,setup_slack_ns,0.018629
+pac_slice_lp,synth_cells,17460
+pac_slice_lp,timed_endpoints,25988
+pac_slice_lp,wire_length_um,114965

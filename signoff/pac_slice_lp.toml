@@ -81,9 +81,11 @@ workload = "test=workload,cases=workload"
 # ------------------------------------------------------------------------
 
 # The logic's power on the workload, at the figure that the layout after
-# the clock tree predicted (Rajkot-PAC run record R26), and never above
-# release 1.0's 4.36 mW
+# the clock tree predicted: 3.24 mW estimated on the tree's placement,
+# scaled by release 1.0's sign-off over its own estimate at the same stage
+# (4.358 / 4.447), is 3.18 mW (Rajkot-PAC run log, record R26). Release
+# 1.0's slice drew 4.36 mW.
 [[goal]]
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 4.36
+max    = 3.18

@@ -126,10 +126,10 @@ reason = "read address held on the pclk side until acknowledged, and read data h
 [power]
 workload = "test=workload,cases=workload"
 # Each slice draws what the whole sign-off run of release 1.4's slice
-# measured on the same workload (runs/signoff.csv, pac_slice_lp power_mw),
-# so the top's share of the drop carries the slices' current through its
-# grid to their pins.
-macro_mw.pac_slice = 20.4
+# measured on the same workload (runs/signoff.csv, pac_slice_lp power_mw
+# 19.07), so the top's share of the drop carries the slices' current
+# through its grid to their pins.
+macro_mw.pac_slice = 19.1
 
 # ------------------------------------------------------------------------
 # Targets of the outline
@@ -148,9 +148,11 @@ max    = 51000
 # ------------------------------------------------------------------------
 
 # The logic's power on the workload, at the figure that the layout after
-# the clock tree predicted (Rajkot-PAC run record R26), and never above
-# release 1.3's 5.83 mW
+# the clock tree predicted: 4.06 mW estimated on the tree's placement,
+# scaled by release 1.3's sign-off over its own estimate at the same stage
+# (5.833 / 5.877), is 4.03 mW, here rounded up to 4.1 mW (Rajkot-PAC run
+# log, record R26). Release 1.3's top drew 5.83 mW.
 [[goal]]
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 5.83
+max    = 4.1

@@ -151,7 +151,8 @@ $(LP_TOP)/floorplan.stamp: | $(LP_SLICE_VIEWS)
 
 $(LP_TOP)/final.gds: $(LP_SLICE)/final.gds
 
-# The spare plan of release 1.3 holds on the new top, every spare free
+# The spare plan of release 1.3 holds on the routed new top, every spare
+# free
 LP_SPARE_CHECK = $(PYTHON) flow/check_spares.py --settings $(pac_top_lp_SETTINGS) --lefs $(pac_top_lp_LEFS)
 
 check-spares-lp: $(LP_TOP)/eco.odb
@@ -203,15 +204,19 @@ define power_analysis
 	  --out $(POWER_OUT)/$(1).txt
 endef
 
-.PHONY: power-analysis power-analysis-13 power-analysis-14
+.PHONY: power-analysis power-analysis-13 power-analysis-14 power-analysis-slice-lp power-analysis-top-lp
 
 power-analysis-13:
 	$(call power_analysis,pac_slice,pac_slice)
 	$(call power_analysis,pac_top_metal,pac_top)
 
-power-analysis-14:
+power-analysis-slice-lp:
 	$(call power_analysis,pac_slice_lp,pac_slice)
+
+power-analysis-top-lp:
 	$(call power_analysis,pac_top_lp,pac_top)
+
+power-analysis-14: power-analysis-slice-lp power-analysis-top-lp
 
 power-analysis: power-analysis-13 power-analysis-14
 
@@ -256,3 +261,43 @@ $(LP_PROOF_TOP)/pass: $(LP_TOP)/synth.v $(METAL_SRC)/applied $(TOOLS_DIR)/equiva
 	$(call power_job,$(LP_PROOF_TOP),pac_top,$(LP_PROOF_TOP_LIBS),clk pclk,off)
 	$(call run_equivalence,$(LP_PROOF_TOP))
 	touch $@
+
+# ------------------------------------------------------------------------
+# The chip's logic power
+# ------------------------------------------------------------------------
+
+# Four slices and the top, each at its own sign-off run's logic power,
+# against the target of release 1.4: 15 % under release 1.3's 23.27 mW.
+# The check is seen to fail on release 1.3's own runs.
+CHIP_POWER_MAX := 19.8
+CHIP_POWER      = $(PYTHON) scripts/chip_power.py --max $(CHIP_POWER_MAX)
+
+.PHONY: check-chip-power chip-power-selftest
+
+check-chip-power:
+	$(CHIP_POWER) --slice $(SIGNOFF_OUT)/pac_slice_lp/report.json --top $(SIGNOFF_OUT)/pac_top_lp/report.json
+
+chip-power-selftest:
+	@if $(CHIP_POWER) --slice $(SIGNOFF_OUT)/pac_slice/report.json --top $(SIGNOFF_OUT)/pac_top_metal/report.json \
+	    > $(BUILD)/chip_power_selftest.log 2>&1; then \
+	  echo "selftest: chip power passed release 1.3"; exit 1; \
+	elif ! grep -q 'FAIL, 2[0-9.]* mW over' $(BUILD)/chip_power_selftest.log; then \
+	  echo "selftest: chip power failed, but not on the figure"; cat $(BUILD)/chip_power_selftest.log; exit 1; \
+	else \
+	  echo "selftest: chip power fails on release 1.3: $$(grep -m1 'FAIL,' $(BUILD)/chip_power_selftest.log)"; \
+	fi
+
+# The slice's proof is seen to fail once on a netlist with one gate of
+# its logic changed (an AND2 made an OR2)
+LP_PROOF_BAD := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/pac_slice_lp/proof_selftest
+
+.PHONY: power-proof-selftest
+power-proof-selftest: $(LP_PROOF_SLICE)/pass
+	rm -rf $(LP_PROOF_BAD) && cp -r $(LP_PROOF_SLICE) $(LP_PROOF_BAD) && rm -f $(LP_PROOF_BAD)/pass
+	@grep -q 'AND2x2_ASAP7_75t_L ' $(LP_PROOF_BAD)/in/net.v || { echo "selftest: no AND2 to change"; exit 1; }
+	sed -i '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(LP_PROOF_BAD)/in/net.v
+	@if $(MAKE) --no-print-directory -s equivalence-rerun EQ_DIR=$(LP_PROOF_BAD) > $(LP_PROOF_BAD)/selftest.log 2>&1; then \
+	  echo "selftest: the power proof passed a changed netlist"; exit 1; \
+	else \
+	  echo "selftest: the power proof fails: $$(grep -m1 'equivalence:' $(LP_PROOF_BAD)/selftest.log)"; \
+	fi
