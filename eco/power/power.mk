@@ -301,3 +301,75 @@ power-proof-selftest: $(LP_PROOF_SLICE)/pass
 	else \
 	  echo "selftest: the power proof fails: $$(grep -m1 'equivalence:' $(LP_PROOF_BAD)/selftest.log)"; \
 	fi
+
+# ------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------
+
+# Each slice's routed clock tree, the branches that toggle every cycle in
+# green and those behind gates in yellow
+TREE_LEFS = $(pac_slice_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+
+$(BUILD)/%/tree.tsv: $(BUILD)/%/eco.odb scripts/power_tree.tcl
+	POWER_LEFS="$(TREE_LEFS)" POWER_DEF=$(BUILD)/$*/eco.def POWER_TREE=$@ POWER_CLOCKS=clk POWER_ROUTED=1 \
+	  openroad -no_init -no_splash -exit scripts/power_tree.tcl > $(BUILD)/$*/tree.log 2>&1 \
+	  || { tail -3 $(BUILD)/$*/tree.log; exit 1; }
+
+$(IMAGES)/%_tree.png: $(BUILD)/%/tree.tsv scripts/tree_picture.tcl
+	@mkdir -p $(IMAGES)
+	FLOW_LEFS="$(TREE_LEFS)" FLOW_DEF=$(BUILD)/$*/eco.def POWER_TREE=$< FLOW_RESOLUTION=0.08 FLOW_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/tree_picture.tcl \
+	  > $(BUILD)/$*/tree_picture.log 2>&1 || { tail -5 $(BUILD)/$*/tree_picture.log; exit 1; }
+
+pictures: $(IMAGES)/pac_slice_lp_tree.png $(IMAGES)/pac_slice_tree.png \
+          $(IMAGES)/pac_slice_lp_placed.png $(IMAGES)/pac_slice_lp_routed.png \
+          $(IMAGES)/pac_top_lp_placed.png $(IMAGES)/pac_top_lp_routed.png
+
+# ------------------------------------------------------------------------
+# Power foretold after the clock tree
+# ------------------------------------------------------------------------
+
+# A stage's power on placement wires, with the activity of the reference
+# sign-off run's workload by name. Gates that the reference lacks take the
+# share of cycles in which they open from a run of the bench on the
+# level's RTL, and pass it down their tree. The same estimate on the
+# reference's own stage gives the factor to sign-off.
+ESTIMATE_LEFS = $(STD_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/fakeregfile_32x46.lef \
+                $(LEF_DIR)/fakeram7_256x32.lef
+ESTIMATE_STAGE ?= clock_tree
+ESTIMATE_OUT    = $(BUILD)/power/estimate
+
+# $(call gate_duty,DESIGN_JSON,CASES,LOG)
+define gate_duty
+	@mkdir -p $(ESTIMATE_OUT)
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  $(1) > $(3).f
+	$(SIM_FOUR_STATE) pac_top_tb -f $(3).f scripts/gate_duty.sv +test=workload +cases=$(2) +period_ns=0.8903 \
+	  > $(3) 2>&1 && grep -q 'BENCH PASS' $(3) || { tail -5 $(3); exit 1; }
+endef
+
+# $(call estimate,LEVEL,REFERENCE,SLICE_LEF,GATES)
+define estimate
+	POWER_LIBS="$(call vt_all,TT) $(wildcard $(POWER_RUN)/$(2)/power/macro*.lib)" \
+	  POWER_LEFS="$(ESTIMATE_LEFS) $(3)" POWER_DEF=$(BUILD)/$(1)/$(ESTIMATE_STAGE).def \
+	  POWER_SDC=$(POWER_RUN)/$(2)/power/ports.sdc POWER_ACTIVITY=$(POWER_RUN)/$(2)/activity/activity.tcl \
+	  POWER_GATES="$(4)" POWER_OUT=$(ESTIMATE_OUT)/$(1).tsv FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit scripts/power_instances.tcl > $(ESTIMATE_OUT)/$(1).log 2>&1 \
+	  && grep -q 'power: table written' $(ESTIMATE_OUT)/$(1).log \
+	  || { grep -v STA-1212 $(ESTIMATE_OUT)/$(1).log | tail -3; exit 1; }
+	@awk -F'\t' 'NR > 1 && $$2 !~ /^(fake|pac_slice)/ { total += $$6 } \
+	  END { printf "estimate: $(1) at $(ESTIMATE_STAGE), logic %.3f mW\n", total * 1000 }' $(ESTIMATE_OUT)/$(1).tsv
+endef
+
+.PHONY: power-estimate
+power-estimate: $(LP_SLICE)/$(ESTIMATE_STAGE).odb $(LP_TOP)/$(ESTIMATE_STAGE).odb
+	$(call gate_duty,$(LP_SLICE_SRC)/designs/pac_slice.json,$(LP_SLICE_SRC)/tests/cases/workload,$(ESTIMATE_OUT)/slice_duty.log)
+	$(call gate_duty,$(LP_TOP_SRC)/design.json,$(LP_TOP_SRC)/tests/cases/workload,$(ESTIMATE_OUT)/top_duty.log)
+	$(PYTHON) scripts/gate_duty.py --log $(ESTIMATE_OUT)/slice_duty.log --scope pac_top_tb.dut.u_slice0 \
+	  --activity $(POWER_RUN)/pac_slice/activity/activity.tcl -o $(ESTIMATE_OUT)/slice_gates.tsv
+	$(PYTHON) scripts/gate_duty.py --log $(ESTIMATE_OUT)/top_duty.log --scope pac_top_tb.dut --skip 'u_slice[0-9]\.' \
+	  --activity $(POWER_RUN)/pac_top_metal/activity/activity.tcl -o $(ESTIMATE_OUT)/top_gates.tsv
+	$(call estimate,pac_slice,pac_slice,,)
+	$(call estimate,pac_top_spare,pac_top_metal,$(BUILD)/pac_slice/pac_slice.lef,)
+	$(call estimate,pac_slice_lp,pac_slice,,$(ESTIMATE_OUT)/slice_gates.tsv)
+	$(call estimate,pac_top_lp,pac_top_metal,$(LP_SLICE)/pac_slice.lef,$(ESTIMATE_OUT)/top_gates.tsv)
