@@ -245,7 +245,7 @@ BUFx12f alone, so that leaves driving a few sinks get a small buffer.
 The cluster size and span stay, since the gates already bound the
 clusters behind them. Expected saving: a leaf BUFx4f draws about 2.4 uW
 of internal power where a BUFx12f draws 6.4, and its input loads the
-trunk a third as much: about 0.3 mW a slice on the tree that remains free
+trunk 42 % as much (1.03 fF against 2.44 fF): about 0.3 mW a slice on the tree that remains free
 after 6.1.
 
 Risks: a slower leaf stage moves the slice's insertion and local skew,
@@ -292,7 +292,7 @@ Top          5.83     -2.0      --       3.8
 Chip         23.27    -6.0      -1.2     16.1
 ============ ======== ========= ======== =========
 
-That is 30 % under release 1.3's 23.27 mW, against the target of 15 %
+That is 31 % under release 1.3's 23.27 mW, against the target of 15 %
 (19.8 mW). The goals in the two sign-off configurations are set at the
 figures that the layouts predict after the clock tree (record R26).
 
