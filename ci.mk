@@ -93,3 +93,4 @@ ci-function-lp: $(LP_SLICE_SRC)/applied $(LP_TOP_SRC)/applied
 	signoff run signoff/pac_slice_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_pac_slice_lp
 	signoff run signoff/pac_top_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_pac_top_lp
 	$(MAKE) --no-print-directory check-power-proof
+	$(MAKE) --no-print-directory power-proof-selftest

@@ -250,11 +250,17 @@ $(foreach level,$(filter-out $(HANDOFF_SLICES),$(HANDOFF_LEVELS)),\
 # place, and on the change the spares that it took
 handoff-pac_top_spare: $(HANDOFF)/pac_top_spare/pac_top_spare_spares.csv
 handoff-pac_top_metal: $(HANDOFF)/pac_top_metal/pac_top_metal_spares.csv
+handoff-pac_top_lp: $(HANDOFF)/pac_top_lp/pac_top_lp_spares.csv
 
 $(HANDOFF)/pac_top_spare/pac_top_spare_spares.csv: $(BUILD)/pac_top_spare/$(HANDOFF_STAGE).def flow/check_spares.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(SPARE_CHECK) --def $< --map $@ > $(HANDOFF_WORK)/pac_top_spare_spares.log \
 	  || { tail -5 $(HANDOFF_WORK)/pac_top_spare_spares.log; exit 1; }
+
+$(HANDOFF)/pac_top_lp/pac_top_lp_spares.csv: $(BUILD)/pac_top_lp/$(HANDOFF_STAGE).def flow/check_spares.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(LP_SPARE_CHECK) --def $< --map $@ > $(HANDOFF_WORK)/pac_top_lp_spares.log \
+	  || { tail -5 $(HANDOFF_WORK)/pac_top_lp_spares.log; exit 1; }
 
 $(HANDOFF)/pac_top_metal/pac_top_metal_spares.csv: $(BUILD)/pac_top_metal/eco.def $(BUILD)/pac_top_metal/used.txt flow/check_spares.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)

@@ -245,8 +245,8 @@ BUFx12f alone, so that leaves driving a few sinks get a small buffer.
 The cluster size and span stay, since the gates already bound the
 clusters behind them. Expected saving: a leaf BUFx4f draws about 2.4 uW
 of internal power where a BUFx12f draws 6.4, and its input loads the
-trunk 42 % as much (1.03 fF against 2.44 fF): about 0.3 mW a slice on the tree that remains free
-after 6.1.
+trunk 42 % as much (1.03 fF against 2.44 fF): about 0.3 mW a slice on
+the tree that remains free after 6.1.
 
 Risks: a slower leaf stage moves the slice's insertion and local skew,
 the window of 175 to 215 ps that the top balances against, and hold at
