@@ -102,3 +102,4 @@ pac_slice_lp,setup_slack_ns,0.018629
 pac_slice_lp,synth_cells,17460
 pac_slice_lp,timed_endpoints,25988
 pac_slice_lp,wire_length_um,114965
+pac_slice_lp,logic_power_mw,3.1095
