@@ -15,7 +15,7 @@ Each check prints its figures, writes them under ``build/checks/`` and
 exits non-zero on a miss. A check that cannot run (a missing layout, file
 or tool, an unread line, a crash or a time-out of 15 minutes) fails as
 well. Every check was run once on a bad input and was seen to fail there
-(section 6).
+(sections 6, 8 and 9).
 
 1 Checks and limits
 ===================
@@ -69,6 +69,18 @@ release 1.3's spare top, ``pac_top_spare``, and on its metal-only change,
 spares are cells of the top there: the scan check shifts the spare
 flops with their chains, and the area shares count the spares. Their
 figures are given in the Rajkot-PAC run log, record R22.
+
+``make own-checks-lp`` runs them on release 1.4's top, ``pac_top_lp``,
+at its ECO stage, into ``checks/lp/``. The slice level placed in the
+checked top is a setting, ``CHECK_SLICE_LEVEL``, which is ``pac_slice``
+unless set and ``pac_slice_lp`` here. The scan check then shifts the
+1.4 slice's netlist in each copy, the area shares read its DEF, its
+settings and its synthesized netlist, and the flat check reads its
+sign-off run and its Liberty views. The four-state reset check
+simulates the top's patched RTL, which holds the patched slice. The
+scan and reset checks of the slice alone are not run on the 1.4 slice,
+whose chains are shifted through the top and whose RTL is simulated in
+the top's.
 
 The floorplan check of the layout flow (``flow/check_floorplan.py``)
 holds the compact top's outline too: the die area against its goal of
@@ -337,7 +349,8 @@ clusters        Every planned cluster, grid and beside, holds exactly its count 
                 by cell; a spare flop may take any drive of its cell, as repair sizes it
 names           Every cell named ``spare_`` belongs to a planned cluster and kind
 place           Every spare within 6 um of its cluster's point; a beside cluster's point is
-                the centre of its block's cells in the same DEF
+                the centre of its block's cells in the same DEF, and a centre on a macro or
+                within 3 um east or west of one moves 3 um beyond its nearer east or west edge
 reach           Every cell of the top, fill, taps and decaps aside, within 20 um of a cluster
 share           The spares take 1 to 3 % of the top's own cell area
 ties            Every input of a spare gate and the D pin of a spare flop on its cluster's
@@ -351,6 +364,14 @@ are exempt from the last two items and listed with their new nets, and
 every other spare must still meet them. ``--map`` writes the spare map
 of the hand-off (Rajkot-PAC integration notes, section 8).
 
+The point of a beside cluster follows the rule by which the spare stage
+places it (Rajkot-PAC specification, section 10.7). On ``pac_top_lp``
+the CFAR cluster's centre falls on a profile macro and its point moves
+to x = 128.06 um. No beside cluster of release 1.3's layouts falls on a
+macro, so their checks are unchanged by the rule.
+``make check-spares-lp`` holds the routed ``pac_top_lp`` to release 1.3's
+plan with every spare free, and ``make signoff`` runs it.
+
 ``make spare-selftest`` builds bad inputs from the placed spare top and
 each must fail on its item: a grid cluster taken out with its nets, a
 spare gate's output on a functional net, a spare input taken off its tie
@@ -360,3 +381,64 @@ hold. The change's planner (``eco/metal/plan.py``) takes a net of the
 base for a signal only where evaluation over every value of their joint
 sources proves them equal; ``make metal-selftest`` gives it a clear
 command decoded from a wrong offset, for which it must find no net.
+
+9 Power checks
+==============
+
+Release 1.4 lowers the logic's power with clock gates added to the RTL
+and a clock tree sized by load (Rajkot-PAC specification, section 15).
+Two checks hold the result, and ``make signoff`` runs both, with the
+chip check's bad input. They are listed below.
+
+==================== ========================== ============================================================
+Check                Target                     Limit
+==================== ========================== ============================================================
+Chip power           ``check-chip-power``       Four times the slice's logic power and the top's, each a
+                                                level's ``power_mw`` less its ``macro_power_mw`` in the
+                                                report of its own sign-off run, at most 19.8 mW in all
+Power proof          ``check-power-proof``      The synthesized netlist of each patched level equal to its
+                                                released RTL, ``pac_slice_lp`` to release 1.0's slice and
+                                                ``pac_top_lp`` to release 1.3's change
+==================== ========================== ============================================================
+
+The chip check reads the reports of ``pac_slice_lp`` and ``pac_top_lp``
+under the sign-off folder (``scripts/chip_power.py``) and prints each
+level's figure with the verdict of its run. A report that is missing or
+lacks either figure fails the check.
+
+The proof matches every register by name, reads each new clock gate as
+an enable of the registers behind it, and holds ``scan_en`` at 0. The
+top's reference is release 1.3's change with the slice as a black box,
+and its proof covers both clocks. A proof that pairs the registers of the
+two designs one to one cannot be used, since the latch of each new gate
+has no partner in the released design.
+
+``make chip-power-selftest`` and ``make power-proof-selftest`` run the
+two checks on the bad inputs below, and each case must fail there. The
+chip case passes only where the check fails on the sum itself. The top's
+proof has no bad input of its own.
+
+============ ===================================================== ================================================
+Case         Bad input                                             Seen
+============ ===================================================== ================================================
+chip power   The chip check on release 1.3's sign-off runs,        ``chip 4 x 4.358 + 5.833 = 23.266 mW``, over
+             ``pac_slice`` and ``pac_top_metal``                   19.80 mW
+power proof  The slice's proof on its synthesized netlist with     not equal, first at a lane macro's read enable,
+             its first AND2 cell made an OR2                       with the changed cell named
+============ ===================================================== ================================================
+
+``make power-analysis-13`` and ``make power-analysis-14`` write the
+power tables of releases 1.3 and 1.4 from the levels' sign-off runs,
+under ``POWER_OUT`` (``build/power`` unless set). For each level
+``scripts/power_tree.tcl`` traces the clock trees in the final database,
+from each clock port through every buffer and gate to the sinks, with
+the routed length of each net. ``scripts/power_instances.tcl`` gives the
+power of each instance at SS and 100 C on the same database, the SS
+parasitics and the workload's activity. ``scripts/power_analysis.py``
+then writes the power by class, unit, gate and tree, the share of cycles
+in which each free register changes, and the leakage at SS. The tables
+have no limit. A missing file of the run, an unread line or an
+instance without its clock's activity stops them with a message. The
+tables of release 1.3 are given in the Rajkot-PAC run log, record R25,
+and those of release 1.4 are handed off with each level (Rajkot-PAC
+integration notes, section 1.1).

@@ -29,8 +29,15 @@ spare top and its metal-only change, which was given the requirements,
 the specification, the interface datasheet, the integration notes, the
 spare plan and the change before either was built, and ran a few probes
 of its own on a trial placement and a simulation of the status
-transfer. DR-36 was found by the bench of the change. Each fix stands in
-the Rajkot-PAC specification and the Rajkot-PAC interface datasheet.
+transfer. DR-36 was found by the bench of the change. DR-37 to DR-45
+come from the review of release 1.4, the power recovery, which was given
+the requirements, the specification, the interface datasheet, the
+integration notes and the analysis of release 1.3's power before the top
+was laid out, and worked from those, the slice's patch, the layout and
+sign-off settings and the slice's layout as far as the flow had taken
+it. Each fix stands in the Rajkot-PAC specification and the Rajkot-PAC
+interface datasheet, and those of release 1.4 also in the integration
+notes, the own checks and the run log.
 
 The table below gives each finding with its failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. The
@@ -532,6 +539,173 @@ or at the first full pass through layout and sign-off.
      - The ``results`` run's sweep, which reads DETECTED against OVERRUN
        at twelve clear offsets.
      - RTL
+   * - DR-37
+     - The gates and the smaller leaves make the 1.4 slice's tree 22 ps
+       later inside, 209.7 to 234.9 ps at SS (mean 222.3 ps) against
+       186.9 to 213.5 ps (mean 200.2 ps) for release 1.3. The 1.4 top's
+       settings keep the pads that bring every slice pin to at least
+       110 ps and move the window from 290 to 330 ps to 320 to 360 ps. In
+       release 1.3's spare top the tree builder reached the pins at 110.0
+       to 123.6 ps and the domain read 293.7 to 322.6 ps, so the slices'
+       sinks now land about 22 ps after the top's own. The pin pads act
+       after the tree is built and delay only the slices, and the window's
+       pads sit at the root and delay every sink, so no step of the flow
+       moves the top's 3,860 sinks against the slices. If the builder
+       leaves them where release 1.3 had them, the spread grows from 293.7
+       to 335.9 ps to 293.7 to 357.3 ps, and the flat skew, 90.2 ps at SS
+       in release 1.3, reaches about 105 to 113 ps against the 100 ps
+       limit.
+     - high
+     - The top's tree balances its own sinks against the later slices, in
+       the window of 320 to 360 ps with the slice pins padded to at least
+       110 ps. The flow reads the domain at 321.3 to 353.2 ps at SS. The
+       release 1.4 budget is restated in the specification, section 11.1,
+       and the integration notes, section 2.2.
+     - The flat check on the sign-off runs of ``pac_slice_lp`` and
+       ``pac_top_lp`` at SS and FF, skew at most 100 ps and insertion at
+       most 595 ps (Rajkot-PAC own checks, section 5).
+     - full pass
+   * - DR-38
+     - The layout flow cannot see a slice's spread or a missed window. It
+       reduces each slice to the mean of its minimum and maximum latency,
+       so the top's window reads the 1.4 slices at pin + 222.3 ps while
+       their sinks run from pin + 209.7 to pin + 234.9 ps. A window that
+       the tree misses is only printed at both levels, and no stage fails.
+       The budget of the specification, section 11, does not add up
+       either. The slice window (175 to 215 ps) and the trunk window (114
+       to 129 ps) together span 289 to 344 ps, wider than the domain's 290
+       to 330 ps, and the 1.4 settings repeat this (slice 205 to 240 ps,
+       domain 320 to 360 ps, pins from 110 ps).
+     - medium
+     - Not changed in the flow. The block latencies and the window check
+       stand in the scripts that the flow runs for every level, and a
+       change there would rebuild releases 1.0 to 1.3. The budget is
+       restated in the specification, section 11.1. The domain's window
+       leaves the pins 15.1 ps of spread, they take 17.7 ps, and the
+       latest slice sinks lie about 6 ps past the window on the flow's
+       estimates. The project's flat check on sign-off's parasitics
+       judges the whole domain.
+     - The flat check (Rajkot-PAC own checks, section 5). No stage of the
+       flow fails on a miss.
+     - full pass
+   * - DR-39
+     - The workload that every comparison uses runs 83,115 cycles, and its
+       5,952 beats take 13,389 of them, so 84 % of the run carries no
+       beat. On it the lane gates open on 10 to 11 % of cycles. In
+       back-to-back dwells each lane takes 16 / 2.25 / 12 = 0.59 updates a
+       cycle, so the word valid and queue pointer gates (384 of the 472
+       newly gated registers of a slice) open on about 59 % of cycles and
+       save about 45 % of what the workload shows. The expected saving
+       describes a block that is mostly idle, not one that is acquiring.
+     - medium
+     - The figures stay the workload's, as the power target is. Record R25
+       states the idle share and what a newly gated lane register saves
+       in back-to-back dwells. The power over the stream window has not
+       been measured.
+     - The power tables of both releases with the activity of the stream
+       window alone, not yet run.
+     - full pass
+   * - DR-40
+     - The 1.4 goals on logic power were release 1.3's own figures,
+       4.36 mW for the slice and 5.83 mW for the top, though their
+       comments placed them at the predictions after the clock tree. A
+       layout that saves 0.01 mW passes both, and nothing checks the
+       target of 19.8 mW for four slices and the top, since no level's
+       sign-off sees the sum. The top counted each slice at 20.4 mW,
+       release 1.3's figure rounded up, not the 1.4 slice's that its
+       comment named.
+     - medium
+     - The goals stand at the predictions, 3.18 mW for the slice and
+       4.1 mW for the top (specification, section 15.4). The top counts
+       each slice at 19.1 mW, the 1.4 slice's 19.07 mW rounded up. A new
+       own check reads both sign-off reports and fails when four slices
+       and the top exceed 19.8 mW of logic power or a report cannot be
+       read, and it fails on release 1.3's runs at 23.27 mW.
+     - The goals of ``pac_slice_lp`` and ``pac_top_lp``, and
+       ``make check-chip-power`` with ``make chip-power-selftest``
+       (Rajkot-PAC own checks, section 9).
+     - full pass
+   * - DR-41
+     - The analysis gave each new gate "the reset" in its enable. The
+       ``pclk`` copies of the status transfer are reset by
+       ``apb_link_rst_n = apb_rst_n & core_ready``, which either domain's
+       reset asserts. With a gate enabled by ``capture | !apb_rst_n``, a
+       core reset alone pulls ``apb_link_rst_n`` low while ``capture`` is
+       idle and ``apb_rst_n`` is high. The gate stays closed, and STATUS
+       keeps FIRST_SEQ, PENDING and the flags of before the reset, against
+       the specification, sections 7.3 and 14.
+     - low
+     - Each gate's reset term is the reset of its own registers, so the
+       gate of the ``pclk`` status copies opens on ``!apb_link_rst_n``,
+       and a gate in front of registers without a reset has no reset term
+       (specification, section 8). The ``core_ready`` synchronizer and the
+       gate's latch cycle fit within the 4 ``pclk`` cycles of the
+       shortest ``rst_n``.
+     - The top's proof register by register (``make check-power-proof``)
+       and testbench run ``+test=resets``.
+     - RTL
+   * - DR-42
+     - The analysis priced each register moved behind a gate at up to
+       1.9 uW of free leaf tree, but 0.40 mW of that is the 24 memory
+       clock buffers, which stay. The other 658 sinks draw 1.33 uW each.
+       At the top, the analysis's own rule reaches about 643 free
+       registers and about 1.4 mW, under the 2.0 mW it expected, while the
+       top patch as drafted gated the CFAR pipeline with enables that
+       include the registers' own values.
+     - low
+     - Record R25 is restated with 1.33 uW of tree for each gated register
+       of the slice, and the top's expected saving is taken from the
+       patch as built, which gates 1,051 registers and leaves the CFAR
+       arithmetic pipeline free (specification, section 15.2).
+     - The power tables of release 1.4 (Rajkot-PAC own checks,
+       section 9).
+     - full pass
+   * - DR-43
+     - The analysis said that no measure could lower the 0.40 mW of the
+       24 memory clock buffers. Each ``rclk`` and ``wclk`` pin is 25 fF,
+       0.33 mW a slice at 0.7 V and 1,123.2 MHz. A gate on ``rclk``
+       enabled when the lane reads and on ``wclk`` by ``w_update``,
+       open on about 10 % of the workload's cycles, would save about
+       0.3 mW a slice, 1.2 mW for the chip.
+     - low
+     - Not done. The gate would stand in the macro's clock path, whose
+       timing against the lane flops the tree sets, and the macros' clock
+       pins would no longer match the released design in the proof
+       register by register. Left open (specification, section 15.5).
+     - Reading of record R25, section 4.
+     - RTL
+   * - DR-44
+     - Errors in record R25. Every share of cycles in which a bit changes
+       was half the true figure, since a clock pin toggles twice a cycle.
+       The "all bits" figure of a merged row was its busiest member, not
+       the sum. A few sums and shares were off (23.26 for 23.27 mW, 87 %
+       for 88 %, 0.3 for 0.55 uW behind the gates, a third for 42 % of
+       the trunk load, 12 % for 9.8 %), and the saving of gating the
+       spare flops left out their tree.
+     - low
+     - The analysis script counts a bit's changes against the clock's
+       cycles, half the toggles of its clock pin, and the record is
+       corrected, its merged rows with the sum of their members. The
+       decision on the spare flops stands.
+     - Reading, and the tables of release 1.4 from the corrected script.
+     - RTL
+   * - DR-45
+     - The runs that DR-37 to DR-43 rely on were not reached by
+       ``make signoff``, whose steps built and signed off the levels of
+       releases 1.0 to 1.3 only. Both 1.4 levels, the power proof, the
+       own checks of the 1.4 levels and the power tables ran only when
+       called, and those own checks shift the chains on the final layout
+       only.
+     - low
+     - ``make signoff`` builds both 1.4 levels, runs their sign-offs, the
+       proofs of both patches, ``own-checks-lp``, the spare check of
+       ``pac_top_lp`` and the chip check with its run on release 1.3. The
+       power tables are written by ``make handoff``. The scan check of the
+       1.4 levels runs on the final layout only, as for the other levels,
+       so a test enable that misses ``scan_en`` shows there and not at
+       placement.
+     - ``make signoff`` from a clean checkout.
+     - full pass
 
 2 Status
 ========
@@ -591,3 +765,21 @@ DETECTED and ID checks of the ``results`` run, which fail on release
 passed on the base and on the change, and the base's global routing
 ended with no edge over the held-back capacity. DR-28 stays open as
 erratum 2, with the probe that shows it.
+
+DR-37, DR-40 to DR-42, DR-44 and DR-45 are closed by run R28, the
+whole ``make signoff`` of release 1.4 from a clean checkout. The
+sign-offs of ``pac_slice_lp`` and ``pac_top_lp`` passed, the slice at
+3.110 mW of logic power against its goal of 3.18 mW and the top at
+3.779 mW against 4.1 mW, and the chip check read 16.22 mW
+against 19.8 mW and failed on release 1.3's runs. The proofs of both
+power patches passed, and the ``resets`` run passed in the bench check
+of the top. The slice's proof was seen to fail on a netlist with one
+gate changed (``make power-proof-selftest``). The flat check on the two
+sign-off runs read a derated skew of
+97.0 ps at SS and 56.4 ps at FF, a longest
+insertion of 390.7 ps, and a crossing hold of at least
+67.7 ps at SS and 33.9 ps at FF. DR-38, DR-39
+and DR-43 stay open. The flow still counts a slice at its mean latency
+and only prints a missed window, the power over a stream of
+back-to-back dwells has not been measured, and the memories' clocks are
+not gated.

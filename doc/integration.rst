@@ -20,8 +20,14 @@ function and ports, release 1.0's slice, and an outline and pins of its
 own (section 7). Release 1.3 hands off the spare top, ``pac_top_spare``,
 which is release 1.2's top laid out again with spare cells, and its
 metal-only change, ``pac_top_metal``, both with the module name
-``pac_top`` and release 1.2's outline and pins (section 8). The Makefile builds every view from the routed databases
-of the levels. The views are listed below.
+``pac_top`` and release 1.2's outline and pins (section 8). Release 1.4
+hands off both levels laid out again for power (Rajkot-PAC
+specification, section 15). Its slice, ``pac_slice_lp``, has the module
+name ``pac_slice`` and release 1.0's function, outline and pins. Its top,
+``pac_top_lp``, has the module name ``pac_top``, release 1.3's change in
+its RTL, release 1.3's spare top, outline and pins, and places
+``pac_slice_lp`` four times. The Makefile builds every view from the
+routed databases of the levels. The views are listed below.
 
 =========== ========================= ==================================================
 View        Levels                    Content
@@ -58,9 +64,13 @@ them is an estimate, and sign-off derates the macros by 10%.
 ``build/handoff/pac_top_floor/`` (release 1.1),
 ``build/handoff/pac_top_compact/`` (release 1.2), and
 ``build/handoff/pac_top_spare/`` and ``build/handoff/pac_top_metal/``
-(release 1.3's base and change), from the last stage of the layout flow.
-The two levels of release 1.3 also get the spare map (section 8). The files of the tops of releases 1.1 and 1.2 carry the
-level name, and the cell inside them is ``pac_top``. The files of one level are listed below, where
+(release 1.3's base and change), and ``build/handoff/pac_slice_lp/`` and
+``build/handoff/pac_top_lp/`` (release 1.4), from the last stage of the
+layout flow. The two levels of release 1.3 also get the spare map
+(section 8), and the two levels of release 1.4 their power table. The
+files of the tops of releases 1.1 to 1.4 and of release 1.4's slice
+carry the level name, and the cell inside them is ``pac_top`` or
+``pac_slice``. The files of one level are listed below, where
 ``LEVEL`` stands for the level's name, ``CORNER`` for ``ss``, ``tt`` or
 ``ff``, and ``MODE`` for ``func`` or ``shift``.
 
@@ -87,6 +97,9 @@ File                        Content                          How it is made
 ``LEVEL_MODE_resolved.sdc`` The same constraints, with       Read on the final database with the clock
                             every port delay set against a   tree built and clocks propagated, then
                             named register clock pin         written back
+``LEVEL_power.txt``         Power of the level on the        The power analysis of the level's sign-off
+                            workload by class, unit, gate    run (Rajkot-PAC own checks, section 9),
+                            and tree (release 1.4)           release 1.4's levels only
 ``manifest.txt``            Size and SHA-256 of every file   Written by the make rule
 =========================== ================================ ==============================================
 
@@ -106,6 +119,15 @@ The timing model of the top is written without the exceptions that name
 an end point or a point passed through, such as the bounds on the
 crossings between ``clk`` and ``pclk``, so an arc that they relax is
 pessimistic in the model.
+
+The slices of releases 1.0 and 1.4 are both the cell ``pac_slice``, with
+different layouts and timing, so the views of one release's top must not
+be read with the other release's slice. ``pac_top_lp`` is built and
+handed off with the LEF and Liberty views of ``pac_slice_lp``, which the
+folder of ``pac_slice_lp`` holds as ``pac_slice_lp.lef`` and
+``pac_slice_lp_CORNER.lib``, and its GDS holds the 1.4 slice. For the same reason the top's sign-off
+configuration names the sign-off run of ``pac_slice_lp`` as the slice's
+own run, not that of ``pac_slice``, and counts each slice at 19.1 mW.
 
 2 Clock-latency budget per slice
 ================================
@@ -165,6 +187,46 @@ On the mean of the early and late arrival, the slice pins lie 121 to
 The longest insertion is 354.6 ps at SS and 216.0 ps at FF, and the
 derated skew is 79.6 ps at SS and 50.1 ps at FF, against 595 ps and
 100 ps.
+
+2.2 Release 1.4
+---------------
+
+The slice of release 1.4, ``pac_slice_lp``, has a clock gate level in
+most branches of its tree and smaller leaf buffers, so its sinks lie
+about 24 ps further from its pin than release 1.0's. On the layout
+flow's estimates, the mean of the early and the late arrival, they lie
+210.5 to 235.4 ps from the pin at SS and 120.8 to 136.0 ps at FF
+(release 1.0: 186.9 to 213.5 ps at SS), inside the slice's window of 205
+to 240 ps. The slice's sign-off run reads a clock latency of 222.7 ps
+and a local skew of 25.0 ps. This is the budget handed off with
+``pac_slice_lp``, and the same for all four instances.
+
+``pac_top_lp`` pads each slice clock pin to at least 110 ps, as releases
+1.2 and 1.3 do, and holds every sink of the domain in a window of 320 to
+360 ps (release 1.3: 290 to 330 ps). The layout flow reaches the slice
+pins at the times below.
+
+=========== ================== ============================
+Instance    Top to pin, SS     Pin to sinks, SS (each copy)
+=========== ================== ============================
+u_slice0    113.2 ps           210.5 to 235.4 ps
+u_slice1    126.3 ps           210.5 to 235.4 ps
+u_slice2    114.3 ps           210.5 to 235.4 ps
+u_slice3    130.9 ps           210.5 to 235.4 ps
+=========== ================== ============================
+
+The flow reads the domain at 321.3 to 353.2 ps at SS and 189.6 to
+208.8 ps at FF, with each slice counted at the mean of its latency. The
+pins spread 17.7 ps rather than within 10 ps, and the latest sinks of
+``u_slice3`` reach about 366 ps on the same estimates, past the window
+(Rajkot-PAC specification, section 11.1). The project's flat check on
+the sign-off runs of both levels (run R28) read a derated skew of
+97.0 ps at SS and 56.4 ps at FF and a longest
+insertion of 390.7 ps, against 100 ps and 595 ps. Every
+crossing between a slice and the top keeps at least 67.7 ps
+of hold at SS and 33.9 ps at FF. The margin of 23 ps that
+section 3 asks of a chip-level analysis with the slice's Liberty view
+was measured with release 1.0's slice.
 
 3 Flat timing across both levels
 ================================
@@ -317,6 +379,25 @@ compact top, on its smaller grid, draws 95.6 mW with the slices and
 drops 1.21 % (run R20), so with the slice's 0.25 % the drops add to
 1.46 %.
 
+Release 1.4 lowers the logic's power of both levels and leaves the grids
+as they were. Its figures are given below, the slice's from its
+development sign-off run and the top's from run R28. The top counts
+each slice at 19.1 mW.
+
+================== ==================== ========================
+Figure             pac_slice_lp         pac_top_lp with slices
+================== ==================== ========================
+Power, workload    19.07 mW             88.70 mW
+Of it, logic       3.110 mW             3.779 mW
+Static drop        0.27 % (of 0.5 %)    1.14 % (of 1.5 %)
+================== ==================== ========================
+
+The chip's logic, four slices and the top, draws 16.22 mW against
+release 1.3's 23.27 mW. The power of each class, unit, clock gate and
+tree is handed off with each level (``LEVEL_power.txt``, section 1.1).
+The power figures of both releases are given in the Rajkot-PAC interface
+datasheet, section 9.
+
 7 Pins, supplies and outlines
 =============================
 
@@ -340,6 +421,8 @@ pac_top_compact 309.42 x 154.17 um    south edge at 141.7 to 182.7 um  as ``pac_
                                       corner
 pac_top_spare   309.42 x 154.17 um    as ``pac_top_compact``           as ``pac_top``
 pac_top_metal   309.42 x 154.17 um    as ``pac_top_compact``           as ``pac_top``
+pac_slice_lp    71.82 x 107.73 um     as ``pac_slice``                 as ``pac_slice``
+pac_top_lp      309.42 x 154.17 um    as ``pac_top_compact``           as ``pac_top``
 =============== ===================== ================================ ===========================================
 
 The clock enters the top at the centre of its south edge and the resets
@@ -362,7 +445,8 @@ DRC and LVS see them as black boxes at their LEF pins.
 
 Release 1.3's spare top carries 629 spare cells in 29 clusters, so that
 a fault found after tape-out can be mended by new wiring on M1 to M7
-alone, with every cell and M8 and M9 as they are. The plan, its mix and
+alone, with every cell and M8 and M9 as they are. Release 1.4's top
+carries the same spares, every one free. The plan, its mix and
 its places are given in the Rajkot-PAC specification, section 10.7.
 
 8.1 Spare map

@@ -20,6 +20,9 @@ release 1.1 with FLOOR = 0, except that its offset 0x030 is unmapped.
 Release 1.2 behaves as release 1.1. Release 1.3's change adds the flag
 ``STATUS.DETECTED`` and reads a new ID, to mend erratum 1 (section 8);
 where this edition gives a release, the rest holds for all of them.
+Release 1.4 behaves as release 1.3's change and draws less power
+(section 9). Its ID stays 0x5041_4302, because its register map is
+release 1.3's.
 
 1 Conventions
 =============
@@ -212,7 +215,8 @@ The registers are listed below. Offsets are byte addresses.
 ======== =========== ==== ===========================================================
 Offset   Name        Type Fields
 ======== =========== ==== ===========================================================
-0x000    ID          RO   [31:0] 0x5041_4301; 0x5041_4302 in release 1.3's change
+0x000    ID          RO   [31:0] 0x5041_4301; 0x5041_4302 in release 1.3's change and
+                          release 1.4
 0x004    ENABLE      RW   [3:0] slice enable, bit s for slice s (staged); reset 0
 0x008    DWELL       RW   [7:0] LENGTH in symbols, 16 to 128 (staged); reset 16
 0x00C    CFAR        RW   [7:0] SCALE, unsigned 4.4; [9:8] WINDOW, 0 = 4, 1 = 8,
@@ -417,8 +421,41 @@ Software that reads DETECTED as 1 while none of the results it took
 since its last CLEAR had DETECT = 1 knows that a discarded result held a
 detection.
 
-Erratum 2 (releases 1.0 to 1.3): two writes of 1 to CLEAR in
+Erratum 2 (releases 1.0 to 1.4): two writes of 1 to CLEAR in
 consecutive transfers, with no idle ``pclk`` cycle between them, can
 make the flags that the first write cleared read 1 again for 3 ``pclk``
 cycles, with no new event. Leave at least one ``pclk`` cycle, or any
 other access, between two writes of CLEAR.
+
+9 Power
+=======
+
+The figures below give each level's power and its logic's power, which
+is the level's power less that of its macros. Every macro is counted at
+its budget, 1.2 mW for each accumulate macro and 2.0 mW for each profile
+macro, so the figures that include macros are estimates. Each figure is measured at the typical
+corner on the final netlist of the level, at the clock period of
+890.3 ps, with the activity of the testbench's ``workload`` run: 5,952
+beats in 3 dwells with 12 results, over 83,115 cycles. Releases 1.3 and
+1.4 compare as follows.
+
+========================================== ============ ================
+Figure                                     Release 1.3  Release 1.4
+========================================== ============ ================
+Slice, logic                               4.358 mW     3.110 mW
+Slice, with its 12 accumulate macros       20.32 mW     19.07 mW
+Top, logic                                 5.833 mW     3.779 mW
+Top, with its macros and the four slices   95.95 mW     88.70 mW
+Chip, logic of the four slices and the top 23.27 mW     16.22 mW
+========================================== ============ ================
+
+The top's figure counts each slice at the power of the slice's own run,
+rounded up (20.4 mW in release 1.3, 19.1 mW in release 1.4). The chip's
+logic power of release 1.4 is 30.3 % under release 1.3's, against
+the target of 19.8 mW (15 %).
+
+The workload carries a beat in 16 % of its cycles. Most of the saving of
+release 1.4 comes from registers that now load only on an update, so a
+stream of back-to-back dwells saves less, and its power has not been
+measured. At SS and 100 C the logic of release 1.3 leaks 0.426 mW a slice
+and 0.300 mW at the top, and that of release 1.4 has not been measured.

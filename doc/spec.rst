@@ -423,6 +423,20 @@ counts the gate's latch cycle. Synchronizers, clock gates and SRAMs sit
 behind the wrappers ``sync_cell``, ``clock_gate``, ``acc_ram`` and
 ``profile_ram``.
 
+Release 1.4 adds 28 gates to each slice and 30 to the top, in front of
+registers that were clocked in every cycle but load only under a
+condition that the RTL already writes (section 15.2). Each enable is
+exactly that condition, so the gated registers take the same values in
+the same cycles as before. The word valid gate of a lane, for example,
+opens on ``clear_valid | head_valid | !rst_n``. The test enable is
+``scan_en``, which five submodules of the top (``pac_front_end``,
+``pac_dwell_ctrl``, ``pac_status_transfer``, ``pac_profile_access`` and
+``pac_apb_regs``) take as a new input port for it. The reset term of an
+enable is the reset of the registers behind the gate, not that of the
+domain. The ``pclk`` status copies, which ``apb_link_rst_n`` resets, open
+on ``!apb_link_rst_n``, and a gate in front of registers without a reset
+has no reset term.
+
 9 Memories
 ==========
 
@@ -736,6 +750,26 @@ A region setting that would have held back less over the macros alone
 was tried first and raised the count, since the router applies it at the
 macros' edges as a cut in capacity (Rajkot-PAC run log, record R22).
 
+**Release 1.4.** Release 1.4's top, ``pac_top_lp``, is laid out with the
+same plan, and every spare stays free, since release 1.3's change is in
+its RTL. The spare flops are not gated. They stay clocked in every cycle
+and draw 0.085 mW, 0.4 % of release 1.3's logic power, so a fix that
+takes one wires only its D and Q in metal, and its clock and its place in
+the tree and the scan chain stay as they are. A gate in front of each
+cluster's flops would save about what they draw and add a second metal
+edit and a gated branch to every fix (Rajkot-PAC run log, record R25,
+section 6.4).
+
+A beside cluster stands at the centre of its block's cells unless that
+point falls on a macro or within half the allowed spread (3 um) east or
+west of one. The point then moves to that distance beyond the macro's
+nearer east or west edge, so that the cluster stays on rows. The spare
+stage places the clusters by this rule and the spare check finds their
+points by it. On ``pac_top_lp`` the CFAR cluster's centre fell on a
+profile macro and moved to x = 128.06 um. No beside cluster of release
+1.3's layouts falls on a macro, so the rule leaves their checks as they
+were.
+
 11 Clock tree
 =============
 
@@ -800,6 +834,49 @@ so the window is held tight rather than repaired with buffers. The
 handed-off latency budget of each slice is the one that the top tree
 meets, measured on the routed slice (Rajkot-PAC integration notes,
 section 2).
+
+11.1 Release 1.4
+----------------
+
+The clock gates of release 1.4 put a gate level into most branches of the
+slice's tree, and its leaf buffers are smaller and slower (section 15.3),
+so the slice's sinks come about 24 ps later than in release 1.0. Both
+windows are set around the trees as built. The top still pads each slice
+clock pin to at least 110 ps, as in releases 1.2 and 1.3, and its tree
+balances its own sinks against the later slices. The budget is given
+below on the layout flow's estimates, each latency the mean of the early
+and the late arrival.
+
+========================================= ====================== ====================== ======================
+Segment                                   SS (ps)                FF (ps)                Window (ps)
+========================================= ====================== ====================== ======================
+slice clock pin to every slice sink       210.5 to 235.4         120.8 to 136.0         205 to 240 (release
+                                                                                        1.0: 175 to 215)
+top trunk to the four slice clock pins    113.2, 126.3, 114.3,   --                     at least 110
+                                          130.9
+die clock pin to every sink of the domain 321.3 to 353.2         189.6 to 208.8         320 to 360 (release
+                                                                                        1.3: 290 to 330)
+========================================= ====================== ====================== ======================
+
+The flow counts each slice at the mean of the latency that the slice's
+layout writes for the top, so its figure for the domain places every
+slice sink 222.3 ps behind its pin. For every slice sink to lie inside
+the domain's window, the pins would have to stand between 320 - 210.5 =
+109.5 ps and 360 - 235.4 = 124.6 ps, a spread of 15.1 ps. They spread
+17.7 ps instead, against 10 ps in release 1.0's budget, and the latest
+slice sinks reach 130.9 + 235.4 = 366.3 ps, about 6 ps past the window,
+which the flow does not see (Rajkot-PAC design review, DR-38). The
+window is the tree builder's target, and the limits are the flat
+check's. With the derate and the slew widening that release
+1.0 measured, the worst pair of the span on these estimates is
+366.3 x 1.05 + 9.05 - (321.3 x 0.95 - 8.25) = 96.7 ps, within the
+100 ps limit, and the longest insertion about 394 ps, within 595 ps.
+
+The flat check on sign-off's parasitics (run R28) measured a derated
+skew of 97.0 ps at SS and 56.4 ps at FF, a
+longest insertion of 390.7 ps, and a hold slack of at least
+67.7 ps at SS and 33.9 ps at FF on the
+crossings between the slices and the top.
 
 12 IR drop
 ==========
@@ -904,3 +981,202 @@ and their logic, the decode of the STATUS and ID offsets and the read
 multiplexers take spare gates. No cell is added, removed, moved or
 resized, and M8 and M9 are unchanged (Rajkot-PAC integration notes,
 section 8).
+
+15 Power recovery (release 1.4)
+===============================
+
+Release 1.4 lays the slice and the top out again to lower the power of
+their logic. The slice, level ``pac_slice_lp`` with the module name
+``pac_slice``, has release 1.0's function, outline and pins. The top,
+level ``pac_top_lp`` with the module name ``pac_top``, has release 1.3's
+function with erratum 1 mended in its RTL (section 14), release 1.3's
+spare top and spare plan with every spare free (section 10.7), and
+places ``pac_slice_lp`` four times. Its ports and registers are those of
+release 1.3.
+
+Sign-off counts every memory at its budget (section 9), so only the
+logic's power can be recovered, which is a level's power less that of
+its macros. Every figure below is taken on the testbench's ``workload``
+run on the final netlist at 890.3 ps and the typical corner, as sign-off
+measures power (Rajkot-PAC interface datasheet, section 9). The target
+is a logic power of at most 19.8 mW for the four slices and the top
+together, 15 % under release 1.3's 23.27 mW.
+
+15.1 Where the power goes
+-------------------------
+
+Release 1.3's logic draws 4 x 4.358 + 5.833 = 23.27 mW on the workload,
+and the clock tree and the registers take 88 % of it (Rajkot-PAC run
+log, record R25). The classes of each level are given below.
+
+============================= ========= =========
+Class (mW)                    pac_slice pac_top
+============================= ========= =========
+Clock tree                    2.219     2.547
+Registers                     1.582     2.765
+Clock gates                   0.099     0.009
+Hold, repair and port buffers 0.130     0.281
+Spare cells                   --        0.085
+Other logic                   0.328     0.146
+Logic                         4.358     5.833
+============================= ========= =========
+
+A register clocked in every cycle draws 1.3 to 1.5 uW, almost all of it
+in its clock pin, whether its data changes or not, and one behind a
+closed gate about 0.13 uW. The slice's 598 free registers drew 0.88 mW,
+more than its 5,431 gated ones (0.70 mW), and the free part of its tree
+1.90 of the tree's 2.22 mW. At the top 1,783 registers on ``clk`` and
+255 on ``pclk`` were free. The measures therefore aim at the free
+registers and the free part of the trees.
+
+15.2 Clock gates
+----------------
+
+A patch beside the released RTL puts a clock gate in front of each free
+group whose registers load only under a condition that the RTL already
+writes. Register names stay. The enables, test enables and reset terms
+are given in section 8.
+
+In the slice, 28 gates put 472 of the 598 free registers behind gates: a
+word valid gate in each of the 12 lanes, a pointer gate in each of the
+12 bank queues, and 4 gates in the dump reader. The 126 registers that
+stay free are the port captures of the ``in_*`` registers,
+``slice_rst_n`` and single-bit flags.
+
+At the top, 30 gates put 1,051 registers behind gates, 814 on ``clk``
+and 237 on ``pclk``. The groups are listed below.
+
+================== ============================================================
+Unit               Registers behind the new gates
+================== ============================================================
+CFAR engine        run settings, control, result, sample, shift, reference sums
+                   and differences, valid, peak
+profile stores     read data and window address
+result queue       output data
+dwell control      running, ended and drain
+front end          counts and symbols
+status transfer    held status, flags and the ``pclk`` status copies
+profile access     window, response and held address
+APB registers      staged registers and response
+================== ============================================================
+
+The CFAR arithmetic pipeline (centre, mean, noise, quarter, half, product
+and detect) stays free, since its registers have no exact enable short
+of comparing their data. The profile stores' port data and address, the
+port captures of the front end and the broadcast, and small groups and
+pulses stay free as well.
+
+Each patched level's synthesized netlist is proved equal to its released
+RTL, the slice to release 1.0's and the top to release 1.3's change. The
+proof matches every register by name, reads the new gates as enables and
+holds ``scan_en`` at 0, and it fails on a netlist with one AND2 made an
+OR2 (Rajkot-PAC own checks, section 9). A proof that pairs the registers
+of the two designs one to one cannot be used, because the latch of each
+new gate has no partner in the released design.
+
+15.3 Clock tree sized by load
+-----------------------------
+
+The slice's settings give the tree builder BUFx4f, BUFx6f, BUFx8 and
+BUFx12f in place of BUFx12f alone, so it sizes each buffer by its load,
+and a leaf that drives a few sinks gets a small buffer. The top's
+settings give it the same list. The slice's trees are compared below.
+
+========================== ======================== ========================
+Figure                     Releases 1.0 to 1.3      Release 1.4
+========================== ======================== ========================
+buffers                    742                      855
+BUFx4f                     24 (the memory clock     555 (the 24 memory clock
+                           buffers)                 buffers among them)
+BUFx6f, BUFx8              --                       94, 29
+BUFx12f                    718                      177
+levels                     7                        7
+leaves                     557                      669
+leaf fan-out               11.0                     9.1
+sinks                      6,200                    6,228
+registers, gates, memory   6,029, 147, 24           6,029, 175, 24
+clock pins
+wire                       10.84 mm                 11.35 mm
+========================== ======================== ========================
+
+On release 1.0's RTL the sized tree alone lowers the slice's estimated
+logic power after the clock tree from 4.447 to 3.999 mW. The tree is
+about 24 ps later inside the slice, and the windows move with it
+(section 11.1).
+
+15.4 Results and goals
+----------------------
+
+The figures of each level's sign-off run are given below. The slice's
+come from a development run of ``pac_slice_lp`` on its final layout, and
+the top's from run R28.
+
+=================================== ============ ============= ============ =================
+Figure                              Slice, 1.3   Slice, 1.4    Top, 1.3     Top, 1.4
+=================================== ============ ============= ============ =================
+logic power                         4.358 mW     3.110 mW      5.833 mW     3.779 mW
+of it clock                         2.318 mW     1.657 mW      --           --
+of it sequential                    1.582 mW     0.983 mW      --           --
+of it combinational                 0.458 mW     0.469 mW      --           --
+power with macros and slices        20.32 mW     19.07 mW      95.95 mW     88.70 mW
+setup slack, SS                     +21.2 ps     +18.6 ps      +60.4 ps     +52.2 ps
+hold slack, FF                      +6.6 ps      +7.8 ps       +7.7 ps      +8.4 ps
+static IR drop                      0.25 %       0.27 %        1.21 %       1.14 %
+hold buffers, share of cell area    5.69 %       5.3 %         5.47 %       6.14 %
+SLVT cells                          3.2 %        4.4 %         2.8 %        1.5 %
+cell area                           3,917.3 um2  3,839.1 um2   2,758.2 um2  --
+=================================== ============ ============= ============ =================
+
+The clock, sequential and combinational figures are sign-off's own
+groups, which divide the cells otherwise than the classes of section
+15.1. The slice's logic power falls by 28.6 %, with 3,036 hold buffers
+against 3,495. The chip's logic draws 4 x 3.110 + 3.779 =
+16.22 mW, 30.3 % under release 1.3's 23.27 mW, against the
+target of 19.8 mW. The project's chip check reads both sign-off reports and holds
+that sum (Rajkot-PAC own checks, section 9).
+
+The goals of the two sign-off configurations stand at what the layouts
+predicted after the clock tree (Rajkot-PAC run log, record R26). The
+estimate on the placement's wires with the workload's activity is scaled
+by the ratio of the released level's sign-off figure to its own estimate
+at the same stage, release 1.0's for the slice and release 1.3's for the
+top.
+
+========= =========== ======================= ========== ==========
+Level     Estimate    Scale                   Predicted  Goal
+========= =========== ======================= ========== ==========
+slice     3.24 mW     4.358 / 4.447           3.18 mW    3.18 mW
+top       4.06 mW     5.833 / 5.877           4.03 mW    4.1 mW
+========= =========== ======================= ========== ==========
+
+The top's sign-off counts each slice at 19.1 mW, the 19.07 mW of the 1.4
+slice's run rounded up, so that the top's share of the IR drop carries
+the slices' current (section 12).
+
+15.5 Not done
+-------------
+
+The following are left out of release 1.4.
+
+- Downsizing and a threshold swap, which the analysis weighed and found
+  not needed for the target (Rajkot-PAC run log, record R25). At
+  SS and 100 C release 1.3's logic leaks 0.426 mW a slice and 0.300 mW at
+  the top, which the workload's figure at the typical corner does not
+  count.
+- Gating the memories' clocks. A gate on each lane macro's ``rclk`` and
+  ``wclk`` would save about 0.3 mW a slice, but it stands in the macro's
+  clock path, whose timing against the lane flops the tree sets, and the
+  macros' clock pins would then no longer match the released design in
+  the proof (Rajkot-PAC design review, DR-43, open).
+- Power over the stream window. The workload carries a beat in 16 % of
+  its cycles. In back-to-back dwells the lane gates open on about 59 % of
+  cycles rather than 10 %, and a register behind a new lane gate saves
+  about 45 % of what the workload shows. That power has not been
+  measured (DR-39, open).
+- A window miss that stops the layout flow. The flow still only prints a
+  missed window and counts each block at the mean of its latency
+  (DR-38, open), since a change to the scripts that the flow runs for
+  every level would rebuild releases 1.0 to 1.3. The project's flat
+  check on sign-off's parasitics judges the whole domain instead.
+- Erratum 2, which stays as in release 1.3, since the function is
+  release 1.3's.

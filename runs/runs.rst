@@ -17,8 +17,9 @@ from synthesis, or placed cell area from layout, in um2, without macros.
 A dash means the stage did not measure the figure. The level ``floor`` is
 ``pac_top_floor``, the patched top of release 1.1, and ``compact`` is
 ``pac_top_compact``, the compact top of release 1.2, ``spare`` is
-``pac_top_spare``, the spare top of release 1.3, and ``metal`` is
-``pac_top_metal``, its metal-only change. The first and second
+``pac_top_spare``, the spare top of release 1.3, ``metal`` is
+``pac_top_metal``, its metal-only change, and ``slice lp`` and ``top lp``
+are ``pac_slice_lp`` and ``pac_top_lp``, the slice and top of release 1.4. The first and second
 layouts of R20 were made on working trees between commits 0f6db0b and
 464b97b, with the settings that record R19 describes.
 

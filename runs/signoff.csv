@@ -103,3 +103,19 @@ pac_slice_lp,synth_cells,17460
 pac_slice_lp,timed_endpoints,25988
 pac_slice_lp,wire_length_um,114965
 pac_slice_lp,logic_power_mw,3.1095
+pac_top_lp,bench_cycles_per_kchip,2250
+pac_top_lp,bench_dropped_bins,0
+pac_top_lp,cell_area_um2,2695.14
+pac_top_lp,core_area_um2,13273.6
+pac_top_lp,die_area_um2,47703.3
+pac_top_lp,excepted_endpoints,940
+pac_top_lp,exceptions,18
+pac_top_lp,hold_slack_ns,0.008353
+pac_top_lp,max_delays_ns,0.89
+pac_top_lp,period_ns,0.8903
+pac_top_lp,power_mw,88.6962
+pac_top_lp,setup_slack_ns,0.052214
+pac_top_lp,synth_cells,10980
+pac_top_lp,timed_endpoints,18796
+pac_top_lp,wire_length_um,113618
+pac_top_lp,logic_power_mw,3.77909
