@@ -142,7 +142,7 @@ Profile stores' read data           92   0.127 0.0066      0.3718
 Result queue output data            64   0.089 0.0002      0.0030
 CFAR result                         63   0.087 0.0002      0.0030
 Spare flops (59 clk, 8 pclk)        67   0.085 0.0002      0.0004
-CFAR, all other free registers     624  0.875 0.0200      --
+CFAR, all other free registers      624  0.875 0.0200      --
 Dwell control running and ended     108  0.152 0.0000      0.0000
 All free registers on pclk          255  0.029 --          --
 =================================== ==== ===== =========== ========

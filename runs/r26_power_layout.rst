@@ -3,9 +3,9 @@
 .. The slice and the top laid out again for power
 .. ========================================================================
 
-==================================================
+====================================================
 R26 to R28: the low-power slice and top, release 1.4
-==================================================
+====================================================
 
 Release 1.4 lays out the slice (``pac_slice_lp``) and the top
 (``pac_top_lp``) again with the measures of record R25: clock gates on
