@@ -373,3 +373,102 @@ The following stay open or are stated for release 1.3.
 * The open items of releases 1.0 to 1.2 (sections 4 to 6) hold for
   release 1.3 as well, but for release 1.2's 365 gcell edges over the
   held-back capacity, which the base brings down to none.
+
+8 Release 1.4
+=============
+
+Release 1.4 is a low-power tape-out of the whole chip. Its slice,
+``pac_slice_lp``, is release 1.0's slice laid out again in full on the
+same outline, pins and pin order, and its top, ``pac_top_lp``, is release
+1.3's spare top laid out again on the same outline, pins, slice row, grid
+and spare plan, with release 1.3's change in RTL and every spare free.
+The top places the new slice four times and counts each at that slice's
+own run. The function is release 1.3's, and ID stays 0x5041_4302, since
+the register map is release 1.3's (Rajkot-PAC interface datasheet,
+section 9).
+
+An analysis of release 1.3's sign-off power reports (Rajkot-PAC run log,
+record R25) chose two measures: clock gates in front of registers that
+load only under a condition, as patches beside the released RTL
+(``eco/power/``), 28 gates in each slice over 472 registers and 30 at the
+top over 1,051; and a clock tree that sizes its buffers by load. Each
+patched netlist is proved equal to its released design register by
+register, and the bench passes on both. The design review of the
+analysis found DR-37 to DR-45 (Rajkot-PAC design review).
+
+The chip's logic power on the workload is 4 x 3.110 + 3.779 = 16.22 mW
+against release 1.3's 23.27 mW, 30.3 % less, where the target asks for
+15 % (19.8 mW). Every target of release 1.3 holds at both levels. Each
+measure's saving, as foretold after the clock tree and as signed off, is
+given in record R26 (Rajkot-PAC run log), and each level's figures in the
+Rajkot-PAC specification, section 15.
+
+Releases 1.0 to 1.3 are built and signed off by the same command as
+before, and their layouts are unchanged byte for byte. Once every level
+is built, the two slices' sign-offs run side by side, since each top's
+check of its levels needs its slice's passing run, and then the six
+tops' five at a time, release 1.4's first, each with its own folder and
+three cores. Then come the own checks of the six tops, the spare check
+of release 1.4's top, the proofs of both power patches and the chip's
+logic power.
+
+One ``make signoff`` from a clean checkout of commit 37f204f and an
+empty build tree (run R28, 2 hours 14 minutes 29 seconds) ended with the lines below.
+
+::
+
+  pac_slice_lp: SIGNOFF PASS pac_slice_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_slice: SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_top_lp: SIGNOFF PASS pac_top_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_metal: SIGNOFF PASS pac_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top_spare: SIGNOFF PASS pac_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_compact: SIGNOFF PASS pac_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_floor: SIGNOFF PASS pac_top_floor: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top: SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own-checks: 4 passed, 0 failed
+  own-checks-floor: 4 passed, 0 failed
+  own-checks-compact: 4 passed, 0 failed
+  own-checks-spare: 4 passed, 0 failed
+  own-checks-metal: 4 passed, 0 failed
+  own-checks-lp: 4 passed, 0 failed
+  check_spares: all targets met
+  chip power: slice 3.110 mW (PASS), top 3.779 mW (PASS), chip 4 x 3.110 + 3.779 = 16.217 mW, limit 19.80 mW
+  chip power: PASS
+  selftest: chip power fails on release 1.3: chip power: FAIL, 23.266 mW over 19.80 mW
+  13 passed, 0 failed
+
+Every routed DEF and GDS of R28 equals the development build's. ``signoff
+run signoff/pac_top_lp.toml --release`` then ran on R28's build tree,
+into a folder of its own, and ended with ``SIGNOFF PASS pac_top_lp: 30
+passed; not applicable: frozen, antenna, rebuilt, faults``. Nothing
+stands in the pending list.
+
+The landing checks (``.ci/run`` with an empty home folder and an empty
+build tree) passed on commit 37f204f in 15 minutes 15 seconds, with 12
+passed and 0 failed, while run R28 was building on the same machine.
+They build what their steps need first and then run the steps four at a
+time, and now also run the lock, design and bench checks of both new
+levels and the proofs of both patches, with the slice's proof seen to
+fail on a changed netlist.
+
+The following stay open or are stated for release 1.4.
+
+* Erratum 2 (releases 1.0 to 1.4), as in section 7.
+* The flat skew over the whole domain is 97.0 ps at SS, 3 ps under the
+  limit, since the slice's tree came 24 ps later with the gates and the
+  smaller leaves (Rajkot-PAC specification, section 11.1).
+* Mutant 11 of release 1.4's top survives the bench, which is locked for
+  this release: bit 1 of the dwell's first sequence number held at 0 when
+  a dwell starts without a waiting configuration set. It is not an
+  equivalent mutant; a test that reads STATUS.FIRST_SEQ after such a
+  dwell start would catch it. The mutant check passes at 96.7 % of all
+  and 90 % of control mutants.
+* Memory clock gating, downsizing and a threshold swap were not tried
+  (DR-43 and record R25, section 6.3), nor was power measured over the
+  beats alone, where the gates open more often (DR-39). The flow still
+  prints a missed clock window without stopping, and counts a slice at
+  the mean of its latency (DR-38).
+* The bench's runs took 63 s on release 1.4's top in run R28, over the
+  40 s that sign-off asks for.
+* The open items of releases 1.0 to 1.3 (sections 4 to 7) hold for
+  release 1.4 as well.

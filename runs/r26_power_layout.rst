@@ -175,4 +175,74 @@ taken (record R25, section 6.3).
 7 Sign-off
 ==========
 
-@@VERDICTS@@
+R27 was the development sign-off on the development build tree:
+``pac_slice_lp`` passed at its third run (the first two failed only on
+the record check, for want of its rows in ``runs/signoff.csv``, then of
+the goal's figure). ``pac_top_lp`` passed 25 checks and failed power,
+IR and levels, which read the slice's report while the slice's third run
+had emptied its folder, and goals and record, for want of the power
+figure and of its rows. Run again for power, IR, levels and goals alone,
+power, IR and levels passed, and so did the goal on logic power. R28 is one ``make signoff`` from a clean checkout of commit 37f204f
+with an empty build tree (2 hours 14 minutes 29 seconds). It built every level of
+releases 1.0 to 1.4, ran the two slices' sign-offs side by side, then
+the six tops' five at a time, then the own checks, and ended with the
+lines below.
+
+::
+
+  pac_slice_lp: SIGNOFF PASS pac_slice_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_slice: SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_top_lp: SIGNOFF PASS pac_top_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_metal: SIGNOFF PASS pac_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top_spare: SIGNOFF PASS pac_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_compact: SIGNOFF PASS pac_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_floor: SIGNOFF PASS pac_top_floor: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top: SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own-checks: 4 passed, 0 failed
+  own-checks-floor: 4 passed, 0 failed
+  own-checks-compact: 4 passed, 0 failed
+  own-checks-spare: 4 passed, 0 failed
+  own-checks-metal: 4 passed, 0 failed
+  own-checks-lp: 4 passed, 0 failed
+  check_spares: all targets met
+  chip power: slice 3.110 mW (PASS), top 3.779 mW (PASS), chip 4 x 3.110 + 3.779 = 16.217 mW, limit 19.80 mW
+  chip power: PASS
+  selftest: chip power fails on release 1.3: chip power: FAIL, 23.266 mW over 19.80 mW
+  13 passed, 0 failed
+
+Every routed DEF and GDS of R28 equals the development build's, those of
+releases 1.0 to 1.3 included, and every figure of the two new levels'
+sign-offs equals R27's. ``signoff run signoff/pac_top_lp.toml --release``
+then ran on R28's build tree into a folder of its own and ended with
+``SIGNOFF PASS pac_top_lp: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults``.
+
+The own checks on the new top (``own-checks-lp``) read, on sign-off's
+parasitics: setup +18.5 ps at SS inside a slice, hold +21.1 ps at SS and
++7.8 ps at FF, every crossing between a slice and the top with at least
+67.7 ps of hold at SS and 33.9 ps at FF, the longest insertion 390.7 ps
+at SS and 232.3 ps at FF, and a derated skew of 97.0 ps at SS (late
+390.7 ps less early 293.8 ps) and 56.4 ps at FF. Each slice pin lies at
+109.9 to 147.0 ps at SS, and its sinks 181.2 to 246.7 ps behind it. Hold
+buffers are 5.35 % of the slice's cell area and 6.14 % of the top's, and
+SLVT cells 4.2 %, 1.5 % and 3.8 % of the chip's.
+
+The bench's mutant check passed at 96.7 % of all mutants and 90 % of
+control mutants on both levels. Of the top's draw, mutant 11 survives:
+bit 1 of the dwell control's first sequence number held at 0 when a
+dwell starts without a waiting set. It is not equivalent to the design,
+and the bench, which is locked for this release, has no test that reads
+FIRST_SEQ after such a dwell; it stays listed (Rajkot-PAC release note,
+section 8). Mutants 91 and 99 are the two of release 1.3.
+
+8 Tables
+========
+
+The two tables below are written by ``make power-analysis-14`` from run
+R28's sign-off folders, and are not edited.
+
+.. include:: power/r28_pac_slice_lp.txt
+   :literal:
+
+.. include:: power/r28_pac_top_lp.txt
+   :literal:

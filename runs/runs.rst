@@ -93,4 +93,11 @@ R24  a088526   spare     sign-off, PASS   +61.0    0       +7.7   0        0    
 R24  a088526   spare     flat check, PASS +21.0    0       +6.6   --       --    --      r22_spare_metal.rst
 R24  a088526   metal     sign-off, PASS   +60.4    0       +7.7   0        0     11,583  r22_spare_metal.rst
 R24  a088526   metal     flat check, PASS +21.0    0       +6.6   --       --    --      r22_spare_metal.rst
+R25  a088526   both      power analysis   --       --      --     --       --    --      r25_power_analysis.rst
+R26  f2044f3   slice lp  routed, GDS      +18.5    0       +7.8   0        0     17,472  r26_power_layout.rst
+R26  2c9dbac   top lp    routed, GDS      +34.4    0       +8.3   0        0     10,988  r26_power_layout.rst
+R27  f94250a   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0     17,460  r26_power_layout.rst
+R27  f94250a   top lp    flat check, PASS +18.5    0       +7.8   --       --    --      r26_power_layout.rst
+R28  37f204f   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0     17,460  r26_power_layout.rst
+R28  37f204f   top lp    sign-off, PASS   +52.2    0       +8.4   0        0     10,980  r26_power_layout.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
