@@ -778,7 +778,11 @@ gate changed (``make power-proof-selftest``). The flat check on the two
 sign-off runs read a derated skew of
 97.0 ps at SS and 56.4 ps at FF, a longest
 insertion of 390.7 ps, and a crossing hold of at least
-67.7 ps at SS and 33.9 ps at FF. DR-38, DR-39
+67.7 ps at SS and 33.9 ps at FF. The bench's mutant check passed on both levels, but mutant 11 of the
+top's draw survives: bit 1 of the dwell control's first sequence number
+held at 0 when a dwell starts without a waiting set. The bench is locked
+for this release, so no test was added, and the weakness is listed in
+the Rajkot-PAC release note, section 8. DR-38, DR-39
 and DR-43 stay open. The flow still counts a slice at its mean latency
 and only prints a missed window, the power over a stream of
 back-to-back dwells has not been measured, and the memories' clocks are

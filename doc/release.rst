@@ -441,7 +441,10 @@ Every routed DEF and GDS of R28 equals the development build's. ``signoff
 run signoff/pac_top_lp.toml --release`` then ran on R28's build tree,
 into a folder of its own, and ended with ``SIGNOFF PASS pac_top_lp: 30
 passed; not applicable: frozen, antenna, rebuilt, faults``. Nothing
-stands in the pending list.
+stands in the pending list. ``make handoff`` then ran on R28's build tree
+in 3 minutes 51 seconds and wrote the views of the eight levels, the
+spare maps of the three spare tops, and the power of both new levels by
+class, unit, gate and tree (``LEVEL_power.txt``).
 
 The landing checks (``.ci/run`` with an empty home folder and an empty
 build tree) passed on commit 37f204f in 15 minutes 15 seconds, with 12
