@@ -448,7 +448,9 @@ class, unit, gate and tree (``LEVEL_power.txt``).
 
 The landing checks (``.ci/run`` with an empty home folder and an empty
 build tree) passed on commit 37f204f in 15 minutes 15 seconds, with 12
-passed and 0 failed, while run R28 was building on the same machine.
+passed and 0 failed, while run R28 was building on the same machine, and
+again on commit fe6c2f0, whose checks are the same, in 14 minutes 56
+seconds on an idle machine.
 They build what their steps need first and then run the steps four at a
 time, and now also run the lock, design and bench checks of both new
 levels and the proofs of both patches, with the slice's proof seen to

@@ -50,7 +50,8 @@ on release 1.3's runs. `signoff run signoff/pac_top_lp.toml --release`
 then passed on the same build tree (30 checks), and nothing is pending.
 Every routed DEF and GDS equals the development build's. The landing
 checks passed on the same commit in 15 minutes 15 seconds (12 passed, 0
-failed). The runs are recorded in
+failed) while R28 was building, and again on commit fe6c2f0, whose
+checks are the same, in 14 minutes 56 seconds on an idle machine. The runs are recorded in
 [runs/r26_power_layout.rst](runs/r26_power_layout.rst),
 [runs/r25_power_analysis.rst](runs/r25_power_analysis.rst),
 [runs/r22_spare_metal.rst](runs/r22_spare_metal.rst),
