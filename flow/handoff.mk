@@ -7,7 +7,7 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_STAGE   ?= eco
 HANDOFF_LEVELS  := pac_slice pac_top pac_top_floor pac_top_compact pac_top_spare pac_top_metal \
-                   pac_slice_lp pac_top_lp
+                   pac_slice_lp pac_top_lp pac_top_lp_metal
 HANDOFF_SLICES  := pac_slice pac_slice_lp
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
@@ -24,9 +24,11 @@ pac_top_compact_GDS_BLOCKS := pac_slice
 pac_top_spare_GDS_BLOCKS := pac_slice
 pac_top_metal_GDS_BLOCKS := pac_slice
 pac_top_lp_GDS_BLOCKS    := pac_slice
+pac_top_lp_metal_GDS_BLOCKS := pac_slice
 
 # The slice level whose views a top was built with
 pac_top_lp_SLICE         := pac_slice_lp
+pac_top_lp_metal_SLICE   := pac_slice_lp
 handoff_slice             = $(or $($(1)_SLICE),pac_slice)
 
 # Release 1.1's top is release 1.0's top with a patch, so it keeps the
@@ -246,11 +248,12 @@ $(foreach level,$(filter-out $(HANDOFF_SLICES),$(HANDOFF_LEVELS)),\
 # Spare map
 # ------------------------------------------------------------------------
 
-# Each spare of the release 1.3 base with its cluster, kind, cell and
-# place, and on the change the spares that it took
+# Each spare of the release 1.3 and 1.4 bases with its cluster, kind,
+# cell and place, and on each change the spares that it took
 handoff-pac_top_spare: $(HANDOFF)/pac_top_spare/pac_top_spare_spares.csv
 handoff-pac_top_metal: $(HANDOFF)/pac_top_metal/pac_top_metal_spares.csv
 handoff-pac_top_lp: $(HANDOFF)/pac_top_lp/pac_top_lp_spares.csv
+handoff-pac_top_lp_metal: $(HANDOFF)/pac_top_lp_metal/pac_top_lp_metal_spares.csv
 
 $(HANDOFF)/pac_top_spare/pac_top_spare_spares.csv: $(BUILD)/pac_top_spare/$(HANDOFF_STAGE).def flow/check_spares.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
@@ -267,6 +270,12 @@ $(HANDOFF)/pac_top_metal/pac_top_metal_spares.csv: $(BUILD)/pac_top_metal/eco.de
 	cut -d' ' -f1 $(BUILD)/pac_top_metal/used.txt > $(HANDOFF_WORK)/pac_top_metal_used.txt
 	$(SPARE_CHECK) --def $< --used $(HANDOFF_WORK)/pac_top_metal_used.txt --map $@ \
 	  > $(HANDOFF_WORK)/pac_top_metal_spares.log || { tail -5 $(HANDOFF_WORK)/pac_top_metal_spares.log; exit 1; }
+
+$(HANDOFF)/pac_top_lp_metal/pac_top_lp_metal_spares.csv: $(BUILD)/pac_top_lp_metal/eco.def $(BUILD)/pac_top_lp_metal/used.txt flow/check_spares.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	cut -d' ' -f1 $(BUILD)/pac_top_lp_metal/used.txt > $(HANDOFF_WORK)/pac_top_lp_metal_used.txt
+	$(LP_SPARE_CHECK) --def $< --used $(HANDOFF_WORK)/pac_top_lp_metal_used.txt --map $@ \
+	  > $(HANDOFF_WORK)/pac_top_lp_metal_spares.log || { tail -5 $(HANDOFF_WORK)/pac_top_lp_metal_spares.log; exit 1; }
 
 # ------------------------------------------------------------------------
 # Power by class

@@ -17,6 +17,7 @@ CHECK_COMPACT_LEVEL := pac_top_compact
 CHECK_SPARE_LEVEL   := pac_top_spare
 CHECK_METAL_LEVEL   := pac_top_metal
 CHECK_LP_LEVEL      := pac_top_lp
+CHECK_CLEAR_LEVEL   := pac_top_lp_metal
 
 # Slice level placed in the checked top, with its settings
 CHECK_SLICE_LEVEL    := pac_slice
@@ -52,12 +53,14 @@ SPARE_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_SPARE_LEVEL) CHECK_O
 METAL_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_METAL_LEVEL) CHECK_OUT=$(CHECKS)/metal
 LP_SETTINGS       = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_LP_LEVEL) CHECK_SLICE_LEVEL=pac_slice_lp \
                     CHECK_OUT=$(CHECKS)/lp
+CLEAR_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_CLEAR_LEVEL) CHECK_SLICE_LEVEL=pac_slice_lp \
+                    CHECK_OUT=$(CHECKS)/lp_metal
 
-.PHONY: own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-selftest $(OWN_CHECKS) \
+.PHONY: own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal own-checks-selftest $(OWN_CHECKS) \
         check-scan-slice check-scan-top check-reset-slice check-reset-top
 
 # The layout commands of these targets run on fewer threads than the flow
-own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-selftest \
+own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal own-checks-selftest \
   $(OWN_CHECKS) check-scan-slice check-scan-top: \
   THREADS = $(CHECK_THREADS)
 
@@ -79,8 +82,10 @@ own-checks-metal:   CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-metal:   CHECK_SETTINGS = $(METAL_SETTINGS)
 own-checks-lp:      CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-lp:      CHECK_SETTINGS = $(LP_SETTINGS)
+own-checks-lp-metal: CHECK_SERIES   = $(TOP_CHECKS)
+own-checks-lp-metal: CHECK_SETTINGS = $(CLEAR_SETTINGS)
 
-own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp:
+own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal:
 	@passed=0; failed=0; \
 	for check in $(CHECK_SERIES); do \
 	  if $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS); then passed=$$((passed + 1)); \

@@ -40,13 +40,29 @@ foreach line [split [read [open [setting PATHS_USED]]] \n] {
     lappend starts [get_pins $name/CLK]
   }
 }
-foreach bit {0 1 22} {
+set bits {0 1 22}
+if {[info exists ::env(PATHS_BITS)]} {
+  set bits $::env(PATHS_BITS)
+}
+foreach bit $bits {
   set pin [get_pins -quiet "u_apb_regs.apb_prdata\\\[$bit\\\]*/D"]
   if {$pin eq ""} {
     puts "paths: FAIL, no D pin of apb_prdata\[$bit\]"
     exit 1
   }
   lappend ends $pin
+}
+
+# Registers whose logic takes a redriven net
+if {[info exists ::env(PATHS_REGISTERS)]} {
+  foreach pattern $::env(PATHS_REGISTERS) {
+    set pins [get_pins -quiet $pattern/D]
+    if {$pins eq ""} {
+      puts "paths: FAIL, no D pin of $pattern"
+      exit 1
+    }
+    lappend ends {*}$pins
+  }
 }
 
 set out [open [setting PATHS_OUTPUT] w]

@@ -260,7 +260,7 @@ def read_change(path):
             words = line.split("#")[0].split()
             if not words:
                 continue
-            if words[0] not in ("source", "match", "gate", "flop", "tap", "drive"):
+            if words[0] not in ("source", "match", "gate", "flop", "tap", "drive", "redrive"):
                 fail(f"{path}:{number}: unknown statement {words[0]}")
             items.append((number, words))
     return items
@@ -275,6 +275,7 @@ class Plan:
         self.gates = []
         self.flops = []
         self.drives = []
+        self.redriven = []
         self.notes = []
 
     def port_signal(self, port):
@@ -412,9 +413,48 @@ def build(base, items):
             if instance is None:
                 fail(f"line {number}: no register {register}")
             plan.drives.append((instance, pin, name))
+        elif statement == "redrive":
+            # every load of an existing net moves to a new signal
+            old, name = words[1], words[2]
+            if plan.signals.get(old, ("",))[0] != "net":
+                fail(f"line {number}: {old} is not an existing net")
+            net = plan.signals[old][1]
+            loads = base.loads.get(net, [])
+            if not loads or any(component == "PIN" for component, _ in loads):
+                fail(f"line {number}: net {net} has no loads or drives a port")
+            for component, pin in loads:
+                plan.drives.append((component, pin, name))
+            plan.redriven.append(net)
+            plan.notes.append(f"redrive {old}: {len(loads)} pins of net {net} move to {name}")
     for name in plan.flops:
         plan.vector(plan.signals[name][2])
+    check_redriven(base, plan)
     return plan
+
+
+# A net found on the base must not lie behind a redriven net, since its
+# function there changes with the redrive
+def check_redriven(base, plan):
+    if not plan.redriven:
+        return
+    behind = set()
+    stack = list(plan.redriven)
+    while stack:
+        net = stack.pop()
+        for component, pin in base.loads.get(net, []):
+            if component == "PIN":
+                continue
+            master = base.components[component]["master"]
+            if re.match(r"^(SDF|DFF|ICG)", master):
+                continue
+            for output, direction in base.directions[master].items():
+                found = base.net_of.get((component, output))
+                if direction == "output" and found is not None and found not in behind:
+                    behind.add(found)
+                    stack.append(found)
+    for name, entry in plan.signals.items():
+        if entry[0] == "net" and entry[1] in behind:
+            fail(f"signal {name} on net {entry[1]} lies behind a redriven net")
 
 
 # ------------------------------------------------------------------------

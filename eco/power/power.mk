@@ -277,6 +277,11 @@ CHIP_POWER      = $(PYTHON) scripts/chip_power.py --max $(CHIP_POWER_MAX)
 check-chip-power:
 	$(CHIP_POWER) --slice $(SIGNOFF_OUT)/pac_slice_lp/report.json --top $(SIGNOFF_OUT)/pac_top_lp/report.json
 
+# Release 1.5: four of release 1.4's slices and the change's top
+.PHONY: check-chip-power-clear
+check-chip-power-clear:
+	$(CHIP_POWER) --slice $(SIGNOFF_OUT)/pac_slice_lp/report.json --top $(SIGNOFF_OUT)/pac_top_lp_metal/report.json
+
 chip-power-selftest:
 	@if $(CHIP_POWER) --slice $(SIGNOFF_OUT)/pac_slice/report.json --top $(SIGNOFF_OUT)/pac_top_metal/report.json \
 	    > $(BUILD)/chip_power_selftest.log 2>&1; then \

@@ -1,0 +1,176 @@
+include = "signoff/pac_top.limits.toml"
+name    = "pac_top_lp_metal"
+design  = "build/pac_top_lp_metal/src/design.json"
+
+# Release 1.5's change: erratum 2 wired onto release 1.4's routed top
+# with spare cells alone, placing release 1.4's slice. The synthesis of
+# the changed RTL is the reference of the equivalence proof.
+[files]
+synth = "build/pac_top_lp_metal/synth.v"
+def   = "build/pac_top_lp_metal/eco.def"
+gds   = "build/pac_top_lp_metal/final.gds"
+
+# ------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pac_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pac_top_shift.sdc"]
+
+# ------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------
+
+# In func the scan ports carry nothing, but they still reach register
+# pins: chain 8 takes the APB budget and chains 0 to 7 the result port's.
+[[timing.port]]
+name      = "scan_*[8]"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# ------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------
+
+[[macro]]
+name = "pac_slice"
+lef  = "build/pac_slice_lp/pac_slice.lef"
+gds  = "build/pac_slice_lp/final.gds"
+lib  = { slow = "build/pac_slice_lp/pac_slice_ss.lib", typical = "build/pac_slice_lp/pac_slice_tt.lib", fast = "build/pac_slice_lp/pac_slice_ff.lib" }
+# The slice's own run is release 1.4's, not release 1.0's of the same name
+report = "build/signoff/pac_slice_lp/report.json"
+
+# The PDK's models OR each write into the old word, and their Liberty
+# carries clock-pin energy far above the budget that power adds.
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+lib   = { typical = "build/macros/fakeram7_256x32.lib" }
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+lib   = { typical = "build/macros/fakeregfile_32x46.lib" }
+
+# ------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pwdata[31]"]
+reason = "registers are word-addressed, so the byte address bits are ignored; the block ignores the protection type; no writable register has a bit 31 (interface datasheet, section 5.2)"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by placement after synthesis; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins; each reaches only two-stage synchronizers, one in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_transfer.request", "u_cfg_transfer.acknowledge"]
+reason = "configuration request and acknowledge toggles, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_status_transfer.request", "u_status_transfer.acknowledge", "u_status_transfer.clear_request"]
+reason = "status request and acknowledge toggles and the clear toggle, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_profile_access.request", "u_profile_access.acknowledge"]
+reason = "profile-read request and acknowledge toggles, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_transfer.held_set", "u_cfg_transfer.held_tag"]
+reason = "configuration set held on the pclk side until acknowledged; taken in clk when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_transfer.held"]
+reason = "status snapshot held on the clk side until acknowledged; taken in pclk when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_profile_access.held_slice", "u_profile_access.held_cell", "u_profile_access.response"]
+reason = "read address held on the pclk side until acknowledged, and read data held on the clk side until the next request; each taken when the synchronized toggle changes"
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+[power]
+workload = "test=workload,cases=workload"
+# Each slice draws what the whole sign-off run of release 1.4's slice
+# measured on the same workload (runs/signoff.csv, pac_slice_lp power_mw
+# 19.07), so the top's share of the drop carries the slices' current
+# through its grid to their pins.
+macro_mw.pac_slice = 19.1
+
+# ------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------
+
+[frozen]
+start  = "build/pac_top_lp/eco.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "Erratum 2 is mended in metal: the two pclk flags that count the clears since the last status capture take spare flops, and their logic, the condition that keeps a status captured after two clears from the flags, and the ID read multiplexer of PRDATA bit 0 take spare gates, which keep their names. Only wiring on M1 to M7 changes."
+
+# ------------------------------------------------------------------------
+# Targets of the change
+# ------------------------------------------------------------------------
+
+# A metal-only change: every cell of the base stays as it is, where it is
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "die_area_um2"
+max    = 51000
+
+# The logic's power on the workload, as the change predicts it: release
+# 1.4's 3.779 mW, with the two spare flops clocked as before and the new
+# gates' inputs on nets that switch at most once a status transfer, is
+# 3.78 mW, here rounded up to 3.80 mW.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 3.80
