@@ -12,6 +12,7 @@ include eco/metal/metal.mk
 include eco/power/power.mk
 include eco/clear/clear.mk
 include eco/clear/sweep.mk
+include eco/clear/case.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include ci.mk

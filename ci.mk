@@ -5,7 +5,7 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_STEPS    := ci-model ci-function-slice ci-function-top ci-function-floor ci-flow ci-early-slice ci-early-top \
-               ci-floorplan-compact ci-early-compact ci-spare ci-function-metal ci-function-lp
+               ci-floorplan-compact ci-early-compact ci-spare ci-function-metal ci-function-lp ci-function-clear
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_PARALLEL := 4
 CI_JOBS     := 4
@@ -15,7 +15,7 @@ CI_JOBS     := 4
 CI_BUILDS    = $(BUILD)/pac_slice/eco.odb $(SLICE_VIEWS) $(BUILD)/pac_slice/final.odb \
                $(BUILD)/pac_top/synth.v $(COMPACT)/scan_stitch.odb $(COMPACT)/detail_place.odb \
                $(SPARE)/detail_place.odb $(FLOOR_SRC)/applied $(METAL_SRC)/applied $(METAL_OLD)/applied \
-               $(LP_SLICE)/synth.v $(LP_TOP)/synth.v
+               $(LP_SLICE)/synth.v $(LP_TOP)/synth.v $(CLEAR_SRC)/applied $(CLEAR_OLD)/applied
 
 .PHONY: ci ci-builds $(CI_STEPS)
 
@@ -94,3 +94,16 @@ ci-function-lp: $(LP_SLICE_SRC)/applied $(LP_TOP_SRC)/applied
 	signoff run signoff/pac_top_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/function_pac_top_lp
 	$(MAKE) --no-print-directory check-power-proof
 	$(MAKE) --no-print-directory power-proof-selftest
+
+# Release 1.5: the change's model tests and design check; its CLEAR case
+# failing on release 1.4's RTL and passing on the change's; the FIRST_SEQ
+# check passing on release 1.4's RTL and failing with mutant 11; and the
+# exhaustive CLEAR sweep of the status transfer on both RTLs. The
+# change's whole bench, with coverage and mutants, runs in make signoff.
+ci-function-clear: $(CLEAR_SRC)/applied $(CLEAR_OLD)/applied
+	python3 -m pytest -q $(CLEAR_SRC)/tests
+	signoff run signoff/pac_top_lp_metal.toml --only lock,design --out $(CI_OUT)/function_pac_top_lp_metal
+	$(MAKE) --no-print-directory check-clear-case
+	$(MAKE) --no-print-directory check-first-seq-mutant
+	$(MAKE) --no-print-directory check-clear-sweep
+	$(MAKE) --no-print-directory clear-sweep-selftest
