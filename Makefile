@@ -15,6 +15,7 @@ include eco/clear/sweep.mk
 include eco/clear/case.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/power/window.mk
 include ci.mk
 
 .PHONY: synth-slice synth-top place-slice place-top abstract-slice views-slice route-slice route-top \
