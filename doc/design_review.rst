@@ -35,7 +35,13 @@ the requirements, the specification, the interface datasheet, the
 integration notes and the analysis of release 1.3's power before the top
 was laid out, and worked from those, the slice's patch, the layout and
 sign-off settings and the slice's layout as far as the flow had taken
-it. Each fix stands in the Rajkot-PAC specification and the Rajkot-PAC
+it. DR-46 was found by the sweep of the status transfer
+that release 1.5's change brought. DR-47 to DR-51 come from the review of
+release 1.5, the metal-only fix of erratum 2, which was given the
+requirements, the specification, the interface datasheet, the
+integration notes, the spare plan with release 1.4's spares, the change
+and its first sign-off run, and ran probes of its own on the status
+transfer and on that run's layout. Each fix stands in the Rajkot-PAC specification and the Rajkot-PAC
 interface datasheet, and those of release 1.4 also in the integration
 notes, the own checks and the run log.
 
@@ -706,6 +712,80 @@ or at the first full pass through layout and sign-off.
        placement.
      - ``make signoff`` from a clean checkout.
      - full pass
+   * - DR-46
+     - Erratum 2 as published says that one idle ``pclk`` cycle between
+       two writes of CLEAR avoids it. The sweep of the status transfer
+       with every synchronizer change taking 2 or 3 edges at random fails
+       release 1.4's RTL 833 times in 96,768 cases, 140 of them with clear
+       pulses 3 cycles apart, which is one idle cycle between two APB
+       writes.
+     - medium
+     - Erratum 2 is restated for releases 1.0 to 1.4 (at least two idle
+       cycles, or any other access) and mended in release 1.5.
+     - ``make clear-sweep-selftest`` on release 1.4's RTL and
+       ``check-clear-sweep`` on the change's.
+     - RTL
+   * - DR-47
+     - With ``clk`` stopped and ``rst_n`` high, two writes of CLEAR at any
+       spacing toggle the clear request twice before the core samples it,
+       so neither clear is applied, and the flags read 1 again once
+       ``clk`` runs. Release 1.4 does the same. The draft of release
+       1.5's datasheet said that no sequence of CLEAR writes brings back a
+       cleared flag.
+     - medium
+     - The interface datasheet (sections 5.4 and 8) and the specification
+       (section 16.2) state that ``clk`` must run at its functional
+       period whenever CLEAR can be written. A clear count acknowledged
+       by the core would remove the condition, but needs new ``clk``
+       state beyond a metal fix, and the specified clocks do not need it.
+     - A simulation of the status transfer with ``clk`` stopped, run by
+       the review only.
+     - documents
+   * - DR-48
+     - The change's argument needs at least two ``clk`` edges in each
+       ``pclk`` cycle when a synchronizer resolves one edge late. At a
+       6 ns ``clk`` with late synchronizers a flag read 1 while a clear was
+       not yet applied. The change passed at 5.1 ns and below.
+     - low
+     - The specification, section 16.2, states the assumption (a ``clk``
+       period of at most 5 ns against the 10 ns ``pclk``).
+     - A stress simulation at ``clk`` periods of 0.89 to 20 ns, run by the
+       review only.
+     - documents
+   * - DR-49
+     - The locked bench, with release 1.3's bench patch, expects ID
+       0x5041_4302, so the ``results`` and ``limits`` runs fail on the
+       change.
+     - medium
+     - The change's bench patch expects 0x5041_4303.
+     - The bench check of ``pac_top_lp_metal``.
+     - RTL
+   * - DR-50
+     - Every case of the first sweep starts from a reset of both domains,
+       and no check put a core reset alone, an APB reset alone or both
+       inside a run of clears.
+     - low
+     - The sweep drives the reset block's pins inside runs of 2 and 3
+       clears, at 4 times in each of the 7 gaps, for each kind of reset,
+       and judges the flags by the rule it prints. In the 2 or 3
+       ``pclk`` edges from the core side's reset to the ``pclk`` side's,
+       the ``pclk`` copy may still show flags from before the reset, as
+       the specification's section 7.2 gives the ``pclk`` side its view of
+       the reset through its own synchronizer.
+     - ``make check-clear-sweep``: 10,080 and 40,320 reset cases.
+     - RTL
+   * - DR-51
+     - The drafts said that after two or more clears between two status
+       transfers the flags stay empty for one transfer more. A refused
+       capture's snapshot could never hold the last clear, so no latency
+       is added (the sweep measures the same settling time as release
+       1.4's). The power goal's comment said that the new gates switch
+       once a status transfer, but the ID decode takes the APB ports.
+     - low
+     - The datasheet says that the latency is unchanged, and the
+       comment names the APB ports.
+     - Reading.
+     - documents
 
 2 Status
 ========

@@ -452,10 +452,12 @@ its places are given in the Rajkot-PAC specification, section 10.7.
 8.1 Spare map
 -------------
 
-``make handoff`` writes the spare map of each level of release 1.3,
-``pac_top_spare_spares.csv`` and ``pac_top_metal_spares.csv``, with a row
-for each spare, listed below. The change's map marks the spares that it
-took as used.
+``make handoff`` writes the spare map of each base and each change,
+``pac_top_spare_spares.csv`` and ``pac_top_metal_spares.csv`` for release
+1.3, ``pac_top_lp_spares.csv`` for release 1.4 and
+``pac_top_lp_metal_spares.csv`` for release 1.5, with a row for each
+spare, listed below. A change's map marks the spares that it took as
+used.
 
 ============= ===============================================================
 Column        Content
@@ -485,7 +487,9 @@ as the reference of the equivalence proof. Its logic is then written by
 hand as a list of spare gates and flops over named sources
 (``eco/metal/change.txt``): a register's QN, a port after its buffer, a
 register's D pin to intercept, or a net of the base that is named by its
-function. The planner (``eco/metal/plan.py``) reads the base's routed
+function. A ``redrive`` line moves every load of such a net to a new
+signal, and the planner then refuses any other net of the base that lies
+behind the moved one, since its function changes with the move. The planner (``eco/metal/plan.py``) reads the base's routed
 DEF, takes a net of the base for a signal only where an evaluation over
 every value of their joint sources proves them equal, and gives each new
 gate the free spare of its kind nearest the pins that it joins. It
@@ -516,3 +520,33 @@ keep          ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
               ``base_layers``, ``clock_tree``
 layers        ``M8``, ``M9``
 ============= ===================================================================
+
+8.4 Second case: release 1.5 on release 1.4's top
+-------------------------------------------------
+
+Release 1.5's change (level ``pac_top_lp_metal``) mends erratum 2 on
+``pac_top_lp``'s routed layout (Rajkot-PAC specification, section 16).
+Its list is ``eco/clear/change.txt``. The base differs from release
+1.3's in two ways that a fix must mind. Its status registers stand
+behind clock gates, so new logic that must act in every cycle goes on a
+spare flop, which is clocked in every cycle, and not into a gated
+register's D pin. And its netlist is a new synthesis, so every net that
+a list names by function is found again on the base by the planner.
+
+============================== ===========================================
+Item                           Release 1.5's change
+============================== ===========================================
+start of the ``[frozen]`` table ``build/pac_top_lp/eco.def``
+spare flops                    ``spare_status_flop_pclk_2`` and ``_0``,
+                               clock ``pclk``, reset as logic, in chain 8
+spare gates                    8 of the status cluster, 17 of six grid
+                               clusters
+pins rewired                   8 loads of the flags' load condition, and
+                               the D pin of PRDATA bit 0
+nets rerouted                  55, on M1 to M7
+new crossings                  none
+============================== ===========================================
+
+The change's spare map, its list of used spares with their places, and
+the new paths' slack are in its record (Rajkot-PAC run log, record R29).
+

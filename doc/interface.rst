@@ -22,7 +22,8 @@ Release 1.2 behaves as release 1.1. Release 1.3's change adds the flag
 where this edition gives a release, the rest holds for all of them.
 Release 1.4 behaves as release 1.3's change and draws less power
 (section 9). Its ID stays 0x5041_4302, because its register map is
-release 1.3's.
+release 1.3's. Release 1.5's change behaves as release 1.4 with erratum 2
+mended (section 8), and reads ID 0x5041_4303.
 
 1 Conventions
 =============
@@ -216,7 +217,7 @@ The registers are listed below. Offsets are byte addresses.
 Offset   Name        Type Fields
 ======== =========== ==== ===========================================================
 0x000    ID          RO   [31:0] 0x5041_4301; 0x5041_4302 in release 1.3's change and
-                          release 1.4
+                          release 1.4; 0x5041_4303 in release 1.5's change
 0x004    ENABLE      RW   [3:0] slice enable, bit s for slice s (staged); reset 0
 0x008    DWELL       RW   [7:0] LENGTH in symbols, 16 to 128 (staged); reset 16
 0x00C    CFAR        RW   [7:0] SCALE, unsigned 4.4; [9:8] WINDOW, 0 = 4, 1 = 8,
@@ -287,6 +288,16 @@ most about 10 ``pclk`` cycles before the rising edge that ends its setup
 phase. A change in the core, such as REALIGN set by a strobe beat, is never
 seen sooner than 3 ``pclk`` cycles after it.
 
+A write of 1 to CLEAR empties the flags at once. They stay empty until a
+snapshot taken after the core applied the clear arrives, so a flag reads
+1 again only for an event at or after that cycle. In release 1.5's
+change a snapshot that crosses after two or more writes of CLEAR since
+the one before it is not taken for the flags. Such a snapshot was taken
+before the last of them, so the flags' latency is unchanged. ``clk``
+must run at its functional period whenever CLEAR can be written: the
+core sees each clear as a change of a toggle, and two writes while
+``clk`` is stopped are not applied, in every release.
+
 5.5 Requests that meet
 ----------------------
 
@@ -301,6 +312,11 @@ Two COMMIT writes in one transfer              The later set is sent when the tr
                                                before it arrives runs with the earlier
                                                set, never with a mix
 CLEAR and a new flag event together            The event wins: the flag reads 1
+Two or more CLEAR writes, at any spacing       Each empties the flags. A flag reads 1
+                                               again only after an event at or after
+                                               the cycle in which the core applied the
+                                               last clear (release 1.5's change; see
+                                               erratum 2 for earlier releases)
 APB access while the core is in reset          Register accesses complete normally on the
                                                ``pclk`` side, and a commit is held and
                                                sent when the core leaves reset; a profile
@@ -422,10 +438,25 @@ since its last CLEAR had DETECT = 1 knows that a discarded result held a
 detection.
 
 Erratum 2 (releases 1.0 to 1.4): two writes of 1 to CLEAR in
-consecutive transfers, with no idle ``pclk`` cycle between them, can
-make the flags that the first write cleared read 1 again for 3 ``pclk``
-cycles, with no new event. Leave at least one ``pclk`` cycle, or any
-other access, between two writes of CLEAR.
+consecutive transfers can make the flags that the first write cleared
+read 1 again for 3 ``pclk`` cycles, with no new event. With no idle
+``pclk`` cycle between the transfers it is seen on the RTL as designed.
+When a synchronizer in the status transfer resolves one cycle late, it
+is also seen with one idle cycle between them, so the rule first
+published for this erratum (at least one idle cycle) is not enough.
+Leave at least two idle ``pclk`` cycles, or any other access, between two
+writes of CLEAR.
+
+Mended in release 1.5's change:
+
+- After a write of 1 to CLEAR, a flag of STATUS [22:16] reads 1 only if
+  an event set it in the core at or after the cycle in which the core
+  applied that clear. No sequence of writes of CLEAR, back to back or at
+  any spacing, brings back a cleared flag without a new event.
+- The flags' latency after a CLEAR is unchanged, within the bounds of
+  section 5.4, and ``clk`` must run while CLEAR can be written, as in
+  every release.
+- ID reads 0x5041_4303. Nothing else changes.
 
 9 Power
 =======
@@ -455,8 +486,25 @@ logic power of release 1.4 is 30.3 % under release 1.3's, against
 the target of 19.8 mW (15 %).
 
 The workload carries a beat in 16 % of its cycles. Most of the saving of
-release 1.4 comes from registers that now load only on an update, so a
-stream of back-to-back dwells saves less, and its power has not been
-measured. At SS and 100 C the logic of release 1.3 leaks 0.426 mW a slice
+release 1.4 comes from registers that now load only on an update, so
+while the block acquires it saves less. The table below gives the logic
+power over the workload's beats alone: from the cycle that samples each
+dwell's first beat to the one after its last beat, 13,386 cycles of the
+three dwells, on the same netlists, parasitics, corner and settings with
+the activity of those cycles. Release 1.5's change draws what release
+1.4 draws within 0.01 mW on the workload.
+
+========================================== ============ ================
+Figure, over the beats                     Release 1.3  Release 1.4
+========================================== ============ ================
+Slice, logic                               11.16 mW     10.06 mW
+Top, logic                                 6.26 mW      4.35 mW
+Chip, logic of the four slices and the top 50.90 mW     44.60 mW
+========================================== ============ ================
+
+While acquiring, the chip's logic draws 12.4 % less in release 1.4 than
+in release 1.3, against 30.3 % on the whole workload. In the beats the
+slice's lane gates are open on 59 % of cycles, against 10 % over the
+workload. At SS and 100 C the logic of release 1.3 leaks 0.426 mW a slice
 and 0.300 mW at the top, and that of release 1.4 0.424 mW a slice and
 0.269 mW at the top.

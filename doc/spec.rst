@@ -770,6 +770,15 @@ profile macro and moved to x = 128.06 um. No beside cluster of release
 1.3's layouts falls on a macro, so the rule leaves their checks as they
 were.
 
+**Release 1.5.** Release 1.5's change takes 27 spares of
+``pac_top_lp``: two ``flop_pclk`` and eight gates of the status cluster,
+and 17 gates of six grid clusters in the strip's west part, for the ID
+(section 16.3). The other 602 stay free, with every flop still clocked
+and in its chain. The register file's cluster (``spare_apb``, at
+x = 94.5 um) lies farther from the APB ports on the west edge than
+those grid clusters, so the planner, which takes the nearest free spare
+of each kind, left it free.
+
 11 Clock tree
 =============
 
@@ -971,7 +980,9 @@ A simulation of the status transfer alone (``make check-clear-pair``)
 showed it in 21 of 64 trials with the clear pulses 2 ``pclk`` cycles
 apart, and in none of 64 at 3, 4, 5 or 6 cycles apart. Release 1.3 does not mend it, since its change
 is erratum 1 alone; software leaves at least one ``pclk`` cycle, or any
-other access, between two writes of CLEAR.
+other access, between two writes of CLEAR. Release 1.5's sweep later
+showed that one idle cycle is not enough when a synchronizer resolves
+one cycle late, and mends the erratum (section 16).
 
 The change is made on the routed layout of the spare top by new wiring
 alone: the detection event, the flag, its snapshot bit and its ``pclk``
@@ -1171,8 +1182,10 @@ The following are left out of release 1.4.
 - Power over the stream window. The workload carries a beat in 16 % of
   its cycles. In back-to-back dwells the lane gates open on about 59 % of
   cycles rather than 10 %, and a register behind a new lane gate saves
-  about 45 % of what the workload shows. That power has not been
-  measured (DR-39, open).
+  about 45 % of what the workload shows. It was measured with release
+  1.5 (DR-39): over the beats alone the chip's logic draws 44.60 mW
+  against release 1.3's 50.90 mW, 12.4 % less (Rajkot-PAC run log,
+  record R29).
 - A window miss that stops the layout flow. The flow still only prints a
   missed window and counts each block at the mean of its latency
   (DR-38, open), since a change to the scripts that the flow runs for
@@ -1180,3 +1193,105 @@ The following are left out of release 1.4.
   check on sign-off's parasitics judges the whole domain instead.
 - Erratum 2, which stays as in release 1.3, since the function is
   release 1.3's.
+
+16 Erratum 2 and release 1.5's metal-only change
+================================================
+
+16.1 Cause
+----------
+
+The pclk side takes a status snapshot for the flags only when the clear
+toggle that the snapshot carries equals its own (section 14). Two clears
+between two captures bring the toggle back to its old value, so a
+snapshot taken before the core applied the first can pass as one taken
+after the second, and the flags that the first emptied read 1 again
+until the next capture. With each synchronizer taking two edges, the
+sweep of section 16.4 shows it for clear pulses 1 or 2 ``pclk`` cycles
+apart. With synchronizers that may take a third edge, as a metastable
+first stage can, it also shows it 3 cycles apart, which is one idle cycle
+between two APB writes. Release 1.3's rule for software was therefore
+not enough (Rajkot-PAC design review, DR-46).
+
+16.2 Fix
+--------
+
+The pclk side counts the clears since the last capture in two flags,
+``cleared`` (one or more) and ``cleared_twice`` (two or more). A capture
+resets both, and a clear in the capture's own cycle counts for the next
+one. A capture after two or more clears is not taken for the flags. The
+other fields of that snapshot are taken as before.
+
+A snapshot is taken by the core in the cycle after it sees the
+acknowledge of the capture before, at least three ``clk`` edges after
+that capture's ``pclk`` edge. A clear written one ``pclk`` cycle or more
+before that edge reaches the core's flags within four ``clk`` edges
+(two synchronizer stages, one late, and the cycle that applies it), or
+3.6 ns, against the 10 ns of the ``pclk`` cycle. Every clear before the
+previous capture is therefore in the snapshot. When at most one clear
+came since then, the toggle compare tells exactly whether the snapshot
+holds it, and two or more are refused. A flag then reads 1 only for an
+event at or after the cycle in which the core applied the last clear.
+
+The argument assumes at least two ``clk`` edges in each ``pclk`` cycle
+when a synchronizer resolves one edge late, a ``clk`` period of at most
+5 ns, which the 890.3 ps clock meets 5.6 times over (DR-48). It also
+assumes that ``clk`` runs while CLEAR is written: the core sees a clear
+as a change of the toggle, and two writes while ``clk`` is stopped are
+not applied, in every release (DR-47).
+
+A refused capture's snapshot was taken within four ``clk`` cycles of the
+capture before, and two clears are at least one ``pclk`` cycle apart, so
+it could never hold the last clear. The change therefore adds no
+latency. The sweep's longest time from the last clear to flags equal to
+the core's is 6 ``pclk`` cycles with two-edge synchronizers and 8 with
+late ones, the same as release 1.4's, and the snapshot's age bounds of
+the Rajkot-PAC interface datasheet, section 5.4, hold. Both flags are ``pclk`` registers that read only ``pclk``
+signals (the synchronized request, the acknowledge, the clear command
+and the link reset), so no new bit crosses between the clocks. They
+are reset by ``apb_link_rst_n``, which either reset asserts, as the
+rest of the pclk side of the transfer.
+
+ID reads 0x5041_4303. Nothing else changes.
+
+16.3 The change in metal
+------------------------
+
+The change is made on ``pac_top_lp``'s routed layout by new wiring alone
+(level ``pac_top_lp_metal``). The flags take the status cluster's
+``spare_status_flop_pclk_2`` (``cleared``) and ``spare_status_flop_pclk_0``
+(``cleared_twice``). Each holds its flag's complement on QN, and its
+reset is logic in front of D. Both stay clocked from the ``pclk`` tree as
+placed and stay in the ``pclk`` scan chain (chain 8) where stitching put
+them. Their logic and the new load condition take eight gates of the
+status cluster. Synthesis folded the ID constant into the read
+multiplexer, so bit 0 of the read data register takes a decode of the ID
+offset from the APB ports and a NAND in front of its D pin, on 17 gates
+of grid clusters ``x00y0``, ``x00y1``, ``x01y0``, ``x01y1``,
+``x02y0`` and ``x03y0``.
+
+The flags' load condition is one net of the release, the output of an
+OA211 that feeds the seven flags' multiplexers and one inverter. Its
+eight loads move to the new condition. The clear command, the capture,
+the link reset and its complement, and the capture qualified by the
+link reset are nets of the release too, found by simulation and proved
+over their sources. The planner refuses a base net that lies behind a
+moved net, since its function changes with the move. The change takes 27
+spares, rewires 9 pins and reroutes 55 nets on M1 to M7. No cell is
+added, removed, moved or resized, and M8 and M9 are unchanged
+(Rajkot-PAC integration notes, section 8).
+
+16.4 Verification
+-----------------
+
+A bench of the status transfer alone sweeps every combination of 2, 3
+or 4 clears, clear pulses 1 cycle apart or 0 to 12 idle cycles apart,
+six starting offsets from a capture (two whole transfer periods), 16
+phases of ``clk`` against ``pclk``, and six placements of a flag event,
+24,192 cases. A second pass runs them four times with every
+synchronizer change taking 2 or 3 edges at random. The change fails none
+of the 24,192 and 96,768 cases. Release 1.4's RTL fails 160 and 833 of
+them (``make check-clear-sweep`` and ``clear-sweep-selftest``). The
+chip's testbench holds a CLEAR case against the model, which fails on
+release 1.4's RTL and passes on the change's (Rajkot-PAC run log,
+record R29).
+

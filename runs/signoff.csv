@@ -13,6 +13,21 @@ pac_slice,setup_slack_ns,0.0212
 pac_slice,synth_cells,17334
 pac_slice,timed_endpoints,25932
 pac_slice,wire_length_um,113840
+pac_slice_lp,bench_cycles_per_kchip,2250
+pac_slice_lp,bench_dropped_bins,0
+pac_slice_lp,cell_area_um2,3839.12
+pac_slice_lp,core_area_um2,5837.6
+pac_slice_lp,die_area_um2,7737.17
+pac_slice_lp,excepted_endpoints,0
+pac_slice_lp,exceptions,2
+pac_slice_lp,hold_slack_ns,0.007777
+pac_slice_lp,logic_power_mw,3.1095
+pac_slice_lp,period_ns,0.8903
+pac_slice_lp,power_mw,19.0712
+pac_slice_lp,setup_slack_ns,0.018629
+pac_slice_lp,synth_cells,17460
+pac_slice_lp,timed_endpoints,25988
+pac_slice_lp,wire_length_um,114965
 pac_top,bench_cycles_per_kchip,2250
 pac_top,bench_dropped_bins,0
 pac_top,cell_area_um2,2551.82
@@ -58,21 +73,38 @@ pac_top_floor,setup_slack_ns,0.026527
 pac_top_floor,synth_cells,11600
 pac_top_floor,timed_endpoints,18612
 pac_top_floor,wire_length_um,116314
-pac_top_spare,bench_cycles_per_kchip,2250
-pac_top_spare,bench_dropped_bins,0
-pac_top_spare,cell_area_um2,2758.24
-pac_top_spare,core_area_um2,13273.6
-pac_top_spare,die_area_um2,47703.3
-pac_top_spare,excepted_endpoints,936
-pac_top_spare,exceptions,18
-pac_top_spare,hold_slack_ns,0.00766
-pac_top_spare,max_delays_ns,0.89
-pac_top_spare,period_ns,0.8903
-pac_top_spare,power_mw,95.9487
-pac_top_spare,setup_slack_ns,0.060961
-pac_top_spare,synth_cells,11600
-pac_top_spare,timed_endpoints,18746
-pac_top_spare,wire_length_um,115193
+pac_top_lp,bench_cycles_per_kchip,2250
+pac_top_lp,bench_dropped_bins,0
+pac_top_lp,cell_area_um2,2695.14
+pac_top_lp,core_area_um2,13273.6
+pac_top_lp,die_area_um2,47703.3
+pac_top_lp,excepted_endpoints,940
+pac_top_lp,exceptions,18
+pac_top_lp,hold_slack_ns,0.008353
+pac_top_lp,logic_power_mw,3.77909
+pac_top_lp,max_delays_ns,0.89
+pac_top_lp,period_ns,0.8903
+pac_top_lp,power_mw,88.6962
+pac_top_lp,setup_slack_ns,0.052214
+pac_top_lp,synth_cells,10980
+pac_top_lp,timed_endpoints,18796
+pac_top_lp,wire_length_um,113618
+pac_top_lp_metal,bench_cycles_per_kchip,2250
+pac_top_lp_metal,bench_dropped_bins,0
+pac_top_lp_metal,cell_area_um2,2695.14
+pac_top_lp_metal,core_area_um2,13273.6
+pac_top_lp_metal,die_area_um2,47703.3
+pac_top_lp_metal,excepted_endpoints,940
+pac_top_lp_metal,exceptions,18
+pac_top_lp_metal,hold_slack_ns,0.00836
+pac_top_lp_metal,logic_power_mw,3.77937
+pac_top_lp_metal,max_delays_ns,0.89
+pac_top_lp_metal,period_ns,0.8903
+pac_top_lp_metal,power_mw,88.6965
+pac_top_lp_metal,setup_slack_ns,0.052152
+pac_top_lp_metal,synth_cells,10969
+pac_top_lp_metal,timed_endpoints,18800
+pac_top_lp_metal,wire_length_um,114061
 pac_top_metal,bench_cycles_per_kchip,2250
 pac_top_metal,bench_dropped_bins,0
 pac_top_metal,cell_area_um2,2758.24
@@ -88,34 +120,18 @@ pac_top_metal,setup_slack_ns,0.060394
 pac_top_metal,synth_cells,11583
 pac_top_metal,timed_endpoints,18754
 pac_top_metal,wire_length_um,116268
-pac_slice_lp,bench_cycles_per_kchip,2250
-pac_slice_lp,bench_dropped_bins,0
-pac_slice_lp,cell_area_um2,3839.12
-pac_slice_lp,core_area_um2,5837.6
-pac_slice_lp,die_area_um2,7737.17
-pac_slice_lp,excepted_endpoints,0
-pac_slice_lp,exceptions,2
-pac_slice_lp,hold_slack_ns,0.007777
-pac_slice_lp,period_ns,0.8903
-pac_slice_lp,power_mw,19.0712
-pac_slice_lp,setup_slack_ns,0.018629
-pac_slice_lp,synth_cells,17460
-pac_slice_lp,timed_endpoints,25988
-pac_slice_lp,wire_length_um,114965
-pac_slice_lp,logic_power_mw,3.1095
-pac_top_lp,bench_cycles_per_kchip,2250
-pac_top_lp,bench_dropped_bins,0
-pac_top_lp,cell_area_um2,2695.14
-pac_top_lp,core_area_um2,13273.6
-pac_top_lp,die_area_um2,47703.3
-pac_top_lp,excepted_endpoints,940
-pac_top_lp,exceptions,18
-pac_top_lp,hold_slack_ns,0.008353
-pac_top_lp,max_delays_ns,0.89
-pac_top_lp,period_ns,0.8903
-pac_top_lp,power_mw,88.6962
-pac_top_lp,setup_slack_ns,0.052214
-pac_top_lp,synth_cells,10980
-pac_top_lp,timed_endpoints,18796
-pac_top_lp,wire_length_um,113618
-pac_top_lp,logic_power_mw,3.77909
+pac_top_spare,bench_cycles_per_kchip,2250
+pac_top_spare,bench_dropped_bins,0
+pac_top_spare,cell_area_um2,2758.24
+pac_top_spare,core_area_um2,13273.6
+pac_top_spare,die_area_um2,47703.3
+pac_top_spare,excepted_endpoints,936
+pac_top_spare,exceptions,18
+pac_top_spare,hold_slack_ns,0.00766
+pac_top_spare,max_delays_ns,0.89
+pac_top_spare,period_ns,0.8903
+pac_top_spare,power_mw,95.9487
+pac_top_spare,setup_slack_ns,0.060961
+pac_top_spare,synth_cells,11600
+pac_top_spare,timed_endpoints,18746
+pac_top_spare,wire_length_um,115193

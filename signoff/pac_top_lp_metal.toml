@@ -167,8 +167,9 @@ figure = "die_area_um2"
 max    = 51000
 
 # The logic's power on the workload, as the change predicts it: release
-# 1.4's 3.779 mW, with the two spare flops clocked as before and the new
-# gates' inputs on nets that switch at most once a status transfer, is
+# 1.4's 3.779 mW, with the two spare flops clocked as before, eight gates
+# on status nets that switch about once a status transfer and the ID
+# decode's 17 small gates on APB ports that switch on each access, is
 # 3.78 mW, here rounded up to 3.80 mW.
 [[goal]]
 figure = "logic_power_mw"
