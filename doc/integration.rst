@@ -533,19 +533,24 @@ spare flop, which is clocked in every cycle, and not into a gated
 register's D pin. And its netlist is a new synthesis, so every net that
 a list names by function is found again on the base by the planner.
 
-============================== ===========================================
-Item                           Release 1.5's change
-============================== ===========================================
-start of the ``[frozen]`` table ``build/pac_top_lp/eco.def``
-spare flops                    ``spare_status_flop_pclk_2`` and ``_0``,
-                               clock ``pclk``, reset as logic, in chain 8
-spare gates                    8 of the status cluster, 17 of six grid
-                               clusters
-pins rewired                   8 loads of the flags' load condition, and
-                               the D pin of PRDATA bit 0
-nets rerouted                  55, on M1 to M7
-new crossings                  none
-============================== ===========================================
+The fix relies on ``clk`` running at its functional period whenever
+software can write CLEAR, as every release does: a chip-level gate that
+stops ``clk`` must not stop it while CLEAR may be written (Rajkot-PAC
+interface datasheet, section 5.4).
+
+=================================== ==========================================
+Item                                Release 1.5's change
+=================================== ==========================================
+start of the ``[frozen]`` table     ``build/pac_top_lp/eco.def``
+spare flops                         ``spare_status_flop_pclk_2`` and ``_0``,
+                                    clock ``pclk``, reset as logic, in chain 8
+spare gates                         8 of the status cluster, 17 of six grid
+                                    clusters
+pins rewired                        8 loads of the flags' load condition, and
+                                    the D pin of PRDATA bit 0
+nets rerouted                       55, on M1 to M7
+new crossings                       none
+=================================== ==========================================
 
 The change's spare map, its list of used spares with their places, and
 the new paths' slack are in its record (Rajkot-PAC run log, record R29).
