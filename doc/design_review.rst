@@ -867,3 +867,19 @@ and DR-43 stay open. The flow still counts a slice at its mean latency
 and only prints a missed window, the power over a stream of
 back-to-back dwells has not been measured, and the memories' clocks are
 not gated.
+
+DR-39 is closed by record R29: over the workload's beats alone the
+chip's logic draws 44.60 mW in release 1.4 against 50.90 mW in release
+1.3, 12.4 % less, with the lane gates open on 59.4 % of the slice's
+cycles. DR-46 to DR-51 are closed by run R30, the whole ``make
+signoff`` of release 1.5 from a clean checkout. The change's sign-off
+passed, its ``frozen`` check with no cell added, removed, moved or
+resized and M8 and M9 unchanged, its bench with the CLEAR case and the
+new ID, and its mutant check with mutant 11 caught by the FIRST_SEQ
+check of the ``floor`` run. The sweep of the status transfer passed on
+the change with resets inside runs of clears and with late
+synchronizers, and failed on release 1.4's RTL, also with one idle cycle
+between two clears. DR-47 and DR-48 are closed by the conditions that
+the specification and the interface datasheet now state; the stopped
+clock and the slower clocks were simulated by the review alone. DR-38
+and DR-43 stay open.

@@ -1,6 +1,6 @@
 .. ========================================================================
 .. release.rst
-.. Release notes of Rajkot-PAC 1.0 to 1.2
+.. Release notes of Rajkot-PAC 1.0 to 1.5
 .. ========================================================================
 
 ========================
@@ -477,3 +477,135 @@ The following stay open or are stated for release 1.4.
   40 s that sign-off asks for.
 * The open items of releases 1.0 to 1.3 (sections 4 to 7) hold for
   release 1.4 as well.
+
+9 Release 1.5
+=============
+
+Release 1.5 mends erratum 2 in metal on release 1.4's routed top. Its
+change, ``pac_top_lp_metal``, takes 27 of the top's spares, two
+``pclk`` flops and 25 gates, and rewires 9 pins on M1 to M7 alone, with
+no cell added, removed, moved or resized and M8 and M9 unchanged
+(Rajkot-PAC specification, section 16). Two new ``pclk`` flags count the
+clears since the last status capture, and a capture after two or more
+of them is not taken for the flags. ID reads 0x5041_4303. It places
+release 1.4's slice four times and counts each at that slice's own run.
+The design review of the change found DR-46 to DR-51.
+
+The errata of the block are listed below with the release that mends
+each.
+
+============ ===================== ======================================
+Erratum      Present in            Mended in
+============ ===================== ======================================
+Erratum 1    releases 1.0 to 1.2   release 1.3's change (``pac_top_metal``)
+Erratum 2    releases 1.0 to 1.4   release 1.5's change (``pac_top_lp_metal``)
+============ ===================== ======================================
+
+Erratum 2 is restated for releases 1.0 to 1.4: with a synchronizer that
+resolves one cycle late it also shows with one idle ``pclk`` cycle
+between the writes, so software on those releases leaves at least two
+idle cycles, or another access, between two writes of CLEAR (Rajkot-PAC
+interface datasheet, section 8). On every release ``clk`` must run while
+CLEAR can be written.
+
+The change's bench is the locked bench with the floor, metal and clear
+bench patches. Its ``results`` run holds a CLEAR case of 90 sequences,
+which fails 3 of them on release 1.4's RTL and none on the change's, and
+its ``floor`` run reads FIRST_SEQ after dwell starts with no set waiting,
+which passes on release 1.4's RTL and fails with its mutant 11. A sweep
+of the status transfer alone runs 171,360 cases of clears, spacings,
+phases, events, late synchronizers and resets, with no failure on the
+change and 2,402 on release 1.4's RTL (record R29).
+
+Releases 1.0 to 1.4 are built and signed off by the same command as
+before, and their layouts are unchanged byte for byte. Once every level
+is built, the two slices' sign-offs run side by side, then the seven
+tops' five at a time, releases 1.5 and 1.4 first, each with its own
+folder and three cores. Then come the own checks of the seven tops, the
+spare checks of release 1.4's top and of the change, the change's cases
+and sweep, the planner's check on a bad input, the proofs of both power
+patches and the chip's logic power of releases 1.4 and 1.5.
+
+One ``make signoff`` from a clean checkout of commit ba697a8 and an
+empty build tree (run R30, 2 hours 49 minutes 20 seconds) ended with
+the lines below.
+
+::
+
+  pac_slice_lp: SIGNOFF PASS pac_slice_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_slice: SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_top_lp_metal: SIGNOFF PASS pac_top_lp_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top_lp: SIGNOFF PASS pac_top_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_metal: SIGNOFF PASS pac_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top_spare: SIGNOFF PASS pac_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_compact: SIGNOFF PASS pac_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_floor: SIGNOFF PASS pac_top_floor: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top: SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own-checks: 4 passed, 0 failed
+  own-checks-floor: 4 passed, 0 failed
+  own-checks-compact: 4 passed, 0 failed
+  own-checks-spare: 4 passed, 0 failed
+  own-checks-metal: 4 passed, 0 failed
+  own-checks-lp: 4 passed, 0 failed
+  own-checks-lp-metal: 4 passed, 0 failed
+  check_spares: all targets met
+  check_spares: all targets met
+  clear case: release 1.4's RTL fails 3 sequences, first: ERROR 160287.1 ns: CLEAR: STATUS 0x00200600 ...
+  clear case: the change's RTL passes: NOTE 204387.1 ns: clear sequences: 0 of 90 brought back a cleared flag ...
+  first-seq mutant: release 1.4's RTL passes: FIRST_SEQ 15 read after dwell 16;FIRST_SEQ 20 read after dwell 21
+  first-seq mutant: the mutant fails: ERROR 57947.1 ns: FIRST_SEQ: STATUS 0x0040060d after dwell 16 ...
+  clear sweep: 24192 combinations, 0 failures, worst settle 6 pclk
+  clear sweep reset: 10080 combinations, 0 failures, worst settle 2 pclk
+  clear sweep jitter: 96768 combinations, 0 failures, worst settle 8 pclk, ...
+  clear sweep jitter reset: 40320 combinations, 0 failures, worst settle 3 pclk
+  clear sweep: 24192 combinations, 160 failures, worst settle 6 pclk
+  clear sweep reset: 10080 combinations, 240 failures, worst settle 2 pclk
+  clear sweep jitter: 96768 combinations, 833 failures, worst settle 8 pclk, ...
+  clear sweep jitter reset: 40320 combinations, 1169 failures, worst settle 3 pclk
+  selftest: behind fails: plan: signal keep_old on net _07163_ lies behind a redriven net
+  chip power: slice 3.110 mW (PASS), top 3.779 mW (PASS), chip 4 x 3.110 + 3.779 = 16.217 mW, limit 19.80 mW
+  chip power: PASS
+  chip power: slice 3.110 mW (PASS), top 3.779 mW (PASS), chip 4 x 3.110 + 3.779 = 16.217 mW, limit 19.80 mW
+  chip power: PASS
+  selftest: chip power fails on release 1.3: chip power: FAIL, 23.266 mW over 19.80 mW
+  21 passed, 0 failed
+
+The two proofs of the power patches ended EQUIVALENT, and the first
+chip line is release 1.4's, the second release 1.5's. The second group
+of sweep lines is release 1.4's RTL. Every routed DEF and GDS of R30
+equals the development build's, and those of releases 1.0 to 1.4 equal
+run R28's. ``signoff run signoff/pac_top_lp_metal.toml --release`` then
+ran on R30's build tree, into a folder of its own, and ended with
+``SIGNOFF PASS pac_top_lp_metal: 31 passed; not applicable: antenna,
+rebuilt, faults``, its ``frozen`` check with no cell added, removed,
+moved or resized, M8 and M9 unchanged and 55 nets rerouted. Nothing
+stands in the pending list. In that run, with two other sign-offs on
+the machine, the equivalence check rested 7 of its 13,742 compare points
+on 20,000 random cycles and noted that the proof was not full; in R30's
+own run of the level the proof was full.
+
+The following stay open or are stated for release 1.5.
+
+* The flat skew over the whole domain is 97.0 ps at SS, 3 ps under the
+  limit, in release 1.4's tree, which a metal fix keeps. The four slice
+  pins' mid-points lie 18 ps apart at SS, slice 3's the latest, so the
+  next tree of the top should balance the slice pins to each other.
+* The fix holds while ``clk`` runs whenever CLEAR can be written, and for
+  a ``clk`` period of at most 5 ns (DR-47, DR-48). Both conditions were
+  simulated by the review alone.
+* The chip's CLEAR case judges STATUS after the last write of each
+  sequence, so a flag brought back between two writes of a run and then
+  emptied by the next is not seen there, and it uses REALIGN events
+  only. It assumes a status transfer of 3 ``pclk`` cycles, which every
+  capture of the RTL takes. The sweep of the status transfer covers
+  these cases, on RTL with synchronizers modelled at 2 or 3 edges, not
+  with metastability itself.
+* The reset part of the sweep runs 8 of the 16 clock phases, runs of 2
+  and 3 clears, pins held for the minimum length, and both resets at
+  once rather than staggered.
+* The bench's runs took 75 s on the change's top in run R30, over the
+  40 s that sign-off asks for.
+* DR-38 and DR-43, memory clock gating, downsizing and a threshold swap
+  stay as in section 8, and the open items of releases 1.0 to 1.4 hold
+  for release 1.5 as well.
+

@@ -24,8 +24,9 @@ status transfer, ``cleared`` and ``cleared_twice``, that count the clears
 since the last status capture, refuses a capture after two of them for
 the flags, and moves ID to 0x5041_4303. The change list
 (``eco/clear/change.txt``) writes the same logic as spare cells over the
-base's nets. The planner found six of its signals on nets of the base
-and proved each over its sources:
+base's nets. The planner found seven of its signals on nets of the base
+and proved each over its sources (its closing line counts the redrive
+among the eight):
 
 ::
 
@@ -252,9 +253,45 @@ and the chip's figure takes the four slices as equal.
 6 Sign-off
 ==========
 
-R29's sign-off run of the change (``signoff run
-signoff/pac_top_lp_metal.toml --record``) ended ``SIGNOFF PASS
-pac_top_lp_metal: 30 passed; not applicable: antenna, rebuilt, faults,
-record``, with a logic power of 3.779 mW against the goal of 3.80 mW,
-the same die of 47,703 um2 and an IR drop of 1.14 %. The chip's logic
-draws 4 x 3.110 + 3.779 = 16.22 mW with release 1.5's top.
+R29's sign-off run of the change, on the tree of commit 8d3f289
+(``signoff run signoff/pac_top_lp_metal.toml --record``), ended
+``SIGNOFF PASS pac_top_lp_metal: 30 passed; not applicable: antenna,
+rebuilt, faults, record`` and wrote the level's rows of
+``runs/signoff.csv``. Its logic power is 3.779 mW against the goal of
+3.80 mW, with the same die of 47,703 um2 and an IR drop of 1.14 %, so
+the chip's logic draws 4 x 3.110 + 3.779 = 16.22 mW with release 1.5's
+top, as with release 1.4's.
+
+R30 is one ``make signoff`` from a clean checkout of commit ba697a8 and
+an empty build tree. It took 2 hours 49 minutes 20 seconds: the
+builds of all nine levels 13 minutes, the two slices' sign-offs 20
+minutes, the seven tops', five at a time on three cores each, 2 hours 8
+minutes, and the own checks, cases, sweeps, proofs and power checks 9
+minutes. The
+nine sign-off runs ended as below, and the closing line counted 21 steps
+passed and 0 failed (Rajkot-PAC release note, section 9, gives every
+line).
+
+::
+
+  pac_slice_lp: SIGNOFF PASS pac_slice_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_slice: SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_top_lp_metal: SIGNOFF PASS pac_top_lp_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top_lp: SIGNOFF PASS pac_top_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_metal: SIGNOFF PASS pac_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top_spare: SIGNOFF PASS pac_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_compact: SIGNOFF PASS pac_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_floor: SIGNOFF PASS pac_top_floor: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top: SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  21 passed, 0 failed
+
+R30's change run compared its figures with R29's rows (``record``, 18
+of 18 within 2 %), and they are equal: setup +52.2 ps, hold +8.4 ps at
+FF, 88.70 mW with the macros and slices, 3.779 mW of logic. Every routed
+DEF and GDS of R30 equals the development build's, and those of
+releases 1.0 to 1.4 equal R28's. The ``--release`` run of the change on
+R30's tree passed with 31 checks in 53 minutes 35 seconds.
+
+Not run: a simulation of the change's layout with metastable
+synchronizers, and the review's probes with ``clk`` stopped or slower
+than 5 ns, which are not project checks.

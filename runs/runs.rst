@@ -18,8 +18,10 @@ A dash means the stage did not measure the figure. The level ``floor`` is
 ``pac_top_floor``, the patched top of release 1.1, and ``compact`` is
 ``pac_top_compact``, the compact top of release 1.2, ``spare`` is
 ``pac_top_spare``, the spare top of release 1.3, ``metal`` is
-``pac_top_metal``, its metal-only change, and ``slice lp`` and ``top lp``
-are ``pac_slice_lp`` and ``pac_top_lp``, the slice and top of release 1.4. The first and second
+``pac_top_metal``, its metal-only change, ``slice lp`` and ``top lp``
+are ``pac_slice_lp`` and ``pac_top_lp``, the slice and top of release 1.4,
+and ``lp metal`` is ``pac_top_lp_metal``, the metal-only change of
+release 1.5. The first and second
 layouts of R20 were made on working trees between commits 0f6db0b and
 464b97b, with the settings that record R19 describes.
 
@@ -100,4 +102,10 @@ R27  f94250a   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0    
 R27  f94250a   top lp    flat check, PASS +18.5    0       +7.8   --       --    --      r26_power_layout.rst
 R28  37f204f   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0     17,460  r26_power_layout.rst
 R28  37f204f   top lp    sign-off, PASS   +52.2    0       +8.4   0        0     10,980  r26_power_layout.rst
+R29  8d3f289   lp metal  wired, GDS       +29.8    0       +8.4   --       0     10,969  r29_clear_metal.rst
+R29  8d3f289   lp metal  sign-off, PASS   +52.2    0       +8.4   0        0     10,969  r29_clear_metal.rst
+R29  8d3f289   lp metal  flat check, PASS +18.5    0       +7.8   --       --    --      r29_clear_metal.rst
+R30  ba697a8   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0     17,460  r29_clear_metal.rst
+R30  ba697a8   top lp    sign-off, PASS   +52.2    0       +8.4   0        0     10,980  r29_clear_metal.rst
+R30  ba697a8   lp metal  sign-off, PASS   +52.2    0       +8.4   0        0     10,969  r29_clear_metal.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
