@@ -9,12 +9,31 @@ has two levels: `pac_slice`, one correlator with twelve accumulate macros,
 hardened once and placed four times, and `pac_top`, with the sample front
 end, the APB register file, the CFAR and peak search, four profile macros
 and the result port. The routed chip holds 108,568 placed cells and 52
-SRAM macros at release 1.4 (110,508 at release 1.3, 109,792 at 1.2,
-109,722 at 1.1, 108,844 at 1.0).
+SRAM macros at releases 1.4 and 1.5 (110,508 at release 1.3, 109,792 at
+1.2, 109,722 at 1.1, 108,844 at 1.0).
 
-<img src="doc/images/pac_top_lp_routed.png" width="480" alt="Routed pac_top of release 1.4 with its four slices">
+<img src="doc/images/pac_top_lp_metal_routed.png" width="480" alt="Routed pac_top of release 1.5 with its four slices">
 
 ## Status
+
+Release 1.5 mends erratum 2 in metal on release 1.4's routed top
+(`pac_top_lp_metal`): two writes of CLEAR close together could make the
+flags that the first cleared read 1 again with no new event. Two new
+`pclk` flags count the clears since the last status capture, and a
+capture after two or more of them is not taken for the flags; ID reads
+0x5041_4303. The change takes 27 of the top's 629 spares (two flops and
+25 gates) and rewires 9 pins on M1 to M7 alone, with no cell added,
+removed, moved or resized and M8 and M9 unchanged
+([doc/spec.rst](doc/spec.rst), section 16;
+[runs/r29_clear_metal.rst](runs/r29_clear_metal.rst)). A sweep of the
+status transfer over 171,360 cases of clears, spacings, phases, events,
+late synchronizers and resets finds no failure on the change and 2,402
+on release 1.4's RTL, and the chip's bench now holds a CLEAR case, which
+fails on release 1.4's RTL, and a FIRST_SEQ check that kills release
+1.4's surviving mutant. Every target of release 1.4 holds, and the
+chip's logic still draws 16.22 mW on the workload. Over the workload's
+beats alone it draws 44.60 mW against release 1.3's 50.90 mW, 12.4 %
+less, where the whole workload shows 30.3 %.
 
 Release 1.4 is a low-power tape-out of the whole chip: the slice
 (`pac_slice_lp`) and the top (`pac_top_lp`) are laid out again with
@@ -32,26 +51,32 @@ Every target of release 1.3 holds at both levels, and the flat skew over
 the whole domain, 97.0 ps at SS against 100 ps, is the tightest of them.
 Release 1.3 laid out release 1.2's compact top again with 629 spare
 cells (`pac_top_spare`) and mended erratum 1 with 42 of them in metal
-alone (`pac_top_metal`); releases 1.0 to 1.3 stay as committed and are
+alone (`pac_top_metal`); releases 1.0 to 1.4 stay as committed and are
 rebuilt by the same command, their layouts unchanged byte for byte.
 
-All five releases are signed off. One `make signoff` from a clean
-checkout of commit 37f204f (run R28, 2 hours 14 minutes 29 seconds) built every level of
-releases 1.0 to 1.4, ran the two slices' sign-offs side by side and then
-the six tops' five at a time, and gave SIGNOFF PASS for `pac_slice` (29
-checks), `pac_slice_lp` (29), `pac_top` (30), `pac_top_floor` (31),
-`pac_top_compact` (30), `pac_top_spare` (30), `pac_top_metal` (31) and
-`pac_top_lp` (30). The project's own checks passed on the six tops (scan
-shift of every chain, four-state reset, area shares, flat timing with
-insertion and skew on sign-off's parasitics), and so did the spare check
-of release 1.4's top, the proofs of both power patches against their
-released designs and the chip's logic power against 19.8 mW, which fails
-on release 1.3's runs. `signoff run signoff/pac_top_lp.toml --release`
-then passed on the same build tree (30 checks), and nothing is pending.
-Every routed DEF and GDS equals the development build's. The landing
-checks passed on the same commit in 15 minutes 15 seconds (12 passed, 0
-failed) while R28 was building, and again on commit fe6c2f0, whose
-checks are the same, in 14 minutes 56 seconds on an idle machine. The runs are recorded in
+All six releases are signed off. One `make signoff` from a clean
+checkout of commit ba697a8 (run R30, 2 hours 49 minutes 20 seconds) built every
+level of releases 1.0 to 1.5, ran the two slices' sign-offs side by
+side and then the seven tops' five at a time, and gave SIGNOFF PASS for
+`pac_slice` (29 checks), `pac_slice_lp` (29), `pac_top` (30),
+`pac_top_floor` (31), `pac_top_compact` (30), `pac_top_spare` (30),
+`pac_top_metal` (31), `pac_top_lp` (30) and `pac_top_lp_metal` (31). The
+project's own checks passed on the seven tops (scan shift of every
+chain, four-state reset, area shares, flat timing with insertion and
+skew on sign-off's parasitics), and so did the spare checks of release
+1.4's top and of the change, the change's CLEAR case, FIRST_SEQ check
+and sweep on both RTLs, the planner's check on a bad input, the proofs
+of both power patches and the chip's logic power of releases 1.4 and 1.5
+against 19.8 mW, which fails on release 1.3's runs. `signoff run
+signoff/pac_top_lp_metal.toml --release` then passed on the same build
+tree (31 checks), and nothing is pending. `make handoff` then wrote the
+views of the nine levels and the spare maps, release 1.5's with 27
+spares used and 602 free. Every routed DEF and GDS
+equals the development build's, and those of releases 1.0 to 1.4 equal
+run R28's. The landing checks, which now start from a new empty build
+tree, passed on commit 26d75b2 in 16 minutes 46 seconds (13 passed, 0
+failed). The runs are recorded in
+[runs/r29_clear_metal.rst](runs/r29_clear_metal.rst),
 [runs/r26_power_layout.rst](runs/r26_power_layout.rst),
 [runs/r25_power_analysis.rst](runs/r25_power_analysis.rst),
 [runs/r22_spare_metal.rst](runs/r22_spare_metal.rst),
@@ -59,9 +84,9 @@ checks are the same, in 14 minutes 56 seconds on an idle machine. The runs are r
 [runs/r16_noise_floor.rst](runs/r16_noise_floor.rst) and
 [runs/r13_clean_signoff.rst](runs/r13_clean_signoff.rst), and their
 sign-off figures stand in [runs/signoff.csv](runs/signoff.csv). The
-releases are described in [doc/release.rst](doc/release.rst), and the
-power recovery in the specification ([doc/spec.rst](doc/spec.rst),
-section 15).
+releases are described in [doc/release.rst](doc/release.rst), the power
+recovery in the specification ([doc/spec.rst](doc/spec.rst), section
+15) and the fix of erratum 2 in its section 16.
 
 Every SRAM figure rests on the kit's abstract macro views, with typical
 timing only, and is an estimate. The slice has twelve accumulate banks,
@@ -71,63 +96,57 @@ not the plan's ten, because the first synthesis count set the bank count
 codes (Rajkot-PAC reference model, section 2).
 
 The table gives the specification's targets and the figures of run
-R28. Those of releases 1.0 to 1.3 equal runs R15, R18, R21 and
-R24 on the same layouts. SS is 0.63 V and 100 C with 5% OCV and 27 ps
+R30. Those of releases 1.0 to 1.4 equal runs R15, R18, R21, R24 and
+R28 on the same layouts. SS is 0.63 V and 100 C with 5% OCV and 27 ps
 setup uncertainty, FF is timed with 8 ps hold uncertainty. Power is at
 the typical corner on the bench's workload, with every macro at its
 budget; logic power is a level's power less its macros'.
 
-| target | limit | pac_slice | pac_top, 1.0 | pac_top_floor, 1.1 | pac_top_compact, 1.2 | pac_top_spare, 1.3 base | pac_top_metal, 1.3 change | pac_slice_lp, 1.4 | pac_top_lp, 1.4 |
-|---|---|---|---|---|---|---|---|---|---|
-| throughput, cycles per 1,000 chips | at most 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 |
-| dropped bins on the workload | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| setup slack, SS | at least 0 | +21.2 ps | +56.9 ps, flat +21.0 ps | +26.5 ps, flat +19.7 ps | +35.1 ps, flat +19.0 ps | +61.0 ps, flat +21.0 ps | +60.4 ps, flat +21.0 ps | +18.6 ps | +52.2 ps, flat +18.5 ps |
-| hold slack, SS and FF | at least 0 | +24.1 / +6.6 ps | +24.2 / +7.5 ps | +24.2 / +8.6 ps | +27.5 / +7.9 ps | +26.5 / +7.7 ps | +26.5 / +7.7 ps | +21.1 / +7.8 ps | +21.7 / +8.4 ps |
-| hold on every slice-to-top crossing | at least 0 at SS and FF | -- | at least 84.1 / 38.1 ps | at least 83.5 / 37.8 ps | at least 85.9 / 38.0 ps | at least 87.6 / 40.1 ps | at least 87.6 / 40.0 ps | -- | at least 67.7 / 33.9 ps |
-| new paths of the change, setup and hold | at least 0 at SS and FF | -- | -- | -- | -- | -- | +511.7 / +41.4 ps SS, +682.8 / +15.7 ps FF | -- | -- |
-| cells, synthesis | 25,000 / 11,000 planned | 17,334 | 10,958 | 11,600 | 11,600 | 11,600 | 11,583 (the change) | 17,460 | 10,980 |
-| placed cells and macros | about 111,000 and 52 | 23,300 and 12 | 108,844 and 52 | 109,722 and 52 | 109,792 and 52 | 110,508 and 52 | 110,508 and 52 | 22,898 and 12 | 108,568 and 52 |
-| spare cells | 1 to 3 % of the top's cell area | -- | -- | -- | -- | 629, 2.31 % | 587 free, 42 used | -- | 629, 2.37 %, all free |
-| ECO: cells moved, removed, added, resized | 0 for a metal-only change | -- | -- | 0 moved, 178 removed, 1,056 added | -- | -- | 0, 0, 0, 0; M8 and M9 unchanged | -- | -- |
-| slice utilization at RTL freeze | 56 % | 56.6 % | -- | -- | -- | -- | -- | 56.8 % | -- |
-| die area | slice 7,850, top 59,500, compact 51,000 um2 at most | 71.82 x 107.73 um, 7,737 um2 | 329.99 x 180.09 um, 59,429 um2 | the same | 309.42 x 154.17 um, 47,703 um2 | the same | the same | the same as 1.0 | the same as 1.2 |
-| global routing, gcell edges over the held-back capacity at its end | -- | -- | -- | -- | 365 | 0 | -- | -- | 0 |
-| clock insertion, die pin to every sink | at most 595 ps | -- | 352.4 ps SS, 215.1 ps FF | 352.9 ps SS, 217.9 ps FF | 354.6 ps SS, 216.0 ps FF | 356.0 ps SS, 214.2 ps FF | 356.0 ps SS, 214.2 ps FF | -- | 390.7 ps SS, 232.3 ps FF |
-| clock skew over the whole domain, derated | at most 100 ps | -- | 84.2 ps SS, 53.6 ps FF | 84.8 ps SS, 56.5 ps FF | 79.6 ps SS, 50.1 ps FF | 90.2 ps SS, 56.7 ps FF | 90.2 ps SS, 56.7 ps FF | -- | 97.0 ps SS, 56.4 ps FF |
-| hold buffers | under 10 % of cell area | 5.7 % | 5.8 % | 5.7 % | 5.6 % | 5.5 % | 5.5 % | 5.3 % | 6.1 % |
-| SLVT cells | at most 35 % | 3.2 % | 2.6 % (chip 3.1 %) | 2.7 % (chip 3.1 %) | 1.9 % (chip 3.0 %) | 2.8 % (chip 3.1 %) | 2.8 % (chip 3.1 %) | 4.2 % | 1.5 % (chip 3.8 %) |
-| static IR drop | 0.5 % slice, 1.5 % top | 0.25 % | 1.25 % with the slices' current | 1.25 % | 1.21 % | 1.21 % | 1.21 % | 0.27 % | 1.14 % |
-| power on the workload (estimate) | -- | 20.3 mW (16.0 mW macros) | 95.5 mW with the slices | 95.6 mW | 95.6 mW | 95.9 mW | 95.9 mW | 19.1 mW (16.0 mW macros) | 88.7 mW |
-| logic power on the workload (estimate) | at most release 1.3's, and the plan's prediction | 4.36 mW | 5.34 mW | 5.53 mW | 5.47 mW | 5.83 mW | 5.83 mW | 3.11 mW (goal 3.18) | 3.78 mW (goal 4.1) |
-| chip logic power, 4 slices and the top | 15 % under release 1.3: at most 19.8 mW | -- | 22.77 mW | 22.97 mW | 22.90 mW | 23.27 mW | 23.27 mW | -- | 16.22 mW, 30.3 % under |
-| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| line and branch coverage | at least 90 % | 100 %, 99.0 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 98.0 % | 100 %, 98.9 % |
-| mutants caught, all and control | 85 % / 70 % | 96.7 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 90 % |
+| target | limit | pac_slice | pac_top, 1.0 | pac_top_floor, 1.1 | pac_top_compact, 1.2 | pac_top_spare, 1.3 base | pac_top_metal, 1.3 change | pac_slice_lp, 1.4 | pac_top_lp, 1.4 | pac_top_lp_metal, 1.5 change |
+|---|---|---|---|---|---|---|---|---|---|---|
+| throughput, cycles per 1,000 chips | at most 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 |
+| dropped bins on the workload | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| setup slack, SS | at least 0 | +21.2 ps | +56.9 ps, flat +21.0 ps | +26.5 ps, flat +19.7 ps | +35.1 ps, flat +19.0 ps | +61.0 ps, flat +21.0 ps | +60.4 ps, flat +21.0 ps | +18.6 ps | +52.2 ps, flat +18.5 ps | +52.2 ps, flat +18.5 ps |
+| hold slack, SS and FF | at least 0 | +24.1 / +6.6 ps | +24.2 / +7.5 ps | +24.2 / +8.6 ps | +27.5 / +7.9 ps | +26.5 / +7.7 ps | +26.5 / +7.7 ps | +21.1 / +7.8 ps | +21.7 / +8.4 ps | +21.7 / +8.4 ps |
+| hold on every slice-to-top crossing | at least 0 at SS and FF | -- | at least 84.1 / 38.1 ps | at least 83.5 / 37.8 ps | at least 85.9 / 38.0 ps | at least 87.6 / 40.1 ps | at least 87.6 / 40.0 ps | -- | at least 67.7 / 33.9 ps | at least 67.7 / 33.9 ps |
+| new paths of the change, setup and hold | at least 0 at SS and FF | -- | -- | -- | -- | -- | +511.7 / +41.4 ps SS, +682.8 / +15.7 ps FF | -- | -- | +621.5 / +45.5 ps SS, +742.7 / +17.3 ps FF |
+| cells, synthesis | 25,000 / 11,000 planned | 17,334 | 10,958 | 11,600 | 11,600 | 11,600 | 11,583 (the change) | 17,460 | 10,980 | 10,969 (the change) |
+| placed cells and macros | about 111,000 and 52 | 23,300 and 12 | 108,844 and 52 | 109,722 and 52 | 109,792 and 52 | 110,508 and 52 | 110,508 and 52 | 22,898 and 12 | 108,568 and 52 | 108,568 and 52 |
+| spare cells | 1 to 3 % of the top's cell area | -- | -- | -- | -- | 629, 2.31 % | 587 free, 42 used | -- | 629, 2.37 %, all free | 602 free, 27 used |
+| ECO: cells moved, removed, added, resized | 0 for a metal-only change | -- | -- | 0 moved, 178 removed, 1,056 added | -- | -- | 0, 0, 0, 0; M8 and M9 unchanged | -- | -- | 0, 0, 0, 0; M8 and M9 unchanged |
+| slice utilization at RTL freeze | 56 % | 56.6 % | -- | -- | -- | -- | -- | 56.8 % | -- | -- |
+| die area | slice 7,850, top 59,500, compact 51,000 um2 at most | 71.82 x 107.73 um, 7,737 um2 | 329.99 x 180.09 um, 59,429 um2 | the same | 309.42 x 154.17 um, 47,703 um2 | the same | the same | the same as 1.0 | the same as 1.2 | the same as 1.2 |
+| global routing, gcell edges over the held-back capacity at its end | -- | -- | -- | -- | 365 | 0 | -- | -- | 0 | -- |
+| clock insertion, die pin to every sink | at most 595 ps | -- | 352.4 ps SS, 215.1 ps FF | 352.9 ps SS, 217.9 ps FF | 354.6 ps SS, 216.0 ps FF | 356.0 ps SS, 214.2 ps FF | 356.0 ps SS, 214.2 ps FF | -- | 390.7 ps SS, 232.3 ps FF | 390.7 ps SS, 232.3 ps FF |
+| clock skew over the whole domain, derated | at most 100 ps | -- | 84.2 ps SS, 53.6 ps FF | 84.8 ps SS, 56.5 ps FF | 79.6 ps SS, 50.1 ps FF | 90.2 ps SS, 56.7 ps FF | 90.2 ps SS, 56.7 ps FF | -- | 97.0 ps SS, 56.4 ps FF | 97.0 ps SS, 56.4 ps FF |
+| hold buffers | under 10 % of cell area | 5.7 % | 5.8 % | 5.7 % | 5.6 % | 5.5 % | 5.5 % | 5.3 % | 6.1 % | 6.1 % |
+| SLVT cells | at most 35 % | 3.2 % | 2.6 % (chip 3.1 %) | 2.7 % (chip 3.1 %) | 1.9 % (chip 3.0 %) | 2.8 % (chip 3.1 %) | 2.8 % (chip 3.1 %) | 4.2 % | 1.5 % (chip 3.8 %) | 1.5 % (chip 3.8 %) |
+| static IR drop | 0.5 % slice, 1.5 % top | 0.25 % | 1.25 % with the slices' current | 1.25 % | 1.21 % | 1.21 % | 1.21 % | 0.27 % | 1.14 % | 1.14 % |
+| power on the workload (estimate) | -- | 20.3 mW (16.0 mW macros) | 95.5 mW with the slices | 95.6 mW | 95.6 mW | 95.9 mW | 95.9 mW | 19.1 mW (16.0 mW macros) | 88.7 mW | 88.7 mW |
+| logic power on the workload (estimate) | at most release 1.3's, and the plan's prediction | 4.36 mW | 5.34 mW | 5.53 mW | 5.47 mW | 5.83 mW | 5.83 mW | 3.11 mW (goal 3.18) | 3.78 mW (goal 4.1) | 3.78 mW (goal 3.80) |
+| chip logic power, 4 slices and the top | 15 % under release 1.3: at most 19.8 mW | -- | 22.77 mW | 22.97 mW | 22.90 mW | 23.27 mW | 23.27 mW | -- | 16.22 mW, 30.3 % under | 16.22 mW, 30.3 % under |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| line and branch coverage | at least 90 % | 100 %, 99.0 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 98.0 % | 100 %, 98.9 % | 100 %, 98.9 % |
+| mutants caught, all and control | 85 % / 70 % | 96.7 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 90 % | 100 %, 90 % |
 
 What stays open is small. The flat skew over the whole domain is 97.0
-ps at SS, 3 ps under its limit: the gates put a gate level into most of
-the slice's branches and its tree came 24 ps later, and the top balances
-its own sinks against the slices' windows
-([doc/spec.rst](doc/spec.rst), section 11.1). Memory clock gating, which
+ps at SS, 3 ps under its limit, in release 1.4's tree, which a metal fix
+keeps: the four slice pins' mid-points lie 18 ps apart, and the next
+tree of the top should balance them ([doc/spec.rst](doc/spec.rst),
+section 11.1). The fix of erratum 2 holds while `clk` runs whenever
+CLEAR can be written, as every release needs, and for a `clk` period of
+at most 5 ns (design review DR-47 and DR-48). The chip's CLEAR case
+judges STATUS after the last write of each sequence and uses REALIGN
+events only; the sweep of the status transfer covers the rest, on RTL
+with synchronizers modelled at 2 or 3 edges. Memory clock gating, which
 might save about 0.3 mW a slice, was not tried, nor downsizing or a
-threshold swap, which the workload's figure hardly counts; the flow
-still only prints a missed clock window, and the chip's power was not
-measured over the beats alone, where the gates open more often
-(design review DR-38, DR-39 and DR-43). A new mutant of release 1.4's
-top survives the released bench, which is locked for this release: the
-dwell's first sequence number held at 0 in bit 1 when a dwell starts
-without a waiting set; it is listed in [doc/release.rst](doc/release.rst),
-section 8. Erratum 2, found in the review of release 1.3 and present
-since release 1.0, is published and not mended: two writes of CLEAR in
-consecutive APB transfers can make the flags that the first cleared read
-1 again for 3 `pclk` cycles, so software leaves an idle cycle or another
-access between them ([doc/interface.rst](doc/interface.rst), section 8).
-The bench's runs took 63 s on release 1.4's top in run R28, over the 40 s
-that sign-off asks for to keep the gate-level and mutant runs short. The
-timing model of each top is written without the exceptions that name an
-end point, so its arcs across those are pessimistic, and the slice's
-Liberty view is up to 20.3 ps optimistic on hold at its crossings
-against flat timing ([doc/integration.rst](doc/integration.rst),
+threshold swap, and the flow still only prints a missed clock window
+(DR-38 and DR-43). The bench's runs took 76 s on the change's top, over
+the 40 s that sign-off asks for to keep the gate-level and mutant runs
+short. The timing model of each top is written without the exceptions
+that name an end point, so its arcs across those are pessimistic, and
+the slice's Liberty view is up to 20.3 ps optimistic on hold at its
+crossings against flat timing ([doc/integration.rst](doc/integration.rst),
 section 3).
 
 ## Building
@@ -158,8 +177,12 @@ make it a link to a folder outside the checkout before the first run.
 | `make power-estimate` | release 1.4: each level's power foretold after the clock tree |
 | `make own-checks-lp check-spares-lp check-chip-power` | release 1.4: the own checks on its top, its spare check and the chip's logic power |
 | `make power-analysis` | power by class, unit, gate and tree, and leakage at SS, of releases 1.3 and 1.4, after `make signoff` |
-| `make signoff` | every level of releases 1.0 to 1.4 from a clean checkout to GDS, the two slices' sign-offs and then the six tops' five at a time, the own checks of the six tops, the spare check of release 1.4's top, the power proofs and the chip's logic power |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level for integration, with release 1.4's power by class, after `make signoff` |
+| `make eco-clear check-spares-clear` | release 1.5: the change's copy, its synthesis, the spares wired on release 1.4's routed top, and its spare check |
+| `make check-clear-case check-first-seq-mutant check-clear-sweep clear-sweep-selftest` | release 1.5: the CLEAR case and the FIRST_SEQ check on both RTLs, and the sweep of the status transfer on both |
+| `make own-checks-lp-metal check-chip-power-clear clear-paths` | release 1.5: the own checks on the change, the chip's logic power, and the new paths' slack after `make signoff` |
+| `make power-window POWER_RUN=...` | logic power of releases 1.3 and 1.4 over the workload's beats alone, from a run's sign-off folders |
+| `make signoff` | every level of releases 1.0 to 1.5 from a clean checkout to GDS, the two slices' sign-offs and then the seven tops' five at a time, the own checks of the seven tops, the spare checks, the change's cases and sweep, the power proofs and the chip's logic power of releases 1.4 and 1.5 |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level for integration, the spare maps, and release 1.4's power by class, after `make signoff` |
 
 `make ci` builds what its steps need first, then runs the steps four at
 a time, each into a log of its own: the model tests, sign-off's lock,
@@ -174,7 +197,12 @@ bad inputs, the change's model tests and design check, the change's
 `results` run failing on release 1.2's RTL and passing on the change's,
 and the erratum 2 probe, and for release 1.4 the lock, design and bench
 checks of both patched levels and the proofs of both patches, with the
-slice's proof seen to fail on a changed netlist.
+slice's proof seen to fail on a changed netlist, and for release 1.5 the
+change's model tests and design check, its CLEAR case failing on release
+1.4's RTL and passing on the change's, its FIRST_SEQ check passing on
+release 1.4's RTL and failing with mutant 11, and the sweep of the
+status transfer on both RTLs. Each landing check starts from a new,
+empty build tree outside the checkout.
 
 ## Documents
 
