@@ -582,7 +582,18 @@ moved or resized, M8 and M9 unchanged and 55 nets rerouted. Nothing
 stands in the pending list. In that run, with two other sign-offs on
 the machine, the equivalence check rested 7 of its 13,742 compare points
 on 20,000 random cycles and noted that the proof was not full; in R30's
-own run of the level the proof was full.
+own run of the level the proof was full. ``make handoff`` then ran on
+R30's build tree in 5 minutes 25 seconds and wrote the views of the nine
+levels, the spare maps of both bases and both changes (release 1.5's
+with 27 spares used and 602 free) and release 1.4's power tables.
+
+The landing checks (``.ci/run`` with an empty home folder) now link
+``build/`` to a new, empty folder outside the checkout on every run and
+remove the one that the checkout's last run used. They passed on commit
+26d75b2 in 16 minutes 46 seconds, with 13 passed and 0 failed, and add
+the change's model tests and design check, its CLEAR case and FIRST_SEQ
+check on both RTLs and the sweep on both. A trial on commit d5b76af
+took 16 minutes 52 seconds while run R30 was starting.
 
 The following stay open or are stated for release 1.5.
 
