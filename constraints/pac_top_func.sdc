@@ -34,8 +34,8 @@ set_timing_derate -late  -net_delay  1.05
 
 # Both memory macros have a typical view only, so their own delays carry
 # 10% each way in place of the 5% of the corner libraries.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_32x46}]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_* */fakeregfile_32x46}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_* */fakeregfile_32x46}]
 
 # ------------------------------------------------------------------------
 # Drivers and loads

@@ -46,6 +46,31 @@ def tcl_list(text):
     return items
 
 
+# A Tcl 'string match' pattern as a regular expression: *, ?, [chars] and
+# a backslash before a character that stands for itself
+def glob_regex(pattern):
+    regex = ""
+    index = 0
+    while index < len(pattern):
+        char = pattern[index]
+        if char == "\\" and index + 1 < len(pattern):
+            regex += re.escape(pattern[index + 1])
+            index += 2
+            continue
+        if char == "*":
+            regex += ".*"
+        elif char == "?":
+            regex += "."
+        elif char == "[" and "]" in pattern[index + 1:]:
+            end = pattern.index("]", index + 1)
+            regex += "[" + pattern[index + 1:end].replace("\\", "\\\\") + "]"
+            index = end
+        else:
+            regex += re.escape(char)
+        index += 1
+    return regex
+
+
 def read_settings(path):
     settings = {}
     statement = ""
@@ -306,6 +331,7 @@ def check_macros(report, settings, design, lefs):
     macros = {name: component for name, component in design["components"].items()
               if component["master"] in lefs and lefs[component["master"]]["class"] == "BLOCK"}
     report.check(bool(macros), f"{len(macros)} macros placed")
+    ruled = set()
     boxes = {}
     for name, component in sorted(macros.items()):
         macro = lefs[component["master"]]
@@ -318,6 +344,7 @@ def check_macros(report, settings, design, lefs):
         for master, rule_side, orient, facing in rules:
             if master != component["master"] or rule_side not in (side, "any"):
                 continue
+            ruled.add(master)
             report.check(component["place"][2] == ORIENT_NAMES[orient],
                          f"{name} ({side}) in {orient}, found {component['place'][2]}")
             found = pin_side(component, macro)
@@ -339,6 +366,9 @@ def check_macros(report, settings, design, lefs):
                           and blockage["box"][1] <= box[1] + 1e-3 and blockage["box"][3] >= box[3] - 1e-3]
                 report.check(bool(strips), f"{name} has a hold strip of {strip} um on its pin edge")
 
+    for master, rule_side, orient, facing in rules:
+        report.check(master in ruled, f"the rule for {master} ({rule_side}) matches a placed macro")
+
     names = sorted(boxes)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
@@ -359,6 +389,7 @@ def check_macros(report, settings, design, lefs):
 def macros_by_block(report, design, lefs, master, block, pattern):
     regex = re.escape(pattern).replace(r"\*", ".*")
     blocks = {}
+    found = 0
     for name, component in design["components"].items():
         match = re.search(r"(\d+)", name)
         if component["master"] == block and match and component["place"]:
@@ -371,10 +402,13 @@ def macros_by_block(report, design, lefs, master, block, pattern):
         if host is None:
             report.check(False, f"{name} has a {block} of its index")
             continue
+        found += 1
         xs = [host["place"][0] + (left + right) / 2
               for pin, entry in lefs[block]["pins"].items() if re.fullmatch(regex, pin)
               for left, bottom, right, top in entry["rects"]]
         yield name, component, host, xs
+    # A rule that names a macro the design does not place checks nothing
+    report.check(found > 0, f"{found} {master} macros placed beside or under a {block}")
 
 
 # A macro that must stand under a pin group of a block with the same index
@@ -453,7 +487,7 @@ def check_pins(report, settings, design):
     for name, edge, begin, end, patterns in groups:
         patterns = tcl_list(patterns)
         members = [pin for pin in design["pins"] if not design["pins"][pin]["special"]
-                   and any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), pin) for pattern in patterns)]
+                   and any(re.fullmatch(glob_regex(pattern), pin) for pattern in patterns)]
         report.check(bool(members), f"pin group {name} has ports")
         wrong = []
         for pin in members:

@@ -35,6 +35,9 @@ foreach name $detached_pins {
   $iterm disconnect
 }
 puts "clock tree: [llength $detached] memory clock pins detached"
+if {$clock_tree(detached) ne "" && [llength $detached] == 0} {
+  flow::fail "clock tree: no instance of $clock_tree(detached) to detach"
+}
 
 # ------------------------------------------------------------------------
 # Trees
@@ -312,6 +315,47 @@ if {[llength $block_pins] > 1} {
         $pin [flow::pin_arrival [get_pins $pin] slow] $latest]
     }
   }
+
+  # Where a tolerance is set, every block more than that behind the
+  # latest, padded or not, is brought up to it in rounds: its last pad is
+  # sized again, or a new pad goes in when sizing is not enough.
+  if {[info exists clock_tree(block_tolerance)]} {
+    for {set round 1} {$round <= $clock_tree(block_rounds)} {incr round} {
+      lassign [flow::spread [block_arrivals]] earliest latest
+      if {$latest - $earliest <= $clock_tree(block_tolerance)} {
+        break
+      }
+      foreach item [block_arrivals] {
+        lassign $item pin time
+        if {$latest - $time <= $clock_tree(block_tolerance)} {
+          continue
+        }
+        set gap [expr {$latest - $time}]
+        if {[dict exists $block_pads $pin]} {
+          set gap [size_pad [$block findInst [dict get $block_pads $pin]] $pin $latest]
+        }
+        if {$gap > $clock_tree(block_tolerance)} {
+          set pad [insert_buffer -load_pins [get_pins $pin] -buffer_cell $clock_tree(pad_buffer) \
+            -buffer_name clkpad_block -net_name clkpad_block]
+          set pad [$block findInst [get_full_name $pad]]
+          set new_gap [size_pad $pad $pin $latest]
+          if {$new_gap >= $gap} {
+            remove_buffers [list [get_cells [$pad getName]]]
+          } else {
+            dict set block_pads $pin [$pad getName]
+          }
+        }
+        route_estimate
+      }
+      foreach item [block_arrivals] {
+        lassign $item pin time
+        puts [format "clock tree: round %d, %s at %.1f ps" $round $pin $time]
+      }
+    }
+    lassign [flow::spread [block_arrivals]] earliest latest
+    puts [format "clock tree: blocks at %.1f to %.1f ps, %.1f ps apart" $earliest $latest \
+      [expr {$latest - $earliest}]]
+  }
 }
 
 # Misses of a window, then distance from its centre
@@ -466,6 +510,39 @@ foreach item [flow::sink_arrivals slow $block_pins] {
     puts [format "clock tree: %s at %.1f ps" {*}$item]
   }
 }
+
+# Where asked, the skew that sign-off's flat check would read on these
+# estimates: each block's sinks span its own window behind its pin, and
+# the latest and earliest sinks take the derates and slew widening given.
+if {[info exists clock_tree(skew_estimate)]} {
+  lassign $clock_tree(skew_estimate) late_scale late_add early_scale early_less
+  set window [dict create]
+  foreach {cell path} $::env(FLOW_BLOCK_LATENCY) {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {[llength $line] == 3 && [lindex $line 0] eq "slow"} {
+        dict set window $cell [lrange $line 1 2]
+      }
+    }
+    close $file
+  }
+  set times {}
+  foreach item [flow::sink_arrivals slow [concat $detached_pins $block_pins]] {
+    lassign $item pin time
+    if {$pin in $block_pins} {
+      set cell [[[$block findITerm $pin] getInst] getMaster]
+      lassign [dict get $window [$cell getName]] first last
+      lappend times [expr {$time + $first}] [expr {$time + $last}]
+    } else {
+      lappend times $time
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest   [tcl::mathfunc::max {*}$times]
+  puts [format "clock tree: sinks at %.1f to %.1f ps, flat skew estimate %.1f ps" $earliest $latest \
+    [expr {$latest * $late_scale + $late_add - ($earliest * $early_scale - $early_less)}]]
+}
+
 report_clock_skew
 flow::report_slacks
 

@@ -111,3 +111,11 @@ foreach item $profiles {
     [expr {$strip_left + $strip}] [expr {$profile_y + $profile_height}]]
   $blockage setSoft
 }
+
+# Where set, no cell stands east of the last profile macro: rows there are
+# too narrow to hold logic, and too far from any spare cluster.
+if {[info exists macros(keepout_east)] && $macros(keepout_east)} {
+  set last  [lindex $profiles end 1]
+  set box   [$last getBBox]
+  odb::dbBlockage_create $block [$box xMax] [$core yMin] [$core xMax] [expr {[$box yMax] + [um $macros(halo_y)]}]
+}

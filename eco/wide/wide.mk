@@ -1,0 +1,142 @@
+# ------------------------------------------------------------------------
+# wide.mk
+# Release 1.6: the profile store on 128x64 macros, a shorter top
+# ------------------------------------------------------------------------
+
+WIDE          := $(BUILD)/pac_top_wide
+WIDE_SRC      := $(WIDE)/src
+WIDE_PATCHES  := $(sort $(wildcard eco/wide/*.patch))
+WIDE_MACRO    := fakeram7_128x64
+
+.PHONY: wide-src synth-wide place-wide route-wide gds-wide signoff-run-wide check-spares-wide
+
+wide-src: $(WIDE_SRC)/applied
+synth-wide: $(WIDE)/synth.v
+route-wide: $(WIDE)/eco.odb
+gds-wide: $(WIDE)/final.gds
+signoff-run-wide: signoff-run-pac_top_wide
+
+place-wide: $(WIDE)/detail_place.odb
+	$(MAKE) --no-print-directory check-floorplan-pac_top_wide
+	$(MAKE) --no-print-directory check-spares-wide-placed
+
+# ------------------------------------------------------------------------
+# Patched copy
+# ------------------------------------------------------------------------
+
+# Release 1.5's top (release 1.4's patched top with the clear patches)
+# with the wide store's patches
+$(WIDE)/src.stamp: FORCE
+	@mkdir -p $(WIDE)
+	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(LP_PATCHES) $(CLEAR_PATCHES) $(WIDE_PATCHES) \
+	  $(shell find $(FLOOR_COPY) -type f | sort)
+
+$(WIDE_SRC)/applied: $(WIDE)/src.stamp
+	rm -rf $(WIDE_SRC) && mkdir -p $(WIDE_SRC)
+	cp -r --parents $(FLOOR_COPY) $(WIDE_SRC)
+	$(foreach patch,$(LP_PATCHES) $(CLEAR_PATCHES) $(WIDE_PATCHES),patch -d $(WIDE_SRC) -p1 --batch --quiet < $(patch) &&) true
+	$(PYTHON) eco/floor/relocate.py $(WIDE_SRC)/design.json --prefix $(WIDE_SRC)
+	touch $@
+
+# ------------------------------------------------------------------------
+# Synthesis and layout
+# ------------------------------------------------------------------------
+
+# Release 1.4's plan, slice row and spare kinds on a shorter outline with
+# the new macros, the grid, spare rows and tree of its own settings
+pac_top_wide_MODULE        := pac_top
+pac_top_wide_SETTINGS      := flow/pac_top.tcl flow/pac_top_compact.tcl flow/pac_top_spare.tcl flow/pac_top_lp.tcl \
+                              flow/pac_top_wide.tcl
+pac_top_wide_RTL           := $(addprefix $(WIDE_SRC)/,$(pac_top_RTL))
+pac_top_wide_SDC           := $(pac_top_SDC)
+pac_top_wide_LAYOUT_SDC    := flow/pac_top_flow.sdc
+pac_top_wide_BLACKBOX      := $(pac_top_BLACKBOX)
+pac_top_wide_MACROS        := $(WIDE_MACRO) fakeregfile_32x46
+pac_top_wide_LEFS          := $(STD_LEFS) $(LEF_DIR)/$(WIDE_MACRO).lef $(LP_SLICE)/pac_slice.lef
+pac_top_wide_LIBS          := $(STD_LIBS) $(MACRO_DIR)/$(WIDE_MACRO).lib $(MACRO_DIR)/fakeregfile_32x46.lib \
+                              $(LP_SLICE)/pac_slice_ss.lib
+pac_top_wide_FAST_LIBS     := $(FAST_LIBS) $(MACRO_DIR)/$(WIDE_MACRO).lib $(MACRO_DIR)/fakeregfile_32x46.lib \
+                              $(LP_SLICE)/pac_slice_ff.lib
+pac_top_wide_BLOCK_LATENCY := pac_slice $(LP_SLICE)/clock_latency.txt
+pac_top_wide_GDS           := $(CELL_GDS) $(LP_SLICE)/final.gds
+pac_top_wide_GDS_EMPTY     := $(pac_top_GDS_EMPTY)
+pac_top_wide_RESOLUTION    := $(pac_top_RESOLUTION)
+pac_top_wide_ROUTED_RESOLUTION := $(pac_top_ROUTED_RESOLUTION)
+pac_top_wide_scan_stitch_BEFORE := spares
+
+$(eval $(call synthesis_rules,pac_top_wide))
+$(WIDE)/synth.stamp: $(WIDE_SRC)/applied
+$(WIDE)/synth.v: export SYNTH_TOP = pac_top
+
+$(foreach stage,$(STAGES) spares,$(eval $(call stage_rules,pac_top_wide,$(stage))))
+
+$(WIDE)/floorplan.stamp: | $(LP_SLICE_VIEWS)
+
+$(WIDE)/final.gds: $(LP_SLICE)/final.gds
+
+# Outline candidates of the choice, taller than the least strip by 8 and
+# 16 rows (eco/wide/outlines/), each a level of its own built as far as
+# global routing
+WIDE_CANDIDATES := pac_top_wide_b pac_top_wide_c
+
+# $(call wide_candidate,LEVEL,OUTLINE)
+define wide_candidate
+$(1)_MODULE        := pac_top
+$(1)_SETTINGS      := $(pac_top_wide_SETTINGS) eco/wide/outlines/$(2).tcl
+$(1)_RTL           := $(pac_top_wide_RTL)
+$(1)_SDC           := $(pac_top_wide_SDC)
+$(1)_LAYOUT_SDC    := $(pac_top_wide_LAYOUT_SDC)
+$(1)_BLACKBOX      := $(pac_top_wide_BLACKBOX)
+$(1)_MACROS        := $(pac_top_wide_MACROS)
+$(1)_LEFS          := $(pac_top_wide_LEFS)
+$(1)_LIBS          := $(pac_top_wide_LIBS)
+$(1)_FAST_LIBS     := $(pac_top_wide_FAST_LIBS)
+$(1)_BLOCK_LATENCY := $(pac_top_wide_BLOCK_LATENCY)
+$(1)_scan_stitch_BEFORE := spares
+$(BUILD)/$(1)/synth.stamp: $(WIDE_SRC)/applied
+$(BUILD)/$(1)/floorplan.stamp: | $(LP_SLICE_VIEWS)
+endef
+
+$(eval $(call wide_candidate,pac_top_wide_b,b))
+$(eval $(call wide_candidate,pac_top_wide_c,c))
+$(foreach level,$(WIDE_CANDIDATES),$(eval $(call synthesis_rules,$(level))))
+$(foreach level,$(WIDE_CANDIDATES),$(eval $(BUILD)/$(level)/synth.v: export SYNTH_TOP = pac_top))
+$(foreach level,$(WIDE_CANDIDATES),$(foreach stage,$(STAGES) spares,$(eval $(call stage_rules,$(level),$(stage)))))
+
+.PHONY: wide-candidates
+wide-candidates: $(foreach level,pac_top_wide $(WIDE_CANDIDATES),$(BUILD)/$(level)/global_route.odb)
+
+# ------------------------------------------------------------------------
+# Spare plan
+# ------------------------------------------------------------------------
+
+# Release 1.3's plan placed anew for the shorter strip, every spare free
+WIDE_SPARE_CHECK = $(PYTHON) flow/check_spares.py --settings $(pac_top_wide_SETTINGS) --lefs $(pac_top_wide_LEFS)
+
+.PHONY: check-spares-wide-placed
+check-spares-wide-placed: $(WIDE)/detail_place.odb
+	$(WIDE_SPARE_CHECK) --def $(WIDE)/detail_place.def
+
+check-spares-wide: $(WIDE)/eco.odb
+	$(WIDE_SPARE_CHECK) --def $(WIDE)/eco.def
+
+# ------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------
+
+signoff-run-pac_top_wide: $(WIDE)/final.gds $(LP_SLICE_VIEWS) $(WIDE_SRC)/applied
+
+# ------------------------------------------------------------------------
+# Results run
+# ------------------------------------------------------------------------
+
+# The bench's results run on the new RTL, which reads ID and holds the
+# CLEAR case
+.PHONY: check-wide-results
+check-wide-results: $(WIDE_SRC)/applied
+	$(call bench_files,$(WIDE_SRC)/design.json,$(WIDE)/results.f)
+	@$(SIM_FOUR_STATE) pac_top_tb -f $(WIDE)/results.f +test=results +seed=1 +period_ns=0.8903 \
+	  > $(WIDE)/results.log 2>&1 && grep -q 'BENCH PASS' $(WIDE)/results.log \
+	  && ! grep -q 'BENCH FAIL' $(WIDE)/results.log \
+	  || { tail -5 $(WIDE)/results.log; echo "wide results: FAIL on the new RTL"; exit 1; }
+	@echo "wide results: the new RTL passes: $$(grep -m1 'BENCH PASS' $(WIDE)/results.log)"
