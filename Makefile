@@ -13,6 +13,11 @@ include eco/power/power.mk
 include eco/clear/clear.mk
 include eco/clear/sweep.mk
 include eco/clear/case.mk
+include eco/clear/proof.mk
+include eco/wide/wide.mk
+include eco/wide/proof.mk
+include eco/wide/storesim.mk
+include eco/wide/store.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include eco/power/window.mk
@@ -62,31 +67,36 @@ clean:
 
 # Every level to GDS first, one build after the other: releases 1.0 and
 # 1.1, release 1.2's compact top, release 1.3's spare top and its
-# metal-only change, release 1.4's slice and top, and release 1.5's
-# metal-only change. Then the two slices' sign-offs side by side, since
-# each top's check of its levels needs its slice's passing run, and then
-# the seven tops' on three cores each, five at a time (five tops peaked
-# at 39.9 GB of the machine's 47), releases 1.5 and 1.4 first, each with
-# its own folder and log. Then the own checks of the seven tops, the
-# spare checks of release 1.4's top and of the change, the change's
-# cases, the proofs of the power patches and the chip's logic power of
-# releases 1.4 and 1.5. Every step runs, and the closing line counts
-# them.
+# metal-only change, release 1.4's slice and top, release 1.5's
+# metal-only change and release 1.6's wide-store top. Then the two
+# slices' sign-offs side by side, since each top's check of its levels
+# needs its slice's passing run, and then the eight tops' on three cores
+# each, five at a time (five tops peaked at 39.9 GB of the machine's 47),
+# releases 1.6, 1.5 and 1.4 first, each with its own folder and log. Then
+# the own checks of the eight tops, the spare checks, the store's
+# property, the proof of release 1.6's top outside the store, the cases
+# of release 1.5, the proofs of the power patches and the chip's logic
+# power of releases 1.4, 1.5 and 1.6. Every step runs, and the closing
+# line counts them.
 SLICE_LEVELS     := pac_slice_lp pac_slice
-TOP_LEVELS       := pac_top_lp_metal pac_top_lp pac_top_metal pac_top_spare pac_top_compact pac_top_floor pac_top
+TOP_LEVELS       := pac_top_wide pac_top_lp_metal pac_top_lp pac_top_metal pac_top_spare pac_top_compact pac_top_floor pac_top
 TOPS_AT_ONCE     := 5
 SIGNOFF_CORES    := 3
 SLICE_CORES      := 6
 OWN_STEPS        := own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp \
-                    own-checks-lp-metal check-spares-lp check-spares-clear check-clear-case check-first-seq-mutant \
-                    check-clear-sweep clear-sweep-selftest clear-selftest check-power-proof check-chip-power \
-                    check-chip-power-clear chip-power-selftest
+                    own-checks-lp-metal own-checks-wide check-spares-lp check-spares-clear check-spares-wide \
+                    check-store-property store-property-selftest check-wide-top-proof wide-top-proof-selftest \
+                    check-store-window store-window-selftest check-dump-spacing dump-spacing-selftest check-clear-case \
+                    check-first-seq-mutant check-clear-sweep clear-sweep-selftest clear-selftest check-clear-rtl-proof \
+                    clear-rtl-proof-selftest check-power-proof \
+                    check-chip-power check-chip-power-clear check-chip-power-wide chip-power-selftest
 SIGNOFF_INPUTS    = $(BUILD)/pac_slice/final.gds $(BUILD)/pac_top/final.gds $(SLICE_VIEWS) \
                     $(FLOOR)/final.gds $(FLOOR_SRC)/applied $(COMPACT)/final.gds $(SPARE)/final.gds \
                     $(METAL)/final.gds $(METAL)/synth.v $(METAL_SRC)/applied \
                     $(LP_SLICE)/final.gds $(LP_SLICE_VIEWS) $(LP_SLICE_SRC)/applied \
                     $(LP_TOP)/final.gds $(LP_TOP_SRC)/applied \
-                    $(CLEAR)/final.gds $(CLEAR)/synth.v $(CLEAR_SRC)/applied
+                    $(CLEAR)/final.gds $(CLEAR)/synth.v $(CLEAR_SRC)/applied \
+                    $(WIDE)/final.gds $(WIDE_SRC)/applied
 
 .PHONY: signoff signoff-inputs signoff-slice signoff-tops
 

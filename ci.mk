@@ -5,7 +5,8 @@
 
 CI_OUT      := $(BUILD)/ci
 CI_STEPS    := ci-model ci-function-slice ci-function-top ci-function-floor ci-flow ci-early-slice ci-early-top \
-               ci-floorplan-compact ci-early-compact ci-spare ci-function-metal ci-function-lp ci-function-clear
+               ci-floorplan-compact ci-early-compact ci-spare ci-function-metal ci-function-lp ci-function-clear \
+               ci-function-wide
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_PARALLEL := 4
 CI_JOBS     := 4
@@ -15,7 +16,8 @@ CI_JOBS     := 4
 CI_BUILDS    = $(BUILD)/pac_slice/eco.odb $(SLICE_VIEWS) $(BUILD)/pac_slice/final.odb \
                $(BUILD)/pac_top/synth.v $(COMPACT)/scan_stitch.odb $(COMPACT)/detail_place.odb \
                $(SPARE)/detail_place.odb $(FLOOR_SRC)/applied $(METAL_SRC)/applied $(METAL_OLD)/applied \
-               $(LP_SLICE)/synth.v $(LP_TOP)/synth.v $(CLEAR_SRC)/applied $(CLEAR_OLD)/applied
+               $(LP_SLICE)/synth.v $(LP_TOP)/synth.v $(CLEAR_SRC)/applied $(CLEAR_OLD)/applied \
+               $(WIDE_SRC)/applied
 
 .PHONY: ci ci-builds $(CI_STEPS)
 
@@ -107,3 +109,17 @@ ci-function-clear: $(CLEAR_SRC)/applied $(CLEAR_OLD)/applied
 	$(MAKE) --no-print-directory check-first-seq-mutant
 	$(MAKE) --no-print-directory check-clear-sweep
 	$(MAKE) --no-print-directory clear-sweep-selftest
+
+# Release 1.6: the new level's model tests and design check, the bench's
+# results, workload and boundary runs on the new RTL, the store's
+# property and its directed simulation, each with its check on a bad
+# store. The whole bench, with coverage and mutants, runs in make
+# signoff.
+ci-function-wide: $(WIDE_SRC)/applied
+	python3 -m pytest -q $(WIDE_SRC)/tests
+	signoff run signoff/pac_top_wide.toml --only lock,design --out $(CI_OUT)/function_pac_top_wide
+	$(MAKE) --no-print-directory check-wide-runs
+	$(MAKE) --no-print-directory check-store-property
+	$(MAKE) --no-print-directory store-property-selftest
+	$(MAKE) --no-print-directory check-store-window
+	$(MAKE) --no-print-directory store-window-selftest

@@ -7,7 +7,7 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_STAGE   ?= eco
 HANDOFF_LEVELS  := pac_slice pac_top pac_top_floor pac_top_compact pac_top_spare pac_top_metal \
-                   pac_slice_lp pac_top_lp pac_top_lp_metal
+                   pac_slice_lp pac_top_lp pac_top_lp_metal pac_top_wide
 HANDOFF_SLICES  := pac_slice pac_slice_lp
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
@@ -25,10 +25,12 @@ pac_top_spare_GDS_BLOCKS := pac_slice
 pac_top_metal_GDS_BLOCKS := pac_slice
 pac_top_lp_GDS_BLOCKS    := pac_slice
 pac_top_lp_metal_GDS_BLOCKS := pac_slice
+pac_top_wide_GDS_BLOCKS  := pac_slice
 
 # The slice level whose views a top was built with
 pac_top_lp_SLICE         := pac_slice_lp
 pac_top_lp_metal_SLICE   := pac_slice_lp
+pac_top_wide_SLICE       := pac_slice_lp
 handoff_slice             = $(or $($(1)_SLICE),pac_slice)
 
 # Release 1.1's top is release 1.0's top with a patch, so it keeps the
@@ -223,7 +225,7 @@ $(call top_handoff,$(1)) &: $(BUILD)/$(1)/$(HANDOFF_STAGE).def $(BUILD)/$(2)/flo
 	grep -v -E 'set_driving_cell|set_timing_derate|set_clock_uncertainty' \
 	  $(BUILD)/$(2)/flow.sdc > $(call top_abstract,$(1))/abstract.sdc
 	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff: $(1) views $(corner)"; \
-	  FLOW_LIBS="$(call CORNER_LIBS_$(corner)) $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$($(2)_MACROS))) \
+	  FLOW_LIBS="$(call CORNER_LIBS_$(corner)) $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$(or $($(1)_MACROS),$($(2)_MACROS)))) \
 	             $(HANDOFF)/$(call handoff_slice,$(1))/$(call handoff_slice,$(1))_$(corner).lib" \
 	  FLOW_OUTPUT=$(call top_abstract,$(1))/$(1)_$(corner) \
 	  $$(LAYOUT_RUN) flow/scripts/abstract.tcl > $(call top_abstract,$(1))/abstract_$(corner).log 2>&1 \
@@ -248,12 +250,13 @@ $(foreach level,$(filter-out $(HANDOFF_SLICES),$(HANDOFF_LEVELS)),\
 # Spare map
 # ------------------------------------------------------------------------
 
-# Each spare of the release 1.3 and 1.4 bases with its cluster, kind,
-# cell and place, and on each change the spares that it took
+# Each spare of the release 1.3, 1.4 and 1.6 bases with its cluster,
+# kind, cell and place, and on each change the spares that it took
 handoff-pac_top_spare: $(HANDOFF)/pac_top_spare/pac_top_spare_spares.csv
 handoff-pac_top_metal: $(HANDOFF)/pac_top_metal/pac_top_metal_spares.csv
 handoff-pac_top_lp: $(HANDOFF)/pac_top_lp/pac_top_lp_spares.csv
 handoff-pac_top_lp_metal: $(HANDOFF)/pac_top_lp_metal/pac_top_lp_metal_spares.csv
+handoff-pac_top_wide: $(HANDOFF)/pac_top_wide/pac_top_wide_spares.csv
 
 $(HANDOFF)/pac_top_spare/pac_top_spare_spares.csv: $(BUILD)/pac_top_spare/$(HANDOFF_STAGE).def flow/check_spares.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
@@ -264,6 +267,11 @@ $(HANDOFF)/pac_top_lp/pac_top_lp_spares.csv: $(BUILD)/pac_top_lp/$(HANDOFF_STAGE
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(LP_SPARE_CHECK) --def $< --map $@ > $(HANDOFF_WORK)/pac_top_lp_spares.log \
 	  || { tail -5 $(HANDOFF_WORK)/pac_top_lp_spares.log; exit 1; }
+
+$(HANDOFF)/pac_top_wide/pac_top_wide_spares.csv: $(BUILD)/pac_top_wide/$(HANDOFF_STAGE).def flow/check_spares.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(WIDE_SPARE_CHECK) --def $< --map $@ > $(HANDOFF_WORK)/pac_top_wide_spares.log \
+	  || { tail -5 $(HANDOFF_WORK)/pac_top_wide_spares.log; exit 1; }
 
 $(HANDOFF)/pac_top_metal/pac_top_metal_spares.csv: $(BUILD)/pac_top_metal/eco.def $(BUILD)/pac_top_metal/used.txt flow/check_spares.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)

@@ -13,11 +13,17 @@ source [file join [file dirname [info script]] pac_top_lp.tcl]
 # ------------------------------------------------------------------------
 
 # Height: the 21.6 um macros stand 1.08 um above the core's south edge,
-# so that the rows below them fall inside their halo, and the slices a
-# halo above the macros, whose top edge at 23.76 um already lies on a row
-# boundary: 1.08 + 21.6 + 1.08 + 107.73 is 131.49 um of core, 487 rows.
-# The width is release 1.2's.
-set floorplan(core_height)   131.49
+# so that the rows below them fall inside their halo. The least strip
+# puts the slices a halo above the macros, whose top edge at 23.76 um lies
+# on a row boundary: 1.08 + 21.6 + 1.08 + 107.73 is 131.49 um of core.
+# Over a macro M6 is the only layer that runs east to west, and on that
+# strip the placed nets across the second macro's span took about all of
+# its tracks. Of three outlines measured at global routing (Rajkot-PAC
+# run log, record R32), only the one with 16 rows more, 4.32 um of rows
+# over the macros, ended with no more than one gcell edge over the held-
+# back capacity, as release 1.4 did: 135.81 um of core, 503 rows, a die
+# of 309.42 x 137.97 um. The width is release 1.2's.
+set floorplan(core_height)   135.81
 
 # ------------------------------------------------------------------------
 # Macro and pin placement
@@ -35,16 +41,16 @@ set macros(keepout_east)     1
 
 # The clock enters at the die's centre, 7 um east of the second profile
 # macro, with the sample bus and scan beside it. The register file, the
-# pclk scan chain and the result port share the strip's 23.9 um of west
-# edge, below the first slice: 158 pins at 0.125 to 0.15 um, three M4
-# tracks or so apiece.
+# pclk scan chain and the result port share the strip's 28 um of west
+# edge, below the first slice: 158 pins at 0.15 to 0.18 um, three M4
+# tracks or more apiece.
 set pins(groups) {
   {clock         bottom 153.2 156.2 {clk rst_n}}
   {sample        bottom 157.2 168.7 {smp_* sym_strobe}}
   {scan_inputs   bottom 169.7 181.7 {scan_en {scan_in\[[0-7]\]}}}
   {scan_outputs  bottom 182.7 195.2 {{scan_out\[[0-7]\]}}}
-  {register_file left     1.5  13.0 {apb_* pclk presetn {scan_in\[8\]} {scan_out\[8\]}}}
-  {result        left    13.5  23.5 {res_*}}
+  {register_file left     1.5  15.5 {apb_* pclk presetn {scan_in\[8\]} {scan_out\[8\]}}}
+  {result        left    16.0  28.0 {res_*}}
 }
 
 # ------------------------------------------------------------------------
@@ -61,12 +67,11 @@ set power_grid(fakeram7_128x64,connects) {{M4 M5} {M5 M6}}
 # ------------------------------------------------------------------------
 
 # Columns between the profile macros, each 4.5 um or more clear of one,
-# three to a slice's span and about 18 to 26 um apart; rows 10.8 um apart
-# at y = 6.48 and 17.28 um, which split the strip's 22.8 um of rows in
-# four bands. No point of the strip's rows is then more than 20 um from
-# a grid cluster.
+# three to a slice's span and about 18 to 26 um apart; rows at y = 7.83
+# and 21.33 um, which split the strip's 27 um of rows in four bands. No
+# point of the strip's rows is then more than 20 um from a grid cluster.
 set spares(grid_x)       {10.8 29.16 47.52 74.52 100.44 126.36 152.88 178.8 204.2 231.3 257.2 282.6}
-set spares(grid_y)       {6.48 17.28}
+set spares(grid_y)       {7.83 21.33}
 
 # ------------------------------------------------------------------------
 # Clock tree
@@ -74,11 +79,22 @@ set spares(grid_y)       {6.48 17.28}
 
 set clock_tree(detached)            fakeram7_128x64
 
-# The four slice clock pins are brought within 2 ps of the latest on
-# global routes, padded or not, so that their arrivals on sign-off's
-# parasitics lie within 5 ps.
+# Plan of the tree (Rajkot-PAC specification, section 17.4). The flat
+# skew is the latest slice sink, late, less the earliest sink, early, so
+# the slice pins are balanced to each other with no aim that would pad
+# them all later than the top's own sinks: each one short of the latest
+# by more than 2 ps on global routes gets its driver sized, or a pad, in
+# up to four rounds. The top's own sinks are held to 20 ps, so that they
+# fit inside the slices' 25 ps window of sinks behind their pins.
+unset clock_tree(block_aim)
 set clock_tree(block_tolerance)     2.0
 set clock_tree(block_rounds)        4
+set clock_tree(max_skew)            20
+set clock_tree(windows)             {clk {310 350}}
+
+# Derates of 5 % each way and the slew widening that release 1.0
+# measured turn the estimates into the flat check's skew
+set clock_tree(skew_estimate)       {1.05 9.05 0.95 8.25}
 
 # ------------------------------------------------------------------------
 # Floorplan targets

@@ -18,6 +18,11 @@ CHECK_SPARE_LEVEL   := pac_top_spare
 CHECK_METAL_LEVEL   := pac_top_metal
 CHECK_LP_LEVEL      := pac_top_lp
 CHECK_CLEAR_LEVEL   := pac_top_lp_metal
+CHECK_WIDE_LEVEL    := pac_top_wide
+
+# Profile macro of the checked top and its model
+CHECK_PROFILE_MACRO ?= fakeram7_256x32
+CHECK_PROFILE_MODEL ?= tb/models/fakeram7_256x32.v
 
 # Slice level placed in the checked top, with its settings
 CHECK_SLICE_LEVEL    := pac_slice
@@ -29,15 +34,15 @@ CHECK_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(and \
 
 STAGE_DIR     = $(CHECK_OUT)/$(or $(CHECK_STAGE),none)
 CELL_MODELS  := $(CHECKS)/models/cells.v
-MACRO_MODELS := tb/models/fakeregfile_32x46.v tb/models/fakeram7_256x32.v
+MACRO_MODELS := tb/models/fakeregfile_32x46.v $(CHECK_PROFILE_MODEL)
 RESET_MODELS := tb/models/ICGx1_ASAP7_75t_L.v $(MACRO_MODELS)
 
 SHARE_LEFS    = $(STD_LEFS) $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
-                $(LEF_DIR)/fakeregfile_32x46.lef $(LEF_DIR)/fakeram7_256x32.lef $(BUILD)/$(CHECK_SLICE_LEVEL)/pac_slice.lef
+                $(LEF_DIR)/fakeregfile_32x46.lef $(LEF_DIR)/$(CHECK_PROFILE_MACRO).lef $(BUILD)/$(CHECK_SLICE_LEVEL)/pac_slice.lef
 
 # RVT joins for the cells that hold repair may add
 FLAT_LIBS_ss  = $(STD_LIBS) $(call vt_logic,RVT) \
-                $(MACRO_DIR)/fakeram7_256x32.lib $(MACRO_DIR)/fakeregfile_32x46.lib
+                $(MACRO_DIR)/$(CHECK_PROFILE_MACRO).lib $(MACRO_DIR)/fakeregfile_32x46.lib
 FLAT_LIBS_ff  = $(subst _SS_,_FF_,$(FLAT_LIBS_ss))
 
 OWN_CHECKS   := check-scan check-reset check-shares check-flat
@@ -55,12 +60,16 @@ LP_SETTINGS       = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_LP_LEVEL) CHECK_SLIC
                     CHECK_OUT=$(CHECKS)/lp
 CLEAR_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_CLEAR_LEVEL) CHECK_SLICE_LEVEL=pac_slice_lp \
                     CHECK_OUT=$(CHECKS)/lp_metal
+WIDE_SETTINGS     = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_WIDE_LEVEL) CHECK_SLICE_LEVEL=pac_slice_lp \
+                    CHECK_PROFILE_MACRO=fakeram7_128x64 \
+                    CHECK_PROFILE_MODEL=$(BUILD)/pac_top_wide/src/tb/models/fakeram7_128x64.v \
+                    CHECK_OUT=$(CHECKS)/wide
 
-.PHONY: own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal own-checks-selftest $(OWN_CHECKS) \
+.PHONY: own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal own-checks-wide own-checks-selftest $(OWN_CHECKS) \
         check-scan-slice check-scan-top check-reset-slice check-reset-top
 
 # The layout commands of these targets run on fewer threads than the flow
-own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal own-checks-selftest \
+own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal own-checks-wide own-checks-selftest \
   $(OWN_CHECKS) check-scan-slice check-scan-top: \
   THREADS = $(CHECK_THREADS)
 
@@ -84,8 +93,11 @@ own-checks-lp:      CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-lp:      CHECK_SETTINGS = $(LP_SETTINGS)
 own-checks-lp-metal: CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-lp-metal: CHECK_SETTINGS = $(CLEAR_SETTINGS)
+own-checks-wide:     CHECK_SERIES   = $(TOP_CHECKS)
+own-checks-wide:     CHECK_SETTINGS = $(WIDE_SETTINGS)
 
-own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal:
+own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal \
+  own-checks-wide:
 	@passed=0; failed=0; \
 	for check in $(CHECK_SERIES); do \
 	  if $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS); then passed=$$((passed + 1)); \

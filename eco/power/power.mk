@@ -282,6 +282,11 @@ check-chip-power:
 check-chip-power-clear:
 	$(CHIP_POWER) --slice $(SIGNOFF_OUT)/pac_slice_lp/report.json --top $(SIGNOFF_OUT)/pac_top_lp_metal/report.json
 
+# Release 1.6: four of release 1.4's slices and the wide store's top
+.PHONY: check-chip-power-wide
+check-chip-power-wide:
+	$(CHIP_POWER) --slice $(SIGNOFF_OUT)/pac_slice_lp/report.json --top $(SIGNOFF_OUT)/pac_top_wide/report.json
+
 chip-power-selftest:
 	@if $(CHIP_POWER) --slice $(SIGNOFF_OUT)/pac_slice/report.json --top $(SIGNOFF_OUT)/pac_top_metal/report.json \
 	    > $(BUILD)/chip_power_selftest.log 2>&1; then \

@@ -74,10 +74,10 @@ $(WIDE)/floorplan.stamp: | $(LP_SLICE_VIEWS)
 
 $(WIDE)/final.gds: $(LP_SLICE)/final.gds
 
-# Outline candidates of the choice, taller than the least strip by 8 and
-# 16 rows (eco/wide/outlines/), each a level of its own built as far as
-# global routing
-WIDE_CANDIDATES := pac_top_wide_b pac_top_wide_c
+# The other outline candidates of the choice, the least strip and one 8
+# rows taller (eco/wide/outlines/), each a level of its own built as far
+# as global routing
+WIDE_CANDIDATES := pac_top_wide_a pac_top_wide_b
 
 # $(call wide_candidate,LEVEL,OUTLINE)
 define wide_candidate
@@ -97,8 +97,8 @@ $(BUILD)/$(1)/synth.stamp: $(WIDE_SRC)/applied
 $(BUILD)/$(1)/floorplan.stamp: | $(LP_SLICE_VIEWS)
 endef
 
+$(eval $(call wide_candidate,pac_top_wide_a,a))
 $(eval $(call wide_candidate,pac_top_wide_b,b))
-$(eval $(call wide_candidate,pac_top_wide_c,c))
 $(foreach level,$(WIDE_CANDIDATES),$(eval $(call synthesis_rules,$(level))))
 $(foreach level,$(WIDE_CANDIDATES),$(eval $(BUILD)/$(level)/synth.v: export SYNTH_TOP = pac_top))
 $(foreach level,$(WIDE_CANDIDATES),$(foreach stage,$(STAGES) spares,$(eval $(call stage_rules,$(level),$(stage)))))
@@ -127,16 +127,23 @@ check-spares-wide: $(WIDE)/eco.odb
 signoff-run-pac_top_wide: $(WIDE)/final.gds $(LP_SLICE_VIEWS) $(WIDE_SRC)/applied
 
 # ------------------------------------------------------------------------
-# Results run
+# Bench runs for CI
 # ------------------------------------------------------------------------
 
-# The bench's results run on the new RTL, which reads ID and holds the
-# CLEAR case
-.PHONY: check-wide-results
-check-wide-results: $(WIDE_SRC)/applied
-	$(call bench_files,$(WIDE_SRC)/design.json,$(WIDE)/results.f)
-	@$(SIM_FOUR_STATE) pac_top_tb -f $(WIDE)/results.f +test=results +seed=1 +period_ns=0.8903 \
-	  > $(WIDE)/results.log 2>&1 && grep -q 'BENCH PASS' $(WIDE)/results.log \
-	  && ! grep -q 'BENCH FAIL' $(WIDE)/results.log \
-	  || { tail -5 $(WIDE)/results.log; echo "wide results: FAIL on the new RTL"; exit 1; }
-	@echo "wide results: the new RTL passes: $$(grep -m1 'BENCH PASS' $(WIDE)/results.log)"
+# The bench's results run (ID and the CLEAR case), the workload run, the
+# only one that reads back every cell of every profile through the
+# window, and the boundary run, on the new RTL
+WIDE_CI_RUNS := results:+test=results,+seed=1 \
+                workload:+test=workload,+cases=$(WIDE_SRC)/tests/cases/workload \
+                boundary:+test=boundary,+seed=1
+
+.PHONY: check-wide-runs
+check-wide-runs: $(WIDE_SRC)/applied
+	$(call bench_files,$(WIDE_SRC)/design.json,$(WIDE)/runs.f)
+	@for run in $(WIDE_CI_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr ',' ' '); \
+	  $(SIM_FOUR_STATE) pac_top_tb -f $(WIDE)/runs.f $$args +period_ns=0.8903 > $(WIDE)/run_$$name.log 2>&1 \
+	    && grep -q 'BENCH PASS' $(WIDE)/run_$$name.log && ! grep -q 'BENCH FAIL' $(WIDE)/run_$$name.log \
+	    || { tail -5 $(WIDE)/run_$$name.log; echo "wide runs: $$name FAIL on the new RTL"; exit 1; }; \
+	  echo "wide runs: $$name passes: $$(grep -m1 'BENCH PASS' $(WIDE)/run_$$name.log)"; \
+	done

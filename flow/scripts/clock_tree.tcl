@@ -333,6 +333,13 @@ if {[llength $block_pins] > 1} {
         set gap [expr {$latest - $time}]
         if {[dict exists $block_pads $pin]} {
           set gap [size_pad [$block findInst [dict get $block_pads $pin]] $pin $latest]
+        } else {
+          # A block short of the latest by less than a pad's delay gets
+          # its driver sized first
+          set driver [[[[$block findITerm $pin] getNet] getFirstOutput] getInst]
+          if {[string match $clock_tree(tree_cells) [[$driver getMaster] getName]]} {
+            set gap [size_pad $driver $pin $latest]
+          }
         }
         if {$gap > $clock_tree(block_tolerance)} {
           set pad [insert_buffer -load_pins [get_pins $pin] -buffer_cell $clock_tree(pad_buffer) \
@@ -527,7 +534,7 @@ if {[info exists clock_tree(skew_estimate)]} {
     close $file
   }
   set times {}
-  foreach item [flow::sink_arrivals slow [concat $detached_pins $block_pins]] {
+  foreach item [flow::sink_arrivals slow [concat $detached_pins $block_pins] $clock_tree(macro_port)] {
     lassign $item pin time
     if {$pin in $block_pins} {
       set cell [[[$block findITerm $pin] getInst] getMaster]

@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------------
-# c.tcl
-# Outline candidate C of release 1.6, 16 rows taller
+# a.tcl
+# Outline candidate A of release 1.6, the least strip
 # ------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. .. .. flow pac_top_wide.tcl]
 
-# The strip gains 16 rows of 0.27 um under the slices.
-set floorplan(core_height)   135.81
+# The slices a halo above the macros, 16 rows less than the chosen outline
+set floorplan(core_height)   131.49
