@@ -41,7 +41,13 @@ release 1.5, the metal-only fix of erratum 2, which was given the
 requirements, the specification, the interface datasheet, the
 integration notes, the spare plan with release 1.4's spares, the change
 and its first sign-off run, and ran probes of its own on the status
-transfer and on that run's layout. Each fix stands in the Rajkot-PAC specification and the Rajkot-PAC
+transfer and on that run's layout. DR-52 to DR-60 come from the review of
+release 1.6, the profile store on 128x64 macros and its shorter top,
+which was given the requirements, the specification, the interface
+datasheet, the integration notes, the floorplan of release 1.4's top,
+the store's RTL change and the three outline candidates before the first
+layout, and ran probes of its own on the first candidate's placement and
+on a copy of the store. Each fix stands in the Rajkot-PAC specification and the Rajkot-PAC
 interface datasheet, and those of release 1.4 also in the integration
 notes, the own checks and the run log.
 
@@ -784,6 +790,113 @@ or at the first full pass through layout and sign-off.
      - low
      - The datasheet says that the latency is unchanged, and the
        comment names the APB ports.
+     - Reading.
+     - documents
+   * - DR-52
+     - The top's repair ceiling (85 % since release 1.0) counts the
+       slices and the profile macros, which take 80.2 % of the least
+       outline's core against 69.3 % in release 1.4. The least outline
+       stopped in detailed placement's repair at 85.9 % with 44 % of its
+       rows filled. Raised to 92 %, the ceiling would have let the cells
+       fill 92 % of the rows and guarded nothing.
+     - high
+     - Both ceilings of the wide top are 88 %: 61 % of the least
+       outline's rows, against the 64 % that 85 % left release 1.4.
+     - The three candidates through global routing (record R32).
+     - placement
+   * - DR-53
+     - Over a profile macro M6 is the only layer that runs east to west,
+       and the least strip leaves about 410 tracks across a macro's span
+       against 660 in release 1.4. In the least outline's placement 286
+       nets had pins on both sides of the first macro's span and 412 of
+       the second's, about all of its tracks.
+     - high
+     - The outline is chosen by the crossing count at placement and the
+       global routes: only the candidate 16 rows taller (236 and 336
+       nets) ended with one gcell edge over the held-back capacity, as
+       release 1.4 did. The least strip ended with 1,300 and the one 8
+       rows taller with 168.
+     - Record R32, and the router's 0 violations on the chosen outline.
+     - placement
+   * - DR-54
+     - Release 1.4's skew of 97 ps was set by the latest slice sink and
+       the earliest top sink, not by the slice pins' spread alone. The
+       plan padded every slice pin to at least 110 ps, later than the
+       top's own sinks, so balancing the pins to each other would not
+       bring the skew to 90 ps.
+     - medium
+     - The slice pins are balanced to each other with no aim, the latest
+       unpadded where it can be, a pin short by less than a pad's delay
+       gets its driver sized, and the top's own sinks are held to 20 ps
+       so that they fit in the slices' window. The tree stage prints the
+       derated estimate of the flat skew.
+     - The flat check on sign-off's parasitics, with the crossings' hold
+       at both corners (record R32).
+     - full pass
+   * - DR-55
+     - No run of the locked bench lets a window read meet a dump write
+       or a CFAR read, so the cycle that the wide store frees for window
+       reads, the half select on that path and the priority terms of
+       ``window_now`` are never run. A store whose ``window_now`` drops
+       ``!write_now``, or whose halves are swapped on that path, passes
+       every run.
+     - medium
+     - The bench is locked. A directed simulation of the store reads the
+       window beside drains at both beat phases and behind CFAR runs and
+       checks every answer and wait; it fails on both bad stores
+       (``make check-store-window``, ``store-window-selftest``). The
+       store's formal property covers these cycles too.
+     - Both checks in ``make signoff`` and in CI.
+     - RTL
+   * - DR-56
+     - A window read beside a drain now waits one write cycle at most
+       (release 1.5 waited to the drain's end, 252 cycles in the review's
+       case), but the worst case is unchanged: the rest of a CFAR run of
+       its slice, up to 286 reads. The datasheet gave no bound.
+     - low
+     - The interface datasheet states both bounds.
+     - Reading, and the waits that ``check-store-window`` measures.
+     - documents
+   * - DR-57
+     - The store now holds a beat only in its word register, which is the
+       write data, so two beats in consecutive cycles would write the
+       first at the second's phase. The slice's dump reader spaces its
+       words, and every legal input keeps the rule, but nothing checked
+       it.
+     - low
+     - A checker bound to every store fails on two beats in consecutive
+       cycles, over all twelve bench runs (``make check-dump-spacing``),
+       and fails on a dump reader that issues every cycle
+       (``dump-spacing-selftest``). The store's property states the rule
+       as an assumption.
+     - Both checks in ``make signoff``.
+     - RTL
+   * - DR-58
+     - The floorplan check and the tree stage passed in silence where a
+       setting still named the 256x32: the check reported every target
+       met with 71 checks instead of 83, and the tree stage detached no
+       memory clock pin.
+     - low
+     - The floorplan check fails on a macro, beside or under rule that
+       matches no placed macro, and the tree stage fails when its
+       detached master has no instance.
+     - The floorplan check on a settings copy naming the old macro
+       (record R32).
+     - placement
+   * - DR-59
+     - CI ran only the bench's ``results`` run on the new RTL. The
+       ``workload`` run is the only one that reads back every cell of
+       every profile through the window, cells 246 and 247 among them.
+     - low
+     - CI runs ``results``, ``workload`` and ``boundary`` on the new RTL.
+     - CI.
+     - RTL
+   * - DR-60
+     - The documents still described the 256x32 store: the
+       specification's sections 4, 5.1, 9 and 10, the integration notes'
+       macro names and outline, and the datasheet's ID.
+     - low
+     - Each is restated for release 1.6 (specification, section 17).
      - Reading.
      - documents
 

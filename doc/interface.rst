@@ -23,7 +23,9 @@ where this edition gives a release, the rest holds for all of them.
 Release 1.4 behaves as release 1.3's change and draws less power
 (section 9). Its ID stays 0x5041_4302, because its register map is
 release 1.3's. Release 1.5's change behaves as release 1.4 with erratum 2
-mended (section 8), and reads ID 0x5041_4303.
+mended (section 8), and reads ID 0x5041_4303. Release 1.6 behaves as
+release 1.5's change on other memories, reads ID 0x5041_4304, and answers
+profile window reads sooner while a dump is written (section 5.6).
 
 1 Conventions
 =============
@@ -217,7 +219,8 @@ The registers are listed below. Offsets are byte addresses.
 Offset   Name        Type Fields
 ======== =========== ==== ===========================================================
 0x000    ID          RO   [31:0] 0x5041_4301; 0x5041_4302 in release 1.3's change and
-                          release 1.4; 0x5041_4303 in release 1.5's change
+                          release 1.4; 0x5041_4303 in release 1.5's change;
+                          0x5041_4304 in release 1.6
 0x004    ENABLE      RW   [3:0] slice enable, bit s for slice s (staged); reset 0
 0x008    DWELL       RW   [7:0] LENGTH in symbols, 16 to 128 (staged); reset 16
 0x00C    CFAR        RW   [7:0] SCALE, unsigned 4.4; [9:8] WINDOW, 0 = 4, 1 = 8,
@@ -340,6 +343,28 @@ old or the new value; software reads profiles between dwells. A read of
 the window while the core is in reset completes at once with
 ``apb_pslverr`` and data 0. Offsets 0x7E0 to 0x7FC of the window are
 unmapped.
+
+On the core side a read waits for its macro's port, which the dump
+writes and the CFAR reads take first. Once the port is free, the cell is
+read and held for ``pclk`` 4 cycles after the request reaches the core.
+The waits are listed below; the handshake of section 5.4 comes on top.
+
+============================== ================================= ==============================
+Port of the selected slice     Release 1.6 (cycles of ``clk``)    Releases 1.0 to 1.5
+============================== ================================= ==============================
+free                           4                                 4
+dump being written             5 at most                         to the end of the drain,
+                                                                 up to about 280
+CFAR reading the profile       the rest of the run, 248 +        the same
+                               2(G + W) reads at most, then 4
+============================== ================================= ==============================
+
+In release 1.6 a dump beat takes the port for one cycle of every two at
+most, so a read beside a drain waits at most one write cycle. A read
+that meets the CFAR run of its slice waits at most 286 cycles of ``clk``
+(about 26 ``pclk`` cycles at a 10 ns ``pclk``) in every release. The CFAR never meets a dump (Rajkot-PAC specification, section 5.3), so
+its reads wait no less than in release 1.5, and the latency of a result
+after the end of its dwell is unchanged.
 
 6 Result port
 =============

@@ -579,10 +579,12 @@ ran on R30's build tree, into a folder of its own, and ended with
 ``SIGNOFF PASS pac_top_lp_metal: 31 passed; not applicable: antenna,
 rebuilt, faults``, its ``frozen`` check with no cell added, removed,
 moved or resized, M8 and M9 unchanged and 55 nets rerouted. Nothing
-stands in the pending list. In that run, with two other sign-offs on
-the machine, the equivalence check rested 7 of its 13,742 compare points
-on 20,000 random cycles and noted that the proof was not full; in R30's
-own run of the level the proof was full. ``make handoff`` then ran on
+stands in the pending list. In that run the check of the final netlist
+against the RTL (``rtl``) rested 7 of its 13,742 compare points on
+20,000 random cycles and noted that the proof was not full. An earlier
+edition of this note said that R30's own run of the level proved every
+point. That was wrong: R30's own run rested the same 7 points, and so
+did the runs of every top before it (section 9.1). ``make handoff`` then ran on
 R30's build tree in 5 minutes 25 seconds and wrote the views of the nine
 levels, the spare maps of both bases and both changes (release 1.5's
 with 27 spares used and 602 free) and release 1.4's power tables.
@@ -619,4 +621,42 @@ The following stay open or are stated for release 1.5.
 * DR-38 and DR-43, memory clock gating, downsizing and a threshold swap
   stay as in section 8, and the open items of releases 1.0 to 1.4 hold
   for release 1.5 as well.
+
+9.1 The RTL check's undecided points
+------------------------------------
+
+``signoff run signoff/pac_top_lp_metal.toml --release`` ran once more on
+R30's build tree (run R31), with the machine otherwise idle until the
+``rtl`` check had ended, and passed with 31 checks in 29 minutes. Its
+``rtl`` check again rested 7 of 13,742 compare points on 20,000 random
+cycles, the same 7 as in R30's own run and in the first release run:
+
+=================================== ==========================================
+Compare point                       Logic behind it
+=================================== ==========================================
+``u_apb_regs.apb_pslverr``          the error of an APB access, with the
+                                    value check of a write, which counts
+                                    the ones of a mask word and compares
+                                    field ranges
+``u_front_end.beat_energy[7]`` to   sums of two squares of the 6-bit sample
+``[10]``, ``[19]``, ``[21]``        parts, I0 squared plus Q0 squared and
+                                    I1 squared plus Q1 squared
+=================================== ==========================================
+
+The check's SAT step stops each point at 3,000 conflicts, and the middle
+bits of a sum of squares, which synthesis builds from partial products
+and adders of its own, take more than that, as multipliers do; the ones
+count behind the APB error is an adder tree of the same kind. The step
+has no time limit, so the result does not depend on the machine's load:
+the three runs left the same points. The tops of releases 1.0 to 1.4
+left 3 to 6 points of the same two kinds in R30. The check passes with a note, as the
+sign-off command intends for such logic.
+
+The proof is made full in two steps. Sign-off's ``equiv`` check proves
+the final netlist equal to the synthesized netlist with no undecided
+point, and ``make check-clear-rtl-proof`` proves that synthesized
+netlist equal to the RTL with the project's equivalence checker, every
+output and macro pin compared, the 7 points among them. It is seen to
+fail on a netlist with one gate of the energy logic changed
+(``make clear-rtl-proof-selftest``). Both run in ``make signoff``.
 
