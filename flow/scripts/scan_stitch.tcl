@@ -110,12 +110,16 @@ proc split_chains {flops count band} {
   return $chains
 }
 
-# A chain must not end on the first stage of a synchronizer, so such a flop
-# trades places with the one before it.
+# A chain must not end on the first stage of a synchronizer, so the last
+# flop that is none moves to the end, past the first stages behind it.
 proc guard_end {chain} {
-  set last [lindex $chain end]
-  if {[string match $::scan_stitch(sync_first) [$last getName]]} {
-    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+  set index [expr {[llength $chain] - 1}]
+  while {$index >= 0 && [string match $::scan_stitch(sync_first) [[lindex $chain $index] getName]]} {
+    incr index -1
+  }
+  if {$index >= 0 && $index < [llength $chain] - 1} {
+    set flop  [lindex $chain $index]
+    set chain [concat [lreplace $chain $index $index] [list $flop]]
   }
   return $chain
 }
@@ -155,6 +159,13 @@ proc stitch {chain in_term sink} {
   $sink disconnect
   if {$old ne "NULL"} {
     sweep $old
+  }
+
+  # A segment that starts on the net of the output port it ends at keeps
+  # that net, which must then give up the port's name, or the netlist would
+  # hold two drivers of one name
+  if {[catch {$sink getMTerm}] && [$net getName] eq [$sink getName]} {
+    $net rename "[string map {[ _ ] {}} [$sink getName]]_source"
   }
   foreach inst $chain {
     connect_si $inst $net
