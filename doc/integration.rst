@@ -26,8 +26,12 @@ specification, section 15). Its slice, ``pac_slice_lp``, has the module
 name ``pac_slice`` and release 1.0's function, outline and pins. Its top,
 ``pac_top_lp``, has the module name ``pac_top``, release 1.3's change in
 its RTL, release 1.3's spare top, outline and pins, and places
-``pac_slice_lp`` four times. The Makefile builds every view from the
-routed databases of the levels. The views are listed below.
+``pac_slice_lp`` four times. Release 1.6 hands off ``pac_top_wide``,
+with the module name ``pac_top``, release 1.5's function and ports, the
+profile store on ``fakeram7_128x64`` macros, an outline and pins of its
+own (section 7) and ``pac_slice_lp`` placed four times. The Makefile
+builds every view from the routed databases of the levels. The views are
+listed below.
 
 =========== ========================= ==================================================
 View        Levels                    Content
@@ -423,6 +427,11 @@ pac_top_spare   309.42 x 154.17 um    as ``pac_top_compact``           as ``pac_
 pac_top_metal   309.42 x 154.17 um    as ``pac_top_compact``           as ``pac_top``
 pac_slice_lp    71.82 x 107.73 um     as ``pac_slice``                 as ``pac_slice``
 pac_top_lp      309.42 x 154.17 um    as ``pac_top_compact``           as ``pac_top``
+pac_top_wide    309.42 x 137.97 um    south edge at 153.2 to 195.2 um  as ``pac_top``
+                                      from the west corner, west edge
+                                      at 1.5 to 28.0 um from the south
+                                      corner, ``scan_in[8]`` and
+                                      ``scan_out[8]`` on the west edge
 =============== ===================== ================================ ===========================================
 
 The clock enters the top at the centre of its south edge and the resets
@@ -434,8 +443,18 @@ each profile macro stands upright on the south edge of the core, 4.3 um
 east of its slice's dump pins. The compact top's pins are listed in the
 Rajkot-PAC specification, section 10.6.
 
+Release 1.6's top is 16.2 um lower than release 1.5's, a die of
+42,690 um2 against 47,703 um2. Its profile macros (``fakeram7_128x64``,
+16.72 x 21.6 um) stand upright on the south edge of the core, 2.16 um
+above the die's edge and 51.44 um into each slice's span, and the slices
+stand 5.4 um above them. The clock enters at the centre of the south
+edge, and the register file, the ``pclk`` scan chain's pins and the
+result port share the 28 um of west edge below the first slice
+(Rajkot-PAC specification, section 17.3).
+
 Every SRAM in the block is one of the kit's abstract macros
-(``fakeregfile_32x46`` in the slices, ``fakeram7_256x32`` in the top).
+(``fakeregfile_32x46`` in the slices, ``fakeram7_256x32`` in the tops of
+releases 1.0 to 1.5 and ``fakeram7_128x64`` in release 1.6's).
 Their views have typical timing only, so sign-off derates them by 10 %
 at every corner. Their timing, power and drop figures are estimates, and
 DRC and LVS see them as black boxes at their LEF pins.

@@ -1295,3 +1295,200 @@ chip's testbench holds a CLEAR case against the model, which fails on
 release 1.4's RTL and passes on the change's (Rajkot-PAC run log,
 record R29).
 
+17 Release 1.6: the wide-word profile store
+===========================================
+
+Release 1.6 (level ``pac_top_wide``, ID 0x5041_4304) keeps release 1.5's
+function and ports and places release 1.4's slice four times as built.
+Its profile store moves to the kit's ``fakeram7_128x64``, which holds the
+same 8,192 bits as the 256x32 at half the height, and the top is laid
+out again on a shorter die with a new clock tree. The RTL change is
+``eco/wide/rtl.patch`` over release 1.5's RTL and touches the profile
+store, its macro wrapper and the ID's revision byte alone.
+
+17.1 Store
+----------
+
+Word p of the 128x64 macro holds cell 2p in bits 22:0 and cell 2p + 1 in
+bits 45:23, the two half-chip cells of one dump beat, so a beat is one
+write. Bits 63:46 are written 0 and never read, and words 124 to 127 are
+never written. A read of cell c reads word c[7:1] and keeps c[0], which
+travels with the read through the port and macro stages and selects the
+half as the read data register is loaded. Cells 0 and 1 are word 0, and
+cells 246 and 247 word 123, which the CFAR window reads just before its
+wrap to word 0.
+
+The beat's word register, clock-gated by ``dump_valid``, is itself the
+write data. It is loaded at the edge that takes the beat, the port
+registers are loaded at the next, and the macro writes at the one after.
+The slice sends a beat at most every second cycle (section 4), so the
+word register still holds the beat at that edge, and release 1.5's port
+data register of 23 flops is gone from each store. The port serves the
+dump write first, then a CFAR read, then a waiting window read, as
+before.
+
+The latencies at the ports:
+
+=================================== ============================= ===========================
+Event                               Release 1.6                   Release 1.5
+=================================== ============================= ===========================
+last beat of a drain to             2 cycles                      2 cycles
+``drain_done``
+CFAR read to its data               3 cycles                      3 cycles
+window read, port free              4 cycles                      4 cycles
+window read beside a drain          5 cycles at most              to the end of the drain
+window read behind a CFAR run       the rest of the run, then 4   the same
+=================================== ============================= ===========================
+
+A result after the end of its dwell therefore keeps its latency. The
+store's write cycle in two lets a profile read over APB wait at most one
+write cycle beside a drain, where release 1.5 held it to the drain's end.
+The CFAR never meets a dump (section 5.3), so its reads wait no less. The
+bounds stand in the Rajkot-PAC interface datasheet, section 5.6.
+
+17.2 Verification of the store
+------------------------------
+
+The store is shown to keep every cell by a formal property of the new
+``pac_profile_store`` with the bench's model of the macro
+(``make check-store-property``). Over a symbolic cell of the 248 it
+proves that every CFAR or window read of the cell returns what the last
+dump beat wrote to it, and that every read is answered (a CFAR read 3
+cycles later, a window read within 3 cycles of a free port) and none
+without a request. Its assumptions are the slice's and the CFAR's rules:
+a beat at most every second cycle, phases 0 to 123, no CFAR read in the
+cycle of a dump write, cells under 248, a new window read only after the
+last was answered, and the resets. The proof is unbounded, by
+k-induction, and a bounded or undecided result fails. It fails on a
+store with the halves swapped (``store-property-selftest``).
+
+The locked bench never lets a window read meet a dump write or a CFAR
+read (Rajkot-PAC design review, DR-55), so a directed simulation of the
+store reads the window beside drains at both beat phases and behind
+CFAR runs, and checks every answer and wait against a model of the
+cells (``make check-store-window``). It fails on a store whose window
+read ignores the write and on one with the half select inverted. A
+checker bound to every store over the bench's twelve runs fails on two
+beats in consecutive cycles (``make check-dump-spacing``, DR-57).
+
+The top outside the store is proved equal to release 1.5's RTL with its
+ID set to 0x5041_4304, the stores and slices cut out as black boxes at
+their unchanged ports (``make check-wide-top-proof``). The proof fails
+on release 1.5's own ID (``wide-top-proof-selftest``).
+
+17.3 Floorplan
+--------------
+
+The outline was chosen by measuring three candidates at placement and
+global routing (Rajkot-PAC run log, record R32). Each keeps release
+1.2's width and slice row, and differs in the rows between the macros'
+top edge and the slices.
+
+============ ========= ========= =================== =================== ==========
+Candidate    Core      Die       Nets across macro   Gcell edges over    Placed
+             height    (um2)     spans 0, 1 and 2    held-back capacity  setup
+             (um)                                    at global routing   slack, SS
+============ ========= ========= =================== =================== ==========
+A, least     131.49    41,354    286, 412, 258       1,559, then 1,300   +68.7 ps
+B, 8 rows    133.65    42,022    261, 348, 226       125, then 168       +72.7 ps
+C, 16 rows   135.81    42,690    236, 336, 227       0, then 1           +47.1 ps
+============ ========= ========= =================== =================== ==========
+
+The two counts of gcell edges are those of the first global route and of
+the route after repair. Over a macro M6 is the only layer that runs east to west, since the
+macro's obstruction covers M1 to M4 and M5 and M7 run north to south.
+On the least strip the nets across the second macro's span took about
+all of the tracks that the held-back shares leave there (DR-53). Only
+candidate C ended its global routes with no more than one gcell edge
+over the held-back capacity, as release 1.4 did, so it was taken: a core
+of 307.26 x 135.81 um (503 rows) and a die of 309.42 x 137.97 um,
+42,690 um2, 10.5 % under release 1.2's 47,703 um2 and 1.3 % under the
+goal of 43,000 um2. The west edge takes its 158 pins at a legal pitch in
+every candidate (22 um of edge in A, 26.5 um in C).
+
+Each profile macro stands upright in R0 on the strip's south side, 2.16
+um above the core's edge, 51.44 um into its slice's span, east of the
+slice's dump pins with its M4 pin edge facing them. Its halo is 1.08 um,
+so the rows under it fall inside the halo, and a soft strip of 2.16 um
+along the pin edge keeps room for the hold buffers of its 55 timed
+inputs. The 16 rows over the macros run the whole width under the
+slices, 4.32 um of east-west channel on M2, M4 and M6. The last macro
+ends 3.7 um short of the core's east edge. Those rows are kept empty by
+a placement blockage, since no spare cluster could reach them.
+
+The macro's supply pins are 28 VDD and 28 VSS stripes on M4 across its
+width, reached by the macro grid's M5 straps (0.12 um at a 2.16 um
+pitch) and joined to the top's M6 pairs. Since 21.6 um is four M6
+pitches, the pairs stand 0.309 um inside the macro's south and north
+edges and clear the slices' south edges. The slices use M1 to M6, the
+top up to M7, and M8 and M9 carry power, as in every release. The
+channels between slices stay at 6.612 um and carry wires only.
+
+The pins are listed below. The clock enters at the die's centre.
+
+====== ===== ==================== ==========================================
+Edge   Pins  Place (um)           Ports
+====== ===== ==================== ==========================================
+south  2     153.2 to 156.2       ``clk``, ``rst_n``
+south  26    157.2 to 168.7       sample bus and symbol strobe
+south  9     169.7 to 181.7       ``scan_en``, ``scan_in[7:0]``
+south  8     182.7 to 195.2       ``scan_out[7:0]``
+west   92    1.5 to 15.5          APB, ``pclk``, ``presetn``, ``scan_in[8]``,
+                                  ``scan_out[8]`` (the ``pclk`` chain)
+west   66    16.0 to 28.0         result port
+====== ===== ==================== ==========================================
+
+The spare plan is release 1.3's (section 10.7), placed anew: the grid's
+twelve columns stand between the macros at x = 10.8, 29.16, 47.52,
+74.52, 100.44, 126.36, 152.88, 178.8, 204.2, 231.3, 257.2 and 282.6 um,
+each 4.5 um or more clear of a macro, and its two rows at y = 7.83 and
+21.33 um split the strip's 27 um of rows into four bands. The five
+clusters beside the control logic stand as before.
+
+17.4 Clock tree
+---------------
+
+The flat check's skew is the latest slice sink, late, less the earliest
+sink of the domain, early. Release 1.4 padded every slice pin to at least
+110 ps, later than the top's own sinks needed, and left the pins 17.7 ps
+apart, so the latest slice sinks set one end of its 97 ps and the
+earliest top sinks the other (DR-54). The tree of release 1.6 is planned
+against release 1.4's slice, whose sinks lie 209.7 to 234.9 ps behind
+its pin at SS on the flow's estimates. On those, with the derates and
+slew widening of section 11.1, the skew is
+
+    1.05 x L + 9.05 - (0.95 x E - 8.25) ps,
+
+L being the latest sink and E the earliest. The tree stage prints this
+estimate. Three plans were laid out and judged by it (Rajkot-PAC run
+log, record R32):
+
+1. Slice pins balanced to each other with no aim, in rounds: a pin more
+   than 2 ps early on global routes gets its driving tree buffer sized,
+   or a pad where sizing cannot close the gap. The top's own sinks are
+   held to 20 ps by the tree builder, in a window of 310 to 350 ps.
+2. Slice clock pins taken off the tree while it is built, and each hung
+   on a buffer of its own at the tree net whose clock comes the slice's
+   inner latency ahead of the mean of the top's sinks.
+3. Plan 1 with a window of 280 to 340 ps, low enough that no pad at the
+   root delays both ends.
+
+Plan 1 balanced the four pins within 0.7 ps, but the window put two pads
+at the root, and the estimate read 91.9 ps. Plan 2 failed: without the
+slices the tree builder made the top's tree only about 240 ps deep, so
+the pins would have had to come 14 ps after the clock port, and the pads
+that brought them to each other left the estimate at 172.9 ps. Plan 3
+keeps the pins of plan 1, 95.2 to 96.1 ps on the flow's estimates, and
+the top's own sinks at 290 to 318 ps, and its estimate reads 89.0 ps. It
+is the release's tree. The top's earliest sinks, about 15 ps ahead of
+the earliest slice sinks, set the remaining skew. The sign-off figures
+stand in record R32.
+
+17.5 Power
+----------
+
+The profile macro keeps the 256x32's budget of 2.0 mW, an estimate, since
+it stores the same bits with one write a beat instead of two. The logic's
+goal is the figure that the layout predicts, at most release 1.4's
+4.1 mW, and the chip's logic power, four ``pac_slice_lp`` and this top,
+is held to 19.8 mW (``make check-chip-power-wide``).

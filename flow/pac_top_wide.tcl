@@ -82,15 +82,15 @@ set clock_tree(detached)            fakeram7_128x64
 # Plan of the tree (Rajkot-PAC specification, section 17.4). The flat
 # skew is the latest slice sink, late, less the earliest sink, early, so
 # the slice pins are balanced to each other with no aim that would pad
-# them all later than the top's own sinks: each one short of the latest
-# by more than 2 ps on global routes gets its driver sized, or a pad, in
-# up to four rounds. The top's own sinks are held to 20 ps, so that they
-# fit inside the slices' 25 ps window of sinks behind their pins.
+# them all later than the top's own sinks: each one more than 2 ps early
+# on global routes gets its driver sized, or a pad, in up to four rounds.
+# The window only guards the insertion, and is low enough that no pad at
+# the root adds to both ends.
 unset clock_tree(block_aim)
 set clock_tree(block_tolerance)     2.0
 set clock_tree(block_rounds)        4
 set clock_tree(max_skew)            20
-set clock_tree(windows)             {clk {310 350}}
+set clock_tree(windows)             {clk {280 340}}
 
 # Derates of 5 % each way and the slew widening that release 1.0
 # measured turn the estimates into the flat check's skew

@@ -147,3 +147,31 @@ check-wide-runs: $(WIDE_SRC)/applied
 	    || { tail -5 $(WIDE)/run_$$name.log; echo "wide runs: $$name FAIL on the new RTL"; exit 1; }; \
 	  echo "wide runs: $$name passes: $$(grep -m1 'BENCH PASS' $(WIDE)/run_$$name.log)"; \
 	done
+
+# ------------------------------------------------------------------------
+# Power foretold after the clock tree
+# ------------------------------------------------------------------------
+
+# The new top's logic power on the tree's placement, with release 1.5's
+# sign-off activity by name and the clock gates' duty from a run of the
+# bench on the new RTL, scaled by release 1.5's sign-off over the same
+# estimate on its own tree (release 1.4's layout)
+WIDE_ESTIMATE_LEFS = $(filter-out %fakeram7_256x32.lef,$(ESTIMATE_LEFS)) $(LEF_DIR)/$(WIDE_MACRO).lef
+
+.PHONY: power-estimate-wide
+power-estimate-wide: $(WIDE)/$(ESTIMATE_STAGE).odb $(LP_TOP)/$(ESTIMATE_STAGE).odb
+	$(call gate_duty,$(WIDE_SRC)/design.json,$(WIDE_SRC)/tests/cases/workload,$(ESTIMATE_OUT)/wide_duty.log)
+	$(PYTHON) scripts/gate_duty.py --log $(ESTIMATE_OUT)/wide_duty.log --scope pac_top_tb.dut --skip 'u_slice[0-9]\.' \
+	  --activity $(POWER_RUN)/pac_top_lp_metal/activity/activity.tcl -o $(ESTIMATE_OUT)/wide_gates.tsv
+	$(call estimate,pac_top_lp,pac_top_lp_metal,$(LP_SLICE)/pac_slice.lef,)
+	$(MAKE) --no-print-directory ESTIMATE_LEFS="$(WIDE_ESTIMATE_LEFS)" power-estimate-wide-level
+	@awk -F'\t' 'NR > 1 && $$2 !~ /^(fake|pac_slice)/ { total += $$6 } \
+	  END { printf "estimate: release 1.5 sign-off over its estimate %.3f / %.3f\n", $(WIDE_REFERENCE_MW), total * 1000 }' \
+	  $(ESTIMATE_OUT)/pac_top_lp.tsv
+
+.PHONY: power-estimate-wide-level
+power-estimate-wide-level:
+	$(call estimate,pac_top_wide,pac_top_lp_metal,$(LP_SLICE)/pac_slice.lef,$(ESTIMATE_OUT)/wide_gates.tsv)
+
+# Release 1.5's logic power on the workload (runs/signoff.csv)
+WIDE_REFERENCE_MW := 3.77937

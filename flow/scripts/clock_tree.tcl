@@ -39,6 +39,18 @@ if {$clock_tree(detached) ne "" && [llength $detached] == 0} {
   flow::fail "clock tree: no instance of $clock_tree(detached) to detach"
 }
 
+# Where set, the blocks' clock pins come off the tree too, and are hung
+# after it at the arrival that puts their sinks around the top's own
+set block_detached {}
+if {[info exists clock_tree(block_detach)] && $clock_tree(block_detach)} {
+  foreach name [flow::macro_clock_pins [dict keys $clock_tree(block_clocks)] [dict values $clock_tree(block_clocks)]] {
+    set iterm [$block findITerm $name]
+    lappend block_detached [list $iterm $name]
+    $iterm disconnect
+  }
+  puts "clock tree: [llength $block_detached] block clock pins detached"
+}
+
 # ------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------
@@ -203,6 +215,62 @@ foreach item $macro_buffers {
   lassign $item buffer pin_name x y aim
   puts [format "clock tree: %s on %s, %.1f ps off its aim" $pin_name \
     [[[$buffer findITerm A] getNet] getName] [expr {[flow::pin_arrival [get_pins $pin_name] slow] - $aim}]]
+}
+
+# Each detached block pin gets a buffer of its own on the free tree net
+# within reach whose clock comes its block's latency ahead of the mean of
+# the top's sinks, corrected in two more rounds by what was measured
+if {[llength $block_detached] > 0} {
+  set inner_latency [flow::block_latencies]
+  estimate_parasitics -placement
+  set top_times [lmap item [flow::sink_arrivals slow $detached_pins $clock_tree(macro_port)] {lindex $item 1}]
+  set top_mean  [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+  set tree  [free_tree $clock_tree(macro_port)]
+  set reach [expr {round($clock_tree(block_reach) * $dbu)}]
+  set block_master [[ord::get_db] findMaster $clock_tree(pad_buffer)]
+  set block_buffers {}
+  set index 0
+  foreach item $block_detached {
+    lassign $item iterm pin_name
+    set cell [[[$iterm getInst] getMaster] getName]
+    set aim [expr {$top_mean - [dict get $inner_latency $cell slow]}]
+    lassign [centre [$iterm getBBox]] x y
+    set y [expr {$y - round($clock_tree(block_buffer_inset) * $dbu)}]
+    set net [pick_net $x $y [expr {$aim - $clock_tree(macro_buffer_delay)}]]
+    if {$net eq ""} {
+      flow::fail "clock tree: no tree net within reach of $pin_name"
+    }
+    set buffer [odb::dbInst_create $block $block_master clkblock_buffer_$index]
+    set output [odb::dbNet_create $block clkblock_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $net
+    $iterm connect $output
+    lappend block_buffers [list $buffer $pin_name $x $y $aim]
+    incr index
+  }
+  detailed_placement
+  foreach round {1 2} {
+    estimate_parasitics -placement
+    foreach item $block_buffers {
+      lassign $item buffer pin_name x y aim
+      set error [expr {[flow::pin_arrival [get_pins $pin_name] slow] - $aim}]
+      set input [$buffer findITerm A]
+      set now [net_arrival [[driver [$input getNet]] getInst]]
+      set net [pick_net $x $y [expr {$now - $error}]]
+      if {$net ne "" && $net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+      }
+    }
+  }
+  estimate_parasitics -placement
+  foreach item $block_buffers {
+    lassign $item buffer pin_name x y aim
+    puts [format "clock tree: %s on %s, aim %.1f ps, %.1f ps off" $pin_name \
+      [[[$buffer findITerm A] getNet] getName] $aim [expr {[flow::pin_arrival [get_pins $pin_name] slow] - $aim}]]
+  }
 }
 
 # ------------------------------------------------------------------------
