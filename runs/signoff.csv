@@ -135,3 +135,19 @@ pac_top_spare,setup_slack_ns,0.060961
 pac_top_spare,synth_cells,11600
 pac_top_spare,timed_endpoints,18746
 pac_top_spare,wire_length_um,115193
+pac_top_wide,bench_cycles_per_kchip,2250
+pac_top_wide,bench_dropped_bins,0
+pac_top_wide,cell_area_um2,2728.24
+pac_top_wide,core_area_um2,8296.02
+pac_top_wide,die_area_um2,42690.7
+pac_top_wide,excepted_endpoints,940
+pac_top_wide,exceptions,18
+pac_top_wide,hold_slack_ns,0.007349
+pac_top_wide,logic_power_mw,3.3384
+pac_top_wide,max_delays_ns,0.89
+pac_top_wide,period_ns,0.8903
+pac_top_wide,power_mw,88.2545
+pac_top_wide,setup_slack_ns,0.048976
+pac_top_wide,synth_cells,11032
+pac_top_wide,timed_endpoints,18628
+pac_top_wide,wire_length_um,120381

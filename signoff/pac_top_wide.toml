@@ -136,8 +136,11 @@ macro_mw.pac_slice = 19.1
 # ------------------------------------------------------------------------
 
 # The logic's power on the workload, at the figure that the layout after
-# the clock tree predicts, never above release 1.4's goal of 4.1 mW
+# the clock tree predicts: 3.344 mW estimated on the tree's placement,
+# scaled by release 1.5's sign-off over the same estimate on its own tree
+# (3.779 / 3.815), is 3.31 mW, here rounded up to 3.4 mW (Rajkot-PAC run
+# log, record R32). Release 1.4's goal was 4.1 mW.
 [[goal]]
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 4.1
+max    = 3.4
