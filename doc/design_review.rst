@@ -996,3 +996,17 @@ between two clears. DR-47 and DR-48 are closed by the conditions that
 the specification and the interface datasheet now state; the stopped
 clock and the slower clocks were simulated by the review alone. DR-38
 and DR-43 stay open.
+
+DR-52 to DR-60 are closed by record R32, the development of release 1.6,
+and run R33, the whole ``make signoff`` of release 1.6 from a clean
+checkout. The three outlines were measured through global routing at the
+88 % ceiling, and only the one 16 rows over the least strip ended with
+one gcell edge over the held-back capacity (DR-52, DR-53). The tree of
+plan 3 put the slice pins' mid-points 1.3 ps apart and gave a derated
+skew of 80.8 ps at SS and 51.8 ps at FF, with every slice crossing
+holding at least 82.8 ps at SS and 28.3 ps at FF (DR-54). The store's
+directed simulation and the spacing checker pass and fail on their bad
+inputs, and the store's property is proved (DR-55, DR-57). The
+floorplan check fails on a settings copy that still names the 256x32
+(DR-58). CI runs three bench runs and the store checks on the new RTL
+(DR-59), and the documents describe the wide store (DR-60).

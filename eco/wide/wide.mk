@@ -175,3 +175,24 @@ power-estimate-wide-level:
 
 # Release 1.5's logic power on the workload (runs/signoff.csv)
 WIDE_REFERENCE_MW := 3.77937
+
+# ------------------------------------------------------------------------
+# Floorplan check on a stale setting
+# ------------------------------------------------------------------------
+
+# The floorplan check must fail when a macro rule still names the old
+# profile macro, which the new top does not place
+.PHONY: wide-floorplan-selftest
+wide-floorplan-selftest: $(WIDE)/detail_place.odb
+	@mkdir -p $(WIDE)/selftest
+	sed 's/fakeram7_128x64/fakeram7_256x32/' flow/pac_top_wide.tcl > $(WIDE)/selftest/stale.tcl
+	@grep -q 'fakeram7_256x32 any R0 west' $(WIDE)/selftest/stale.tcl || { echo "selftest: the stale setting was not made"; exit 1; }
+	@if $(PYTHON) flow/check_floorplan.py --level pac_top_wide --build $(BUILD) \
+	    --settings $(filter-out flow/pac_top_wide.tcl,$(pac_top_wide_SETTINGS)) $(WIDE)/selftest/stale.tcl \
+	    --lefs $(pac_top_wide_LEFS) > $(WIDE)/selftest/stale.log 2>&1; then \
+	  echo "selftest: the floorplan check passed a stale macro name"; exit 1; \
+	elif ! grep -q 'MISS  the rule for fakeram7_256x32' $(WIDE)/selftest/stale.log; then \
+	  echo "selftest: the floorplan check failed, but not on the stale rule"; tail -3 $(WIDE)/selftest/stale.log; exit 1; \
+	else \
+	  echo "selftest: the floorplan check fails: $$(grep -c '^MISS' $(WIDE)/selftest/stale.log) targets missed, first: $$(grep -m1 '^MISS' $(WIDE)/selftest/stale.log | cut -c1-90)"; \
+	fi
