@@ -660,3 +660,39 @@ output and macro pin compared, the 7 points among them. It is seen to
 fail on a netlist with one gate of the energy logic changed
 (``make clear-rtl-proof-selftest``). Both run in ``make signoff``.
 
+10 Release 1.6
+==============
+
+Release 1.6 (``pac_top_wide``, ID 0x5041_4304) keeps release 1.5's
+function and ports on other memories. Each profile store writes a dump
+beat as one word of the kit's ``fakeram7_128x64``, which holds the
+256x32's bits at half the height, and the top is laid out again on a
+shorter die with a new clock tree (Rajkot-PAC specification, section 17).
+It places release 1.4's slice four times and counts each at that slice's
+own run. The design review of the release found DR-52 to DR-60.
+
+Every port behaves as in release 1.5, with the same results in the same
+order and the same registers. A profile read over APB beside a drain now
+waits at most one write cycle in the core instead of the drain's end;
+the other latencies are unchanged (Rajkot-PAC interface datasheet,
+section 5.6). The top outside the store is proved equal to release 1.5's
+RTL with the new ID, and the store is shown to keep every cell by an
+unbounded property over a symbolic cell. The bench is the locked bench
+with the floor, metal and clear bench patches and ``eco/wide/bench.patch``,
+which adds the macro's model and expects the new ID; it also lists the
+model in the bench's macro list, without which the design check fails.
+The locked bench never lets a window read meet a dump write or a CFAR
+read, so a directed simulation of the store covers those cycles and
+fails on two bad arbiters (DR-55).
+
+The die is 309.42 x 137.97 um, 42,691 um2, against the goal of 43,000
+um2 and release 1.5's 47,703 um2, the one of three measured outlines
+whose global routes ended as release 1.4's. The slice clock pins'
+mid-points lie 1.3 ps apart at SS and 4.5 ps at FF, and the derated skew
+over the whole domain is 80.8 ps at SS and 51.8 ps at FF, against
+release 1.4's 97.0 ps and the goal of 90 ps. The logic of the top draws
+3.34 mW on the workload (goal 3.4 mW, release 1.5 3.78 mW), and the
+chip's logic 15.78 mW against 19.8 mW (record R32).
+
+RESULTS
+

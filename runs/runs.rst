@@ -20,8 +20,9 @@ A dash means the stage did not measure the figure. The level ``floor`` is
 ``pac_top_spare``, the spare top of release 1.3, ``metal`` is
 ``pac_top_metal``, its metal-only change, ``slice lp`` and ``top lp``
 are ``pac_slice_lp`` and ``pac_top_lp``, the slice and top of release 1.4,
-and ``lp metal`` is ``pac_top_lp_metal``, the metal-only change of
-release 1.5. The first and second
+``lp metal`` is ``pac_top_lp_metal``, the metal-only change of
+release 1.5, and ``wide`` is ``pac_top_wide``, the top of release 1.6,
+whose outline candidates are ``wide A`` to ``wide C``. The first and second
 layouts of R20 were made on working trees between commits 0f6db0b and
 464b97b, with the settings that record R19 describes.
 
@@ -108,4 +109,11 @@ R29  8d3f289   lp metal  flat check, PASS +18.5    0       +7.8   --       --   
 R30  ba697a8   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0     17,460  r29_clear_metal.rst
 R30  ba697a8   top lp    sign-off, PASS   +52.2    0       +8.4   0        0     10,980  r29_clear_metal.rst
 R30  ba697a8   lp metal  sign-off, PASS   +52.2    0       +8.4   0        0     10,969  r29_clear_metal.rst
+R31  84d05cf   lp metal  release, PASS    +52.2    0       +8.4   0        0     10,969  r32_wide_store.rst
+R32  402e481   wide A    global route     +53.1    0       +8.4   0        --    11,040  r32_wide_store.rst
+R32  402e481   wide B    global route     +55.8    0       +8.1   0        --    11,040  r32_wide_store.rst
+R32  402e481   wide C    global route     +15.5    0       +8.6   0        --    11,040  r32_wide_store.rst
+R32  3f67d2b   wide      routed, GDS      +35.4    0       +7.4   0        0     11,032  r32_wide_store.rst
+R32  3f67d2b   wide      sign-off, PASS   +49.0    0       +7.3   0        0     11,032  r32_wide_store.rst
+R32  3f67d2b   wide      flat check, PASS +18.5    0       +7.4   --       --    --      r32_wide_store.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================

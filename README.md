@@ -8,13 +8,33 @@ the strongest half-chip phase, its energy and a noise estimate. The design
 has two levels: `pac_slice`, one correlator with twelve accumulate macros,
 hardened once and placed four times, and `pac_top`, with the sample front
 end, the APB register file, the CFAR and peak search, four profile macros
-and the result port. The routed chip holds 108,568 placed cells and 52
-SRAM macros at releases 1.4 and 1.5 (110,508 at release 1.3, 109,792 at
-1.2, 109,722 at 1.1, 108,844 at 1.0).
+and the result port. The routed chip holds 109,409 placed cells and 52
+SRAM macros at release 1.6 (108,568 at releases 1.4 and 1.5, 110,508 at
+1.3, 109,792 at 1.2, 109,722 at 1.1, 108,844 at 1.0).
 
-<img src="doc/images/pac_top_lp_metal_routed.png" width="480" alt="Routed pac_top of release 1.5 with its four slices">
+<img src="doc/images/pac_top_wide_routed.png" width="480" alt="Routed pac_top of release 1.6 with its four slices over the strip of 128x64 profile macros">
 
 ## Status
+
+Release 1.6 (`pac_top_wide`, ID 0x5041_4304) moves the profile store to
+the kit's 128x64 macros, which hold the same bits as the 256x32 at half
+the height: word p holds a dump beat's two cells, so a beat is one write,
+and a profile read over APB beside a drain now waits one write cycle at
+most instead of the drain's end. Every port behaves as in release 1.5,
+and the top outside the store is proved equal to release 1.5's RTL with
+the new ID. The store is shown to keep every cell by an unbounded formal
+property over a symbolic cell, and a directed simulation of the store and
+a checker of the slice's one-beat-in-two rule cover what the locked bench
+never exercises ([doc/spec.rst](doc/spec.rst), section 17). Of three
+outlines measured at global routing, only the one 16 rows over the least
+strip ended as release 1.4 did, with one gcell edge over the held-back
+capacity: a die of 309.42 x 137.97 um, 42,691 um2 against the goal of
+43,000 and release 1.5's 47,703. Its new clock tree balances the four
+slice clock pins to 1.3 ps at SS and gives a derated skew of 80.8 ps at
+SS and 51.8 ps at FF over the whole domain, against release 1.4's
+97.0 ps and this job's goal of 90 ps. The top's logic draws 3.34 mW on
+the workload against release 1.5's 3.78 mW, and the chip's logic
+15.78 mW ([runs/r32_wide_store.rst](runs/r32_wide_store.rst)).
 
 Release 1.5 mends erratum 2 in metal on release 1.4's routed top
 (`pac_top_lp_metal`): two writes of CLEAR close together could make the
@@ -102,32 +122,32 @@ setup uncertainty, FF is timed with 8 ps hold uncertainty. Power is at
 the typical corner on the bench's workload, with every macro at its
 budget; logic power is a level's power less its macros'.
 
-| target | limit | pac_slice | pac_top, 1.0 | pac_top_floor, 1.1 | pac_top_compact, 1.2 | pac_top_spare, 1.3 base | pac_top_metal, 1.3 change | pac_slice_lp, 1.4 | pac_top_lp, 1.4 | pac_top_lp_metal, 1.5 change |
-|---|---|---|---|---|---|---|---|---|---|---|
-| throughput, cycles per 1,000 chips | at most 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 |
-| dropped bins on the workload | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| setup slack, SS | at least 0 | +21.2 ps | +56.9 ps, flat +21.0 ps | +26.5 ps, flat +19.7 ps | +35.1 ps, flat +19.0 ps | +61.0 ps, flat +21.0 ps | +60.4 ps, flat +21.0 ps | +18.6 ps | +52.2 ps, flat +18.5 ps | +52.2 ps, flat +18.5 ps |
-| hold slack, SS and FF | at least 0 | +24.1 / +6.6 ps | +24.2 / +7.5 ps | +24.2 / +8.6 ps | +27.5 / +7.9 ps | +26.5 / +7.7 ps | +26.5 / +7.7 ps | +21.1 / +7.8 ps | +21.7 / +8.4 ps | +21.7 / +8.4 ps |
-| hold on every slice-to-top crossing | at least 0 at SS and FF | -- | at least 84.1 / 38.1 ps | at least 83.5 / 37.8 ps | at least 85.9 / 38.0 ps | at least 87.6 / 40.1 ps | at least 87.6 / 40.0 ps | -- | at least 67.7 / 33.9 ps | at least 67.7 / 33.9 ps |
-| new paths of the change, setup and hold | at least 0 at SS and FF | -- | -- | -- | -- | -- | +511.7 / +41.4 ps SS, +682.8 / +15.7 ps FF | -- | -- | +621.5 / +45.5 ps SS, +742.7 / +17.3 ps FF |
-| cells, synthesis | 25,000 / 11,000 planned | 17,334 | 10,958 | 11,600 | 11,600 | 11,600 | 11,583 (the change) | 17,460 | 10,980 | 10,969 (the change) |
-| placed cells and macros | about 111,000 and 52 | 23,300 and 12 | 108,844 and 52 | 109,722 and 52 | 109,792 and 52 | 110,508 and 52 | 110,508 and 52 | 22,898 and 12 | 108,568 and 52 | 108,568 and 52 |
-| spare cells | 1 to 3 % of the top's cell area | -- | -- | -- | -- | 629, 2.31 % | 587 free, 42 used | -- | 629, 2.37 %, all free | 602 free, 27 used |
-| ECO: cells moved, removed, added, resized | 0 for a metal-only change | -- | -- | 0 moved, 178 removed, 1,056 added | -- | -- | 0, 0, 0, 0; M8 and M9 unchanged | -- | -- | 0, 0, 0, 0; M8 and M9 unchanged |
-| slice utilization at RTL freeze | 56 % | 56.6 % | -- | -- | -- | -- | -- | 56.8 % | -- | -- |
-| die area | slice 7,850, top 59,500, compact 51,000 um2 at most | 71.82 x 107.73 um, 7,737 um2 | 329.99 x 180.09 um, 59,429 um2 | the same | 309.42 x 154.17 um, 47,703 um2 | the same | the same | the same as 1.0 | the same as 1.2 | the same as 1.2 |
-| global routing, gcell edges over the held-back capacity at its end | -- | -- | -- | -- | 365 | 0 | -- | -- | 0 | -- |
-| clock insertion, die pin to every sink | at most 595 ps | -- | 352.4 ps SS, 215.1 ps FF | 352.9 ps SS, 217.9 ps FF | 354.6 ps SS, 216.0 ps FF | 356.0 ps SS, 214.2 ps FF | 356.0 ps SS, 214.2 ps FF | -- | 390.7 ps SS, 232.3 ps FF | 390.7 ps SS, 232.3 ps FF |
-| clock skew over the whole domain, derated | at most 100 ps | -- | 84.2 ps SS, 53.6 ps FF | 84.8 ps SS, 56.5 ps FF | 79.6 ps SS, 50.1 ps FF | 90.2 ps SS, 56.7 ps FF | 90.2 ps SS, 56.7 ps FF | -- | 97.0 ps SS, 56.4 ps FF | 97.0 ps SS, 56.4 ps FF |
-| hold buffers | under 10 % of cell area | 5.7 % | 5.8 % | 5.7 % | 5.6 % | 5.5 % | 5.5 % | 5.3 % | 6.1 % | 6.1 % |
-| SLVT cells | at most 35 % | 3.2 % | 2.6 % (chip 3.1 %) | 2.7 % (chip 3.1 %) | 1.9 % (chip 3.0 %) | 2.8 % (chip 3.1 %) | 2.8 % (chip 3.1 %) | 4.2 % | 1.5 % (chip 3.8 %) | 1.5 % (chip 3.8 %) |
-| static IR drop | 0.5 % slice, 1.5 % top | 0.25 % | 1.25 % with the slices' current | 1.25 % | 1.21 % | 1.21 % | 1.21 % | 0.27 % | 1.14 % | 1.14 % |
-| power on the workload (estimate) | -- | 20.3 mW (16.0 mW macros) | 95.5 mW with the slices | 95.6 mW | 95.6 mW | 95.9 mW | 95.9 mW | 19.1 mW (16.0 mW macros) | 88.7 mW | 88.7 mW |
-| logic power on the workload (estimate) | at most release 1.3's, and the plan's prediction | 4.36 mW | 5.34 mW | 5.53 mW | 5.47 mW | 5.83 mW | 5.83 mW | 3.11 mW (goal 3.18) | 3.78 mW (goal 4.1) | 3.78 mW (goal 3.80) |
-| chip logic power, 4 slices and the top | 15 % under release 1.3: at most 19.8 mW | -- | 22.77 mW | 22.97 mW | 22.90 mW | 23.27 mW | 23.27 mW | -- | 16.22 mW, 30.3 % under | 16.22 mW, 30.3 % under |
-| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| line and branch coverage | at least 90 % | 100 %, 99.0 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 98.0 % | 100 %, 98.9 % | 100 %, 98.9 % |
-| mutants caught, all and control | 85 % / 70 % | 96.7 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 90 % | 100 %, 90 % |
+| target | limit | pac_slice | pac_top, 1.0 | pac_top_floor, 1.1 | pac_top_compact, 1.2 | pac_top_spare, 1.3 base | pac_top_metal, 1.3 change | pac_slice_lp, 1.4 | pac_top_lp, 1.4 | pac_top_lp_metal, 1.5 change | pac_top_wide, 1.6 |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| throughput, cycles per 1,000 chips | at most 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 | 2,250 |
+| dropped bins on the workload | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| setup slack, SS | at least 0 | +21.2 ps | +56.9 ps, flat +21.0 ps | +26.5 ps, flat +19.7 ps | +35.1 ps, flat +19.0 ps | +61.0 ps, flat +21.0 ps | +60.4 ps, flat +21.0 ps | +18.6 ps | +52.2 ps, flat +18.5 ps | +52.2 ps, flat +18.5 ps | +49.0 ps, flat +18.5 ps |
+| hold slack, SS and FF | at least 0 | +24.1 / +6.6 ps | +24.2 / +7.5 ps | +24.2 / +8.6 ps | +27.5 / +7.9 ps | +26.5 / +7.7 ps | +26.5 / +7.7 ps | +21.1 / +7.8 ps | +21.7 / +8.4 ps | +21.7 / +8.4 ps | +20.4 / +7.3 ps |
+| hold on every slice-to-top crossing | at least 0 at SS and FF | -- | at least 84.1 / 38.1 ps | at least 83.5 / 37.8 ps | at least 85.9 / 38.0 ps | at least 87.6 / 40.1 ps | at least 87.6 / 40.0 ps | -- | at least 67.7 / 33.9 ps | at least 67.7 / 33.9 ps | at least 82.8 / 28.3 ps |
+| new paths of the change, setup and hold | at least 0 at SS and FF | -- | -- | -- | -- | -- | +511.7 / +41.4 ps SS, +682.8 / +15.7 ps FF | -- | -- | +621.5 / +45.5 ps SS, +742.7 / +17.3 ps FF | -- |
+| cells, synthesis | 25,000 / 11,000 planned | 17,334 | 10,958 | 11,600 | 11,600 | 11,600 | 11,583 (the change) | 17,460 | 10,980 | 10,969 (the change) | 11,032 |
+| placed cells and macros | about 111,000 and 52 | 23,300 and 12 | 108,844 and 52 | 109,722 and 52 | 109,792 and 52 | 110,508 and 52 | 110,508 and 52 | 22,898 and 12 | 108,568 and 52 | 108,568 and 52 | 109,409 and 52 |
+| spare cells | 1 to 3 % of the top's cell area | -- | -- | -- | -- | 629, 2.31 % | 587 free, 42 used | -- | 629, 2.37 %, all free | 602 free, 27 used | 629, 2.34 %, all free |
+| ECO: cells moved, removed, added, resized | 0 for a metal-only change | -- | -- | 0 moved, 178 removed, 1,056 added | -- | -- | 0, 0, 0, 0; M8 and M9 unchanged | -- | -- | 0, 0, 0, 0; M8 and M9 unchanged | -- |
+| slice utilization at RTL freeze | 56 % | 56.6 % | -- | -- | -- | -- | -- | 56.8 % | -- | -- | -- |
+| die area | slice 7,850, top 59,500, compact 51,000, wide 43,000 um2 at most | 71.82 x 107.73 um, 7,737 um2 | 329.99 x 180.09 um, 59,429 um2 | the same | 309.42 x 154.17 um, 47,703 um2 | the same | the same | the same as 1.0 | the same as 1.2 | the same as 1.2 | 309.42 x 137.97 um, 42,691 um2 (goal 43,000) |
+| global routing, gcell edges over the held-back capacity at its end | -- | -- | -- | -- | 365 | 0 | -- | -- | 0 | -- | 9 (candidate C: 1) |
+| clock insertion, die pin to every sink | at most 595 ps | -- | 352.4 ps SS, 215.1 ps FF | 352.9 ps SS, 217.9 ps FF | 354.6 ps SS, 216.0 ps FF | 356.0 ps SS, 214.2 ps FF | 356.0 ps SS, 214.2 ps FF | -- | 390.7 ps SS, 232.3 ps FF | 390.7 ps SS, 232.3 ps FF | 353.6 ps SS, 211.0 ps FF |
+| clock skew over the whole domain, derated | at most 100 ps | -- | 84.2 ps SS, 53.6 ps FF | 84.8 ps SS, 56.5 ps FF | 79.6 ps SS, 50.1 ps FF | 90.2 ps SS, 56.7 ps FF | 90.2 ps SS, 56.7 ps FF | -- | 97.0 ps SS, 56.4 ps FF | 97.0 ps SS, 56.4 ps FF | 80.8 ps SS, 51.8 ps FF (goal 90); slice pins' mid-points 1.3 ps apart |
+| hold buffers | under 10 % of cell area | 5.7 % | 5.8 % | 5.7 % | 5.6 % | 5.5 % | 5.5 % | 5.3 % | 6.1 % | 6.1 % | 7.0 % |
+| SLVT cells | at most 35 % | 3.2 % | 2.6 % (chip 3.1 %) | 2.7 % (chip 3.1 %) | 1.9 % (chip 3.0 %) | 2.8 % (chip 3.1 %) | 2.8 % (chip 3.1 %) | 4.2 % | 1.5 % (chip 3.8 %) | 1.5 % (chip 3.8 %) | 3.2 % |
+| static IR drop | 0.5 % slice, 1.5 % top | 0.25 % | 1.25 % with the slices' current | 1.25 % | 1.21 % | 1.21 % | 1.21 % | 0.27 % | 1.14 % | 1.14 % | 1.16 % |
+| power on the workload (estimate) | -- | 20.3 mW (16.0 mW macros) | 95.5 mW with the slices | 95.6 mW | 95.6 mW | 95.9 mW | 95.9 mW | 19.1 mW (16.0 mW macros) | 88.7 mW | 88.7 mW | 88.3 mW |
+| logic power on the workload (estimate) | at most release 1.3's, and the plan's prediction | 4.36 mW | 5.34 mW | 5.53 mW | 5.47 mW | 5.83 mW | 5.83 mW | 3.11 mW (goal 3.18) | 3.78 mW (goal 4.1) | 3.78 mW (goal 3.80) | 3.34 mW (goal 3.4) |
+| chip logic power, 4 slices and the top | 15 % under release 1.3: at most 19.8 mW | -- | 22.77 mW | 22.97 mW | 22.90 mW | 23.27 mW | 23.27 mW | -- | 16.22 mW, 30.3 % under | 16.22 mW, 30.3 % under | 15.78 mW, 32.2 % under |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| line and branch coverage | at least 90 % | 100 %, 99.0 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 98.0 % | 100 %, 98.9 % | 100 %, 98.9 % | 100 %, 98.9 % |
+| mutants caught, all and control | 85 % / 70 % | 96.7 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 90 % | 100 %, 90 % | 100 %, 90 % |
 
 What stays open is small. The flat skew over the whole domain is 97.0
 ps at SS, 3 ps under its limit, in release 1.4's tree, which a metal fix
@@ -158,7 +178,7 @@ theirs. Everything else is committed here. `build/` is the build tree;
 make it a link to a folder outside the checkout before the first run.
 
 | command | result |
-|---|---|---|---|
+|---|---|
 | `make ci` | the landing checks (the test command; `.ci/run` calls it) |
 | `make synth-slice synth-top` | synthesized netlists of both levels |
 | `make place-slice place-top` | placed levels, floorplan and scan check |
