@@ -80,3 +80,53 @@ wide-top-proof-selftest: $(WIDE_PROOF)/pass
 	else \
 	  echo "selftest: the wide top proof fails on release 1.5's ID: $$(grep -m1 'equivalence:' $(WIDE_PROOF_BAD)/selftest.log)"; \
 	fi
+
+# ------------------------------------------------------------------------
+# The new top's synthesized netlist against its RTL
+# ------------------------------------------------------------------------
+
+# Sign-off's RTL check rests three compare points of the new top on random
+# cycles, as in every release, and its equivalence check proves the final
+# netlist equal to the synthesized one. This proves that synthesized
+# netlist equal to the new RTL, the slices as black boxes and the macros
+# compared at their pins, as release 1.5's RTL proof does, and is seen to
+# fail against the same RTL with release 1.5's ID.
+WIDE_RTL_PROOF     := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/pac_top_wide/rtl_proof
+WIDE_RTL_PROOF_BAD := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/pac_top_wide/rtl_proof_selftest
+WIDE_RTL_LIBS       = $(STD_LIBS) $(foreach macro,$(pac_top_wide_MACROS),$(abspath $(MACRO_DIR)/$(macro).lib))
+
+# $(call wide_rtl_proof,FOLDER,RTL,LIBS)
+define wide_rtl_proof
+	rm -rf $(1) && mkdir -p $(1)/in
+	@test -f $(WIDE)/synth.v && test -d $(WIDE)/stages && test $(WIDE)/synth.v -nt $(WIDE)/synth.stamp \
+	  || { echo "wide rtl proof: FAIL, no finished synthesis in $(WIDE)"; exit 1; }
+	$(call run_boxed_reference,pac_top,$(3),$(pac_top_wide_BLACKBOX),$(1)/in/ref.v,$(2))
+	cp $(WIDE)/synth.v $(1)/in/net.v
+	cp -r $(WIDE)/stages $(1)/in/stages
+	sed -e "s|@LIBERTY@|$(call quoted,$(3))|" -e "s|@CLOCKS@|$(call quoted,$(CLEAR_PROOF_CLOCKS))|" \
+	  $(TOOLS_DIR)/equivalence/clear.yaml > $(1)/job.yaml
+endef
+
+.PHONY: check-wide-rtl-proof wide-rtl-proof-selftest
+check-wide-rtl-proof: $(WIDE_SRC)/applied $(TOOLS_DIR)/equivalence/clear.yaml
+	$(call wide_rtl_proof,$(WIDE_RTL_PROOF),$(pac_top_wide_RTL),$(WIDE_RTL_LIBS))
+	@sha256sum $(pac_top_wide_RTL) > $(WIDE_RTL_PROOF)/sources.txt
+	@grep -vxF -f $(WIDE)/synth.stamp $(WIDE_RTL_PROOF)/sources.txt; \
+	  if [ $$? -ne 1 ]; then echo "wide rtl proof: FAIL, $(WIDE)/synth.v is not synthesized from these sources"; exit 1; fi
+	$(call run_equivalence,$(WIDE_RTL_PROOF))
+
+WIDE_RTL_BAD_REGS = $(WIDE_RTL_PROOF_BAD)/rtl/pac_apb_regs.sv
+
+wide-rtl-proof-selftest: $(WIDE_SRC)/applied $(TOOLS_DIR)/equivalence/clear.yaml
+	rm -rf $(WIDE_RTL_PROOF_BAD) && mkdir -p $(WIDE_RTL_PROOF_BAD)/rtl
+	sed "s/ID_VALUE = $(WIDE_ID_NEW);/ID_VALUE = $(WIDE_ID_OLD);/" $(WIDE_SRC)/rtl/top/pac_apb_regs.sv > $(WIDE_RTL_BAD_REGS)
+	@! cmp -s $(WIDE_SRC)/rtl/top/pac_apb_regs.sv $(WIDE_RTL_BAD_REGS) || { echo "selftest: the ID was not changed"; exit 1; }
+	mv $(WIDE_RTL_BAD_REGS) $(WIDE_RTL_PROOF_BAD).regs.sv
+	$(call wide_rtl_proof,$(WIDE_RTL_PROOF_BAD),$(filter-out %/pac_apb_regs.sv,$(pac_top_wide_RTL)) $(WIDE_RTL_PROOF_BAD).regs.sv,$(WIDE_RTL_LIBS))
+	@if $(MAKE) --no-print-directory -s equivalence-rerun EQ_DIR=$(WIDE_RTL_PROOF_BAD) > $(WIDE_RTL_PROOF_BAD)/selftest.log 2>&1; then \
+	  echo "selftest: the new top's RTL proof passed against the RTL with release 1.5's ID"; exit 1; \
+	elif ! grep -q 'equivalence: exit 1,' $(WIDE_RTL_PROOF_BAD)/selftest.log; then \
+	  tail -5 $(WIDE_RTL_PROOF_BAD)/selftest.log; echo "selftest: the new top's RTL proof failed, but not on a difference"; exit 1; \
+	else \
+	  echo "selftest: the new top's RTL proof fails against the RTL with release 1.5's ID: $$(grep -m1 'equivalence:' $(WIDE_RTL_PROOF_BAD)/selftest.log)"; \
+	fi
