@@ -85,7 +85,7 @@ SIGNOFF_CORES    := 3
 SLICE_CORES      := 6
 OWN_STEPS        := own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp \
                     own-checks-lp-metal own-checks-wide check-spares-lp check-spares-clear check-spares-wide \
-                    check-store-property store-property-selftest check-wide-top-proof wide-top-proof-selftest \
+                    check-store-property store-property-selftest check-wide-top-proof wide-top-proof-selftest check-wide-rtl-proof wide-rtl-proof-selftest \
                     check-store-window store-window-selftest check-dump-spacing dump-spacing-selftest check-clear-case \
                     check-first-seq-mutant check-clear-sweep clear-sweep-selftest clear-selftest check-clear-rtl-proof \
                     clear-rtl-proof-selftest check-power-proof \
