@@ -694,5 +694,49 @@ release 1.4's 97.0 ps and the goal of 90 ps. The logic of the top draws
 3.34 mW on the workload (goal 3.4 mW, release 1.5 3.78 mW), and the
 chip's logic 15.78 mW against 19.8 mW (record R32).
 
-RESULTS
+Releases 1.0 to 1.5 are built and signed off by the same command as
+before, and their layouts are unchanged byte for byte. Once every level
+is built, the two slices' sign-offs run side by side, then the eight
+tops' five at a time, releases 1.6, 1.5 and 1.4 first, each with its own
+folder and three cores. Then come the own checks of the eight tops, the
+spare checks, the store's property, simulation and spacing checks, the
+proof of release 1.6's top outside the store, the cases and sweep of
+release 1.5, the RTL proofs, the proofs of both power patches and the
+chip's logic power of releases 1.4, 1.5 and 1.6, each check with its run
+on a bad input.
+
+One ``make signoff`` from a clean checkout of commit 8e3c4a2 and an empty
+build tree (run R33, 3 hours 0 minutes 19 seconds) gave SIGNOFF PASS for
+``pac_slice`` (29 checks), ``pac_slice_lp`` (29), ``pac_top`` (30),
+``pac_top_floor`` (31), ``pac_top_compact`` (30), ``pac_top_spare`` (30),
+``pac_top_metal`` (31), ``pac_top_lp`` (30), ``pac_top_lp_metal`` (31)
+and ``pac_top_wide`` (30), the own checks passed on the eight tops, and
+the run ended with ``34 passed, 0 failed``; its lines stand in record
+R33. Every routed DEF and GDS of R33 equals the development build's, and
+those of releases 1.0 to 1.5 equal run R30's. ``signoff run
+signoff/pac_top_wide.toml --release`` then passed on R33's build tree
+(30 checks). The new top's RTL proof, which ``make signoff`` runs from
+commit be2b08c on, passed on the same tree with its check on a bad
+input, and nothing stands in the pending list.
+
+The following stay open or are stated for release 1.6.
+
+* The bench's runs took 68 to 75 s on the new top, over the 40 s that
+  sign-off asks for.
+* The store drops a CFAR read that meets a dump write, as every
+  release's store does. The specification's timing argument rules the
+  case out, and the store's property assumes it, but nothing in the RTL
+  checks it.
+* The store's property takes the clock gates as enables of their
+  registers, so their latch timing and scan mode lie outside it, and it
+  does not cover ``drain_done`` and ``drain_overflow``.
+* The bench patch changes only what the release needs, so the bench's
+  own notes in the patched copy still give release 1.5's ID.
+* The tree stage can hang the slice clock pins on the top's tree
+  (``clock_tree(block_detach)``), as plan 2 of the specification's
+  section 17.4 did; no release uses it.
+* DR-38 and DR-43, memory clock gating, downsizing and a threshold swap
+  stay as in section 8, and the open items of releases 1.0 to 1.5 hold
+  for release 1.6 as well, but for the skew of section 9, which the new
+  tree closes.
 

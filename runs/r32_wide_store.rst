@@ -193,4 +193,88 @@ wires. The chip's logic power is 4 x 3.110 + 3.338 = 15.78 mW against
 3 R33: one clean make signoff
 =============================
 
-RESULTS
+One ``make signoff`` from a clean checkout of commit 8e3c4a2 and an
+empty build tree (run R33, 3 hours 0 minutes 19 seconds) built every
+level of releases 1.0 to 1.6, ran the two slices' sign-offs side by side
+and then the eight tops' five at a time, releases 1.6, 1.5 and 1.4 first,
+and then the project's own steps. It ended with the lines below (each
+step's own lines shortened).
+
+::
+
+  pac_slice_lp: SIGNOFF PASS pac_slice_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_slice: SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  pac_top_wide: SIGNOFF PASS pac_top_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_lp_metal: SIGNOFF PASS pac_top_lp_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top_lp: SIGNOFF PASS pac_top_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_metal: SIGNOFF PASS pac_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top_spare: SIGNOFF PASS pac_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_compact: SIGNOFF PASS pac_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  pac_top_floor: SIGNOFF PASS pac_top_floor: 31 passed; not applicable: antenna, rebuilt, faults
+  pac_top: SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own-checks: 4 passed, 0 failed
+  own-checks-floor: 4 passed, 0 failed
+  own-checks-compact: 4 passed, 0 failed
+  own-checks-spare: 4 passed, 0 failed
+  own-checks-metal: 4 passed, 0 failed
+  own-checks-lp: 4 passed, 0 failed
+  own-checks-lp-metal: 4 passed, 0 failed
+  own-checks-wide: 4 passed, 0 failed
+  check_spares: all targets met
+  check_spares: all targets met
+  check_spares: all targets met
+  store: PASS, 6 properties and 4 lemmas proved by k-induction in 1 s
+  store selftest: PASS, the proof fails on cfar_data at step 6 with the halves swapped
+  selftest: the wide top proof fails on release 1.5's ID: equivalence: exit 1, no proof
+  STORE PASS 2255 window reads, 2860 CFAR reads, 0 errors
+  store window selftest: the arbiter mutant fails 1056 checks, ...
+  store window selftest: the half mutant fails 5115 checks, ...
+  dump spacing: 12 runs pass, no store took beats on two consecutive edges
+  dump spacing selftest: first: SPACING: ... dump_valid high on two consecutive edges, beat 2; the bench alone: BENCH PASS
+  clear case: release 1.4's RTL fails 3 sequences, ...
+  clear case: the change's RTL passes: ... 0 of 90 brought back a cleared flag ...
+  first-seq mutant: release 1.4's RTL passes: FIRST_SEQ 15 read after dwell 16;FIRST_SEQ 20 read after dwell 21
+  first-seq mutant: the mutant fails: ERROR 57947.1 ns: FIRST_SEQ: ...
+  clear sweep: 24192 combinations, 0 failures, worst settle 6 pclk
+  clear sweep reset: 10080 combinations, 0 failures, worst settle 2 pclk
+  clear sweep jitter: 96768 combinations, 0 failures, worst settle 8 pclk, ...
+  clear sweep jitter reset: 40320 combinations, 0 failures, worst settle 3 pclk
+  clear sweep: 24192 combinations, 160 failures, worst settle 6 pclk
+  clear sweep reset: 10080 combinations, 240 failures, worst settle 2 pclk
+  clear sweep jitter: 96768 combinations, 833 failures, ...
+  clear sweep jitter reset: 40320 combinations, 1169 failures, worst settle 3 pclk
+  selftest: behind fails: plan: signal keep_old on net _07163_ lies behind a redriven net
+  selftest: the release 1.5 RTL proof fails with _12983_ an OR2: equivalence: exit 1, no proof
+  chip power: slice 3.110 mW (PASS), top 3.779 mW (PASS), chip 4 x 3.110 + 3.779 = 16.217 mW, limit 19.80 mW
+  chip power: slice 3.110 mW (PASS), top 3.779 mW (PASS), chip 4 x 3.110 + 3.779 = 16.217 mW, limit 19.80 mW
+  chip power: slice 3.110 mW (PASS), top 3.338 mW (PASS), chip 4 x 3.110 + 3.338 = 15.776 mW, limit 19.80 mW
+  selftest: chip power fails on release 1.3: chip power: FAIL, 23.266 mW over 19.80 mW
+  34 passed, 0 failed
+
+The proofs of the top outside the store, of release 1.5's netlist
+against its RTL and of both power patches ended EQUIVALENT. The second
+group of sweep lines is release 1.4's RTL. The chip lines are releases
+1.4, 1.5 and 1.6. Every routed DEF and GDS of R33 equals the development
+build's, and those of releases 1.0 to 1.5 equal run R30's, so the
+changed scan stitching and the shared scripts leave the earlier levels
+as they were. The new level's sign-off compared its figures with R32's
+rows (``record``, 18 of 18) and they are equal.
+
+``signoff run signoff/pac_top_wide.toml --release`` then ran on R33's
+build tree into a folder of its own, beside the second group of tops,
+and ended with ``SIGNOFF PASS pac_top_wide: 30 passed; not applicable:
+frozen, antenna, rebuilt, faults`` in 70 minutes. Its ``rtl`` check rests
+3 of 13,608 compare points on random cycles (``u_apb_regs.apb_pslverr``,
+``u_front_end.beat_energy[19]`` and ``[7]``), the same two kinds as every
+top's. ``make check-wide-rtl-proof``, added after R33 started, proves the
+new top's synthesized netlist equal to its RTL with every point decided,
+and ``wide-rtl-proof-selftest`` fails against the RTL with release 1.5's
+ID; both ran on R33's tree (its checkout brought to commit be2b08c,
+which adds them), and so did ``make wide-floorplan-selftest``, which
+fails with 2 targets missed on a settings copy that names the 256x32.
+``make signoff`` runs both proofs from commit be2b08c on.
+
+The own checks of the new top on R33's tree read its hold buffers at
+3,137 cells, 193.9 um2, 7.11 % of its 2,728.2 um2 of cells, SLVT at 2.6 %
+of its cells and 3.9 % of the chip's 109,409, and the same flat figures
+as R32's.

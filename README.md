@@ -74,28 +74,35 @@ cells (`pac_top_spare`) and mended erratum 1 with 42 of them in metal
 alone (`pac_top_metal`); releases 1.0 to 1.4 stay as committed and are
 rebuilt by the same command, their layouts unchanged byte for byte.
 
-All six releases are signed off. One `make signoff` from a clean
-checkout of commit ba697a8 (run R30, 2 hours 49 minutes 20 seconds) built every
-level of releases 1.0 to 1.5, ran the two slices' sign-offs side by
-side and then the seven tops' five at a time, and gave SIGNOFF PASS for
+All seven releases are signed off. One `make signoff` from a clean
+checkout of commit 8e3c4a2 (run R33, 3 hours 0 minutes 19 seconds) built
+every level of releases 1.0 to 1.6, ran the two slices' sign-offs side by
+side and then the eight tops' five at a time, and gave SIGNOFF PASS for
 `pac_slice` (29 checks), `pac_slice_lp` (29), `pac_top` (30),
 `pac_top_floor` (31), `pac_top_compact` (30), `pac_top_spare` (30),
-`pac_top_metal` (31), `pac_top_lp` (30) and `pac_top_lp_metal` (31). The
-project's own checks passed on the seven tops (scan shift of every
-chain, four-state reset, area shares, flat timing with insertion and
-skew on sign-off's parasitics), and so did the spare checks of release
-1.4's top and of the change, the change's CLEAR case, FIRST_SEQ check
-and sweep on both RTLs, the planner's check on a bad input, the proofs
-of both power patches and the chip's logic power of releases 1.4 and 1.5
-against 19.8 mW, which fails on release 1.3's runs. `signoff run
-signoff/pac_top_lp_metal.toml --release` then passed on the same build
-tree (31 checks), and nothing is pending. `make handoff` then wrote the
-views of the nine levels and the spare maps, release 1.5's with 27
-spares used and 602 free. Every routed DEF and GDS
-equals the development build's, and those of releases 1.0 to 1.4 equal
-run R28's. The landing checks, which now start from a new empty build
-tree, passed on commit 26d75b2 in 16 minutes 46 seconds (13 passed, 0
-failed). The runs are recorded in
+`pac_top_metal` (31), `pac_top_lp` (30), `pac_top_lp_metal` (31) and
+`pac_top_wide` (30). The project's own checks passed on the eight tops
+(scan shift of every chain, four-state reset, area shares, flat timing
+with insertion and skew on sign-off's parasitics), and so did the spare
+checks, the store's property, directed simulation and spacing checker,
+the proof of release 1.6's top outside the store, release 1.5's CLEAR
+case, FIRST_SEQ check and sweep on both RTLs, release 1.5's RTL proof,
+the proofs of both power patches and the chip's logic power of releases
+1.4, 1.5 and 1.6 against 19.8 mW, each check with its run on a bad
+input: "34 passed, 0 failed". `signoff run signoff/pac_top_wide.toml
+--release` then passed on the same build tree (30 checks), and nothing
+is pending. The new top's RTL proof, which closes the three compare
+points that sign-off's RTL check rests on random cycles, passed on that
+tree too, and `make signoff` runs it from commit be2b08c on. Every routed
+DEF and GDS equals the development build's, and those of releases 1.0
+to 1.5 equal run R30's. Release 1.5's release run was made again with
+the machine idle (run R31): its RTL check rests the same 7 points on
+random cycles as before, for a reason of the check's own (a conflict
+limit in its SAT step, on arithmetic), and release 1.5's synthesized
+netlist is now proved equal to its RTL ([doc/release.rst](doc/release.rst),
+section 9.1). The landing checks passed on commit 8e3c4a2 in 16 minutes
+19 seconds (14 passed, 0 failed). The runs are recorded in
+[runs/r32_wide_store.rst](runs/r32_wide_store.rst),
 [runs/r29_clear_metal.rst](runs/r29_clear_metal.rst),
 [runs/r26_power_layout.rst](runs/r26_power_layout.rst),
 [runs/r25_power_analysis.rst](runs/r25_power_analysis.rst),
@@ -106,7 +113,8 @@ failed). The runs are recorded in
 sign-off figures stand in [runs/signoff.csv](runs/signoff.csv). The
 releases are described in [doc/release.rst](doc/release.rst), the power
 recovery in the specification ([doc/spec.rst](doc/spec.rst), section
-15) and the fix of erratum 2 in its section 16.
+15), the fix of erratum 2 in its section 16 and the wide store in its
+section 17.
 
 Every SRAM figure rests on the kit's abstract macro views, with typical
 timing only, and is an estimate. The slice has twelve accumulate banks,
@@ -116,8 +124,8 @@ not the plan's ten, because the first synthesis count set the bank count
 codes (Rajkot-PAC reference model, section 2).
 
 The table gives the specification's targets and the figures of run
-R30. Those of releases 1.0 to 1.4 equal runs R15, R18, R21, R24 and
-R28 on the same layouts. SS is 0.63 V and 100 C with 5% OCV and 27 ps
+R33. Those of releases 1.0 to 1.5 equal runs R15, R18, R21, R24, R28 and
+R30 on the same layouts, and release 1.6's equal R32's. SS is 0.63 V and 100 C with 5% OCV and 27 ps
 setup uncertainty, FF is timed with 8 ps hold uncertainty. Power is at
 the typical corner on the bench's workload, with every macro at its
 budget; logic power is a level's power less its macros'.
@@ -139,8 +147,8 @@ budget; logic power is a level's power less its macros'.
 | global routing, gcell edges over the held-back capacity at its end | -- | -- | -- | -- | 365 | 0 | -- | -- | 0 | -- | 9 (candidate C: 1) |
 | clock insertion, die pin to every sink | at most 595 ps | -- | 352.4 ps SS, 215.1 ps FF | 352.9 ps SS, 217.9 ps FF | 354.6 ps SS, 216.0 ps FF | 356.0 ps SS, 214.2 ps FF | 356.0 ps SS, 214.2 ps FF | -- | 390.7 ps SS, 232.3 ps FF | 390.7 ps SS, 232.3 ps FF | 353.6 ps SS, 211.0 ps FF |
 | clock skew over the whole domain, derated | at most 100 ps | -- | 84.2 ps SS, 53.6 ps FF | 84.8 ps SS, 56.5 ps FF | 79.6 ps SS, 50.1 ps FF | 90.2 ps SS, 56.7 ps FF | 90.2 ps SS, 56.7 ps FF | -- | 97.0 ps SS, 56.4 ps FF | 97.0 ps SS, 56.4 ps FF | 80.8 ps SS, 51.8 ps FF (goal 90); slice pins' mid-points 1.3 ps apart |
-| hold buffers | under 10 % of cell area | 5.7 % | 5.8 % | 5.7 % | 5.6 % | 5.5 % | 5.5 % | 5.3 % | 6.1 % | 6.1 % | 7.0 % |
-| SLVT cells | at most 35 % | 3.2 % | 2.6 % (chip 3.1 %) | 2.7 % (chip 3.1 %) | 1.9 % (chip 3.0 %) | 2.8 % (chip 3.1 %) | 2.8 % (chip 3.1 %) | 4.2 % | 1.5 % (chip 3.8 %) | 1.5 % (chip 3.8 %) | 3.2 % |
+| hold buffers | under 10 % of cell area | 5.7 % | 5.8 % | 5.7 % | 5.6 % | 5.5 % | 5.5 % | 5.3 % | 6.1 % | 6.1 % | 7.1 % |
+| SLVT cells | at most 35 % | 3.2 % | 2.6 % (chip 3.1 %) | 2.7 % (chip 3.1 %) | 1.9 % (chip 3.0 %) | 2.8 % (chip 3.1 %) | 2.8 % (chip 3.1 %) | 4.2 % | 1.5 % (chip 3.8 %) | 1.5 % (chip 3.8 %) | 2.6 % (chip 3.9 %) |
 | static IR drop | 0.5 % slice, 1.5 % top | 0.25 % | 1.25 % with the slices' current | 1.25 % | 1.21 % | 1.21 % | 1.21 % | 0.27 % | 1.14 % | 1.14 % | 1.16 % |
 | power on the workload (estimate) | -- | 20.3 mW (16.0 mW macros) | 95.5 mW with the slices | 95.6 mW | 95.6 mW | 95.9 mW | 95.9 mW | 19.1 mW (16.0 mW macros) | 88.7 mW | 88.7 mW | 88.3 mW |
 | logic power on the workload (estimate) | at most release 1.3's, and the plan's prediction | 4.36 mW | 5.34 mW | 5.53 mW | 5.47 mW | 5.83 mW | 5.83 mW | 3.11 mW (goal 3.18) | 3.78 mW (goal 4.1) | 3.78 mW (goal 3.80) | 3.34 mW (goal 3.4) |
@@ -149,25 +157,26 @@ budget; logic power is a level's power less its macros'.
 | line and branch coverage | at least 90 % | 100 %, 99.0 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 99.7 % | 100 %, 98.0 % | 100 %, 98.9 % | 100 %, 98.9 % | 100 %, 98.9 % |
 | mutants caught, all and control | 85 % / 70 % | 96.7 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 100 %, 90 % | 96.7 %, 90 % | 96.7 %, 90 % | 100 %, 90 % | 100 %, 90 % |
 
-What stays open is small. The flat skew over the whole domain is 97.0
-ps at SS, 3 ps under its limit, in release 1.4's tree, which a metal fix
-keeps: the four slice pins' mid-points lie 18 ps apart, and the next
-tree of the top should balance them ([doc/spec.rst](doc/spec.rst),
-section 11.1). The fix of erratum 2 holds while `clk` runs whenever
-CLEAR can be written, as every release needs, and for a `clk` period of
-at most 5 ns (design review DR-47 and DR-48). The chip's CLEAR case
-judges STATUS after the last write of each sequence and uses REALIGN
-events only; the sweep of the status transfer covers the rest, on RTL
-with synchronizers modelled at 2 or 3 edges. Memory clock gating, which
-might save about 0.3 mW a slice, was not tried, nor downsizing or a
-threshold swap, and the flow still only prints a missed clock window
-(DR-38 and DR-43). The bench's runs took 76 s on the change's top, over
-the 40 s that sign-off asks for to keep the gate-level and mutant runs
-short. The timing model of each top is written without the exceptions
-that name an end point, so its arcs across those are pessimistic, and
-the slice's Liberty view is up to 20.3 ps optimistic on hold at its
-crossings against flat timing ([doc/integration.rst](doc/integration.rst),
-section 3).
+What stays open is small. The bench's runs took 68 to 75 s on the new
+top, over the 40 s that sign-off asks for to keep the gate-level and
+mutant runs short. The store drops a CFAR read that meets a dump write,
+as every release's store does; the specification's timing argument
+(section 5.3) rules the case out, the store's property assumes it, and
+nothing in the RTL checks it. The store's property takes the clock gates
+as enables of their registers, so the gates' latch timing and scan mode
+lie outside it, and it does not cover `drain_done`. The bench patch of
+release 1.6 changes only what the release needs, so the bench's own
+notes in the patched copy still give release 1.5's ID. The fix of
+erratum 2 holds while `clk` runs whenever CLEAR can be written, and for
+a `clk` period of at most 5 ns (design review DR-47 and DR-48), and the
+chip's CLEAR case judges STATUS after the last write of each sequence,
+with REALIGN events only. Memory clock gating, downsizing and a
+threshold swap were not tried, and the flow still only prints a missed
+clock window (DR-38 and DR-43). The timing model of each top is written
+without the exceptions that name an end point, so its arcs across those
+are pessimistic, and the slice's Liberty view is up to 20.3 ps
+optimistic on hold at its crossings against flat timing
+([doc/integration.rst](doc/integration.rst), section 3).
 
 ## Building
 
@@ -201,7 +210,13 @@ make it a link to a folder outside the checkout before the first run.
 | `make check-clear-case check-first-seq-mutant check-clear-sweep clear-sweep-selftest` | release 1.5: the CLEAR case and the FIRST_SEQ check on both RTLs, and the sweep of the status transfer on both |
 | `make own-checks-lp-metal check-chip-power-clear clear-paths` | release 1.5: the own checks on the change, the chip's logic power, and the new paths' slack after `make signoff` |
 | `make power-window POWER_RUN=...` | logic power of releases 1.3 and 1.4 over the workload's beats alone, from a run's sign-off folders |
-| `make signoff` | every level of releases 1.0 to 1.5 from a clean checkout to GDS, the two slices' sign-offs and then the seven tops' five at a time, the own checks of the seven tops, the spare checks, the change's cases and sweep, the power proofs and the chip's logic power of releases 1.4 and 1.5 |
+| `make wide-src synth-wide route-wide gds-wide` | release 1.6: the patched copy, its synthesis, and the new top through the ECO stage and the GDS merge |
+| `make wide-candidates` | release 1.6: the chosen outline and the two other candidates through global routing |
+| `make check-store-property check-store-window check-dump-spacing` | release 1.6: the store's proof, its directed simulation and the one-beat-in-two checker; `store-property-selftest`, `store-window-selftest` and `dump-spacing-selftest` run each on a bad input |
+| `make check-wide-top-proof check-wide-rtl-proof` | release 1.6: the top outside the store against release 1.5, and the new netlist against its RTL; `wide-top-proof-selftest` and `wide-rtl-proof-selftest` run each on a bad input |
+| `make own-checks-wide check-spares-wide check-chip-power-wide power-estimate-wide` | release 1.6: the own checks, the spare check, the chip's logic power after `make signoff`, and the power foretold after the tree |
+| `make check-clear-rtl-proof` | release 1.5: its synthesized netlist against its RTL |
+| `make signoff` | every level of releases 1.0 to 1.6 from a clean checkout to GDS, the two slices' sign-offs and then the eight tops' five at a time, the own checks of the eight tops, the spare checks, the store's checks and the proofs of release 1.6, the cases and sweep of release 1.5, the RTL proofs, the power proofs and the chip's logic power of releases 1.4, 1.5 and 1.6 |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level for integration, the spare maps, and release 1.4's power by class, after `make signoff` |
 
 `make ci` builds what its steps need first, then runs the steps four at
@@ -221,8 +236,11 @@ slice's proof seen to fail on a changed netlist, and for release 1.5 the
 change's model tests and design check, its CLEAR case failing on release
 1.4's RTL and passing on the change's, its FIRST_SEQ check passing on
 release 1.4's RTL and failing with mutant 11, and the sweep of the
-status transfer on both RTLs. Each landing check starts from a new,
-empty build tree outside the checkout.
+status transfer on both RTLs, and for release 1.6 the new level's model
+tests and design check, its `results`, `workload` and `boundary` runs,
+and the store's property and directed simulation, each with its check
+on a bad store. Each landing check starts from a new, empty build tree
+outside the checkout.
 
 ## Documents
 
