@@ -232,6 +232,31 @@ of hold at SS and 33.9 ps at FF. The margin of 23 ps that
 section 3 asks of a chip-level analysis with the slice's Liberty view
 was measured with release 1.0's slice.
 
+2.3 Release 1.6
+---------------
+
+``pac_top_wide`` places the same ``pac_slice_lp`` and holds it to the
+same budget. Its tree brings the four slice clock pins to each other with
+no aim of their own, so on sign-off's parasitics (run R33) their arrivals
+lie as below, and the top's own sinks fall within the slices' sinks.
+
+=========== ======================= =======================
+Instance    Pin, SS (early to late) Pin, FF (early to late)
+=========== ======================= =======================
+u_slice0    91.4 to 106.8 ps        57.4 to 66.4 ps
+u_slice1    91.2 to 106.3 ps        54.5 to 62.9 ps
+u_slice2    91.4 to 107.1 ps        57.7 to 67.1 ps
+u_slice3    92.2 to 108.1 ps        58.5 to 68.0 ps
+=========== ======================= =======================
+
+The mid-points lie 1.3 ps apart at SS and 4.5 ps at FF. The top's own
+sinks arrive at 272.8 to 343.8 ps at SS and the slices' at 274.1 to
+353.6 ps, a derated skew of 80.8 ps at SS and 51.8 ps at FF, and a
+longest insertion of 353.6 ps and 211.0 ps. Every crossing between a
+slice and the top keeps at least 82.8 ps of hold at SS and 28.3 ps at
+FF. The pins of the new outline are listed in the Rajkot-PAC
+specification, section 17.3.
+
 3 Flat timing across both levels
 ================================
 
