@@ -274,6 +274,11 @@ which adds them), and so did ``make wide-floorplan-selftest``, which
 fails with 2 targets missed on a settings copy that names the 256x32.
 ``make signoff`` runs both proofs from commit be2b08c on.
 
+``make handoff`` then ran on R33's build tree in 5 minutes 6 seconds and
+wrote the views of the ten levels (the new top's GDS, LEF, Liberty at
+three corners, netlists, SPEF and SDC) and the spare maps, release 1.6's
+with 629 spares, all free.
+
 The own checks of the new top on R33's tree read its hold buffers at
 3,137 cells, 193.9 um2, 7.11 % of its 2,728.2 um2 of cells, SLVT at 2.6 %
 of its cells and 3.9 % of the chip's 109,409, and the same flat figures

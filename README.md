@@ -91,7 +91,8 @@ the proofs of both power patches and the chip's logic power of releases
 1.4, 1.5 and 1.6 against 19.8 mW, each check with its run on a bad
 input: "34 passed, 0 failed". `signoff run signoff/pac_top_wide.toml
 --release` then passed on the same build tree (30 checks), and nothing
-is pending. The new top's RTL proof, which closes the three compare
+is pending. `make handoff` then wrote the views of the ten levels and
+the spare maps, release 1.6's with 629 spares, all free. The new top's RTL proof, which closes the three compare
 points that sign-off's RTL check rests on random cycles, passed on that
 tree too, and `make signoff` runs it from commit be2b08c on. Every routed
 DEF and GDS equals the development build's, and those of releases 1.0
