@@ -138,6 +138,10 @@ the stitching's new order moved the placement, and with it the tree.
 2.4 Layout and sign-off
 -----------------------
 
+The placed and routed top are drawn in ``doc/images/pac_top_wide_placed.png``
+and ``doc/images/pac_top_wide_routed.png``, made by ``make pictures`` from
+the development build.
+
 The routed top of plan 3 (commit 3f67d2b) reads, in its own ECO stage on
 sign-off's extraction, setup +35.4 ps, hold +20.4 ps at SS and +7.4 ps
 at FF, with 0 router violations and 0 antenna violations, 3,137 hold

@@ -196,3 +196,9 @@ wide-floorplan-selftest: $(WIDE)/detail_place.odb
 	else \
 	  echo "selftest: the floorplan check fails: $$(grep -c '^MISS' $(WIDE)/selftest/stale.log) targets missed, first: $$(grep -m1 '^MISS' $(WIDE)/selftest/stale.log | cut -c1-90)"; \
 	fi
+
+# ------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------
+
+pictures: $(IMAGES)/pac_top_wide_placed.png $(IMAGES)/pac_top_wide_routed.png
