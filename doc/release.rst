@@ -720,8 +720,9 @@ commit be2b08c on, passed on the same tree with its check on a bad
 input, and nothing stands in the pending list. ``make handoff`` then
 wrote the views of the ten levels and the spare maps on R33's tree in 5
 minutes 6 seconds, release 1.6's map with 629 spares, all free. The
-landing checks passed on commit 8e3c4a2 in 16 minutes 19 seconds (14
-passed, 0 failed), with an empty home folder and a new empty build tree.
+landing checks passed on commit 8e3c4a2 in 16 minutes 19 seconds and
+on commit 5af6675 in 16 minutes 52 seconds (14 passed, 0 failed each),
+with an empty home folder and a new empty build tree.
 
 The following stay open or are stated for release 1.6.
 

@@ -102,7 +102,8 @@ random cycles as before, for a reason of the check's own (a conflict
 limit in its SAT step, on arithmetic), and release 1.5's synthesized
 netlist is now proved equal to its RTL ([doc/release.rst](doc/release.rst),
 section 9.1). The landing checks passed on commit 8e3c4a2 in 16 minutes
-19 seconds (14 passed, 0 failed). The runs are recorded in
+19 seconds and on commit 5af6675 in 16 minutes 52 seconds (14 passed, 0
+failed each). The runs are recorded in
 [runs/r32_wide_store.rst](runs/r32_wide_store.rst),
 [runs/r29_clear_metal.rst](runs/r29_clear_metal.rst),
 [runs/r26_power_layout.rst](runs/r26_power_layout.rst),
