@@ -37,11 +37,13 @@ Area shares      ``check-shares`` Slice utilization at synthesis 56 +- 2 %, hold
                                   buffers under 10 % of the cell area at each level,
                                   SLVT at most 35 % of the cells at each level and
                                   over the chip
-Flat timing      ``check-flat``   Insertion at most 595 ps and skew at most 100 ps   ``flat_timing.txt``
-                                  over every ``clk`` sink at SS and FF, and hold
-                                  slack of at least 0 on every slice-to-top crossing
-                                  and no unconstrained endpoint, at SS and FF in
-                                  both modes
+Flat timing      ``check-flat``   Setup and hold slack of at least 0 over the whole  ``flat_timing.txt``
+                                  design, in the top and in each slice copy and on
+                                  every slice-to-top crossing, every sign-off slack
+                                  figure of both levels present and no
+                                  unconstrained endpoint, at SS and FF in both
+                                  modes, and insertion at most 595 ps and skew at
+                                  most 100 ps over every ``clk`` sink at SS and FF
 ================ ================ ================================================== ===========================
 
 The checks read the layout of one stage of both levels, given as
@@ -192,13 +194,15 @@ Each run gives the figures below.
 ========================= ================================================== ===========================
 Figure                    Read over                                          Limit
 ========================= ================================================== ===========================
-Worst setup and hold      every path group of the flat design                none, printed beside each
-                                                                             level's sign-off slack
-Setup and hold by region  the endpoints of the top and of each slice copy    none
+Worst setup and hold      every path group of the flat design                at least 0, printed beside
+                                                                             each level's sign-off slack
+Setup and hold by region  the endpoints of the top and of each slice copy    at least 0
 Unconstrained endpoints   register and macro data pins, clock gate enables   none allowed
                           and output ports, those held constant left out
-Crossing setup and hold   the paths through each slice's ports, in the       hold slack at least 0
-                          groups below, flat and in the Liberty view         (flat)
+Crossing setup and hold   the paths through each slice's ports, in the       at least 0 (flat)
+                          groups below, flat and in the Liberty view
+Level sign-off slack      setup and hold of the mode and corner in each      present
+                          level's sign-off report
 Insertion and skew        every flop and macro clock pin of ``clk``          595 ps and 100 ps
 ========================= ================================================== ===========================
 
@@ -217,8 +221,16 @@ An endpoint is unconstrained where it has no finite setup slack. The count
 is the check's own, because the timer's ``check_setup`` also lists input
 ports without loads and the reset synchronizers, which ``set_max_delay``
 bounds from the unclocked reset ports. The level figures are the setup and
-hold slack of the mode and corner in each level's sign-off report. A
-missing figure is printed as missing. For each corner the largest
+hold slack of the mode and corner in each level's sign-off report
+(``setup_slack_func_SS_ns`` and the like), and a missing figure is a miss.
+
+The slack limits apply to the flat view at SS and FF in both modes. The
+Liberty view's figures carry no limit. A figure printed as ``none``
+means that the run timed no path there. The whole design, each region and
+each crossing group hold timed paths in both modes, so ``none`` for any
+of them is a miss as well. A slack printed as -0.0 ps was under 0 before
+it was rounded and is a miss too. A run without its line for a region or a crossing
+group did not finish and fails the check. For each corner the largest
 difference of a crossing's flat slack against its slack in the Liberty
 view is printed for the integration notes.
 
@@ -231,7 +243,8 @@ the slice's clock net inside the slice, and is printed at SS and FF for
 the integration notes.
 
 The check fails on a missing input, a run that does not finish, an
-unread line, a crossing with a hold slack under 0, an unconstrained
+unread line, a setup or hold slack under 0 over the whole design, in a
+region or on a crossing, a missing level figure, an unconstrained
 endpoint, a sink without an arrival, or an insertion or skew over its
 limit at either corner. The whole report goes to ``flat_timing.txt``.
 Each run's worst setup and hold path of the design and of each slice copy
@@ -239,6 +252,31 @@ go to ``flat/CORNER_MODE.paths.txt``, the worst path of each crossing to
 ``flat/CORNER_MODE.crossings.txt`` (``CORNER_MODE_liberty.crossings.txt``
 in the Liberty view), and the unconstrained endpoints to
 ``flat/CORNER_MODE.unconstrained``.
+
+``make flat-summary-selftest`` judges the summary alone, without timing
+again, on spoilt copies of the checked top's flat runs (``flat/`` under
+``CHECK_OUT``, written by ``check-flat``) and of both levels' sign-off
+reports. The copies are written to ``checks/selftest/summary/``, and the
+real files are never changed. The summary must first read the real files,
+and a missing file fails the self-test. Each case below must then fail
+with a miss of the figure that it spoils, and at the end the real files
+must pass every limit.
+
+The cases are listed below.
+
+============== =====================================================================
+Case           Spoilt figures
+============== =====================================================================
+worst_setup    Worst setup of the design -150.0 ps at SS in ``func``
+worst_hold     Worst hold of the design -40.0 ps at FF in ``func``
+crossing_setup Setup of the broadcast crossing of ``u_slice0`` -150.0 ps and of the
+               dump crossing of ``u_slice1`` -90.0 ps at SS in ``func``, with a miss
+               for each
+region_setup   Setup of ``u_slice2`` -25.0 ps at FF in ``func``
+region_hold    Hold of the top's own endpoints -5.0 ps at SS in ``shift``
+level_slack    Both levels' sign-off reports without their slack figures, with a miss
+               for each level
+============== =====================================================================
 
 6 Runs on bad inputs
 ====================

@@ -52,6 +52,10 @@ OWN_CHECKS   := check-scan check-reset check-shares check-flat
 # rebuilt, so its own checks are not repeated. The results of each top go
 # to a folder of their own.
 TOP_CHECKS       := check-scan-top check-reset-top check-shares check-flat
+
+# The delivered slice alone: its scan shift on its final layout and its
+# four-state reset on its own RTL
+SLICE_CHECKS     := check-scan-slice check-reset-slice
 FLOOR_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_FLOOR_LEVEL) CHECK_OUT=$(CHECKS)/floor
 COMPACT_SETTINGS  = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_COMPACT_LEVEL) CHECK_OUT=$(CHECKS)/compact
 SPARE_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_SPARE_LEVEL) CHECK_OUT=$(CHECKS)/spare
@@ -60,16 +64,17 @@ LP_SETTINGS       = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_LP_LEVEL) CHECK_SLIC
                     CHECK_OUT=$(CHECKS)/lp
 CLEAR_SETTINGS    = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_CLEAR_LEVEL) CHECK_SLICE_LEVEL=pac_slice_lp \
                     CHECK_OUT=$(CHECKS)/lp_metal
+SLICE_LP_SETTINGS = CHECK_STAGE=eco CHECK_SLICE_LEVEL=pac_slice_lp CHECK_OUT=$(CHECKS)/slice_lp
 WIDE_SETTINGS     = CHECK_STAGE=eco CHECK_TOP_LEVEL=$(CHECK_WIDE_LEVEL) CHECK_SLICE_LEVEL=pac_slice_lp \
                     CHECK_PROFILE_MACRO=fakeram7_128x64 \
                     CHECK_PROFILE_MODEL=$(BUILD)/pac_top_wide/src/tb/models/fakeram7_128x64.v \
                     CHECK_OUT=$(CHECKS)/wide
 
-.PHONY: own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal own-checks-wide own-checks-selftest $(OWN_CHECKS) \
+.PHONY: own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal own-checks-wide own-checks-slice-lp own-checks-selftest $(OWN_CHECKS) \
         check-scan-slice check-scan-top check-reset-slice check-reset-top
 
 # The layout commands of these targets run on fewer threads than the flow
-own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal own-checks-wide own-checks-selftest \
+own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal own-checks-wide own-checks-slice-lp own-checks-selftest \
   $(OWN_CHECKS) check-scan-slice check-scan-top: \
   THREADS = $(CHECK_THREADS)
 
@@ -95,9 +100,11 @@ own-checks-lp-metal: CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-lp-metal: CHECK_SETTINGS = $(CLEAR_SETTINGS)
 own-checks-wide:     CHECK_SERIES   = $(TOP_CHECKS)
 own-checks-wide:     CHECK_SETTINGS = $(WIDE_SETTINGS)
+own-checks-slice-lp: CHECK_SERIES   = $(SLICE_CHECKS)
+own-checks-slice-lp: CHECK_SETTINGS = $(SLICE_LP_SETTINGS)
 
 own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp own-checks-lp-metal \
-  own-checks-wide:
+  own-checks-wide own-checks-slice-lp:
 	@passed=0; failed=0; \
 	for check in $(CHECK_SERIES); do \
 	  if $(MAKE) --no-print-directory $$check $(CHECK_SETTINGS); then passed=$$((passed + 1)); \
@@ -151,8 +158,8 @@ endef
 check-scan: check-scan-slice check-scan-top
 
 check-scan-slice: $(CELL_MODELS)
-	$(call stage_netlist,pac_slice)
-	$(call scan_check,pac_slice,slice_scan_tb,$(STAGE_DIR)/pac_slice.v,$(CHECK_OUT)/scan)
+	$(call stage_netlist,$(CHECK_SLICE_LEVEL))
+	$(call scan_check,pac_slice,slice_scan_tb,$(STAGE_DIR)/$(CHECK_SLICE_LEVEL).v,$(CHECK_OUT)/scan)
 
 # The top runs with the slice netlist of the same stage inside each copy
 check-scan-top: $(CELL_MODELS)
@@ -176,8 +183,8 @@ endef
 
 check-reset: check-reset-slice check-reset-top
 
-check-reset-slice:
-	$(call reset_check,slice_reset_tb,$(pac_slice_RTL),,$(CHECK_OUT)/reset/slice.log)
+check-reset-slice: $($(CHECK_SLICE_LEVEL)_RTL)
+	$(call reset_check,slice_reset_tb,$($(CHECK_SLICE_LEVEL)_RTL),,$(CHECK_OUT)/reset/slice.log)
 
 # The sources are prerequisites, so that a patched copy that is not there
 # stops the check by name.
@@ -228,6 +235,12 @@ define flat_run
 	  || { grep -E 'FAIL|Error|ERROR' $(4)/$(1)_$(2)_$(5).log | tail -5; echo "flat: FAIL, $(1) $(2) $(5) did not finish"; exit 1; }
 endef
 
+# $(call flat_summary,RUN_DIR,SIGNOFF_DIR,SUMMARY)
+define flat_summary
+$(PYTHON) scripts/flat_summary.py --runs $(1) --signoff $(2) --top-level $(CHECK_TOP_LEVEL) \
+  --slice-level $(CHECK_SLICE_LEVEL) -o $(3)
+endef
+
 # $(call flat_check,FUNC_SDC,SHIFT_SDC,OUT_DIR,SUMMARY): a missing input
 # fails, since no other netlist or parasitics may stand in for sign-off's
 define flat_check
@@ -243,8 +256,7 @@ define flat_check
 	$(call flat_run,ff,func,$(1),$(3),liberty)
 	$(call flat_run,ff,shift,$(2),$(3),flat)
 	$(call flat_run,ff,shift,$(2),$(3),liberty)
-	$(PYTHON) scripts/flat_summary.py --runs $(3) --signoff $(CHECK_SIGNOFF) --top-level $(CHECK_TOP_LEVEL) \
-	  --slice-level $(CHECK_SLICE_LEVEL) -o $(4)
+	$(call flat_summary,$(3),$(CHECK_SIGNOFF),$(4))
 endef
 
 check-flat:
@@ -348,3 +360,91 @@ reset-rerun:
 
 flat-rerun:
 	$(call flat_check,$(FUNC_SDC),$(SHIFT_SDC),$(OUT),$(OUT)/summary.txt)
+
+# ------------------------------------------------------------------------
+# Flat summary on spoilt figures
+# ------------------------------------------------------------------------
+
+# The summary is judged again on copies of the checked top's flat runs and
+# of both levels' sign-off reports, each copy with a few figures spoilt.
+# Nothing is timed again, so the real runs of check-flat must be there.
+SUMMARY_BAD    = $(BAD)/summary
+SUMMARY_RUNS   = $(foreach run,ss_func ss_shift ff_func ff_shift,$(run).txt $(run)_liberty.txt $(run).unconstrained) \
+                 ss_func.arrivals ff_func.arrivals
+SUMMARY_LEVELS = $(CHECK_TOP_LEVEL) $(CHECK_SLICE_LEVEL)
+
+# Sign-off report without its slack figures
+DROP_SLACK = import json, sys; report = json.load(open(sys.argv[1])); \
+  report["figures"] = {name: value for name, value in report["figures"].items() if "_slack_" not in name}; \
+  json.dump(report, open(sys.argv[2], "w"), indent=2)
+
+# $(call summary_copy,CASE): the files that the summary reads
+define summary_copy
+	@rm -rf $(SUMMARY_BAD)/$(1) && mkdir -p $(SUMMARY_BAD)/$(1)/runs
+	@cp $(addprefix $(CHECK_OUT)/flat/,$(SUMMARY_RUNS)) $(SUMMARY_BAD)/$(1)/runs/
+	@for level in $(SUMMARY_LEVELS); do \
+	  mkdir -p $(SUMMARY_BAD)/$(1)/signoff/$$level && \
+	  cp $(CHECK_SIGNOFF)/$$level/report.json $(SUMMARY_BAD)/$(1)/signoff/$$level/ || exit 1; \
+	done
+endef
+
+# $(call summary_spoil,CASE,RUN,SED): one run's summary in the copy
+# rewritten from the real one, refused where the script changes nothing
+define summary_spoil
+	@sed -E '$(3)' $(CHECK_OUT)/flat/$(2).txt > $(SUMMARY_BAD)/$(1)/runs/$(2).txt
+	@! cmp -s $(CHECK_OUT)/flat/$(2).txt $(SUMMARY_BAD)/$(1)/runs/$(2).txt \
+	  || { echo "selftest: $(1) changes nothing in $(2).txt"; exit 1; }
+endef
+
+# $(call summary_fails,CASE,SHOWN,ALSO): the summary must fail on the copy
+# with a MISS line that matches SHOWN, and one that matches ALSO if given
+define summary_fails
+	$(call check_fails,summary/$(1),{ \
+	  $(call flat_summary,$(SUMMARY_BAD)/$(1)/runs,$(SUMMARY_BAD)/$(1)/signoff,$(SUMMARY_BAD)/$(1)/summary.txt) \
+	  || ! grep -qE '^MISS.*$(2)' $(SUMMARY_BAD)/$(1)/summary.txt \
+	  $(if $(3),|| ! grep -qE '^MISS.*$(3)' $(SUMMARY_BAD)/$(1)/summary.txt); },MISS.*$(2))
+endef
+
+.PHONY: flat-summary-selftest
+
+flat-summary-selftest:
+	@rm -rf $(SUMMARY_BAD) && mkdir -p $(SUMMARY_BAD)
+	@$(call flat_summary,$(CHECK_OUT)/flat,$(CHECK_SIGNOFF),$(SUMMARY_BAD)/real.txt) > $(SUMMARY_BAD)/real.log 2>&1 \
+	  || grep -q '^flat: FAIL, [0-9]* limits missed' $(SUMMARY_BAD)/real.log \
+	  || { grep '^flat: FAIL' $(SUMMARY_BAD)/real.log; echo "selftest: the real flat runs cannot be read"; exit 1; }
+
+	$(call summary_copy,worst_setup)
+	$(call summary_spoil,worst_setup,ss_func,s/^worst setup \S+/worst setup -150.0/)
+	$(call summary_fails,worst_setup,ss func: worst setup -150\.0 ps)
+
+	$(call summary_copy,worst_hold)
+	$(call summary_spoil,worst_hold,ff_func,s/^worst hold \S+/worst hold -40.0/)
+	$(call summary_fails,worst_hold,ff func: worst hold -40\.0 ps)
+
+	$(call summary_copy,crossing_setup)
+	$(call summary_spoil,crossing_setup,ss_func,\
+	  /^crossing u_slice0 broadcast /s/ setup \S+/ setup -150.0/; /^crossing u_slice1 dump /s/ setup \S+/ setup -90.0/)
+	$(call summary_fails,crossing_setup,ss func u_slice0 broadcast: setup -150\.0 ps,ss func u_slice1 dump: setup -90\.0 ps)
+
+	$(call summary_copy,region_setup)
+	$(call summary_spoil,region_setup,ff_func,s/^(region u_slice2 setup )\S+/\1-25.0/)
+	$(call summary_fails,region_setup,ff func region u_slice2: setup -25\.0 ps)
+
+	$(call summary_copy,region_hold)
+	$(call summary_spoil,region_hold,ss_shift,s/^(region top setup \S+ end \S+ hold )\S+/\1-5.0/)
+	$(call summary_fails,region_hold,ss shift region top: hold -5\.0 ps)
+
+	$(call summary_copy,level_slack)
+	@for level in $(SUMMARY_LEVELS); do \
+	  $(PYTHON) -c '$(DROP_SLACK)' $(CHECK_SIGNOFF)/$$level/report.json $(SUMMARY_BAD)/level_slack/signoff/$$level/report.json \
+	  || exit 1; \
+	done
+	$(call summary_fails,level_slack,$(CHECK_TOP_LEVEL) sign-off setup slack missing,$(CHECK_SLICE_LEVEL) sign-off hold slack missing)
+
+	@echo "selftest: real flat runs, $$(grep -E '^flat: (PASS|FAIL)' $(SUMMARY_BAD)/real.log)"
+	@grep -qx 'flat: PASS' $(SUMMARY_BAD)/real.log || { grep '^MISS' $(SUMMARY_BAD)/real.log; exit 1; }
+
+# The delivered top, on the runs of own-checks-wide
+.PHONY: flat-summary-selftest-wide
+flat-summary-selftest-wide:
+	@$(MAKE) --no-print-directory flat-summary-selftest $(WIDE_SETTINGS)

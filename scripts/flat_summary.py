@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------
 # flat_summary.py
-# Clock and crossing figures of the flat runs
+# Timing, clock and crossing figures of the flat runs
 # ------------------------------------------------------------------------
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
 
+CORNER = re.compile(r"^corner \S+ mode \S+ view \S+ slices(( \S+)*)$")
 CROSSING = re.compile(r"^crossing (\S+) (\S+) setup (\S+) hold (\S+) hold_failing (\d+)$")
 WORST = re.compile(r"^worst (setup|hold) (\S+) end (\S+)$")
 REGION = re.compile(r"^region (\S+) setup (\S+) end (\S+) hold (\S+) end (\S+)$")
@@ -28,10 +30,21 @@ def shown(value):
     return "none" if value is None else f"{value:.1f}"
 
 
-def read_summary(path, view):
+def slack(value, end=None):
+    if value is None:
+        return "none (no path timed)"
+    return f"{value:.1f} ps" + ("" if end is None else f" at {end}")
+
+
+# A figure of -0.0 was under 0 before it was rounded and counts as a miss
+def met(value):
+    return value is not None and math.copysign(1.0, value) > 0
+
+
+def read_summary(path, mode, view):
     if not os.path.isfile(path):
         raise SummaryError(f"missing {path}")
-    found = {"crossings": {}, "worst": {}, "regions": {}, "unconstrained": None, "sinks": None}
+    found = {"crossings": {}, "worst": {}, "regions": {}, "unconstrained": None, "sinks": None, "slices": None}
     with open(path) as source:
         for line in source:
             line = line.strip()
@@ -58,12 +71,23 @@ def read_summary(path, view):
             elif line.startswith("sinks "):
                 words = line.split()
                 found["sinks"] = (int(words[1]), int(words[3]))
-            elif not line.startswith("corner "):
+            elif CORNER.match(line):
+                found["slices"] = CORNER.match(line).group(1).split()
+            else:
                 raise SummaryError(f"{path}: unread line: {line}")
-    if len(found["worst"]) != 2 or not found["crossings"]:
-        raise SummaryError(f"{path}: no worst paths or crossings, the run did not finish")
+    if not found["slices"] or len(found["worst"]) != 2 or not found["crossings"]:
+        raise SummaryError(f"{path}: no slices, worst paths or crossings, the run did not finish")
     if view == "flat" and (found["sinks"] is None or found["unconstrained"] is None or not found["regions"]):
         raise SummaryError(f"{path}: no sinks, endpoints or regions, the run did not finish")
+
+    # Every region and crossing group that the run writes
+    groups = ["broadcast", "dump"] + (["scan"] if mode == "shift" else [])
+    absent = [f"crossing {instance} {group}" for instance in found["slices"] for group in groups
+              if (instance, group) not in found["crossings"]]
+    if view == "flat":
+        absent += [f"region {region}" for region in ["top"] + found["slices"] if region not in found["regions"]]
+    if absent:
+        raise SummaryError(f"{path}: no {', '.join(absent)}, the run did not finish")
     return found
 
 
@@ -141,8 +165,8 @@ def main():
         for corner in args.corners:
             for mode in args.modes:
                 stem = os.path.join(args.runs, f"{corner}_{mode}")
-                runs[corner, mode] = (read_summary(stem + ".txt", "flat"),
-                                      read_summary(stem + "_liberty.txt", "liberty"),
+                runs[corner, mode] = (read_summary(stem + ".txt", mode, "flat"),
+                                      read_summary(stem + "_liberty.txt", mode, "liberty"),
                                       read_unconstrained(stem + ".unconstrained"))
         arrivals = {corner: read_arrivals(os.path.join(args.runs, f"{corner}_func.arrivals"))
                     for corner in args.corners}
@@ -155,17 +179,19 @@ def main():
     # Setup and hold over the whole design, beside each level's sign-off
     differences = {}
     for (corner, mode), (flat, liberty, open_ends) in runs.items():
-        setup, setup_end = flat["worst"]["setup"]
-        hold, hold_end = flat["worst"]["hold"]
-        lines.append(f"info  {corner} {mode}: flat worst setup {shown(setup)} ps at {setup_end}, "
-                     f"worst hold {shown(hold)} ps at {hold_end}")
-        lines.append(f"info  {corner} {mode}: sign-off " + ", ".join(
-            f"{level} setup {level_text(levels[level, corner, mode, 'setup'])} "
-            f"hold {level_text(levels[level, corner, mode, 'hold'])}" for level in names))
-        regions = flat["regions"]
-        lines.append(f"info  {corner} {mode}: flat by region " + ", ".join(
-            f"{region} setup {shown(regions[region][0][0])} hold {shown(regions[region][1][0])}"
-            for region in sorted(regions)))
+        for side in ("setup", "hold"):
+            value, end = flat["worst"][side]
+            check(met(value), f"{corner} {mode}: worst {side} {slack(value, end)}, sign-off " + ", ".join(
+                f"{level} {level_text(levels[level, corner, mode, side])}" for level in names))
+            for level in names:
+                if levels[level, corner, mode, side] is None:
+                    check(False, f"{corner} {mode}: {level} sign-off {side} slack missing")
+
+        # Top and each slice copy
+        for region, ends in sorted(flat["regions"].items()):
+            for side, (value, end) in zip(("setup", "hold"), ends):
+                check(met(value), f"{corner} {mode} region {region}: {side} {slack(value, end)}")
+
         lines.append(f"info  {corner} {mode}: top with the slice's Liberty view, worst setup "
                      f"{shown(liberty['worst']['setup'][0])} ps, worst hold {shown(liberty['worst']['hold'][0])} ps")
 
@@ -179,19 +205,14 @@ def main():
 
         # Every crossing, flat and through the slice's Liberty view
         for (instance, group), (cross_setup, cross_hold, failing) in sorted(flat["crossings"].items()):
-            passed = cross_hold is not None and cross_hold >= 0
-            text = (f"{corner} {mode} {instance} {group}: hold {shown(cross_hold)} ps "
-                    f"({failing} ends under 0), setup {shown(cross_setup)} ps")
-            other = liberty["crossings"].get((instance, group))
-            if other is None:
-                text += ", not in the Liberty view"
-            else:
-                text += f", Liberty view hold {shown(other[1])} ps, setup {shown(other[0])} ps"
-                for side, mine, theirs in (("setup", cross_setup, other[0]), ("hold", cross_hold, other[1])):
-                    if mine is not None and theirs is not None:
-                        differences.setdefault(corner, []).append(
-                            (abs(mine - theirs), mine - theirs, mode, instance, group, side, mine, theirs))
-            check(passed, text)
+            other = liberty["crossings"][instance, group]
+            for side, mine, theirs in (("hold", cross_hold, other[1]), ("setup", cross_setup, other[0])):
+                failing_text = f" ({failing} ends under 0)" if side == "hold" else ""
+                check(met(mine), f"{corner} {mode} {instance} {group}: {side} {slack(mine)}{failing_text}, "
+                                 f"Liberty view {slack(theirs)}")
+                if mine is not None and theirs is not None:
+                    differences.setdefault(corner, []).append(
+                        (abs(mine - theirs), mine - theirs, mode, instance, group, side, mine, theirs))
 
     # Largest difference of flat against Liberty on the crossings
     for corner in args.corners:
