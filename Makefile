@@ -18,6 +18,7 @@ include eco/wide/wide.mk
 include eco/wide/proof.mk
 include eco/wide/storesim.mk
 include eco/wide/store.mk
+include eco/reset/reset.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include eco/power/window.mk

@@ -4,8 +4,8 @@
 # ------------------------------------------------------------------------
 
 # Release 1.6's top, synthesized with the slices and the profile stores
-# as black boxes, is proved equal to release 1.5's RTL with the new ID
-# and the same black boxes. The stores keep their port list, so one box
+# as black boxes, is proved equal to release 1.5's RTL with the new ID,
+# the register file's reset mend and the same black boxes. The stores keep their port list, so one box
 # file serves both designs. The checker takes no path through a link and
 # no input in its own folder, so the proof runs in the real build folder
 # with its inputs in in/.
@@ -27,14 +27,15 @@ check-wide-top-proof: $(WIDE_PROOF)/pass
 # ------------------------------------------------------------------------
 
 $(WIDE_PROOF)/pass: $(WIDE_SRC)/applied $(CLEAR_SRC)/applied $(TOOLS_DIR)/synth.tcl \
-                    $(TOOLS_DIR)/equivalence/wide.yaml
+                    $(TOOLS_DIR)/equivalence/wide.yaml eco/reset/rtl.patch
 	rm -rf $(WIDE_PROOF) && mkdir -p $(WIDE_PROOF)/in $(WIDE_PROOF)/rtl $(WIDE_PROOF)/synth
-	sed "s/ID_VALUE = $(WIDE_ID_OLD);/ID_VALUE = $(WIDE_ID_NEW);/" $(WIDE_REGS_OLD) > $(WIDE_PROOF)/rtl/pac_apb_regs.sv
-	@diff $(WIDE_REGS_OLD) $(WIDE_PROOF)/rtl/pac_apb_regs.sv > $(WIDE_PROOF)/rtl/id.diff; \
+	sed "s/ID_VALUE = $(WIDE_ID_OLD);/ID_VALUE = $(WIDE_ID_NEW);/" $(WIDE_REGS_OLD) > $(WIDE_PROOF)/rtl/id.sv
+	@diff $(WIDE_REGS_OLD) $(WIDE_PROOF)/rtl/id.sv > $(WIDE_PROOF)/rtl/id.diff; \
 	  if [ "$$(grep -c '^[<>]' $(WIDE_PROOF)/rtl/id.diff)" -ne 2 ] \
 	      || [ "$$(grep -c "^> .*ID_VALUE = $(WIDE_ID_NEW);" $(WIDE_PROOF)/rtl/id.diff)" -ne 1 ]; then \
 	    cat $(WIDE_PROOF)/rtl/id.diff; echo "wide proof: FAIL, the ID edit is not exactly one line"; exit 1; \
 	  fi
+	patch --batch --quiet -o $(WIDE_PROOF)/rtl/pac_apb_regs.sv $(WIDE_PROOF)/rtl/id.sv < eco/reset/rtl.patch
 	$(call run_boxed_reference,pac_top,$(WIDE_PROOF_LIBS),$(WIDE_PROOF_BOXES),$(WIDE_PROOF)/in/ref.v,$(WIDE_REFERENCE_RTL))
 	$(call run_boxed_reference,pac_top,$(WIDE_PROOF_LIBS),$(WIDE_PROOF_BOXES),$(WIDE_PROOF)/rtl/wide.v,$(pac_top_wide_RTL))
 	@cmp -s $(WIDE_PROOF)/in/ref.v.boxes $(WIDE_PROOF)/rtl/wide.v.boxes \

@@ -25,16 +25,19 @@ place-wide: $(WIDE)/detail_place.odb
 # ------------------------------------------------------------------------
 
 # Release 1.5's top (release 1.4's patched top with the clear patches)
-# with the wide store's patches
+# with the wide store's patches, the register file's reset mend and the
+# workload's power window
+WIDE_CHAIN    = $(LP_PATCHES) $(CLEAR_PATCHES) $(WIDE_PATCHES) $(RESET_PATCHES) $(ACTIVITY_PATCHES)
+
 $(WIDE)/src.stamp: FORCE
 	@mkdir -p $(WIDE)
-	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(LP_PATCHES) $(CLEAR_PATCHES) $(WIDE_PATCHES) \
+	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(WIDE_CHAIN) \
 	  $(shell find $(FLOOR_COPY) -type f | sort)
 
 $(WIDE_SRC)/applied: $(WIDE)/src.stamp
 	rm -rf $(WIDE_SRC) && mkdir -p $(WIDE_SRC)
 	cp -r --parents $(FLOOR_COPY) $(WIDE_SRC)
-	$(foreach patch,$(LP_PATCHES) $(CLEAR_PATCHES) $(WIDE_PATCHES),patch -d $(WIDE_SRC) -p1 --batch --quiet < $(patch) &&) true
+	$(foreach patch,$(WIDE_CHAIN),patch -d $(WIDE_SRC) -p1 --batch --quiet < $(patch) &&) true
 	$(PYTHON) eco/floor/relocate.py $(WIDE_SRC)/design.json --prefix $(WIDE_SRC)
 	touch $@
 
