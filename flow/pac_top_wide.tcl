@@ -62,6 +62,12 @@ set pins(groups) {
 set power_grid(fakeram7_128x64,straps)   {M5 0.12 0.072 2.16 0.9}
 set power_grid(fakeram7_128x64,connects) {{M4 M5} {M5 M6}}
 
+# The slices' current over the beats reaches their M6 pins along the M7
+# straps from the nearest M8 strap, and that M7 run set the worst drop at
+# the slice pins. M8 carries no signals, so its straps come twice as
+# often, which halves the longest M7 run.
+set power_grid(M8,pitch) 10.8
+
 # ------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------

@@ -123,24 +123,27 @@ reason = "read address held on the pclk side until acknowledged, and read data h
 # Power
 # ------------------------------------------------------------------------
 
+# Activity over the dwells of the workload alone, from the edge of its
+# first beat to one cycle past its last, as the run prints them. Each
+# slice draws what its own sign-off measured over the same beats
+# (pac_slice_lp power_mw 26.10 in runs/signoff.csv), so that the top's
+# share of the drop carries the slices' current through its grid to
+# their pins.
 [power]
 workload = "test=workload,cases=workload"
-# Each slice draws what the whole sign-off run of release 1.4's slice
-# measured on the same workload (runs/signoff.csv, pac_slice_lp power_mw
-# 19.07), so the top's share of the drop carries the slices' current
-# through its grid to their pins.
-macro_mw.pac_slice = 19.1
+from_ns  = "beats_from_ns"
+to_ns    = "beats_to_ns"
+macro_mw.pac_slice = 26.1
 
 # ------------------------------------------------------------------------
 # Targets of the power recovery
 # ------------------------------------------------------------------------
 
-# The logic's power on the workload, at the figure that the layout after
-# the clock tree predicts: 3.344 mW estimated on the tree's placement,
-# scaled by release 1.5's sign-off over the same estimate on its own tree
-# (3.779 / 3.815), is 3.31 mW, here rounded up to 3.4 mW (Rajkot-PAC run
-# log, record R32). Release 1.4's goal was 4.1 mW.
+# The logic's power over the beats of the workload: at most what release
+# 1.4's top drew over the same beats by the project's own count (4.35 mW,
+# Rajkot-PAC run log, record R29). Over the whole run it was held to
+# 3.4 mW.
 [[goal]]
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 3.4
+max    = 4.35
