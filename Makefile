@@ -51,9 +51,9 @@ signoff-run-top: signoff-run-pac_top
 # chains checked, the stitched netlist proved against the RTL, and each of
 # the flow's checks seen to fail on a bad input, those of the routing
 # stages on the routed slice
-ci-flow: $(BUILD)/pac_slice/scan_stitch.odb
-	$(PYTHON) flow/check_floorplan.py --level pac_slice --stage scan_stitch \
-	  --build $(BUILD) --lefs $(pac_slice_LEFS)
+ci-flow: $(BUILD)/$(FLOW_CHECK)/scan_stitch.odb
+	$(PYTHON) flow/check_floorplan.py --level $(FLOW_CHECK) --stage scan_stitch \
+	  --build $(BUILD) --lefs $($(FLOW_CHECK)_LEFS)
 	$(MAKE) --no-print-directory $(EQUIVALENCE)/pass
 	$(MAKE) --no-print-directory flow-selftest
 
@@ -66,37 +66,27 @@ versions:
 clean:
 	rm -rf $(BUILD)/pac_slice $(BUILD)/pac_top $(BUILD)/macros
 
-# Every level to GDS first, one build after the other: releases 1.0 and
-# 1.1, release 1.2's compact top, release 1.3's spare top and its
-# metal-only change, release 1.4's slice and top, release 1.5's
-# metal-only change and release 1.6's wide-store top. Then the two
-# slices' sign-offs side by side, since each top's check of its levels
-# needs its slice's passing run, and then the eight tops' on three cores
-# each, five at a time (five tops peaked at 39.9 GB of the machine's 47),
-# releases 1.6, 1.5 and 1.4 first, each with its own folder and log. Then
-# the own checks of the eight tops, the spare checks, the store's
-# property, the proof of release 1.6's top outside the store, the cases
-# of release 1.5, the proofs of the power patches and the chip's logic
-# power of releases 1.4, 1.5 and 1.6. Every step runs, and the closing
-# line counts them.
-SLICE_LEVELS     := pac_slice_lp pac_slice
-TOP_LEVELS       := pac_top_wide pac_top_lp_metal pac_top_lp pac_top_metal pac_top_spare pac_top_compact pac_top_floor pac_top
-TOPS_AT_ONCE     := 5
-SIGNOFF_CORES    := 3
-SLICE_CORES      := 6
-OWN_STEPS        := own-checks own-checks-floor own-checks-compact own-checks-spare own-checks-metal own-checks-lp \
-                    own-checks-lp-metal own-checks-wide check-spares-lp check-spares-clear check-spares-wide \
-                    check-store-property store-property-selftest check-wide-top-proof wide-top-proof-selftest check-wide-rtl-proof wide-rtl-proof-selftest \
-                    check-store-window store-window-selftest check-dump-spacing dump-spacing-selftest check-clear-case \
-                    check-first-seq-mutant check-clear-sweep clear-sweep-selftest clear-selftest check-clear-rtl-proof \
-                    clear-rtl-proof-selftest check-power-proof \
-                    check-chip-power check-chip-power-clear check-chip-power-wide chip-power-selftest
-SIGNOFF_INPUTS    = $(BUILD)/pac_slice/final.gds $(BUILD)/pac_top/final.gds $(SLICE_VIEWS) \
-                    $(FLOOR)/final.gds $(FLOOR_SRC)/applied $(COMPACT)/final.gds $(SPARE)/final.gds \
-                    $(METAL)/final.gds $(METAL)/synth.v $(METAL_SRC)/applied \
-                    $(LP_SLICE)/final.gds $(LP_SLICE_VIEWS) $(LP_SLICE_SRC)/applied \
-                    $(LP_TOP)/final.gds $(LP_TOP_SRC)/applied \
-                    $(CLEAR)/final.gds $(CLEAR)/synth.v $(CLEAR_SRC)/applied \
+# The delivered levels to GDS first: release 1.4's slice and release
+# 1.6's top with the register file's reset mend. Then the slice's
+# sign-off, since the top's check of its levels needs the slice's passing
+# run, and the top's, each with its own folder and log. Then the own
+# checks of both levels, the spare check, the store's property and
+# simulations, the proofs of the top and of the slice's power patch, the
+# APB reset case and the chip's logic power. Every step runs, and the
+# closing line counts them. The levels of releases 1.0 to 1.5 keep their
+# rules and configurations, and are built and signed off by commit
+# 971f652's make signoff.
+SLICE_LEVELS     := pac_slice_lp
+TOP_LEVELS       := pac_top_wide
+TOPS_AT_ONCE     := 1
+SIGNOFF_CORES    := 8
+SLICE_CORES      := 8
+OWN_STEPS        := own-checks-slice-lp own-checks-wide flat-summary-selftest-wide check-spares-wide \
+                    check-store-property store-property-selftest check-wide-top-proof wide-top-proof-selftest \
+                    check-wide-rtl-proof wide-rtl-proof-selftest check-store-window store-window-selftest \
+                    check-dump-spacing dump-spacing-selftest check-apb-reset-case check-slice-power-proof \
+                    power-proof-selftest check-chip-power-wide chip-power-selftest
+SIGNOFF_INPUTS    = $(LP_SLICE)/final.gds $(LP_SLICE_VIEWS) $(LP_SLICE_SRC)/applied \
                     $(WIDE)/final.gds $(WIDE_SRC)/applied
 
 .PHONY: signoff signoff-inputs signoff-slice signoff-tops

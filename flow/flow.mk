@@ -256,28 +256,31 @@ $(SLICE_VIEWS): export FLOW_INPUT    = $(BUILD)/pac_slice/$(VIEW_STAGE).odb
 # Equivalence of the stitched slice
 # ------------------------------------------------------------------------
 
+# The delivered slice is the level that the flow's own checks run on.
 # The checker takes no path through a link and no input in its own
 # folder, so it runs in the real build folder with its inputs in in/.
-EQUIVALENCE := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/pac_slice/equivalence
-EQ_LIBS      = $(STD_LIBS) $(abspath $(MACRO_DIR)/fakeregfile_32x46.lib)
+FLOW_CHECK    := pac_slice_lp
+FLOW_CHECK_SETTINGS = $(lastword $(call level_settings,$(FLOW_CHECK)))
+EQUIVALENCE   := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/$(FLOW_CHECK)/equivalence
+EQ_LIBS        = $(STD_LIBS) $(abspath $(MACRO_DIR)/fakeregfile_32x46.lib)
 
-$(EQUIVALENCE)/pass: $(BUILD)/pac_slice/scan_stitch.odb $(TOOLS_DIR)/equivalence/pac_slice.yaml
+$(EQUIVALENCE)/pass: $(BUILD)/$(FLOW_CHECK)/scan_stitch.odb $(TOOLS_DIR)/equivalence/pac_slice.yaml
 	rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/in
 	$(call run_layout,flow/scripts/netlist.tcl,$(EQUIVALENCE)/netlist.log)
-	$(call run_reference,pac_slice,$(EQ_LIBS),scan_out,$(EQUIVALENCE)/in/ref.v,$(pac_slice_RTL))
-	cp -r $(BUILD)/pac_slice/stages $(EQUIVALENCE)/in/stages
+	$(call run_reference,pac_slice,$(EQ_LIBS),scan_out,$(EQUIVALENCE)/in/ref.v,$($(FLOW_CHECK)_RTL))
+	cp -r $(BUILD)/$(FLOW_CHECK)/stages $(EQUIVALENCE)/in/stages
 	sed "s|@LIBERTY@|$(shell echo $(EQ_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
 	  $(TOOLS_DIR)/equivalence/pac_slice.yaml > $(EQUIVALENCE)/job.yaml
 	$(call run_equivalence,$(EQUIVALENCE))
 	touch $@
 
-$(EQUIVALENCE)/pass: export FLOW_SETTINGS     = flow/pac_slice.tcl
+$(EQUIVALENCE)/pass: export FLOW_SETTINGS     = $(FLOW_CHECK_SETTINGS)
 $(EQUIVALENCE)/pass: export FLOW_THREADS      = $(THREADS)
 $(EQUIVALENCE)/pass: export FLOW_PLATFORM     = $(PLATFORM)
 $(EQUIVALENCE)/pass: export FLOW_HOOKS        = $(TOOLS_DIR)/hooks
-$(EQUIVALENCE)/pass: export FLOW_LIBS         = $(pac_slice_LIBS)
+$(EQUIVALENCE)/pass: export FLOW_LIBS         = $($(FLOW_CHECK)_LIBS)
 $(EQUIVALENCE)/pass: export FLOW_DONT_USE     = $(DONT_USE)
-$(EQUIVALENCE)/pass: export FLOW_INPUT        = $(BUILD)/pac_slice/scan_stitch.odb
+$(EQUIVALENCE)/pass: export FLOW_INPUT        = $(BUILD)/$(FLOW_CHECK)/scan_stitch.odb
 $(EQUIVALENCE)/pass: export FLOW_REMOVE_PORTS = scan_out*
 $(EQUIVALENCE)/pass: export FLOW_REMOVE_CELLS = TAPCELL*
 $(EQUIVALENCE)/pass: export FLOW_NETLIST_OUT  = $(EQUIVALENCE)/in/net.v
@@ -347,8 +350,8 @@ $(BUILD)/pac_top/floorplan.stamp: | $(SLICE_VIEWS)
 
 # Each of the flow's own checks is run on an input spoilt on purpose, and
 # must fail there.
-SELFTEST := $(BUILD)/pac_slice/selftest
-SLICE    := $(BUILD)/pac_slice
+SELFTEST := $(BUILD)/$(FLOW_CHECK)/selftest
+SLICE    := $(BUILD)/$(FLOW_CHECK)
 
 # $(call expect_failure,CASE,COMMAND)
 define expect_failure
@@ -363,13 +366,13 @@ flow-selftest: $(SLICE)/scan_stitch.odb $(SLICE)/detail_route.odb $(SLICE)/final
 	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	sed '$$a set_false_path -to [get_ports no_such_port]' $(SLICE)/flow.sdc > $(SELFTEST)/unmatched.sdc
 	grep -v set_output_delay $(SLICE)/flow.sdc > $(SELFTEST)/unconstrained.sdc
-	sed '$$a set macros(pitch) 10.8' flow/pac_slice.tcl > $(SELFTEST)/overlap.tcl
-	sed '$$a set power_grid(fakeregfile_32x46,connects) {{M5 M6}}' flow/pac_slice.tcl > $(SELFTEST)/supply.tcl
+	sed '$$a set macros(pitch) 10.8' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/overlap.tcl
+	sed '$$a set power_grid(fakeregfile_32x46,connects) {{M5 M6}}' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/supply.tcl
 	sed '0,/\(fakeregfile_32x46 + FIXED .*\) FN ;/s//\1 N ;/' $(SLICE)/scan_stitch.def > $(SELFTEST)/flipped.def
-	sed '$$a set detail_route(iterations) 0' flow/pac_slice.tcl > $(SELFTEST)/unrouted.tcl
-	sed '$$a set clock_tree(hold_area_max) 0.01' flow/pac_slice.tcl > $(SELFTEST)/hold.tcl
-	sed '$$a proc filler_placement {args} {}' flow/pac_slice.tcl > $(SELFTEST)/unfilled.tcl
-	sed '$$a set eco(setup_margin) 100' flow/pac_slice.tcl > $(SELFTEST)/unreachable.tcl
+	sed '$$a set detail_route(iterations) 0' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/unrouted.tcl
+	sed '$$a set clock_tree(hold_area_max) 0.01' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/hold.tcl
+	sed '$$a proc filler_placement {args} {}' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/unfilled.tcl
+	sed '$$a set eco(setup_margin) 100' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/unreachable.tcl
 	$(call expect_failure,unmatched_constraint,\
 	  env FLOW_SDC=$(SELFTEST)/unmatched.sdc FLOW_INPUT=$(SLICE)/power_grid.odb \
 	  FLOW_OUTPUT=$(SELFTEST)/unmatched $(LAYOUT_RUN) flow/scripts/global_place.tcl)
@@ -384,19 +387,19 @@ flow-selftest: $(SLICE)/scan_stitch.odb $(SLICE)/detail_route.odb $(SLICE)/final
 	  FLOW_OUTPUT=$(SELFTEST)/supply $(LAYOUT_RUN) flow/scripts/power_grid.tcl)
 	$(call expect_failure,route_violations,\
 	  env FLOW_SETTINGS=$(SELFTEST)/unrouted.tcl FLOW_INPUT=$(SLICE)/global_route.odb \
-	  FLOW_FAST_LIBS="$(pac_slice_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unrouted $(LAYOUT_RUN) flow/scripts/detail_route.tcl)
+	  FLOW_FAST_LIBS="$($(FLOW_CHECK)_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unrouted $(LAYOUT_RUN) flow/scripts/detail_route.tcl)
 	$(call expect_failure,hold_ceiling,\
 	  env FLOW_SETTINGS=$(SELFTEST)/hold.tcl FLOW_INPUT=$(SLICE)/detail_route.odb \
-	  FLOW_FAST_LIBS="$(pac_slice_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/hold $(LAYOUT_RUN) flow/scripts/final.tcl)
+	  FLOW_FAST_LIBS="$($(FLOW_CHECK)_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/hold $(LAYOUT_RUN) flow/scripts/final.tcl)
 	$(call expect_failure,row_gaps,\
 	  env FLOW_SETTINGS=$(SELFTEST)/unfilled.tcl FLOW_INPUT=$(SLICE)/detail_route.odb \
-	  FLOW_FAST_LIBS="$(pac_slice_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unfilled $(LAYOUT_RUN) flow/scripts/final.tcl)
+	  FLOW_FAST_LIBS="$($(FLOW_CHECK)_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unfilled $(LAYOUT_RUN) flow/scripts/final.tcl)
 	$(call expect_failure,eco_unrepaired,\
 	  env FLOW_SETTINGS=$(SELFTEST)/unreachable.tcl FLOW_INPUT=$(SLICE)/final.odb FLOW_EXTRACT="$(EXTRACT_RUN)" \
-	  FLOW_FAST_LIBS="$(pac_slice_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unreachable $(LAYOUT_RUN) flow/scripts/eco.tcl)
+	  FLOW_FAST_LIBS="$($(FLOW_CHECK)_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unreachable $(LAYOUT_RUN) flow/scripts/eco.tcl)
 	$(call expect_failure,floorplan_check,\
-	  $(PYTHON) flow/check_floorplan.py --level pac_slice --stage scan_stitch --def $(SELFTEST)/flipped.def \
-	  --build $(BUILD) --lefs $(pac_slice_LEFS))
+	  $(PYTHON) flow/check_floorplan.py --level $(FLOW_CHECK) --stage scan_stitch --def $(SELFTEST)/flipped.def \
+	  --build $(BUILD) --lefs $($(FLOW_CHECK)_LEFS))
 	cp -r $(EQUIVALENCE) $(abspath $(SELFTEST))/equivalence
 	sed -i '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(SELFTEST)/equivalence/in/net.v
 	$(call expect_failure,equivalence,\
@@ -405,12 +408,12 @@ flow-selftest: $(SLICE)/scan_stitch.odb $(SLICE)/detail_route.odb $(SLICE)/final
 equivalence-rerun:
 	$(call run_equivalence,$(EQ_DIR))
 
-flow-selftest: export FLOW_SETTINGS = flow/pac_slice.tcl
+flow-selftest: export FLOW_SETTINGS = $(FLOW_CHECK_SETTINGS)
 flow-selftest: export FLOW_THREADS  = $(THREADS)
 flow-selftest: export FLOW_PLATFORM = $(PLATFORM)
 flow-selftest: export FLOW_HOOKS    = $(TOOLS_DIR)/hooks
-flow-selftest: export FLOW_LEFS     = $(pac_slice_LEFS)
-flow-selftest: export FLOW_LIBS     = $(pac_slice_LIBS)
+flow-selftest: export FLOW_LEFS     = $($(FLOW_CHECK)_LEFS)
+flow-selftest: export FLOW_LIBS     = $($(FLOW_CHECK)_LIBS)
 flow-selftest: export FLOW_DONT_USE = $(DONT_USE)
 flow-selftest: export FLOW_NETLIST  = $(SLICE)/synth.v
 flow-selftest: export FLOW_SDC      = $(SLICE)/flow.sdc
