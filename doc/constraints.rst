@@ -116,17 +116,16 @@ the offset between the two trees. The slice keeps 356 ps, less the
 27 ps uncertainty and the register's setup, for a path from its pin to a
 register beside it.
 
-Both minimums are 0. Every sink of the domain lies between 290 and
-330 ps from the die clock pin (Rajkot-PAC specification, section 11), so
-a repeater clocks at most 40 ps ahead of the slice's mean arrival, and
-the clock-to-output of an ASAP7 flop at FF is about 40 ps. A launch at
-the top therefore reaches a slice input no earlier than the slice's mean
-arrival, and the slice closes its own hold behind the pin from there. At
-the outputs the slice holds each value past its mean arrival plus the
-hold uncertainty. The rest of the hold margin, which the derates on the
-unshared branches of the two trees add, is closed at the top, which is
-timed against the slice's timing views, and is checked by the project's
-flat timing across both levels.
+Both minimums are 0, so the slice closes its own hold behind each input
+pin as if the top changed the pin no earlier than the slice's mean clock
+arrival, and at the outputs it holds each value past its mean arrival
+plus the hold uncertainty. The rest of the hold margin is closed at the
+top, which is timed against the slice's timing views. The project's
+flat timing across both levels times
+every path through the slice ports on sign-off's netlists and parasitics
+at SS and FF, and fails on a crossing with a hold slack under 0
+(Rajkot-PAC own checks, section 5). The crossing hold of each release
+stands in the Rajkot-PAC integration notes, sections 2 and 3.
 
 4 Timing exceptions
 ===================
@@ -176,8 +175,10 @@ which sign-off never reads. Layout leaves ``scan_en`` free in the
 functional mode so that shift paths get hold repair, and the core-to-APB
 bound of 890 ps would then also fall on ``scan_en`` at the enables of the
 ``pclk`` flops. A ``set_max_delay -ignore_clock_latency 3000`` from
-``scan_en`` to ``pclk`` replaces it there, which is the shift budget that
-sign-off applies to that port.
+``scan_en`` to ``pclk``, the 3 ns port budget of ``shift``, replaces it
+there. Sign-off holds ``scan_en`` constant by case analysis in both
+modes, at 0 in ``func`` and at 1 in ``shift``, so no sign-off check times
+the port and only layout does.
 
 5 Crossings
 ===========

@@ -61,7 +61,8 @@ apb_pwdata     in    32    APB4 write data
 apb_pstrb      in    4     APB4 byte strobes
 apb_pprot      in    3     APB4 protection; ignored
 apb_prdata     out   32    APB4 read data
-apb_pready     out   1     APB4 ready; low only while a profile read waits
+apb_pready     out   1     APB4 ready; low while a profile read waits and while the
+                           register file is in reset (section 7)
 apb_pslverr    out   1     APB4 error, section 5.3
 scan_en        in    1     Scan shift enable; 0 in functional mode
 scan_in        in    9     Scan inputs; chains 0 to 7 on ``clk``, chain 8 on ``pclk``
@@ -82,7 +83,7 @@ complement inputs the largest bin is 2,048 (I = Q = -32).
 Beats must be at least two cycles apart. The nominal spacing is the
 repeating pattern 2, 2, 2, 3 cycles (4 chips in 9 cycles). A beat that
 follows the previous one after a single cycle is a protocol error: it is
-processed, but the throughput and latency guarantees do not hold.
+processed, but the throughput, latency and dump guarantees do not hold.
 
 3.2 Symbol alignment
 --------------------
@@ -131,7 +132,8 @@ bc_energy      in    24    E0 in [11:0], E1 in [23:12]
 bc_chip        in    7     Dwell chip number, 0 to 123
 bc_last        in    1     With ``bc_valid``: last beat of the dwell
 cfg_enable     in    1     Slice takes part in the dwell; sampled at the first beat
-cfg_mask       in    31    Code mask, bit k = pulse at code position k; sampled at the first beat
+cfg_mask       in    31    Code mask, bit k = pulse at code position k, at most 16
+                           bits set; sampled at the first beat
 dump_valid     out   1     Dump word valid
 dump_last      out   1     With ``dump_valid``: last word of the drain
 dump_overflow  out   1     With ``dump_last``: an update of this dwell was dropped
@@ -146,7 +148,9 @@ scan_out       out   8     Scan chain outputs
 4.1 Dwells at the slice
 -----------------------
 
-The first beat after reset, and the first beat after a beat with
+``rst_n`` must be low for at least 16 cycles. The first beat accepted
+after it is the one sampled at the second rising edge of ``clk`` that
+samples ``rst_n`` high. That beat, and the first beat after a beat with
 ``bc_last``, is the first beat of a dwell. The slice samples
 ``cfg_enable`` and ``cfg_mask`` with that beat and keeps them for the
 dwell. The top changes ``cfg_*`` only between dwells, and presents the
@@ -180,9 +184,10 @@ Back-to-back updates of one phase in one lane  Each update adds to the sum of ev
 Dump read against late updates of the old      The dump of a bank starts only after its
 dwell                                          queue and lane hold no update of the old
                                                dwell, so every dumped word is final
-Queue full (possible only for masks outside    The update is dropped, ``dump_overflow``
-the set for which the reference model proves   is set for the dwell and ``sts_overflow``
-no drop, or beats closer than 2 cycles)        stays set until reset
+Queue full (with 12 banks, possible only for   The update is dropped, ``dump_overflow``
+masks outside the set for which the reference  is set for the dwell and ``sts_overflow``
+model proves no drop, or beats closer than 2   stays set until reset
+cycles)
 Updates of the new dwell during the drain      Go to the other buffer; the drain and the
                                                new dwell share the read port, updates first
 ============================================== ==========================================
@@ -203,12 +208,21 @@ is not dropped is added exactly once.
 5.1 Access
 ----------
 
-The register file is an APB4 slave on ``pclk``. Register accesses take no
-wait states. A read of the profile window (section 5.6) waits until the
-core has read the cell.
+The register file is an APB4 slave on ``pclk``. Out of reset, register
+accesses take no wait states, and the first accesses after an APB reset
+follow section 7. A read of the profile window (section 5.6) waits until
+the core has read the cell.
 ``apb_pprot`` is ignored. Writes honour ``apb_pstrb`` byte by byte, and a
 value check (section 5.3) applies to the register as it would be after the
 write. Reads return 0 in unused bits.
+
+``pclk`` may stop between transfers. It must run for 3 ``pclk`` cycles
+after the end of a COMMIT write and after ``rst_n`` rises, because the
+set is sent to the core on those edges (section 5.4). The status is not
+refreshed while ``pclk`` is stopped, and the bounds of section 5.4 count
+``pclk`` cycles, so a STATUS read soon after ``pclk`` restarts can return
+a snapshot taken before the stop. The resets keep their rule of both
+clocks running (section 7).
 
 5.2 Register map
 ----------------
@@ -252,8 +266,9 @@ PENDING is set by a commit and clears only when FIRST_SEQ holds the
 number of the first dwell run with that commit's set. Software that reads
 PENDING as 0 can attribute every result whose sequence number is
 FIRST_SEQ or later (modulo 32, within 16 dwells) to the last committed
-set. CORE_READY is 1 while the core is out of reset as seen from
-``pclk``. CORE_CONFIGURED is 1 once the core holds a set.
+set. FIRST_SEQ reads 0 until the core has applied a set. CORE_READY is 1
+while the core is out of reset as seen from ``pclk``. CORE_CONFIGURED is
+1 once the core holds a set.
 
 5.3 Errors
 ----------
@@ -278,6 +293,13 @@ sent when the transfer in flight completes. The core applies a received
 set at the next dwell start, never within a dwell, so every dwell runs
 entirely with one set.
 
+The core holds a committed set at most one ``pclk`` cycle and 4 ``clk``
+cycles after the rising edge of ``pclk`` that ends the COMMIT write. A
+commit that finds a transfer in flight waits for its acknowledge, so its
+set is held at most 3 ``pclk`` cycles and 4 ``clk`` cycles after the
+write. After a core reset the resent set is held at most 3 ``pclk``
+cycles and 4 ``clk`` cycles after ``rst_n`` rises at the pin.
+
 Each dwell takes a snapshot of the set at its start (slice enables, CFAR
 settings, FLOOR and the sequence number). The drain wait, the CFAR run and
 the results of that dwell use the snapshot, so a change at a boundary never
@@ -287,7 +309,7 @@ drains and reports its last dwell.
 The status moves from ``clk`` to ``pclk`` by the same kind of handshake,
 which carries a snapshot of the core's status taken in one ``clk`` cycle, and
 is refreshed continuously. A read returns a snapshot taken at least 3 and at
-most about 10 ``pclk`` cycles before the rising edge that ends its setup
+most 10 ``pclk`` cycles before the rising edge that ends its setup
 phase. A change in the core, such as REALIGN set by a strobe beat, is never
 seen sooner than 3 ``pclk`` cycles after it.
 
@@ -326,7 +348,13 @@ APB access while the core is in reset          Register accesses complete normal
                                                read ends at once with an error
 Core reset alone                               The ``pclk`` side resends the last
                                                committed set when it sees the core leave
-                                               reset; no APB write is needed
+                                               reset; no APB write is needed. The
+                                               resent set is first used by dwell 0, so
+                                               FIRST_SEQ reads 0 and results after the
+                                               reset are numbered from 0. After an APB
+                                               reset no set is resent until the next
+                                               COMMIT, so the core starts no dwell and
+                                               CORE_CONFIGURED reads 0
 APB reset alone                                Registers return to reset values; the core
                                                keeps its set and goes on running
 ============================================== ==========================================
@@ -347,7 +375,12 @@ unmapped.
 On the core side a read waits for its macro's port, which the dump
 writes and the CFAR reads take first. Once the port is free, the cell is
 read and held for ``pclk`` 4 cycles after the request reaches the core.
-The waits are listed below; the handshake of section 5.4 comes on top.
+The waits are listed below. With the handshake, a read takes 5 ``pclk``
+cycles plus the time at the core rounded up to whole ``pclk`` cycles,
+that time being the wait of the table and 4 cycles of ``clk`` for the
+request's synchronizer and the answer. A read on a free port or beside a
+drain therefore takes 6 ``pclk`` cycles in all, 4 of them wait states,
+and a read behind a CFAR run at most 32.
 
 ============================== ================================= ==============================
 Port of the selected slice     Release 1.6 (cycles of ``clk``)    Releases 1.0 to 1.5
@@ -426,14 +459,28 @@ presetn     4 ``pclk`` cycles and 16 ``clk`` cycles,   Register file, staged and
             both clocks running                        committed sets, handshakes
 =========== ========================================== ==============================
 
-From the third ``clk`` cycle after ``rst_n`` falls until the reset is
-released through its synchronizer, the sample port ignores beats and
-``res_valid`` is low. A core reset clears the dwell state, the sequence
-number, FIRST_SEQ, CORE_CONFIGURED and the sticky flags. The first beat accepted is one sampled in the first cycle after the
+From the third rising edge of ``clk`` after ``rst_n`` falls, beats are
+ignored and ``res_valid`` is low, until the reset is released through its
+synchronizer. A core reset clears the dwell state, the sequence number,
+FIRST_SEQ, CORE_CONFIGURED, the sticky flags and a pending overrun bit.
+The first beat accepted is one sampled in the first cycle after the
 reset is released through its synchronizer (3 cycles after the pin
-rises). While ``presetn`` is low the APB port is idle. A reset of either
-domain alone leaves the other domain's side of each handshake idle and
-consistent.
+rises). While ``presetn`` is low the APB port is idle.
+
+``presetn`` reaches the register file through a two-stage synchronizer.
+With ``presetn`` released between two edges of ``pclk``, let P1 be the
+first rising edge of ``pclk`` that samples it high, and P2, P3 and so on
+the edges that follow. The registers leave reset after P2, and
+``apb_pready`` is low until then. A register access whose setup phase is
+sampled at P1 ends at P3 with one wait state, and one whose setup phase
+is sampled at P2 or later takes none. Each gets the response of an
+ordinary access, with read data, ``apb_pslverr`` and the value checks of
+section 5.3 as usual, and a write takes effect at the edge that ends it.
+A profile window read whose setup phase is sampled at P1 or P2 is taken
+as one set up at P3.
+
+A reset of either domain alone leaves the other domain's side of each
+handshake idle and consistent.
 
 8 Errata
 ========

@@ -53,10 +53,11 @@ codes). Their sequences could not be typed in here with certainty, so the
 model, the testbench and the queue simulation use the length-31 codes of
 indices 1 to 8 from the same table as stand-in masks. They have the same
 length and the same 16 pulses, and the slice takes any mask, so nothing in
-the design depends on which codes are loaded. At the nominal beat spacing
-the queue depth holds for every mask (section 4.4). The case of every gap
-at 2 cycles across a mask change must be checked again on the channel's
-own masks before the no-drop statement is quoted for them there.
+the design depends on which codes are loaded. With 12 banks at the
+nominal beat spacing, the queue depth holds for every mask (section 4.4).
+The case of every gap at 2 cycles across a mask change must be checked
+again on the channel's own masks before the no-drop statement is quoted
+for them there.
 
 The sequences were entered from memory and could not be checked against
 the standard. Every one has 16 nonzero elements and a perfect periodic
@@ -106,12 +107,14 @@ to 11 hold 10, and the second buffer starts at word ceil(124/12) = 11, so
 --------------
 
 The simulation takes the bank count and the queue depth of the model, 12
-banks and 8 entries. A beat's entries are written into the bank queues two
-cycles after it reaches the slice input register and can be read by the
-lane in that same cycle, and every bank retires one entry a cycle. The
-dump reads a bank only in cycles that no update claims and only when its
-queue and lane hold no update of the old dwell, and sends at most one word
-every second cycle. The occupancy of a bank is the number of entries it
+banks and 8 entries. Its results and the guarantees of section 4.4 hold
+for 12 banks only, and a build with another count must run it again. A
+beat's entries are written into the bank queues two cycles after it
+reaches the slice input register and can be read by the lane in that
+same cycle, and every bank retires one entry a cycle. The dump reads a
+bank only in cycles that no update claims and only when its queue and
+lane hold no update of the old dwell, and sends at most one word every
+second cycle. The occupancy of a bank is the number of entries it
 holds in a cycle, including the entries just written and the head being
 read. An entry waits one cycle at the least, and the last entry of a beat
 waits as many cycles as the occupancy it found.
@@ -123,10 +126,11 @@ uses this recurrence, and it agreed with the cycle-level simulation for
 the eight standard codes and for 500 random masks in all four phases of
 the beat pattern. X never decreases when a gap shrinks, so a stream with
 every gap at 2 cycles bounds every legal stream, whatever its pattern,
-stalls or breaks between dwells. Because a bank's load stays below one,
-its queue empties within the first symbol of a dwell, and a dwell that
-starts with leftovers of the previous one is covered by simulating the
-change from one mask to the next.
+stalls or breaks between dwells. With 12 banks a bank's load stays below
+one at any legal spacing, at most 176 updates in the 248 cycles of a
+symbol with every gap at 2 cycles, so its queue empties within the first
+symbol of a dwell, and a dwell that starts with leftovers of the previous
+one is covered by simulating the change from one mask to the next.
 
 Rotating a mask by s positions delays its arrivals by 4s chips, which is
 9s cycles at the nominal spacing, so the steady occupancy is the same for
@@ -205,8 +209,8 @@ masks stayed within 8 at the nominal spacing.
 spacing, and every 16-pulse mask needs at most 6 at the nominal spacing
 and 7 with every gap at 2 cycles.
 
-No update is dropped for any mask of at most 16 pulses at the nominal
-spacing, with the masks of the four slices chosen freely and
+With 12 banks, no update is dropped for any mask of at most 16 pulses at
+the nominal spacing, with the masks of the four slices chosen freely and
 changed at any dwell boundary, because the bound across a mask change is
 8, and a mask with fewer pulses loads no queue more than a 16-pulse mask
 that contains it (section 4.1). With every gap at 2 cycles the steady

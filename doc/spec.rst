@@ -134,8 +134,12 @@ B     Phases per bank Words needed Entries a chip Busiest load
 B = 8 fills the 32 words of the macro exactly. B = 7 fails on both
 counts. Two buffers of 18 phases need 36 words, and its busiest bank
 would receive more updates than it has cycles. Bank counts from 8 to 12
-are accepted. The map and its checks for 7 to 12 banks are given in the
-Rajkot-PAC reference model, section 3.
+are accepted. The queue, drop and drain guarantees of sections 3.2 to 4
+are shown for 12 banks only, and a build with another count must show
+them again. With 8 banks, for example, the busiest bank receives
+16 x 16 = 256 updates in the 248 cycles of a symbol with every gap at
+2 cycles, more than it can retire. The map and its checks for 7 to 12
+banks are given in the Rajkot-PAC reference model, section 3.
 
 The count is the slice parameter ``BANKS``, and the first synthesis of
 the slice set it. The slice RTL of commit d34d5d8 was synthesized with 8
@@ -195,15 +199,15 @@ Every 16-pulse mask                              6       7
 Bound across a mask change at a dwell boundary   8       10
 ================================================ ======= ===========
 
-No update is dropped for any mask of at most 16 pulses at the nominal
-spacing, with the masks of the four slices chosen freely and changed at
-any dwell boundary. A mask with fewer pulses puts a subset of the entries
-into each queue, and a first-in first-out queue served once a cycle never
-grows when arrivals are removed. With every gap at 2 cycles the steady
-state needs at most 7 entries, but the bound across a mask change is 10,
-so no drop is proved for that case in general. The masks of codes 1 to 8
-need at most 4 entries, so for them no update is dropped in any stream
-whose beats are at least two cycles apart.
+With 12 banks, no update is dropped for any mask of at most 16 pulses at
+the nominal spacing, with the masks of the four slices chosen freely and
+changed at any dwell boundary. A mask with fewer pulses puts a subset of
+the entries into each queue, and a first-in first-out queue served once a
+cycle never grows when arrivals are removed. With every gap at 2 cycles
+the steady state needs at most 7 entries, but the bound across a mask
+change is 10, so no drop is proved for that case in general. The masks of
+codes 1 to 8 need at most 4 entries, so for them no update is dropped in
+any stream whose beats are at least two cycles apart.
 
 An entry that finds its queue full is dropped, ``sts_overflow`` is set
 until reset and the dwell's results carry the overflow flag. Beats one
@@ -255,13 +259,29 @@ leave at most every second cycle, because the top writes two profile cells
 for each. The order of the 124 words is free. The last word carries
 ``dump_last`` and the dwell's ``dump_overflow``.
 
-The drain needs at least 248 cycles for its 124 words. Every bank is idle
-in at least 36.9% of its cycles, and in the queue simulation of the
-standard codes the drain ends at most 279 cycles after the last beat
-(Rajkot-PAC reference model, section 4.2). The shortest
-dwell is 16 x 279 = 4,464 cycles, so a drain always ends long before the
-buffer is entered again. A disabled slice ignores the beats of its dwell
-and sends no dump.
+The drain needs at least 248 cycles for its 124 words. With 12 banks
+every bank is idle in at least 36.9% of its cycles at the nominal
+spacing, and in the queue simulation of the standard codes the drain ends
+at most 279 cycles after the last beat (Rajkot-PAC reference model,
+section 4.2).
+
+For any legal stream and any masks of the next dwell, a 12-bank slice
+reads the last word of its drain at most 745 cycles after the dwell's
+last beat at the top pins. In every cycle that does not follow a read,
+the reader reads the lowest free bank that has words left, a free bank
+being one whose queue is empty and whose lane holds no update of the old
+dwell. Bank b is therefore free at most 2L + H + 2w - 1 times in the
+drain before its last word is read, w being its own number of words and
+L and H those of the banks below and above it. Bank 11 has the largest
+count, 247. The drain starts 6 cycles after the last beat at the top
+pins, the old dwell keeps a bank busy for at most 11 more cycles (8
+queued updates and 3 lane stages), and the next dwell brings fewer than
+372 beats, so at most 48 updates to each phase, in the 739 cycles that
+follow. Every bank is then free more often than its count allows.
+
+The shortest dwell lasts 16 x 124 beats, at least 3,968 cycles, so with
+12 banks a drain always ends long before the buffer is entered again. A
+disabled slice ignores the beats of its dwell and sends no dump.
 
 5 Profile store, CFAR and peak search
 =====================================
@@ -306,9 +326,14 @@ the NOISE field of the result, and the estimate raised to FLOOR, which
 feeds the SCALE multiplier. The pipeline keeps its length, so release 1.0
 behaves exactly as release 1.1 with FLOOR = 0.
 
-A profile takes about 300 cycles, so the four finish about 1,300 cycles
-after the last drain ends. The next dump begins at least 4,464 cycles after
-the previous one, so the CFAR never meets a dump of the following dwell.
+A profile takes 263 + 2(G + W) cycles, at most 301. The run starts 7
+cycles after the last drain of the snapshot reads its last word, and the
+result of the last of n enabled slices enters the result queue
+9 + n(263 + 2(G + W)) cycles after that read, at most 1,213. With the
+drain bound of section 4, and with ``res_ready`` high, the last result of
+a dwell is offered at most 1,958 cycles after the dwell's last beat at
+the top pins. The next dump begins at least 3,968 cycles after the
+previous one, so the CFAR never meets a dump of the following dwell.
 
 6 Result queue
 ==============
@@ -913,8 +938,9 @@ cells           25,000 a slice and 11,000 top own (plan       sign-off size chec
                 that, and the check allows 1.5 times it.
                 The twelve-bank slice synthesizes to
                 17,346 cells (record R3)
-banks           12, set by the first synthesis, 8 to 12       slice parameter ``BANKS``,
-                accepted                                      record R3
+banks           12, set by the first synthesis. 8 to 12       slice parameter ``BANKS``,
+                accepted, with the guarantees of sections     record R3
+                3.2 to 4 shown for 12 only
 throughput      one chip every 2.25 cycles, all 16 updates,   workload testbench run
                 nothing dropped (at most 2,250 cycles a       (``bench_cycles_per_kchip``
                 thousand chips, 0 dropped bins)               2,250, ``bench_dropped_bins``
