@@ -6,9 +6,10 @@
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_STAGE   ?= eco
-HANDOFF_LEVELS  := pac_slice pac_top pac_top_floor pac_top_compact pac_top_spare pac_top_metal \
-                   pac_slice_lp pac_top_lp pac_top_lp_metal pac_top_wide
-HANDOFF_SLICES  := pac_slice pac_slice_lp
+# The delivered levels; those of releases 1.0 to 1.5 keep their rules
+# below and are handed off by commit 971f652's make handoff
+HANDOFF_LEVELS  := pac_slice_lp pac_top_wide
+HANDOFF_SLICES  := pac_slice_lp
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_THREADS := 4
@@ -216,14 +217,18 @@ $(foreach level,$(HANDOFF_SLICES),$(eval $(call slice_view_rules,$(level))))
 top_abstract = $(HANDOFF_WORK)/$(1)/abstract
 top_handoff  = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
 
+# Release 1.6's layout constraints are release 1.0's, from its own build
+pac_top_wide_HANDOFF_SDC := $(BUILD)/pac_top_wide/flow.sdc
+handoff_sdc               = $(or $($(1)_HANDOFF_SDC),$(BUILD)/$(2)/flow.sdc)
+
 # $(call top_view_rules,LEVEL,MODULE)
 define top_view_rules
-$(call top_handoff,$(1)) &: $(BUILD)/$(1)/$(HANDOFF_STAGE).def $(BUILD)/$(2)/flow.sdc \
+$(call top_handoff,$(1)) &: $(BUILD)/$(1)/$(HANDOFF_STAGE).def $(call handoff_sdc,$(1),$(2)) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(call handoff_slice,$(1))/$(call handoff_slice,$(1))_$(corner).lib) \
     flow/scripts/abstract.tcl flow/scripts/load.tcl flow/$(2).tcl
 	@mkdir -p $(call top_abstract,$(1))
 	grep -v -E 'set_driving_cell|set_timing_derate|set_clock_uncertainty' \
-	  $(BUILD)/$(2)/flow.sdc > $(call top_abstract,$(1))/abstract.sdc
+	  $(call handoff_sdc,$(1),$(2)) > $(call top_abstract,$(1))/abstract.sdc
 	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff: $(1) views $(corner)"; \
 	  FLOW_LIBS="$(call CORNER_LIBS_$(corner)) $(addprefix $(MACRO_DIR)/,$(addsuffix .lib,$(or $($(1)_MACROS),$($(2)_MACROS)))) \
 	             $(HANDOFF)/$(call handoff_slice,$(1))/$(call handoff_slice,$(1))_$(corner).lib" \
