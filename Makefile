@@ -81,6 +81,10 @@ TOP_LEVELS       := pac_top_wide
 TOPS_AT_ONCE     := 1
 SIGNOFF_CORES    := 8
 SLICE_CORES      := 8
+
+# A development run whose levels' figures move writes them to the run log
+# with SIGNOFF_FLAGS=--record; the clean run compares against them.
+SIGNOFF_FLAGS    ?=
 OWN_STEPS        := own-checks-slice-lp own-checks-wide flat-summary-selftest-wide check-spares-wide \
                     check-store-property store-property-selftest check-wide-top-proof wide-top-proof-selftest \
                     check-wide-rtl-proof wide-rtl-proof-selftest check-store-window store-window-selftest \
@@ -96,7 +100,7 @@ signoff-inputs: $(SIGNOFF_INPUTS)
 signoff-slice:
 	@mkdir -p $(SIGNOFF_OUT)
 	@printf '%s\n' $(SLICE_LEVELS) | xargs -P 2 -I LEVEL sh -c \
-	  'signoff run signoff/LEVEL.toml -j $(SLICE_CORES) --out $(SIGNOFF_OUT)/LEVEL > $(SIGNOFF_OUT)/LEVEL.log 2>&1'; \
+	  'signoff run signoff/LEVEL.toml -j $(SLICE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/LEVEL > $(SIGNOFF_OUT)/LEVEL.log 2>&1'; \
 	status=$$?; \
 	for level in $(SLICE_LEVELS); do echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; done; \
 	test $$status -eq 0
@@ -104,7 +108,7 @@ signoff-slice:
 signoff-tops:
 	@mkdir -p $(SIGNOFF_OUT)
 	@printf '%s\n' $(TOP_LEVELS) | xargs -P $(TOPS_AT_ONCE) -I LEVEL sh -c \
-	  'signoff run signoff/LEVEL.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/LEVEL > $(SIGNOFF_OUT)/LEVEL.log 2>&1'; \
+	  'signoff run signoff/LEVEL.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/LEVEL > $(SIGNOFF_OUT)/LEVEL.log 2>&1'; \
 	status=$$?; \
 	for level in $(TOP_LEVELS); do echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; done; \
 	test $$status -eq 0

@@ -26,6 +26,8 @@ release 1.3's. Release 1.5's change behaves as release 1.4 with erratum 2
 mended (section 8), and reads ID 0x5041_4303. Release 1.6 behaves as
 release 1.5's change on other memories, reads ID 0x5041_4304, and answers
 profile window reads sooner while a dump is written (section 5.6).
+Release 1.6.1 behaves as release 1.6 with erratum 3 mended (section 8)
+and reads the same ID.
 
 1 Conventions
 =============
@@ -530,6 +532,23 @@ Mended in release 1.5's change:
   every release.
 - ID reads 0x5041_4303. Nothing else changes.
 
+Erratum 3 (releases 1.0 to 1.6): a transfer whose setup phase is sampled
+at the first or second rising edge of ``pclk`` that samples ``presetn``
+high (P1 or P2 in section 7) completes inside the register file's reset.
+A transfer set up at P2 ends at P3 with ``apb_prdata`` 0 and
+``apb_pslverr`` 0, so a read returns 0 and a write that section 5.3
+refuses is taken. One set up at P1 ends at P2 and its write is lost.
+Put the setup phase of the first transfer after an APB reset at P3 or
+later.
+
+Mended in release 1.6.1:
+
+- ``apb_pready`` is low until the registers leave reset after P2. An
+  access set up at P1 ends at P3 after one wait state, and one set up at
+  P2 or later takes none, each with the response of section 5.3.
+- A profile window read set up at P1 or P2 is taken as one set up at P3.
+- ID reads 0x5041_4304, as in release 1.6. Nothing else changes.
+
 9 Power
 =======
 
@@ -580,3 +599,21 @@ slice's lane gates are open on 59 % of cycles, against 10 % over the
 workload. At SS and 100 C the logic of release 1.3 leaks 0.426 mW a slice
 and 0.300 mW at the top, and that of release 1.4 0.424 mW a slice and
 0.269 mW at the top.
+
+From release 1.6.1 on, sign-off takes power and drop over the beats
+alone, from the edge that samples the workload's first beat to one cycle
+past its last (13,386 cycles), and counts each slice in the top at its
+own power over the same beats. Release 1.6.1's figures are given below.
+
+========================================== ================
+Figure, over the beats                     Release 1.6.1
+========================================== ================
+Slice, logic                               10.06 mW
+Slice, with its 12 accumulate macros       26.10 mW
+Top, logic                                 4.02 mW
+Top, with its macros and the four slices   116.93 mW
+Chip, logic of the four slices and the top 44.26 mW
+========================================== ================
+
+The chip's logic draws 13.0 % less than release 1.3's over the beats,
+short of the 15 % (43.2 mW) that release 1.4 set as its target.

@@ -1518,3 +1518,67 @@ it stores the same bits with one write a beat instead of two. The logic's
 goal is the figure that the layout predicts, at most release 1.4's
 4.1 mW, and the chip's logic power, four ``pac_slice_lp`` and this top,
 is held to 19.8 mW (``make check-chip-power-wide``).
+
+18 Release 1.6.1: the register file's reset
+===========================================
+
+Release 1.6.1 keeps release 1.6's level name (``pac_top_wide``), ID
+(0x5041_4304), outline, pins, macros and tree plan, and places release
+1.4's slice four times as built. Its RTL adds ``eco/reset/rtl.patch`` to
+release 1.6's patches, which touches the response register of the APB
+register file alone. The top is laid out again from synthesis on, with
+its M8 straps twice as dense.
+
+18.1 First transfer after an APB reset
+--------------------------------------
+
+``presetn`` reaches the register file through the two-stage
+synchronizer of the reset control, so the registers leave reset after
+the second rising edge of ``pclk`` that samples it high (P2). In every
+earlier release the response register took its reset branch at P2, which
+set PREADY to 1, PSLVERR to 0 and PRDATA to 0. A transfer whose setup
+phase was sampled at P2 then completed at P3 with those values: a read of
+ID returned 0, and a write that the value checks refuse was taken,
+because the staged registers load on PSLVERR as the response register
+holds it. A setup phase at P1 completed at P2, inside the reset, and its
+write was lost.
+
+The response register now decodes a setup phase in reset too, from the
+registers' reset values, and PREADY is that register's ready bit and-ed
+with the synchronized reset, so it is low until the registers leave
+reset. An access phase that PREADY holds low with no window read waiting
+is decoded again. An access set up at P2 therefore completes at P3 with
+no wait state and the response of an ordinary access, and one set up at
+P1 is decoded again at P2 and completes at P3 after one wait state. A
+window read set up in reset is put off to P3, because the read port is
+held in reset with the register file. The write of an access that ends at
+P3 finds the registers out of reset. The rule stands in the Rajkot-PAC
+interface datasheet, section 7. No other port of the top has a handshake
+output whose reset value completes a transfer: ``res_valid``, the window
+answer and the crossing toggles reset to their idle values.
+
+18.2 Power and drop over the beats
+----------------------------------
+
+Both levels' power and drop checks take the activity of the workload's
+dwells alone, from the edge of its first beat to one cycle past its last
+(1,058.5 to 12,975.6 ns, 13,386 cycles), which the workload run prints
+(``eco/activity/bench.patch``). The whole run also reads all 992 profile
+cells over APB after the dwells, so 84 % of its cycles carry no beat, and
+a slice's logic draws 3.11 mW over the run against 10.06 mW over the
+beats. The top carries each slice at the power that the slice's own
+sign-off measures over the same beats, 26.1 mW.
+
+With the old grid the top's drop at the two outer slices' pins was
+1.51 % on VDD and 1.58 % on VSS, over its share of 1.5 %. The slices'
+current reaches their M6 pins along the top's 0.544 um M7 straps from the
+nearest M8 strap, and that run set the drop. M8 carries no signals, so
+its straps now come every 10.8 um instead of every 21.6 um, and the drop
+reads 1.05 %.
+
+The logic power goals follow the window: the slice at most 10.1 mW and
+the top at most 4.35 mW, the figures that release 1.4's levels drew over
+the same beats by the project's own count (Rajkot-PAC run log, record
+R29). The chip's logic power keeps release 1.4's target of 15 % under
+release 1.3, counted over the same beats: release 1.3's chip drew
+50.90 mW there, so the limit is 43.2 mW (``make check-chip-power-wide``).

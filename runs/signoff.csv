@@ -13,6 +13,8 @@ pac_slice,setup_slack_ns,0.0212
 pac_slice,synth_cells,17334
 pac_slice,timed_endpoints,25932
 pac_slice,wire_length_um,113840
+pac_slice_lp,bench_beats_from_ns,1058.51
+pac_slice_lp,bench_beats_to_ns,12975.6
 pac_slice_lp,bench_cycles_per_kchip,2250
 pac_slice_lp,bench_dropped_bins,0
 pac_slice_lp,cell_area_um2,3839.12
@@ -21,9 +23,9 @@ pac_slice_lp,die_area_um2,7737.17
 pac_slice_lp,excepted_endpoints,0
 pac_slice_lp,exceptions,2
 pac_slice_lp,hold_slack_ns,0.007777
-pac_slice_lp,logic_power_mw,3.1095
+pac_slice_lp,logic_power_mw,10.0612
 pac_slice_lp,period_ns,0.8903
-pac_slice_lp,power_mw,19.0712
+pac_slice_lp,power_mw,26.0981
 pac_slice_lp,setup_slack_ns,0.018629
 pac_slice_lp,synth_cells,17460
 pac_slice_lp,timed_endpoints,25988
@@ -135,19 +137,21 @@ pac_top_spare,setup_slack_ns,0.060961
 pac_top_spare,synth_cells,11600
 pac_top_spare,timed_endpoints,18746
 pac_top_spare,wire_length_um,115193
+pac_top_wide,bench_beats_from_ns,1058.51
+pac_top_wide,bench_beats_to_ns,12975.6
 pac_top_wide,bench_cycles_per_kchip,2250
 pac_top_wide,bench_dropped_bins,0
-pac_top_wide,cell_area_um2,2728.24
+pac_top_wide,cell_area_um2,2758.97
 pac_top_wide,core_area_um2,8296.02
 pac_top_wide,die_area_um2,42690.7
 pac_top_wide,excepted_endpoints,940
 pac_top_wide,exceptions,18
-pac_top_wide,hold_slack_ns,0.007349
-pac_top_wide,logic_power_mw,3.3384
+pac_top_wide,hold_slack_ns,0.006693
+pac_top_wide,logic_power_mw,4.01752
 pac_top_wide,max_delays_ns,0.89
 pac_top_wide,period_ns,0.8903
-pac_top_wide,power_mw,88.2545
-pac_top_wide,setup_slack_ns,0.048976
-pac_top_wide,synth_cells,11032
+pac_top_wide,power_mw,116.934
+pac_top_wide,setup_slack_ns,0.042342
+pac_top_wide,synth_cells,11281
 pac_top_wide,timed_endpoints,18628
-pac_top_wide,wire_length_um,120381
+pac_top_wide,wire_length_um,120964
