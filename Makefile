@@ -53,7 +53,7 @@ signoff-run-top: signoff-run-pac_top
 # stages on the routed slice
 ci-flow: $(BUILD)/$(FLOW_CHECK)/scan_stitch.odb
 	$(PYTHON) flow/check_floorplan.py --level $(FLOW_CHECK) --stage scan_stitch \
-	  --build $(BUILD) --lefs $($(FLOW_CHECK)_LEFS)
+	  --build $(BUILD) --settings $(call level_settings,$(FLOW_CHECK)) --lefs $($(FLOW_CHECK)_LEFS)
 	$(MAKE) --no-print-directory $(EQUIVALENCE)/pass
 	$(MAKE) --no-print-directory flow-selftest
 

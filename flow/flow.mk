@@ -353,6 +353,11 @@ $(BUILD)/pac_top/floorplan.stamp: | $(SLICE_VIEWS)
 SELFTEST := $(BUILD)/$(FLOW_CHECK)/selftest
 SLICE    := $(BUILD)/$(FLOW_CHECK)
 
+# $(call spoil_settings,LINE,FILE): the level's settings with one line
+# after them. The copy sources the settings file where it stands, because
+# that file sources the settings it builds on from its own folder.
+spoil_settings = printf 'source %s\n%s\n' $(FLOW_CHECK_SETTINGS) '$(1)' > $(2)
+
 # $(call expect_failure,CASE,COMMAND)
 define expect_failure
 	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
@@ -366,13 +371,13 @@ flow-selftest: $(SLICE)/scan_stitch.odb $(SLICE)/detail_route.odb $(SLICE)/final
 	rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
 	sed '$$a set_false_path -to [get_ports no_such_port]' $(SLICE)/flow.sdc > $(SELFTEST)/unmatched.sdc
 	grep -v set_output_delay $(SLICE)/flow.sdc > $(SELFTEST)/unconstrained.sdc
-	sed '$$a set macros(pitch) 10.8' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/overlap.tcl
-	sed '$$a set power_grid(fakeregfile_32x46,connects) {{M5 M6}}' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/supply.tcl
+	$(call spoil_settings,set macros(pitch) 10.8,$(SELFTEST)/overlap.tcl)
+	$(call spoil_settings,set power_grid(fakeregfile_32x46,connects) {{M5 M6}},$(SELFTEST)/supply.tcl)
 	sed '0,/\(fakeregfile_32x46 + FIXED .*\) FN ;/s//\1 N ;/' $(SLICE)/scan_stitch.def > $(SELFTEST)/flipped.def
-	sed '$$a set detail_route(iterations) 0' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/unrouted.tcl
-	sed '$$a set clock_tree(hold_area_max) 0.01' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/hold.tcl
-	sed '$$a proc filler_placement {args} {}' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/unfilled.tcl
-	sed '$$a set eco(setup_margin) 100' $(FLOW_CHECK_SETTINGS) > $(SELFTEST)/unreachable.tcl
+	$(call spoil_settings,set detail_route(iterations) 0,$(SELFTEST)/unrouted.tcl)
+	$(call spoil_settings,set clock_tree(hold_area_max) 0.01,$(SELFTEST)/hold.tcl)
+	$(call spoil_settings,proc filler_placement {args} {},$(SELFTEST)/unfilled.tcl)
+	$(call spoil_settings,set eco(setup_margin) 100,$(SELFTEST)/unreachable.tcl)
 	$(call expect_failure,unmatched_constraint,\
 	  env FLOW_SDC=$(SELFTEST)/unmatched.sdc FLOW_INPUT=$(SLICE)/power_grid.odb \
 	  FLOW_OUTPUT=$(SELFTEST)/unmatched $(LAYOUT_RUN) flow/scripts/global_place.tcl)
@@ -399,7 +404,7 @@ flow-selftest: $(SLICE)/scan_stitch.odb $(SLICE)/detail_route.odb $(SLICE)/final
 	  FLOW_FAST_LIBS="$($(FLOW_CHECK)_FAST_LIBS)" FLOW_OUTPUT=$(SELFTEST)/unreachable $(LAYOUT_RUN) flow/scripts/eco.tcl)
 	$(call expect_failure,floorplan_check,\
 	  $(PYTHON) flow/check_floorplan.py --level $(FLOW_CHECK) --stage scan_stitch --def $(SELFTEST)/flipped.def \
-	  --build $(BUILD) --lefs $($(FLOW_CHECK)_LEFS))
+	  --build $(BUILD) --settings $(call level_settings,$(FLOW_CHECK)) --lefs $($(FLOW_CHECK)_LEFS))
 	cp -r $(EQUIVALENCE) $(abspath $(SELFTEST))/equivalence
 	sed -i '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(SELFTEST)/equivalence/in/net.v
 	$(call expect_failure,equivalence,\
