@@ -84,6 +84,14 @@ scan and reset checks of the slice alone are not run on the 1.4 slice,
 whose chains are shifted through the top and whose RTL is simulated in
 the top's.
 
+``make signoff`` runs the checks of the delivered levels alone:
+``make own-checks-slice-lp`` runs the slice's scan shift on the routed
+``pac_slice_lp`` and its four-state reset on its patched RTL, into
+``checks/slice_lp/``, and ``make own-checks-wide`` runs the top checks on
+``pac_top_wide`` with that slice, into ``checks/wide/``. The flat
+summary's check on spoilt figures runs on the latter's flat runs
+(``make flat-summary-selftest-wide``).
+
 The floorplan check of the layout flow (``flow/check_floorplan.py``)
 holds the compact top's outline too: the die area against its goal of
 51,000 um2, each profile macro below its slice with its pin edge at most
@@ -434,6 +442,9 @@ Check                Target                     Limit
 Chip power           ``check-chip-power``       Four times the slice's logic power and the top's, each a
                                                 level's ``power_mw`` less its ``macro_power_mw`` in the
                                                 report of its own sign-off run, at most 19.8 mW in all
+Chip power, beats    ``check-chip-power-wide``  The same sum for ``pac_slice_lp`` and ``pac_top_wide``,
+                                                whose sign-off takes power over the workload's beats, at
+                                                most 43.2 mW (15 % under release 1.3's 50.90 mW there)
 Power proof          ``check-power-proof``      The synthesized netlist of each patched level equal to its
                                                 released RTL, ``pac_slice_lp`` to release 1.0's slice and
                                                 ``pac_top_lp`` to release 1.3's change
@@ -459,8 +470,9 @@ proof has no bad input of its own.
 ============ ===================================================== ================================================
 Case         Bad input                                             Seen
 ============ ===================================================== ================================================
-chip power   The chip check on release 1.3's sign-off runs,        ``chip 4 x 4.358 + 5.833 = 23.266 mW``, over
-             ``pac_slice`` and ``pac_top_metal``                   19.80 mW
+chip power   The check over the beats with a copy of the top's     ``chip 4 x 10.061 + 47.218 = 87.462 mW``, over
+             report whose power is raised by the limit             43.20 mW (run R34; release 1.4's case read
+                                                                   release 1.3's runs against 19.80 mW)
 power proof  The slice's proof on its synthesized netlist with     not equal, first at a lane macro's read enable,
              its first AND2 cell made an OR2                       with the changed cell named
 ============ ===================================================== ================================================

@@ -29,9 +29,11 @@ its RTL, release 1.3's spare top, outline and pins, and places
 ``pac_slice_lp`` four times. Release 1.6 hands off ``pac_top_wide``,
 with the module name ``pac_top``, release 1.5's function and ports, the
 profile store on ``fakeram7_128x64`` macros, an outline and pins of its
-own (section 7) and ``pac_slice_lp`` placed four times. The Makefile
-builds every view from the routed databases of the levels. The views are
-listed below.
+own (section 7) and ``pac_slice_lp`` placed four times. Release 1.6.1
+hands off ``pac_top_wide`` again, laid out anew with erratum 3 mended,
+and ``pac_slice_lp``. The Makefile builds the views of these two levels
+from their routed databases; those of the earlier levels are built by
+commit 971f652. The views are listed below.
 
 =========== ========================= ==================================================
 View        Levels                    Content
@@ -257,6 +259,27 @@ slice and the top keeps at least 82.8 ps of hold at SS and 28.3 ps at
 FF. The pins of the new outline are listed in the Rajkot-PAC
 specification, section 17.3.
 
+Release 1.6.1's top is laid out again with the same tree plan. On
+sign-off's parasitics (run R35) its slice pins arrive as below, and each
+slice's sinks lie 182.1 to 246.4 ps from its pin at SS and 105.8 to
+142.7 ps at FF.
+
+=========== ======================= =======================
+Instance    Pin, SS (early to late) Pin, FF (early to late)
+=========== ======================= =======================
+u_slice0    111.3 to 128.2 ps       68.9 to 78.7 ps
+u_slice1    108.7 to 125.7 ps       66.4 to 76.1 ps
+u_slice2    105.0 to 121.3 ps       62.2 to 71.3 ps
+u_slice3    108.1 to 124.8 ps       64.9 to 74.3 ps
+=========== ======================= =======================
+
+The mid-points lie 6.6 ps apart at SS and 7.1 ps at FF. Every sink of
+the domain lies 288.3 to 372.8 ps from the die clock pin at SS, a derated
+skew of 84.5 ps at SS and 52.4 ps at FF, with a longest insertion of
+220.8 ps at FF. Every crossing between a slice and the top keeps at
+least 68.8 ps of hold at SS and 30.6 ps at FF, and at least 524.2 ps of
+setup at SS.
+
 3 Flat timing across both levels
 ================================
 
@@ -344,7 +367,13 @@ APB write afterwards, because the register side sends the last committed
 set again. An APB reset alone returns the registers to their reset
 values while the core goes on with the set it holds, so software must
 write and commit the configuration again before it relies on the
-registers. A profile read that a core reset cuts off ends with PSLVERR
+registers. The registers leave an APB reset after the second rising edge
+of ``pclk`` that samples ``presetn`` high, and ``apb_pready`` is low until
+then. An access set up at the first such edge takes one wait state, and
+every later register access none (Rajkot-PAC interface datasheet,
+section 7). Releases 1.0 to 1.6 complete an access set up at the first
+or second edge with reset values instead (erratum 3), so on them the
+first setup phase must come at the third edge or later. A profile read that a core reset cuts off ends with PSLVERR
 and data 0, and is to be repeated once the core is out of reset
 (``STATUS.CORE_READY``).
 
@@ -360,8 +389,9 @@ Software configures the block as follows.
 2. Write 1 to COMMIT. The whole staged set moves to the core and is
    applied at the next dwell start. ``STATUS.PENDING`` becomes 1.
 3. Poll STATUS until PENDING reads 0. With the sample stream running this
-   takes at most one dwell, 128 x 279 cycles (31.8 us) at the longest,
-   plus about 10 ``pclk`` cycles for the status transfer. PENDING stays
+   takes at most one dwell, 128 symbols (31.8 us at the nominal spacing
+   of 2.25 cycles a beat, longer for a slower stream), plus at most 10
+   ``pclk`` cycles for the status transfer. PENDING stays
    at 1 while the stream is stopped or the core has seen no strobe.
 4. Read ``STATUS.FIRST_SEQ``. Every result whose SEQ field is
    ``FIRST_SEQ`` or later (modulo 32, within 16 dwells) comes from the new
@@ -426,6 +456,23 @@ release 1.3's 23.27 mW. The power of each class, unit, clock gate and
 tree is handed off with each level (``LEVEL_power.txt``, section 1.1).
 The power figures of both releases are given in the Rajkot-PAC interface
 datasheet, section 9.
+
+From release 1.6.1 on, power and drop are taken over the workload's
+beats alone (13,386 cycles), and the top counts each slice at its power
+over the same beats. Release 1.6.1's top has M8 straps every 10.8 um, so
+that the run along its M7 straps from the nearest M8 strap to each
+slice's M6 pins stays short with 26.1 mW a slice. Its figures from run
+R35 are given below.
+
+================== ==================== ========================
+Figure             pac_slice_lp         pac_top_wide with slices
+================== ==================== ========================
+Power, beats       26.10 mW             116.93 mW
+Of it, logic       10.06 mW             4.02 mW
+Static drop        0.31 % (of 0.5 %)    1.05 % (of 1.5 %)
+================== ==================== ========================
+
+The two drops add to 1.36 % of the supply, against the 2 % limit.
 
 7 Pins, supplies and outlines
 =============================

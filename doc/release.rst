@@ -499,6 +499,7 @@ Erratum      Present in            Mended in
 ============ ===================== ======================================
 Erratum 1    releases 1.0 to 1.2   release 1.3's change (``pac_top_metal``)
 Erratum 2    releases 1.0 to 1.4   release 1.5's change (``pac_top_lp_metal``)
+Erratum 3    releases 1.0 to 1.6   release 1.6.1 (``pac_top_wide``)
 ============ ===================== ======================================
 
 Erratum 2 is restated for releases 1.0 to 1.4: with a synchronizer that
@@ -745,3 +746,80 @@ The following stay open or are stated for release 1.6.
   for release 1.6 as well, but for the skew of section 9, which the new
   tree closes.
 
+
+11 Release 1.6.1
+================
+
+Release 1.6.1 is release 1.6's top, ``pac_top_wide``, with erratum 3
+mended (Rajkot-PAC interface datasheet, section 8; Rajkot-PAC
+specification, section 18). It keeps the level's name, the ID
+0x5041_4304, the function, ports, outline, pins, macros and tree plan,
+and places release 1.4's slice four times as built. A transfer whose
+setup phase is sampled at the first or second rising edge of ``pclk``
+after ``presetn`` rises now gets the response of an ordinary access, an
+access set up at the first edge after one wait state. The RTL adds
+``eco/reset/rtl.patch`` to release 1.6's patches, and the top is laid
+out again from synthesis, with its M8 straps every 10.8 um instead of
+every 21.6 um.
+
+Three checks are stricter than in release 1.6. The bench's ``resets``
+run holds the first transfer after an APB reset (``eco/reset/bench.patch``):
+a read of ID, refused writes of DWELL, MASK0 and CFAR and a legal write,
+each after its own APB reset with its setup phase at the first to fourth
+edge. It fails 21 checks on release 1.6's RTL and passes on the mended
+one (``make check-apb-reset-case``). Both levels' power and drop are
+taken over the workload's beats alone (``eco/activity/bench.patch``),
+with each slice in the top at its power over the same beats, 26.1 mW
+instead of 19.1 mW, which the denser M8 straps hold under the top's
+share of the drop. The flat timing check judges setup and hold over the
+whole design, in each region and on each crossing at both corners and
+in both modes, and fails on a missing level figure, each limit with its
+run on spoilt figures (``make flat-summary-selftest-wide``).
+
+``make signoff``, ``make handoff`` and the landing checks now take the
+delivered levels alone, ``pac_slice_lp`` and ``pac_top_wide``. The levels
+of releases 1.0 to 1.6 keep their rules, configurations, patches and ECO
+scripts in the tree, and commit 971f652's ``make signoff`` builds and
+signs them off (run R33).
+
+The development run R34 and the clean run R35 are recorded in
+``runs/r34_apb_reset.rst``. The figures below are R35's.
+
+=================================== ==================== ====================
+Figure                              Release 1.6 (R33)    Release 1.6.1 (R35)
+=================================== ==================== ====================
+Setup, SS, sign-off and flat        +49.0 / +18.5 ps     +42.3 / +18.5 ps
+Hold, SS and FF                     +20.4 / +7.3 ps      +24.1 / +6.7 ps
+Crossing hold, SS and FF, least     82.8 / 28.3 ps       68.8 / 30.6 ps
+Insertion, SS and FF                353.6 / 211.0 ps     372.8 / 220.8 ps
+Derated skew, SS and FF             80.8 / 51.8 ps       84.5 / 52.4 ps
+Hold buffers, top                   7.1 %                8.1 %
+SLVT, top (chip)                    2.6 % (3.9 %)        3.3 % (4.1 %)
+Cells, synthesis and placed chip    11,032 / 109,409     11,281 / 110,073
+Spares, all free                    629, 2.34 %          629, 2.31 %
+Top logic power                     3.34 mW, whole run   4.02 mW, beats
+Static drop, slice and top          0.27 / 1.16 %        0.31 / 1.05 %
+=================================== ==================== ====================
+
+Release 1.6's drops count the whole run and each slice at 19.1 mW,
+release 1.6.1's the beats and each slice at 26.1 mW. The die, pins,
+macros and spare plan are release 1.6's; the slice is unchanged.
+
+The following stay open or are stated for release 1.6.1.
+
+* The chip's logic draws 44.26 mW over the workload's beats, 13.0 %
+  under release 1.3's 50.90 mW, against release 1.4's target of 15 %
+  (43.2 mW). The check fails and stands in the project's list of open
+  items. Over the whole workload release 1.4 met the target with 30.3 %,
+  and release 1.4's own levels drew 12.4 % less over the beats (section
+  8 and the Rajkot-PAC run log, record R29).
+* Release 1.6.1 reads the same ID as release 1.6, so software cannot
+  tell them apart by ID; where either may be present, the first setup
+  phase after an APB reset comes at the third edge or later.
+* The open items of section 10 hold for release 1.6.1, but for the
+  skew: the tree of the new layout brings the slice pins' mid-points to
+  within 6.6 ps of each other at SS instead of 1.3 ps, with a derated
+  skew of 84.5 ps at SS against release 1.6's 80.8 ps and the goal of
+  90 ps.
+* A comment in ``rtl/top/pac_dwell_ctrl.sv`` still gives the CFAR's run
+  as about 1,300 cycles; the specification (section 5.3) gives the bound.

@@ -1517,7 +1517,8 @@ The profile macro keeps the 256x32's budget of 2.0 mW, an estimate, since
 it stores the same bits with one write a beat instead of two. The logic's
 goal is the figure that the layout predicts, at most release 1.4's
 4.1 mW, and the chip's logic power, four ``pac_slice_lp`` and this top,
-is held to 19.8 mW (``make check-chip-power-wide``).
+was held to 19.8 mW over the whole run. Release 1.6.1 counts both over
+the beats (section 18.2).
 
 18 Release 1.6.1: the register file's reset
 ===========================================
@@ -1534,16 +1535,11 @@ its M8 straps twice as dense.
 
 ``presetn`` reaches the register file through the two-stage
 synchronizer of the reset control, so the registers leave reset after
-the second rising edge of ``pclk`` that samples it high (P2). In every
-earlier release the response register took its reset branch at P2, which
-set PREADY to 1, PSLVERR to 0 and PRDATA to 0. A transfer whose setup
-phase was sampled at P2 then completed at P3 with those values: a read of
-ID returned 0, and a write that the value checks refuse was taken,
-because the staged registers load on PSLVERR as the response register
-holds it. A setup phase at P1 completed at P2, inside the reset, and its
-write was lost.
+the second rising edge of ``pclk`` that samples it high (P2). Earlier
+releases complete a transfer set up at P1 or P2 with reset values
+(erratum 3, Rajkot-PAC interface datasheet, section 8).
 
-The response register now decodes a setup phase in reset too, from the
+The response register decodes a setup phase in reset too, from the
 registers' reset values, and PREADY is that register's ready bit and-ed
 with the synchronized reset, so it is low until the registers leave
 reset. An access phase that PREADY holds low with no window read waiting
@@ -1569,12 +1565,12 @@ a slice's logic draws 3.11 mW over the run against 10.06 mW over the
 beats. The top carries each slice at the power that the slice's own
 sign-off measures over the same beats, 26.1 mW.
 
-With the old grid the top's drop at the two outer slices' pins was
-1.51 % on VDD and 1.58 % on VSS, over its share of 1.5 %. The slices'
-current reaches their M6 pins along the top's 0.544 um M7 straps from the
-nearest M8 strap, and that run set the drop. M8 carries no signals, so
-its straps now come every 10.8 um instead of every 21.6 um, and the drop
-reads 1.05 %.
+The slices' current reaches their M6 pins along the top's 0.544 um M7
+straps from the nearest M8 strap, and that run sets the top's drop at
+the outer slices' pins. M8 carries no signals, so its straps come every
+10.8 um, half the pitch of release 1.6, and the drop reads 1.05 %
+against the top's share of 1.5 % (the grid of release 1.6 read 1.58 %
+over the beats, Rajkot-PAC run log, record R34).
 
 The logic power goals follow the window: the slice at most 10.1 mW and
 the top at most 4.35 mW, the figures that release 1.4's levels drew over
