@@ -303,6 +303,11 @@ FF, shift     +772.3 ps     +6.6 ps       +772.5 / +7.5 ps  +6,873.8 / +6.6 ps
 
 The flat worst setup at SS is a lane path inside each slice, and the flat
 worst hold is a scan path inside a slice, so both equal the slice's own.
+For release 1.6.1 (run R35) the flat worst setup is +18.5 ps at SS, a
+lane path of each slice again, and the worst hold +6.7 ps at FF, at a
+write data pin of a profile macro, which equals the top's own sign-off
+figure. The check fails on any flat setup or hold under 0, in the whole
+design, in each region and on each crossing.
 Every endpoint of the flat design (60,230 of them) is constrained. The
 slice's own setup in shift mode and at FF is a broadcast input against
 the budget in the slice's constraints, which flat timing replaces by the
