@@ -21,7 +21,8 @@ A dash means the stage did not measure the figure. The level ``floor`` is
 ``pac_top_metal``, its metal-only change, ``slice lp`` and ``top lp``
 are ``pac_slice_lp`` and ``pac_top_lp``, the slice and top of release 1.4,
 ``lp metal`` is ``pac_top_lp_metal``, the metal-only change of
-release 1.5, and ``wide`` is ``pac_top_wide``, the top of release 1.6,
+release 1.5, and ``wide`` is ``pac_top_wide``, the top of releases 1.6
+and 1.6.1,
 whose outline candidates are ``wide A`` to ``wide C``. The first and second
 layouts of R20 were made on working trees between commits 0f6db0b and
 464b97b, with the settings that record R19 describes.
@@ -116,4 +117,11 @@ R32  402e481   wide C    global route     +15.5    0       +8.6   0        --   
 R32  3f67d2b   wide      routed, GDS      +35.4    0       +7.4   0        0     11,032  r32_wide_store.rst
 R32  3f67d2b   wide      sign-off, PASS   +49.0    0       +7.3   0        0     11,032  r32_wide_store.rst
 R32  3f67d2b   wide      flat check, PASS +18.5    0       +7.4   --       --    --      r32_wide_store.rst
+R34  49db02b   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0     17,460  r34_apb_reset.rst
+R34  49db02b   wide      routed, GDS      +35.3    0       +6.7   0        0     11,281  r34_apb_reset.rst
+R34  49db02b   wide      sign-off, PASS   +42.3    0       +6.7   0        0     11,281  r34_apb_reset.rst
+R34  49db02b   wide      flat check, PASS +18.5    0       +6.7   --       --    --      r34_apb_reset.rst
+R35  49db02b   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0     17,460  r34_apb_reset.rst
+R35  49db02b   wide      sign-off, PASS   +42.3    0       +6.7   0        0     11,281  r34_apb_reset.rst
+R35  49db02b   wide      flat check, PASS +18.5    0       +6.7   --       --    --      r34_apb_reset.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================
