@@ -783,7 +783,14 @@ scripts in the tree, and commit 971f652's ``make signoff`` builds and
 signs them off (run R33).
 
 The development run R34 and the clean run R35 are recorded in
-``runs/r34_apb_reset.rst``. The figures below are R35's.
+``runs/r34_apb_reset.rst``. One ``make signoff`` from a clean checkout
+of commit 49db02b (run R35, 45 minutes 12 seconds) gave SIGNOFF PASS for
+``pac_slice_lp`` (29 checks) and ``pac_top_wide`` (30) and ended with
+``21 passed, 1 failed``, the failed step being the chip's logic power
+over the beats. Its layouts equal R34's. ``make handoff`` wrote both
+levels' views on R35's tree, and the landing checks passed on commit
+87a5fbc in 18 minutes 52 seconds (7 passed, 0 failed). The figures below
+are R35's.
 
 =================================== ==================== ====================
 Figure                              Release 1.6 (R33)    Release 1.6.1 (R35)
