@@ -789,8 +789,9 @@ of commit 49db02b (run R35, 45 minutes 12 seconds) gave SIGNOFF PASS for
 ``21 passed, 1 failed``, the failed step being the chip's logic power
 over the beats. Its layouts equal R34's. ``make handoff`` wrote both
 levels' views on R35's tree, and the landing checks passed on commit
-87a5fbc in 18 minutes 52 seconds (7 passed, 0 failed). The figures below
-are R35's.
+87a5fbc in 18 minutes 52 seconds (7 passed, 0 failed). ``signoff run
+signoff/pac_top_wide.toml --release`` passed on R35's tree (30 checks).
+The figures below are R35's.
 
 =================================== ==================== ====================
 Figure                              Release 1.6 (R33)    Release 1.6.1 (R35)

@@ -140,7 +140,13 @@ Both ``record`` checks compared the run with R34's rows and passed. The
 store's property and simulations, the top's proofs and the slice's power
 proof passed, each with its check on a bad input failing. The one failed
 step is the chip's logic power over the beats, which stands in the
-project's list of open items.
+project's list of open items. ``signoff run signoff/pac_top_wide.toml
+--release -j 12`` then passed on R35's tree in 16 minutes 23 seconds::
+
+  SIGNOFF PASS pac_top_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its mutant check left survivors 91 and 99, both control mutants in the
+slice's lanes, as in every earlier top.
 
 =================================== ==================== ====================
 Figure                              pac_slice_lp         pac_top_wide

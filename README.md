@@ -44,7 +44,9 @@ tools notes and the flow's own checks on the slice, which CI runs. `make
 handoff` then wrote both levels' views and the top's spare map on R35's
 tree in 1 minute 19 seconds, and the landing checks passed on commit
 87a5fbc in 18 minutes 52 seconds (7 passed, 0 failed), with an empty
-home folder and a new empty build tree. Open:
+home folder and a new empty build tree. `signoff run
+signoff/pac_top_wide.toml --release` then passed on R35's tree (30
+checks, 16 minutes 23 seconds). Open:
 
 * The chip's logic draws 44.26 mW over the workload's beats, 13.0 %
   under release 1.3's 50.90 mW, against release 1.4's target of 15 %
