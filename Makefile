@@ -72,10 +72,10 @@ clean:
 # run, and the top's, each with its own folder and log. Then the own
 # checks of both levels, the spare check, the store's property and
 # simulations, the proofs of the top and of the slice's power patch, the
-# APB reset case and the chip's logic power. Every step runs, and the
-# closing line counts them. The levels of releases 1.0 to 1.5 keep their
-# rules and configurations, and are built and signed off by commit
-# 971f652's make signoff.
+# APB reset case, the chip's logic power and the patched copies' own
+# check. Every step runs, and the closing line counts them. The levels of
+# releases 1.0 to 1.5 keep their rules and configurations, and are built
+# and signed off by commit 971f652's make signoff.
 SLICE_LEVELS     := pac_slice_lp
 TOP_LEVELS       := pac_top_wide
 TOPS_AT_ONCE     := 1
@@ -89,15 +89,18 @@ OWN_STEPS        := own-checks-slice-lp own-checks-wide flat-summary-selftest-wi
                     check-store-property store-property-selftest check-wide-top-proof wide-top-proof-selftest \
                     check-wide-rtl-proof wide-rtl-proof-selftest check-store-window store-window-selftest \
                     check-dump-spacing dump-spacing-selftest check-apb-reset-case check-slice-power-proof \
-                    power-proof-selftest check-chip-power-wide chip-power-selftest
-SIGNOFF_INPUTS    = $(LP_SLICE)/final.gds $(LP_SLICE_VIEWS) $(LP_SLICE_SRC)/applied \
-                    $(WIDE)/final.gds $(WIDE_SRC)/applied
+                    power-proof-selftest check-chip-power-wide chip-power-selftest check-src-copy src-copy-selftest
+SLICE_INPUTS      = $(LP_SLICE)/final.gds $(LP_SLICE_VIEWS) $(LP_SLICE_SRC)/applied
+TOP_INPUTS        = $(WIDE)/final.gds $(WIDE_SRC)/applied
+SIGNOFF_INPUTS    = $(SLICE_INPUTS) $(TOP_INPUTS)
 
-.PHONY: signoff signoff-inputs signoff-slice signoff-tops
+.PHONY: signoff signoff-steps signoff-inputs signoff-slice signoff-tops
 
 signoff-inputs: $(SIGNOFF_INPUTS)
 
-signoff-slice:
+# Each level's sign-off makes what it reads first, so that it starts only
+# on a whole build; a build that fails stops it with its own message.
+signoff-slice: $(SLICE_INPUTS)
 	@mkdir -p $(SIGNOFF_OUT)
 	@printf '%s\n' $(SLICE_LEVELS) | xargs -P 2 -I LEVEL sh -c \
 	  'signoff run signoff/LEVEL.toml -j $(SLICE_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/LEVEL > $(SIGNOFF_OUT)/LEVEL.log 2>&1'; \
@@ -105,7 +108,7 @@ signoff-slice:
 	for level in $(SLICE_LEVELS); do echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; done; \
 	test $$status -eq 0
 
-signoff-tops:
+signoff-tops: $(SLICE_INPUTS) $(TOP_INPUTS)
 	@mkdir -p $(SIGNOFF_OUT)
 	@printf '%s\n' $(TOP_LEVELS) | xargs -P $(TOPS_AT_ONCE) -I LEVEL sh -c \
 	  'signoff run signoff/LEVEL.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/LEVEL > $(SIGNOFF_OUT)/LEVEL.log 2>&1'; \
@@ -113,7 +116,12 @@ signoff-tops:
 	for level in $(TOP_LEVELS); do echo "$$level: $$(tail -1 $(SIGNOFF_OUT)/$$level.log)"; done; \
 	test $$status -eq 0
 
+# One run at a time in a checkout (flow/run_lock.sh): a second make
+# signoff, make ci or .ci/run waits for the first.
 signoff:
+	@flow/run_lock.sh $(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
 	@passed=0; failed=0; \
 	for step in signoff-inputs signoff-slice signoff-tops $(OWN_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \

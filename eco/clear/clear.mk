@@ -27,21 +27,13 @@ signoff-run-clear: signoff-run-pac_top_lp_metal
 $(CLEAR)/src.stamp: FORCE
 	@mkdir -p $(CLEAR)
 	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(LP_PATCHES) $(CLEAR_PATCHES) \
-	  $(shell find $(FLOOR_COPY) -type f | sort)
+	  $(FLOOR_FILES)
 
 $(CLEAR_SRC)/applied: $(CLEAR)/src.stamp
-	rm -rf $(CLEAR_SRC) && mkdir -p $(CLEAR_SRC)
-	cp -r --parents $(FLOOR_COPY) $(CLEAR_SRC)
-	$(foreach patch,$(LP_PATCHES) $(CLEAR_PATCHES),patch -d $(CLEAR_SRC) -p1 --batch --quiet < $(patch) &&) true
-	$(PYTHON) eco/floor/relocate.py $(CLEAR_SRC)/design.json --prefix $(CLEAR_SRC)
-	touch $@
+	$(call patched_copy,$(CLEAR_SRC),$(LP_PATCHES) $(CLEAR_PATCHES),design.json)
 
 $(CLEAR_OLD)/applied: $(CLEAR)/src.stamp
-	rm -rf $(CLEAR_OLD) && mkdir -p $(CLEAR_OLD)
-	cp -r --parents $(FLOOR_COPY) $(CLEAR_OLD)
-	$(foreach patch,$(LP_PATCHES) $(filter-out %rtl.patch,$(CLEAR_PATCHES)),patch -d $(CLEAR_OLD) -p1 --batch --quiet < $(patch) &&) true
-	$(PYTHON) eco/floor/relocate.py $(CLEAR_OLD)/design.json --prefix $(CLEAR_OLD)
-	touch $@
+	$(call patched_copy,$(CLEAR_OLD),$(LP_PATCHES) $(filter-out %rtl.patch,$(CLEAR_PATCHES)),design.json)
 
 # ------------------------------------------------------------------------
 # Synthesis of the change

@@ -8,6 +8,24 @@ FLOOR_SRC     := $(FLOOR)/src
 FLOOR_PATCHES := $(sort $(wildcard eco/floor/*.patch))
 FLOOR_COPY    := rtl tb model tests design.json designs doc/spec.rst doc/interface.rst
 
+# The source files of FLOOR_COPY, without what runs of Python, pytest or a
+# simulator leave beside them; a patched copy and its stamp take these.
+FLOOR_FILES    = $(shell $(PYTHON) flow/floor_files.py $(FLOOR_COPY))
+
+# $(call patched_copy,FOLDER,PATCHES,DESIGN)
+# A patched copy of the sources, made beside FOLDER, with DESIGN (its
+# design description, from the copy's root) pointed at FOLDER, then
+# exchanged with the old copy in one step, so that a run reading FOLDER
+# finds every file at every moment.
+define patched_copy
+	rm -rf $(1).new && mkdir -p $(1).new
+	cp --parents $(FLOOR_FILES) $(1).new
+	$(foreach patch,$(2),patch -d $(1).new -p1 --batch --quiet < $(patch) &&) true
+	$(PYTHON) eco/floor/relocate.py $(1).new/$(3) --prefix $(1) --staged $(1).new
+	touch $(1).new/applied
+	if [ -d $(1) ]; then mv -T --exchange $(1).new $(1) && rm -rf $(1).new; else mv -T $(1).new $(1); fi
+endef
+
 .PHONY: floor-src synth-floor eco-floor gds-floor signoff-run-floor
 
 floor-src: $(FLOOR_SRC)/applied
@@ -23,14 +41,10 @@ signoff-run-floor: signoff-run-pac_top_floor
 # The release's sources stay as they are; the patch applies to a copy.
 $(FLOOR)/src.stamp: FORCE
 	@mkdir -p $(FLOOR)
-	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(FLOOR_PATCHES) $(shell find $(FLOOR_COPY) -type f | sort)
+	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(FLOOR_PATCHES) $(FLOOR_FILES)
 
 $(FLOOR_SRC)/applied: $(FLOOR)/src.stamp
-	rm -rf $(FLOOR_SRC) && mkdir -p $(FLOOR_SRC)
-	cp -r --parents $(FLOOR_COPY) $(FLOOR_SRC)
-	$(foreach patch,$(FLOOR_PATCHES),patch -d $(FLOOR_SRC) -p1 --batch --quiet < $(patch) &&) true
-	$(PYTHON) eco/floor/relocate.py $(FLOOR_SRC)/design.json --prefix $(FLOOR_SRC)
-	touch $@
+	$(call patched_copy,$(FLOOR_SRC),$(FLOOR_PATCHES),design.json)
 
 # ------------------------------------------------------------------------
 # Synthesis of the patched top

@@ -14,7 +14,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="design.json of the patched copy, rewritten in place")
     parser.add_argument("--prefix", required=True, help="the copy's folder from the project's root")
+    parser.add_argument("--staged", help="the folder where the copy is made before it moves to the prefix")
     args = parser.parse_args()
+    staged = args.staged or args.prefix
 
     with open(args.design) as source:
         design = json.load(source)
@@ -22,10 +24,9 @@ def main():
     # Sign-off reads every path from the project's root, so the sources,
     # the bench and its cases move into the copy. Constraints stay.
     def moved(path):
-        relocated = os.path.join(args.prefix, path)
-        if not os.path.exists(relocated):
-            raise SystemExit(f"relocate: {relocated} is not in the copy")
-        return relocated
+        if not os.path.exists(os.path.join(staged, path)):
+            raise SystemExit(f"relocate: {path} is not in the copy {staged}")
+        return os.path.join(args.prefix, path)
 
     design["files"] = [moved(path) for path in design["files"]]
     design["inc"] = [moved(path) for path in design["inc"]]

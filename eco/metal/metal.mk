@@ -23,14 +23,10 @@ signoff-run-metal: signoff-run-pac_top_metal
 $(METAL)/src.stamp: FORCE
 	@mkdir -p $(METAL)
 	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(FLOOR_PATCHES) $(METAL_PATCHES) \
-	  $(shell find $(FLOOR_COPY) -type f | sort)
+	  $(FLOOR_FILES)
 
 $(METAL_SRC)/applied: $(METAL)/src.stamp
-	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
-	cp -r --parents $(FLOOR_COPY) $(METAL_SRC)
-	$(foreach patch,$(FLOOR_PATCHES) $(METAL_PATCHES),patch -d $(METAL_SRC) -p1 --batch --quiet < $(patch) &&) true
-	$(PYTHON) eco/floor/relocate.py $(METAL_SRC)/design.json --prefix $(METAL_SRC)
-	touch $@
+	$(call patched_copy,$(METAL_SRC),$(FLOOR_PATCHES) $(METAL_PATCHES),design.json)
 
 # ------------------------------------------------------------------------
 # Synthesis of the change
@@ -171,11 +167,7 @@ $(IMAGES)/pac_top_metal_region.png: $(METAL)/eco.odb eco/floor/picture.tcl
 METAL_OLD := $(METAL)/old
 
 $(METAL_OLD)/applied: $(METAL)/src.stamp
-	rm -rf $(METAL_OLD) && mkdir -p $(METAL_OLD)
-	cp -r --parents $(FLOOR_COPY) $(METAL_OLD)
-	$(foreach patch,$(FLOOR_PATCHES) $(filter-out %rtl.patch,$(METAL_PATCHES)),patch -d $(METAL_OLD) -p1 --batch --quiet < $(patch) &&) true
-	$(PYTHON) eco/floor/relocate.py $(METAL_OLD)/design.json --prefix $(METAL_OLD)
-	touch $@
+	$(call patched_copy,$(METAL_OLD),$(FLOOR_PATCHES) $(filter-out %rtl.patch,$(METAL_PATCHES)),design.json)
 
 # $(call bench_files,DESIGN_JSON,LIST)
 define bench_files

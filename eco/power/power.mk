@@ -41,27 +41,18 @@ place-top-lp: $(LP_TOP)/detail_place.odb
 $(LP_SLICE)/src.stamp: FORCE
 	@mkdir -p $(LP_SLICE)
 	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py eco/power/slice.patch $(ACTIVITY_PATCHES) \
-	  $(shell find $(FLOOR_COPY) -type f | sort)
+	  $(FLOOR_FILES)
 
 $(LP_SLICE_SRC)/applied: $(LP_SLICE)/src.stamp
-	rm -rf $(LP_SLICE_SRC) && mkdir -p $(LP_SLICE_SRC)
-	cp -r --parents $(FLOOR_COPY) $(LP_SLICE_SRC)
-	patch -d $(LP_SLICE_SRC) -p1 --batch --quiet < eco/power/slice.patch
-	$(foreach patch,$(ACTIVITY_PATCHES),patch -d $(LP_SLICE_SRC) -p1 --batch --quiet < $(patch) &&) true
-	$(PYTHON) eco/floor/relocate.py $(LP_SLICE_SRC)/designs/pac_slice.json --prefix $(LP_SLICE_SRC)
-	touch $@
+	$(call patched_copy,$(LP_SLICE_SRC),eco/power/slice.patch $(ACTIVITY_PATCHES),designs/pac_slice.json)
 
 $(LP_TOP)/src.stamp: FORCE
 	@mkdir -p $(LP_TOP)
 	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(FLOOR_PATCHES) $(METAL_PATCHES) $(POWER_PATCHES) \
-	  $(shell find $(FLOOR_COPY) -type f | sort)
+	  $(FLOOR_FILES)
 
 $(LP_TOP_SRC)/applied: $(LP_TOP)/src.stamp
-	rm -rf $(LP_TOP_SRC) && mkdir -p $(LP_TOP_SRC)
-	cp -r --parents $(FLOOR_COPY) $(LP_TOP_SRC)
-	$(foreach patch,$(FLOOR_PATCHES) $(METAL_PATCHES) $(POWER_PATCHES),patch -d $(LP_TOP_SRC) -p1 --batch --quiet < $(patch) &&) true
-	$(PYTHON) eco/floor/relocate.py $(LP_TOP_SRC)/design.json --prefix $(LP_TOP_SRC)
-	touch $@
+	$(call patched_copy,$(LP_TOP_SRC),$(FLOOR_PATCHES) $(METAL_PATCHES) $(POWER_PATCHES),design.json)
 
 # ------------------------------------------------------------------------
 # Slice

@@ -17,11 +17,7 @@ reset-src: $(RESET_OLD)/applied
 # The old copy takes every patch of the top but the mend, so that the
 # case can be seen to fail on the register file that release 1.6 shipped.
 $(RESET_OLD)/applied: $(WIDE)/src.stamp
-	rm -rf $(RESET_OLD) && mkdir -p $(RESET_OLD)
-	cp -r --parents $(FLOOR_COPY) $(RESET_OLD)
-	$(foreach patch,$(filter-out eco/reset/rtl.patch,$(WIDE_CHAIN)),patch -d $(RESET_OLD) -p1 --batch --quiet < $(patch) &&) true
-	$(PYTHON) eco/floor/relocate.py $(RESET_OLD)/design.json --prefix $(RESET_OLD)
-	touch $@
+	$(call patched_copy,$(RESET_OLD),$(filter-out eco/reset/rtl.patch,$(WIDE_CHAIN)),design.json)
 
 # ------------------------------------------------------------------------
 # First transfer after an APB reset

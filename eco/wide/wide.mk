@@ -32,14 +32,10 @@ WIDE_CHAIN    = $(LP_PATCHES) $(CLEAR_PATCHES) $(WIDE_PATCHES) $(RESET_PATCHES) 
 $(WIDE)/src.stamp: FORCE
 	@mkdir -p $(WIDE)
 	@$(PYTHON) flow/stamp.py $@ --files eco/floor/relocate.py $(WIDE_CHAIN) \
-	  $(shell find $(FLOOR_COPY) -type f | sort)
+	  $(FLOOR_FILES)
 
 $(WIDE_SRC)/applied: $(WIDE)/src.stamp
-	rm -rf $(WIDE_SRC) && mkdir -p $(WIDE_SRC)
-	cp -r --parents $(FLOOR_COPY) $(WIDE_SRC)
-	$(foreach patch,$(WIDE_CHAIN),patch -d $(WIDE_SRC) -p1 --batch --quiet < $(patch) &&) true
-	$(PYTHON) eco/floor/relocate.py $(WIDE_SRC)/design.json --prefix $(WIDE_SRC)
-	touch $@
+	$(call patched_copy,$(WIDE_SRC),$(WIDE_CHAIN),design.json)
 
 # ------------------------------------------------------------------------
 # Synthesis and layout
@@ -205,3 +201,55 @@ wide-floorplan-selftest: $(WIDE)/detail_place.odb
 # ------------------------------------------------------------------------
 
 pictures: $(IMAGES)/pac_top_wide_placed.png $(IMAGES)/pac_top_wide_routed.png
+
+# ------------------------------------------------------------------------
+# The patched copies' own check
+# ------------------------------------------------------------------------
+
+# Caches beside the sources leave the listing alone, while a new source
+# changes it; a copy of the top, remade while its design.json is polled,
+# is never seen without it, and equals the top's own copy. The selftest
+# remakes the copy as it was made before (removed, then copied and
+# patched in place), and the watch must see design.json missing.
+COPY_CHECK  := $(BUILD)/copy_check
+COPY_WATCH   = $(PYTHON) flow/watch_file.py --path $(COPY_CHECK)/src/design.json --
+COPY_CACHES := tests/__pycache__/test_model.cpython-311.pyc model/__pycache__/pac_model.cpython-311.pyc \
+               tests/.pytest_cache/v/cache/nodeids .pytest_cache/README.md tb/obj_dir/Vpac_top_tb model/stray.pyc
+
+.PHONY: check-src-copy src-copy-selftest
+
+$(COPY_CHECK)/src/applied: FORCE $(WIDE_SRC)/applied
+	$(call patched_copy,$(COPY_CHECK)/src,$(WIDE_CHAIN),design.json)
+
+check-src-copy: $(WIDE_SRC)/applied
+	@rm -rf $(COPY_CHECK) && mkdir -p $(COPY_CHECK)/tree
+	@cp --parents $(FLOOR_FILES) $(COPY_CHECK)/tree
+	@cd $(COPY_CHECK)/tree && $(PYTHON) $(CURDIR)/flow/floor_files.py $(FLOOR_COPY) > ../clean.txt
+	@cd $(COPY_CHECK)/tree && for file in $(COPY_CACHES); do mkdir -p $$(dirname $$file) && echo cache > $$file; done
+	@cd $(COPY_CHECK)/tree && $(PYTHON) $(CURDIR)/flow/floor_files.py $(FLOOR_COPY) > ../cached.txt
+	@cmp -s $(COPY_CHECK)/clean.txt $(COPY_CHECK)/cached.txt \
+	  || { echo "src copy: FAIL, caches beside the sources change the listing:"; diff $(COPY_CHECK)/clean.txt $(COPY_CHECK)/cached.txt; exit 1; }
+	@echo "// new source" > $(COPY_CHECK)/tree/rtl/top/pac_extra.sv
+	@cd $(COPY_CHECK)/tree && $(PYTHON) $(CURDIR)/flow/floor_files.py $(FLOOR_COPY) > ../added.txt
+	@! cmp -s $(COPY_CHECK)/clean.txt $(COPY_CHECK)/added.txt \
+	  || { echo "src copy: FAIL, a new source does not change the listing"; exit 1; }
+	@$(MAKE) --no-print-directory $(COPY_CHECK)/src/applied
+	@$(COPY_WATCH) $(MAKE) --no-print-directory $(COPY_CHECK)/src/applied
+	@diff -r -x applied -x design.json -x __pycache__ -x .pytest_cache $(COPY_CHECK)/src $(WIDE_SRC) \
+	  || { echo "src copy: FAIL, the remade copy differs from $(WIDE_SRC)"; exit 1; }
+	@sed 's|$(COPY_CHECK)/src/|$(WIDE_SRC)/|g' $(COPY_CHECK)/src/design.json | cmp -s - $(WIDE_SRC)/design.json \
+	  || { echo "src copy: FAIL, the remade copy's design.json differs from $(WIDE_SRC)'s"; exit 1; }
+	@echo "src copy: PASS, $$(wc -l < $(COPY_CHECK)/clean.txt) sources listed with or without $(words $(COPY_CACHES)) caches," \
+	  "a new source listed, the top's copy remade in place with design.json present throughout"
+
+src-copy-selftest: $(WIDE_SRC)/applied
+	@$(MAKE) --no-print-directory $(COPY_CHECK)/src/applied
+	@if $(COPY_WATCH) sh -c 'rm -rf $(COPY_CHECK)/src && mkdir -p $(COPY_CHECK)/src \
+	    && cp -r --parents $(FLOOR_COPY) $(COPY_CHECK)/src \
+	    && $(foreach patch,$(WIDE_CHAIN),patch -d $(COPY_CHECK)/src -p1 --batch --quiet < $(patch) &&) true \
+	    && $(PYTHON) eco/floor/relocate.py $(COPY_CHECK)/src/design.json --prefix $(COPY_CHECK)/src' \
+	    > $(COPY_CHECK)/selftest.log 2>&1; then \
+	  echo "src copy selftest: FAIL, a copy removed and made again in place was not seen missing"; exit 1; fi
+	@grep -q "was missing at" $(COPY_CHECK)/selftest.log \
+	  || { echo "src copy selftest: FAIL, the watch failed for another reason:"; cat $(COPY_CHECK)/selftest.log; exit 1; }
+	@echo "src copy selftest: PASS, the copy made as before was seen missing: $$(grep -o 'missing at.*' $(COPY_CHECK)/selftest.log)"
