@@ -19,4 +19,9 @@ export RAJKOT_RUN_LOCKED=1
 if ! flock -n "$lock" true; then
   echo "run_lock: another run holds this checkout; waiting for it (at most 3 hours)" >&2
 fi
-exec flock -w 10800 -E 75 "$lock" "$@"
+flock -w 10800 -E 75 "$lock" "$@"
+status=$?
+if [ $status -eq 75 ]; then
+  echo "run_lock: FAIL, the checkout was still held by another run after 3 hours" >&2
+fi
+exit $status

@@ -209,8 +209,9 @@ pictures: $(IMAGES)/pac_top_wide_placed.png $(IMAGES)/pac_top_wide_routed.png
 # Caches beside the sources leave the listing alone, while a new source
 # changes it; a copy of the top, remade while its design.json is polled,
 # is never seen without it, and equals the top's own copy. The selftest
-# remakes the copy as it was made before (removed, then copied and
-# patched in place), and the watch must see design.json missing.
+# lists every file beside the caches, which the listing must tell apart,
+# and remakes the copy as it was made before (removed, then copied and
+# patched in place), which the watch must see without design.json.
 COPY_CHECK  := $(BUILD)/copy_check
 COPY_WATCH   = $(PYTHON) flow/watch_file.py --path $(COPY_CHECK)/src/design.json --
 COPY_CACHES := tests/__pycache__/test_model.cpython-311.pyc model/__pycache__/pac_model.cpython-311.pyc \
@@ -242,8 +243,10 @@ check-src-copy: $(WIDE_SRC)/applied
 	@echo "src copy: PASS, $$(wc -l < $(COPY_CHECK)/clean.txt) sources listed with or without $(words $(COPY_CACHES)) caches," \
 	  "a new source listed, the top's copy remade in place with design.json present throughout"
 
-src-copy-selftest: $(WIDE_SRC)/applied
-	@$(MAKE) --no-print-directory $(COPY_CHECK)/src/applied
+src-copy-selftest: check-src-copy
+	@cd $(COPY_CHECK)/tree && rm -f rtl/top/pac_extra.sv && find $(FLOOR_COPY) -type f | LC_ALL=C sort > ../every.txt
+	@if cmp -s $(COPY_CHECK)/clean.txt $(COPY_CHECK)/every.txt; then \
+	  echo "src copy selftest: FAIL, a listing of every file beside the caches was not told apart"; exit 1; fi
 	@if $(COPY_WATCH) sh -c 'rm -rf $(COPY_CHECK)/src && mkdir -p $(COPY_CHECK)/src \
 	    && cp -r --parents $(FLOOR_COPY) $(COPY_CHECK)/src \
 	    && $(foreach patch,$(WIDE_CHAIN),patch -d $(COPY_CHECK)/src -p1 --batch --quiet < $(patch) &&) true \
@@ -252,4 +255,5 @@ src-copy-selftest: $(WIDE_SRC)/applied
 	  echo "src copy selftest: FAIL, a copy removed and made again in place was not seen missing"; exit 1; fi
 	@grep -q "was missing at" $(COPY_CHECK)/selftest.log \
 	  || { echo "src copy selftest: FAIL, the watch failed for another reason:"; cat $(COPY_CHECK)/selftest.log; exit 1; }
-	@echo "src copy selftest: PASS, the copy made as before was seen missing: $$(grep -o 'missing at.*' $(COPY_CHECK)/selftest.log)"
+	@echo "src copy selftest: PASS, a listing of every file differs by $$(diff $(COPY_CHECK)/clean.txt $(COPY_CHECK)/every.txt | grep -c '^>') files," \
+	  "and the copy made as before was seen $$(grep -o 'missing at.*' $(COPY_CHECK)/selftest.log)"
