@@ -492,3 +492,48 @@ instance without its clock's activity stops them with a message. The
 tables of release 1.3 are given in the Rajkot-PAC run log, record R25,
 and those of release 1.4 are handed off with each level (Rajkot-PAC
 integration notes, section 1.1).
+
+10 Patched copies
+=================
+
+Each patched level is built and signed off from a copy of the sources
+under its build folder (``build/LEVEL/src``), with the level's patches
+applied and its design description pointed at the copy. The copy takes
+the files under ``rtl``, ``tb``, ``model``, ``tests`` and ``designs``
+and the design description, specification and datasheet, as
+``flow/floor_files.py`` lists them: without ``__pycache__``,
+``.pytest_cache``, ``obj_dir`` and byte code, which runs of Python,
+pytest or a simulator leave beside the sources. Its content stamp reads
+the same listing, so such a run neither changes the stamp nor has the
+copy remade. A copy is made beside its folder and exchanged with the old
+one in one step, so that a run reading the folder finds every file at
+every moment.
+
+``make signoff``, ``make ci`` and ``.ci/run`` hold the checkout while
+they run (``flow/run_lock.sh``, a lock on its ``Makefile``): a second one
+started in the same checkout says so and waits for the first, for at
+most 3 hours, and then fails with exit code 75. Each level's sign-off
+step makes that level's inputs first and does not start if they cannot
+be built.
+
+``make check-src-copy`` checks the listing and the exchange:
+
+=============== ================================================================================
+Item            Limit
+=============== ================================================================================
+caches          In a copy of the sources with six caches and byte code files added, the
+                listing equals that of the sources
+sources         A new source file in that copy changes the listing
+in place        The top's copy, remade while ``flow/watch_file.py`` looks for its
+                ``design.json`` every 0.2 ms, is found at every look
+equal           The remade copy equals ``build/pac_top_wide/src`` file for file, its design
+                description with the copy's folder in its paths
+=============== ================================================================================
+
+``make src-copy-selftest`` remakes the same copy as the copies were made
+before the exchange, removed and then copied and patched in place, and
+the watch must find ``design.json`` missing at some look; in run R37 it
+was missing at 53 of 489 looks. A listing of every file of the copy with
+the caches must also differ from the sources' listing (by 5 files in
+R37; the sixth cache lies outside the source folders). Both run in
+``make signoff`` and in the landing checks.

@@ -124,4 +124,9 @@ R34  49db02b   wide      flat check, PASS +18.5    0       +6.7   --       --   
 R35  49db02b   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0     17,460  r34_apb_reset.rst
 R35  49db02b   wide      sign-off, PASS   +42.3    0       +6.7   0        0     11,281  r34_apb_reset.rst
 R35  49db02b   wide      flat check, PASS +18.5    0       +6.7   --       --    --      r34_apb_reset.rst
+R36  9869f56   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0     17,460  r36_copy_race.rst
+R36  9869f56   wide      sign-off, PASS   +42.3    0       +6.7   0        0     11,281  r36_copy_race.rst
+R37  14b654c   slice lp  sign-off, PASS   +18.6    0       +7.8   0        0     17,460  r36_copy_race.rst
+R37  14b654c   wide      sign-off, PASS   +42.3    0       +6.7   0        0     11,281  r36_copy_race.rst
+R37  14b654c   wide      flat check, PASS +18.5    0       +6.7   --       --    --      r36_copy_race.rst
 ==== ========= ========= ================ ======== ======= ====== ======== ===== ======= =============================

@@ -29,24 +29,27 @@ The flat timing check now judges setup and hold everywhere, not only the
 crossings' hold. The top is laid out again from synthesis; it places
 release 1.4's slice (`pac_slice_lp`) four times as built.
 
-One `make signoff` from a clean checkout of commit 49db02b (run R35,
-45 minutes 12 seconds) built both levels, gave SIGNOFF PASS for
+One `make signoff` from a clean checkout of commit 14b654c (run R37,
+46 minutes 1 second) built both levels, gave SIGNOFF PASS for
 `pac_slice_lp` (29 checks) and `pac_top_wide` (30), and ran the
 project's own checks: scan shift of every chain and four-state reset of
 both levels, area shares, flat timing with insertion and skew on
 sign-off's parasitics and its summary's check on spoilt figures, the
 spare check, the store's property, directed simulation and spacing
 checker, the top's proofs against release 1.5 and against its RTL, the
-APB reset case on both RTLs, the slice's power proof and the chip's
-logic power, each check with its run on a bad input. It ended "21
-passed, 1 failed". Commits after 49db02b change documents, records,
-tools notes and the flow's own checks on the slice, which CI runs. `make
-handoff` then wrote both levels' views and the top's spare map on R35's
-tree in 1 minute 19 seconds, and the landing checks passed on commit
-87a5fbc in 18 minutes 52 seconds (7 passed, 0 failed), with an empty
-home folder and a new empty build tree. `signoff run
-signoff/pac_top_wide.toml --release` then passed on R35's tree (30
-checks, 16 minutes 23 seconds). Open:
+APB reset case on both RTLs, the slice's power proof, the chip's logic
+power and the patched copies' check, each check with its run on a bad
+input. It ended "23 passed, 1 failed". Its sign-off figures equal those
+of run R35 on commit 49db02b to the last printed digit. In 14b654c
+each patched copy of the sources is made aside and swapped in
+whole, and one run at a time holds a checkout. Commits after 14b654c
+change documents and records only. `make handoff` then wrote both
+levels' views and the top's spare map on R37's tree in 1 minute 34 seconds,
+and the landing checks passed on commit 14b654c in 16 minutes 56
+seconds (7 passed, 0 failed), with an empty home folder and a new empty
+build tree. `signoff run signoff/pac_top_wide.toml --release` then passed on R37's
+tree (30 checks, 23 minutes 39 seconds; mutant survivors 91 and 99, as
+before). Open:
 
 * The chip's logic draws 44.26 mW over the workload's beats, 13.0 %
   under release 1.3's 50.90 mW, against release 1.4's target of 15 %
@@ -79,8 +82,8 @@ The preamble masks used in the tests are the length-31 codes 1 to 8 of
 IEEE Std 802.15.4 standing in for the channel's 64 MHz PRF codes
 (Rajkot-PAC reference model, section 2).
 
-The table gives the specification's targets and the figures of run R35,
-which equal those of the development run R34 on the same layouts. SS is
+The table gives the specification's targets and the figures of run R37,
+which equal those of runs R34 and R35. SS is
 0.63 V and 100 C with 5 % OCV and 27 ps setup uncertainty, FF is timed
 with 8 ps hold uncertainty. Power is at the typical corner over the
 workload's beats (13,386 cycles), with every macro at its budget; logic
@@ -119,7 +122,8 @@ rules, configurations, patches and ECO scripts in the tree, outside
 builds and signs off every level of releases 1.0 to 1.6 (run R33, 3
 hours 0 minutes, "34 passed, 0 failed"). The runs are recorded in
 [runs/](runs/runs.rst), release 1.6.1's in
-[runs/r34_apb_reset.rst](runs/r34_apb_reset.rst), and their sign-off
+[runs/r34_apb_reset.rst](runs/r34_apb_reset.rst) and the clean run R37
+in [runs/r36_copy_race.rst](runs/r36_copy_race.rst), and their sign-off
 figures stand in [runs/signoff.csv](runs/signoff.csv).
 
 ## Building
@@ -129,6 +133,8 @@ house tools named in [tools/README.rst](tools/README.rst), which holds
 their versions, the step that each one runs and every command line of
 theirs. Everything else is committed here. `build/` is the build tree;
 make it a link to a folder outside the checkout before the first run.
+A `make signoff`, `make ci` or `.ci/run` holds the checkout while it
+runs, and another one started in it waits for the first.
 
 | command | result |
 |---|---|
@@ -141,6 +147,7 @@ make it a link to a folder outside the checkout before the first run.
 | `make check-store-property check-store-window check-dump-spacing` | the store's proof, its directed simulation and the one-beat-in-two checker; `store-property-selftest`, `store-window-selftest` and `dump-spacing-selftest` run each on a bad input |
 | `make check-wide-top-proof check-wide-rtl-proof check-slice-power-proof` | the top outside the store against release 1.5 with the mend, the top's netlist against its RTL, and the slice against release 1.0; `wide-top-proof-selftest`, `wide-rtl-proof-selftest` and `power-proof-selftest` run each on a bad input |
 | `make check-spares-wide check-chip-power-wide` | the spare check and the chip's logic power over the beats, after `make signoff`; `chip-power-selftest` runs the latter on a bad report |
+| `make check-src-copy` | the patched copies' listing of sources, without caches, and the top's copy remade in one step while its `design.json` is watched; `src-copy-selftest` remakes it as copies were made before, which the watch must catch |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels for integration and the top's spare map, after `make signoff` |
 
 A development run whose figures move writes them to the run log with
@@ -150,8 +157,8 @@ own: the model tests, sign-off's lock, design, bench, coverage and mutant
 checks of both levels, the slice's flow through scan stitching with its
 floorplan check, the equivalence proof of that netlist against the RTL
 and the flow's checks on bad inputs, sign-off's early checks of the
-placed slice and of the top's netlist, and the top's APB reset case and
-store checks. Each landing check starts from a new, empty build tree
+placed slice and of the top's netlist, the top's APB reset case and
+store checks, and the patched copies' check. Each landing check starts from a new, empty build tree
 outside the checkout.
 
 ## Documents
