@@ -21,26 +21,20 @@ describe.
 Each run below was made on this machine in a clean clone of 9869f56 with
 an empty build tree, or on the build tree of the first.
 
-============================================== ===============================================
-Run                                            Result
-============================================== ===============================================
-``make signoff``                               48 min 24 s; SIGNOFF PASS ``pac_slice_lp`` (29)
-                                               and ``pac_top_wide`` (30); "21 passed, 1
-                                               failed", the failed step
-                                               ``check-chip-power-wide`` as in R35
-``make -j8 signoff``                           41 min 2 s; the same verdicts and steps
-The top's sign-off with ``build/pac_top_wide/  every check but lock fails, each on
-src`` moved away                               "design: there is no file build/pac_top_wide/
-                                               src/design.json"
-The same with the folder back after 8 s        the same
-The top's sign-off with the whole top build    14 checks fail on the missing ``design.json``,
-moved away                                     11 on the DEF, 2 on the netlist
-The top's sign-off started 0.6 s before the    design, bench, coverage, mutants, power,
-copy was remade as 9869f56 made it             gatesim and ir fail, four on the copy's
-                                               memory model missing, three on a file that was
-                                               missing as sign-off read it; the run was
-                                               stopped after these
-============================================== ===============================================
+* ``make signoff``: 48 min 24 s; SIGNOFF PASS ``pac_slice_lp`` (29) and
+  ``pac_top_wide`` (30); "21 passed, 1 failed", the failed step
+  ``check-chip-power-wide`` as in R35.
+* ``make -j8 signoff``: 41 min 2 s; the same verdicts and steps.
+* The top's sign-off with ``build/pac_top_wide/src`` moved away: every
+  check but lock fails, each on "design: there is no file
+  build/pac_top_wide/src/design.json".
+* The same with the folder back after 8 s: the same.
+* The top's sign-off with the whole top build moved away: 15 checks fail
+  on the missing ``design.json``, 11 on the DEF, 2 on the netlist.
+* The top's sign-off started 0.6 s before the copy was remade as 9869f56
+  made it: design, bench, coverage, mutants, power, gatesim and ir fail,
+  four on the copy's memory model missing, three on a file that was
+  missing as sign-off read it; the run was stopped after these.
 
 So the failure was not seen here on its own, and a copy remade while a
 sign-off starts gives failures of the kind seen elsewhere. The way
